@@ -1,0 +1,297 @@
+Asolo-PTB specification
+=======================
+
+Asolo-PTB decodes serial buses from oscilloscope records that have already been
+captured, and writes a table of the decoded fields. The memory controller
+streams a record in as 128-bit beats of eight samples of 16 logic channels. Six
+decoder lanes see every beat. Each lane frames the fields of one bus and writes
+them, stamped with their start sample, into its own reorder buffer. The commit
+unit merges the six buffers into start-stamp order, the filter keeps or drops
+each field, and the table writer drains rows, page headers and index entries to
+the memory controller. Software configures the block through a 32-bit register
+port on its own clock.
+
+The block is one flat level, ``asolo_ptb``, in IHP SG13G2. It runs at 137.5 MHz
+and holds 15 SRAM macros. The ports and registers are in the interface
+description; this page gives the behaviour behind them, the pipeline, the
+floorplan and the clocking.
+
+Normal operation
+----------------
+
+You configure each lane (``LANE_CFG``, ``LANE_BIT``), write each lane's frame
+layout into its descriptor words, set the predicates, and set ``CTRL.ENABLE``.
+The memory controller then streams the record as one or more segments. At the
+first beat of a segment every lane restores its frame layout and its saved
+decode state from the descriptor SRAM. After the last beat of a segment every
+lane saves its decode state. Between segments the lanes keep nothing that the
+next segment needs, so the memory controller may interleave other work.
+
+At the end of the record you write ``CTRL.FLUSH``. The flush ends every pending
+field, marks every lane's saved state as idle, drains the reorder buffers, the
+commit unit, the filter and the page buffers, emits the record end word and
+restarts the sample count at 0 (or at the value last written to ``STAMP``). The
+next record may start after ``CTRL.FLUSH`` reads 0.
+
+One beat enters a cycle while no stall applies. Fields commit at up to one a
+cycle.
+
+Sizes and parameters
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Lanes (``LANES``)
+     - 6 (the RTL allows 4 to 6)
+   * - Samples a beat, channels
+     - 8, 16
+   * - Reorder buffer
+     - 256 fields of 64 bits a lane (two 256x32 two-port macros)
+   * - Commit prefetch FIFO
+     - 8 fields a lane
+   * - Page buffers
+     - two of 256 rows of 64 bits
+   * - Field descriptors
+     - 16 a lane, 16 bits each
+   * - Stamp
+     - 32 bits, serial-number comparison
+   * - Age limit of a pending field
+     - 2^30 samples
+
+Lanes
+-----
+
+Each lane sees three channels of the beat, chosen by ``LANE_CFG``: data, clock
+and select. ``DATA_INV``, ``CLOCK_INV`` and ``SELECT_INV`` invert them before
+decoding. A lane finds at most one bit a beat, so every bus must give at least
+eight samples between two bits. The lane decodes one of three bus modes.
+
+UART (``MODE`` = 1)
+   The data channel idles high. A falling edge (a high sample followed by a low
+   one) opens a candidate character at the low sample. The lane checks the line
+   half a bit later (``LANE_BIT`` / 2 samples, rounded down, after the edge). A
+   high line rejects the candidate. Otherwise the character's bits are sampled
+   every ``LANE_BIT`` samples after that check: ``CHAR_BITS`` + 1 data bits,
+   least significant first on the wire, then a parity bit when ``PARITY`` is 1
+   or 2, then the stop bit. A low stop bit sets the framing error flag, and a
+   parity mismatch sets the CRC error flag, of the character's last field.
+   The lane looks for the next falling edge from the sample after the stop
+   bit's sampling point.
+
+SPI (``MODE`` = 2)
+   A frame lasts while the select channel is low. Each rising edge of the clock
+   channel (a low sample followed by a high one) while select is low gives one
+   bit, the data channel's value at the high sample. The frame opens at the
+   first low sample of select and ends at the first high one. Select must stay
+   high for at least eight samples between frames.
+
+I2C (``MODE`` = 3)
+   The clock channel is SCL, the data channel SDA. A START (SDA falls while
+   SCL is high) opens a frame; a STOP (SDA rises while SCL is high) ends it; a
+   repeated START ends the frame and opens a new one at the same sample. Each
+   rising edge of SCL inside a frame gives one bit, SDA at the high sample.
+   Acknowledge bits are ordinary bits: describe them in the frame layout.
+
+A lane with ``MODE`` = 0 emits nothing and never holds the commit unit back.
+
+Frame layout
+~~~~~~~~~~~~
+
+A frame's bits are cut into fields by the lane's 16 field descriptors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - ``[4:0]``
+     - Field length in bits, 1 to 21; 0 acts as 1 and values above 21 act as 21
+   * - ``[5]``
+     - MSB first: the first bit received is the value's most significant bit.
+       Otherwise the first bit received is bit 0
+   * - ``[6]``
+     - CRC check: the field holds a CRC-8 of the frame's earlier bits
+   * - ``[7]``
+     - Last: after this field the layout continues at the descriptor in
+       ``[11:8]``
+   * - ``[11:8]``
+     - Loop target, used when ``[7]`` is set
+   * - ``[15:12]``
+     - Reserved, 0
+
+A frame starts at descriptor 0. After descriptor ``d`` the next field uses
+descriptor ``d`` + 1, or the loop target where ``d`` has the last flag, and 0
+after 15. In UART mode each character is one frame.
+
+The CRC is CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0, fed with
+every bit of the frame in received order except the bits of CRC check fields:
+``crc = {crc[6:0], 1'b0} ^ ((bit ^ crc[7]) ? 8'h07 : 8'h00)``. A CRC check
+field's value, assembled as its descriptor says, must equal the CRC register as
+it stood at the field's first bit; otherwise its CRC error flag is set. The CRC
+register restarts at 0 after each CRC check field and at each frame start.
+
+Fields
+~~~~~~
+
+The first field of a frame opens at the frame's start event: the falling edge
+in UART mode, the first low sample of select in SPI mode, the START in I2C
+mode. Every later field opens at its first bit. The field's start stamp is the
+sample number where it opened.
+
+A field ends, and is emitted, when its last bit is received, with one
+exception: in UART mode the field that holds the last data bit ends at the
+stop bit, so that it carries the parity and stop results. A frame that ends
+while a field is open emits that field with the bits received so far, and sets
+its framing error flag if it has fewer bits than its length. A frame that ends
+before any bit emits its first field with no bits and the framing error flag.
+A rejected UART candidate emits nothing, unless it was split (see Splits), in
+which case it emits a closing piece with no value and the framing error flag.
+
+A lane ends a field that has been open for 2^30 samples or more when it
+processes a beat, with the framing error flag set, and returns to searching
+for a frame start. The rest of that beat is ignored by the lane. This keeps
+every live stamp within 2^31 samples of the others.
+
+A lane emits at most one field a beat.
+
+Bound
+~~~~~
+
+Each lane reports a bound to the commit unit every cycle, with the number of
+fields it has written (16 bits, wrapping). The bound is the oldest sample that
+can still become the start stamp of a field from this lane:
+
+- the start stamp of the open field (a UART candidate counts as an open field);
+- otherwise the stamp of the next sample the lane will process.
+
+The detection latency of every mode is therefore zero samples. A lane's bound
+never falls within a record. After a flush has ended a lane's open field and
+the lane has written its last field, the lane reports its bound as final: the
+commit unit then treats it, while its buffer is empty, as unable to hold
+anything back, until the next record starts.
+
+Commit
+------
+
+The commit unit keeps a prefetch FIFO for each lane, filled from the lane's
+reorder buffer on credits. In each cycle it forms a key for each lane: the
+stamp of the FIFO's head if the FIFO is not empty; otherwise the lane's last
+reported bound. A lane whose FIFO is empty is blocking when the number of
+fields it has delivered to the FIFO differs from the write count that came
+with its bound (a field is in flight), and is transparent when its bound is
+final or its ``MODE`` is 0. The unit picks the oldest key among the lanes that
+are not transparent, ties going to the lower lane. If that lane's FIFO holds
+the key, and no lane is blocking, the head is committed and popped. Otherwise
+nothing commits in that cycle.
+
+The decision reads only registers beside it: the six heads, the six bounds with
+their counts, and the output stage's ready. Fifteen stamp comparisons run in
+parallel.
+
+Splits
+~~~~~~
+
+A full reorder buffer stalls the record input. When the input has been stalled
+by a full buffer for 16 consecutive cycles, no restore or save is in progress,
+a segment is active, and the oldest key belongs to a lane whose FIFO is empty
+and whose bound is an open field's start, that lane splits the field. It emits
+a piece carrying the value received so far, under the field's start stamp,
+with the continuation flag set. The open field keeps its bits, its value and
+its framing state, and its start stamp becomes the stamp of the next sample
+the lane will process. When the field later ends, it is emitted with the split
+tail flag set and with its whole value. Every stored field is older than the
+next sample, so the order holds. Each split counts in ``SPLITS``.
+
+A split fires only while a segment is active, and never between segments, so
+the state that a save has written is never stale.
+
+A lane's open field is split when the other lanes together end more fields
+during it than the reorder buffers and pipelines hold. For one fast lane
+beside one slow lane, a field of the slow lane lasting ``T`` samples beside a
+fast lane that ends one field every ``F`` samples is split when ``T / F``
+exceeds about 270 (256 in the buffer, 8 in the prefetch FIFO and the fields in
+the pipeline), and then about once every further 256 fast fields.
+
+Filter
+------
+
+Eight predicates judge each committed field. Predicate ``p`` matches a field
+when ``PRED_CTRL[p].ENABLE`` is 1, the lane bit and the field index bit of the
+field are set in ``LANES`` and ``FIELDS``, and its value test holds: for a
+masked value, ``(value & PRED_A) == (PRED_B & PRED_A)``; for a range,
+``PRED_A <= value <= PRED_B`` (unsigned). A piece with the continuation flag
+set passes every value test, because its value is only partial; the split
+tail then carries the whole value and is judged on it. The field is kept or
+dropped by the action of the lowest-numbered predicate that matches, or by
+``FILTER.DEFAULT_KEEP`` when none matches.
+
+The pass decision drives the page write and the row count in the same cycle.
+Stepping A keeps at least 0.5 ns of setup slack on that path, for stepping B.
+
+Table writer
+------------
+
+Kept fields fill two page buffers in turn. A page is closed when it holds 256
+rows or when a flush closes it. A closed page drains as the table output says
+(header, rows, an index entry after every 64 rows), while the other page
+fills. If both pages are closed, the commit unit stops until a page is free. A
+full page of 256 rows drains as 261 words at one word a cycle.
+
+Segment save and restore
+------------------------
+
+Each lane has a saved-state mark, cleared by ``rst_n`` and by a flush, and set
+when a save of that lane completes. When the record input accepts a beat with
+``rec_first`` set, it holds the beat and restores every lane: it reads the
+lane's four layout words and, if the mark is set, its two state words. A lane
+whose mark is clear starts the segment idle. The restore reads 36 words and
+holds the record input for at most 48 cycles. The restore is never held back by
+a full reorder buffer.
+
+After the lanes have processed a beat with ``rec_last`` set, every lane writes
+its two state words, and its mark is set. The save takes 12 writes, and the
+record input accepts no beat until it is complete.
+
+Flush and record start
+----------------------
+
+Writing ``CTRL.FLUSH`` = 1 stops the record input at once; beats already
+accepted are processed first. A segment left open by the memory controller is
+ended by the flush without a save. Every lane then ends its open field (with the
+framing error flag, or a closing piece for a split UART candidate, or nothing
+for an unsplit one), clears its saved-state mark and reports a final bound.
+The reorder buffers, the commit unit and the filter drain, the table writer
+closes its filling page, drains it and emits the record end word. The sample
+count then restarts at ``STAMP``'s written value (0 after reset), the bounds
+restart, and ``CTRL.FLUSH`` reads 0.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Goal
+     - Definition
+   * - ``beat_rate_pct``
+     - 100
+     - 100 times the beats accepted, divided by the cycles from the first beat
+       accepted after a segment's own restore to that segment's last beat, for
+       the longest segment of the workload run, with no reorder buffer full and
+       the table output always ready. Cycles are counted inclusively.
+   * - ``commit_burst_pct``
+     - 100
+     - 100 times 128 divided by the cycles from the first to the 128th of 128
+       consecutive commits, taken from a page boundary with every lane holding
+       at least 32 committable fields and the table output always ready.
+   * - ``commit_sustained_pct``
+     - recorded
+     - The same over at least 768 commits; the page drain bounds it at 256/261
+       (98.1%).
