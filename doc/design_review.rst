@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported each fault they could show with its failing case. A
+second reading of the plan later added cases S1 to S6. The table gives each
+finding, its severity, the fix now in the specification, and the test or run
+that covers it, with its state at the commit named in the README.
+
+States: *open* means the test or run does not exist yet or has not passed;
+*passes* names the run that passed; *fails* names the run that failed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - R1
+     - A slow UART byte (80,000 samples) beside an SPI lane that ends a field
+       every 8 beats fills the SPI buffer in about 2,100 beats; ending the UART
+       field early gave a false framing error on every character.
+     - Serious
+     - The oldest open field is split: a piece with the continuation flag
+       under the original stamp, the rest continues under the current sample.
+       Specification, section Splits, states the ratio.
+     - Bench run ``split``; Murphi protocol model. Open
+   * - R2
+     - A record ends mid-field, the flush emits the field, and the next
+       record's restore brings it back: duplicate row, wrong order, deadlock.
+     - Serious
+     - The flush ends open fields and clears every saved-state mark before it
+       completes; a new record starts after the drain, and bounds restart.
+     - Bench run ``segments``; Murphi protocol model. Open
+   * - R3
+     - With ``tbl_ready`` registered, the output stage advanced on last
+       cycle's ready, losing or duplicating a word.
+     - Serious
+     - ``tbl_ready`` drives only the output register's load enable, with a
+       skid buffer behind it; ``rec_ready`` comes from a register with a
+       two-entry skid buffer.
+     - Bench run ``backpressure``; sign-off timing of ``tbl_ready``. Open
+   * - R4
+     - A core reset alone while the acknowledge is in the ``reg_clk``
+       synchronizer gives ``reg_ack`` for a write that the reset cleared, and
+       the register reset alone clears request data the core still uses.
+     - Serious
+     - Each reset clears the other side's handshake through a synchronizer in
+       that domain; data registers of the crossing have no reset; a request
+       that meets a core reset waits for it.
+     - Bench run ``resets``; sign-off crossings check. Open
+   * - R5
+     - A UART start bit confirmed at mid-bit: the lane reported its position
+       as its bound, a younger SPI field committed, then the UART field
+       appeared with an older stamp.
+     - Serious
+     - The bound is the oldest sample that can still start a field, and a
+       candidate start counts as an open field. Bounds never fall.
+     - Bench run ``bound``; commit unit assertion that no bound falls;
+       Murphi pipeline model. Open
+   * - R6
+     - A full buffer at a segment boundary: the stall counter splits a field
+       during the restore, which then reloads it, so it commits twice.
+     - Serious
+     - A split fires only while a segment is active and no restore or save is
+       in progress.
+     - Bench run ``split``; Murphi protocol model. Open
+   * - R7
+     - I2C SCL stuck low for 2^31 samples: the serial comparison wraps and the
+       table deadlocks.
+     - Serious
+     - A lane ends any field open for 2^30 samples, with the framing error
+       flag.
+     - Bench run ``ageout`` (``STAMP`` jump); assertion on stamp age at the
+       commit unit. Open
+   * - R8
+     - No north-south opening between the south band and the spine for about
+       160 signals.
+     - Serious
+     - A full-width channel of about 50 um; the filter's last stage at the
+       west mouth of the page-buffer corridor.
+     - First placement and global route; floorplan check script. Open
+   * - R9
+     - Corridor mouths carry 270 to 300 signals on 326 to 404 tracks before
+       straps.
+     - Serious
+     - The west lane's links run east on Metal5 over the east lane's macros;
+       the clock trunk's buffers stay in the north corridor.
+     - First global route, track use at each corridor mouth in runs/. Open
+   * - R10
+     - The unit estimates added up to 34,600 cells at six lanes.
+     - Serious
+     - Estimates corrected to 31,000 cells at six lanes.
+     - Trial synthesis cell count by unit and the lane-count decision in
+       runs/. Open
+   * - R11
+     - The macro read budget used 0.10 ns of setup, where the scan flop needs
+       0.33 ns; enables need 0.31 to 0.97 ns of setup.
+     - Minor
+     - Budget corrected to 1.06 ns; each macro's clock within 0.2 ns of its
+       capture registers.
+     - Routed timing of every macro read path and enable. Open
+   * - R12
+     - The plan's 52% excludes the macros; sign-off's utilisation includes
+       them (about 75%).
+     - Minor
+     - The frozen outline enters the limits as a die-area goal; the
+       floorplan check measures the plan's figure.
+     - Floorplan check script in CI. Open
+   * - R13
+     - Sustained commits cannot stay at one a cycle, because a page drains as
+       261 words.
+     - Minor
+     - The specification states the sustained rate.
+     - Bench run ``sustained`` prints ``commit_sustained_pct``. Open
+   * - R14
+     - The throughput figures were open to an off-by-one and to counting
+       another segment's restore.
+     - Minor
+     - Inclusive cycle counts; the beat rate is measured after the segment's
+       own restore.
+     - Bench runs ``workload`` and ``burst``. Open
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - S1
+     - A 2,400-baud UART candidate is validated only after 2,500 beats, while
+       a fast SPI lane fills its buffer in 2,100. Only open fields were
+       split, so nothing could move.
+     - Serious
+     - A candidate counts as an open field and can be split. A rejected,
+       split candidate is closed by a piece with the framing error flag.
+     - Bench run ``split``; Murphi protocol model. Open
+   * - S2
+     - A split made between segments is undone by the next restore, which
+       brings back the state saved before it.
+     - Serious
+     - Splits fire only while a segment is active, and the restore is never
+       held back by a full buffer, so no split happens between segments.
+     - Bench run ``split``; Murphi protocol model. Open
+   * - S3
+     - After a core reset the first segment restores state saved in the
+       cancelled record, or undefined state after power-up.
+     - Serious
+     - A saved-state mark a lane, cleared by reset and flush; a lane whose
+       mark is clear starts idle.
+     - Bench run ``segments``; Murphi protocol model. Open
+   * - S4
+     - A field opened near the end of a record waits for an idle lane's
+       bound that no later beat will raise, so the flush never completes.
+     - Serious
+     - A flushed lane reports a final bound, and the commit unit treats it
+       as unable to hold anything back until the next record.
+     - Bench run ``flushend``; Murphi protocol model. Open
+   * - S5
+     - A value predicate drops every piece of a split field, although the
+       whole value matches, so the result depends on another lane's traffic.
+     - Serious
+     - Pieces pass every value test; the split tail carries the whole value
+       and is judged on it.
+     - Bench run ``filtersplit``. Open
+   * - S6
+     - A reset of one domain asynchronously clears handshake registers of the
+       other, running domain, corrupting a write in progress.
+     - Serious
+     - Each reset is captured in the other domain by a synchronizer,
+       assertion and release, and applied as a synchronous clear held until
+       both sides are idle.
+     - Bench run ``resets``; sign-off crossings check. Open

@@ -1,0 +1,27 @@
+include = "signoff/asolo_ptb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/asolo_ptb/synth.v"
+def = "build/asolo_ptb/final.def"
+gds = "build/asolo_ptb/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
