@@ -94,7 +94,8 @@ Record input to lanes
      - For each lane ``{select[7:0], clock[7:0], data[7:0]}``, sample ``k``
        in bit ``k``, before inversion
 
-``ptb_record_in`` issues a beat when its head beat is valid, ``enable`` is 1,
+``ptb_record_in`` accepts no beat while ``stop`` (from the sequencer) is 1.
+It issues a beat when its head beat is valid, ``enable`` is 1,
 ``hold`` is 0 and ``room`` is 1. A head beat with ``rec_first`` set is not
 issued until the sequencer has restored the lanes: ``ptb_record_in`` raises
 ``seg_start_req`` (held) and waits for the one-cycle ``seg_start_ack``; it
@@ -266,9 +267,10 @@ sequencer for restore, save and flush.
      - in
      - From ``ptb_record_in``; the save starts after the lanes have processed
        that beat (fixed delay of the lane pipeline)
-   * - ``hold``
+   * - ``hold``, ``stop``
      - out
-     - Stops beat issue: restore, save or flush in progress
+     - ``hold`` stops beat issue (restore, save, or a flush once the record
+       input is idle); ``stop`` stops beat acceptance during a flush
    * - ``restore_*``
      - out
      - Restore bus to every lane
@@ -303,8 +305,10 @@ sequencer for restore, save and flush.
      - out
      - For ``STATUS``
 
-Flush sequence: stop issue (``hold``), wait for ``ptb_record_in`` to be idle
-and the lane pipeline to empty, pulse ``lane_flush``, clear every mark, wait
+Flush sequence: raise ``stop``, which holds ``rec_ready`` at 0 while the beats
+already accepted still issue (with any restore or save they need), wait for
+``ptb_record_in`` to be idle and the lane pipeline to empty, raise ``hold``,
+pulse ``lane_flush``, clear every mark, wait
 for ``drained``, pulse ``tw_flush_req``, wait for ``tw_flush_done``, pulse
 ``record_restart``, release ``hold``, clear ``flush_busy``.
 
