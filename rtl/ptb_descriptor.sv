@@ -13,6 +13,7 @@ module ptb_descriptor #(
   input  logic                 issued_last,
   input  logic                 record_idle,
   output logic                 hold,
+  output logic                 stop,
 
   // Restore bus and saved state
   output logic                 restore_valid,
@@ -368,7 +369,9 @@ module ptb_descriptor #(
   // Stop issue in the cycle of the last beat, before the registered state catches up
   assign hold = issued_last || (seq_state != SEQ_IDLE) || flush_hold;
 
+  // Refuse new beats for the whole flush
   assign flush_busy = (flush_state != FLUSH_IDLE);
+  assign stop = flush_busy;
   assign busy = (seq_state != SEQ_IDLE);
 
   // Track the active segment
