@@ -1,0 +1,89 @@
+// Field filter
+
+module ptb_filter (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            in_valid,
+  input  logic [63:0]     in_data,
+  // Bits 15:9 of each PRED_CTRL word are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8*32-1:0] pred_ctrl,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8*21-1:0] pred_a,
+  input  logic [8*21-1:0] pred_b,
+  input  logic            default_keep,
+  output logic            row_valid,
+  output logic [63:0]     row_data,
+  output logic            pass
+);
+
+  localparam int PREDICATES = 8;
+
+  logic [20:0] value;
+  logic        continuation;
+  logic [2:0]  lane;
+  logic [3:0]  field;
+  logic [7:0]  match;
+  logic [7:0]  match_q;
+  logic [7:0]  keep;
+
+  assign value = in_data[20:0];
+  assign continuation = in_data[21];
+  assign field = in_data[27:24];
+  assign lane = in_data[30:28];
+
+  // Test each predicate
+  // A continuation piece carries only part of its value, so it passes every
+  // value test and the split tail is judged on the whole value.
+  for (genvar p = 0; p < PREDICATES; p++) begin : g_predicate
+    logic        enable;
+    logic        range_test;
+    logic [20:0] a;
+    logic [20:0] b;
+    logic [7:0]  lanes;
+    logic [15:0] fields;
+    logic        masked_hit;
+    logic        range_hit;
+    logic        value_hit;
+
+    assign enable = pred_ctrl[32*p];
+    assign keep[p] = pred_ctrl[32*p+1];
+    assign range_test = pred_ctrl[32*p+2];
+    assign a = pred_a[21*p +: 21];
+    assign b = pred_b[21*p +: 21];
+    assign lanes = {2'b00, pred_ctrl[32*p+3 +: 6]};
+    assign fields = pred_ctrl[32*p+16 +: 16];
+
+    assign masked_hit = ((value ^ b) & a) == 21'd0;
+    assign range_hit = (value >= a) && (value <= b);
+    assign value_hit = continuation || (range_test ? range_hit : masked_hit);
+    assign match[p] = enable && lanes[lane] && fields[field] && value_hit;
+  end
+
+  // Stage 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_data <= in_data;
+    match_q <= match;
+  end
+
+  // Stage 2: lowest-numbered match decides
+  // Keep this cone short: the pass decision needs 0.5 ns of setup slack for a
+  // later OR term on the error flags of row_data.
+  always_comb begin
+    pass = default_keep;
+    for (int p = PREDICATES - 1; p >= 0; p--) begin
+      if (match_q[p]) begin
+        pass = keep[p];
+      end
+    end
+  end
+
+endmodule
