@@ -2,7 +2,7 @@
 
 module ptb_descriptor #(
   parameter int LANES      = 6,
-  parameter int LANE_DELAY = 4
+  parameter int LANE_DELAY = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -49,8 +49,13 @@ module ptb_descriptor #(
   output logic                 busy
 );
 
-  localparam int DELAY_BITS = $clog2(LANE_DELAY + 1);
-  localparam logic [DELAY_BITS-1:0] DELAY_LOAD = DELAY_BITS'(LANE_DELAY - 1);
+  // A lane shows a beat in save_state LANE_DELAY cycles after beat_valid (at least 2).
+  // Its bound turns final about as late after a flush pulse, and the reorder
+  // buffer reports the closing field one cycle after that, so drained is trusted
+  // only from LANE_DELAY + 2 cycles after the pulse.
+  localparam int DELAY_BITS = $clog2(LANE_DELAY + 3);
+  localparam logic [DELAY_BITS-1:0] DELAY_LOAD = DELAY_BITS'(LANE_DELAY - 2);
+  localparam logic [DELAY_BITS-1:0] SETTLE_LOAD = DELAY_BITS'(LANE_DELAY + 2);
   localparam logic [2:0] LAST_LANE = 3'(LANES - 1);
   localparam logic [4:0] SPLIT_GAP = 5'd16;
 
@@ -333,7 +338,7 @@ module ptb_descriptor #(
         FLUSH_PIPE: begin
           if (flush_delay_q == '0) begin
             flush_state <= FLUSH_LANES;
-            flush_delay_q <= DELAY_LOAD;
+            flush_delay_q <= SETTLE_LOAD;
             lane_flush <= 1'b1;
           end else begin
             flush_delay_q <= flush_delay_q - 1'b1;
