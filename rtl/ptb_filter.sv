@@ -26,6 +26,14 @@ module ptb_filter (
   logic [7:0]  match;
   logic [7:0]  match_q;
   logic [7:0]  keep;
+  logic [7:0]  keep_q;
+  logic        default_keep_q;
+  logic [3:0]  pair_any;
+  logic [3:0]  pair_keep;
+  logic [1:0]  quad_any;
+  logic [1:0]  quad_keep;
+  logic        all_any;
+  logic        all_keep;
 
   assign value = in_data[20:0];
   assign continuation = in_data[21];
@@ -61,6 +69,8 @@ module ptb_filter (
   end
 
   // Stage 1
+  // The actions are copied beside the matches, so the pass decision reads
+  // only local registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
@@ -72,18 +82,26 @@ module ptb_filter (
   always_ff @(posedge clk) begin
     row_data <= in_data;
     match_q <= match;
+    keep_q <= keep;
+    default_keep_q <= default_keep;
   end
 
   // Stage 2: lowest-numbered match decides
-  // Keep this cone short: the pass decision needs 0.5 ns of setup slack for a
-  // later OR term on the error flags of row_data.
-  always_comb begin
-    pass = default_keep;
-    for (int p = PREDICATES - 1; p >= 0; p--) begin
-      if (match_q[p]) begin
-        pass = keep[p];
-      end
-    end
+  // Resolve the priority as a tree of pairs to keep this cone short. The pass
+  // decision needs 0.5 ns of setup slack for a later OR term on the error
+  // flags of row_data.
+  for (genvar k = 0; k < 4; k++) begin : g_pair
+    assign pair_any[k] = match_q[2*k] || match_q[2*k+1];
+    assign pair_keep[k] = match_q[2*k] ? keep_q[2*k] : keep_q[2*k+1];
   end
+
+  for (genvar k = 0; k < 2; k++) begin : g_quad
+    assign quad_any[k] = pair_any[2*k] || pair_any[2*k+1];
+    assign quad_keep[k] = pair_any[2*k] ? pair_keep[2*k] : pair_keep[2*k+1];
+  end
+
+  assign all_any = quad_any[0] || quad_any[1];
+  assign all_keep = quad_any[0] ? quad_keep[0] : quad_keep[1];
+  assign pass = all_any ? all_keep : default_keep_q;
 
 endmodule

@@ -53,6 +53,7 @@ module ptb_table_writer (
   logic             flush_wait;
   logic             flush_close;
   logic             end_due;
+  logic [30:0]      rows_upper_next;
 
   // Drain sequencer
   drain_state_t     drain_state;
@@ -175,6 +176,7 @@ module ptb_table_writer (
       end_due <= 1'b0;
       accept <= 1'b0;
       rows <= 32'd0;
+      rows_upper_next <= 31'd1;
       committed <= 32'd0;
     end else begin
       if (|page_close) begin
@@ -197,11 +199,19 @@ module ptb_table_writer (
       accept <= !closed[fill_page] && (!closed[!fill_page] || (page_rows[fill_page] <= ACCEPT_LIMIT));
 
       // Count fields and kept rows of the record
+      // pass toggles the low bit and loads the upper bits from a register
+      // that is one ahead of them, so no carry chain follows the decision.
+      // That register needs one cycle to catch up, and the upper bits move
+      // at most every second row.
       if (record_clear) begin
         rows <= 32'd0;
       end else if (row_valid && pass) begin
-        rows <= rows + 32'd1;
+        rows[0] <= !rows[0];
+        if (rows[0]) begin
+          rows[31:1] <= rows_upper_next;
+        end
       end
+      rows_upper_next <= rows[31:1] + 31'd1;
       if (record_clear) begin
         committed <= 32'd0;
       end else if (row_valid) begin
