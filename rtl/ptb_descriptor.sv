@@ -132,7 +132,16 @@ module ptb_descriptor #(
   assign restore_word_end = (word_q == 3'd5) || ((word_q == 3'd3) && !saved_wide[lane_q]);
   assign restore_last = restore_word_end && (lane_q == LAST_LANE);
   assign save_last = (word_q == 3'd5) && (lane_q == LAST_LANE);
-  assign save_word = save_state[{lane_q, word_q[0], 6'd0} +: 64];
+
+  // Pick the state word to save
+  always_comb begin
+    save_word = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_q == 3'(lane)) begin
+        save_word = word_q[0] ? save_state[lane*128+64 +: 64] : save_state[lane*128 +: 64];
+      end
+    end
+  end
 
   // Sequence restore and save
   always_ff @(posedge clk or negedge rst_n) begin
