@@ -24,9 +24,10 @@ module ptb_table_writer (
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_END = 2'd3;
 
-  // Rows written into a page before accept falls: room for the filter
-  // register, the commit output register and the fields committed under the
-  // current and the next value of accept
+  // Accept falls above this many rows in the open page while the other page
+  // is closed. Four fields may still arrive after it is decided, from the
+  // filter register, the commit output register and the two commits that
+  // the current and the next value of accept allow.
   localparam logic [8:0] ACCEPT_LIMIT = 9'd252;
 
   typedef enum logic [1:0] {
@@ -106,6 +107,8 @@ module ptb_table_writer (
     assign page_read[p] = issue_row && (drain_page == p);
     assign page_enable[p] = page_write[p] || page_read[p];
     assign page_free[p] = page_read[p] && drain_last_row;
+
+    // Read a closed page, write an open one
     assign page_addr[p] = closed[p] ? drain_addr[7:0] : page_rows[p][7:0];
 
     // Close at 256 rows, or at a flush that finds rows in the open page
@@ -221,8 +224,8 @@ module ptb_table_writer (
   end
 
   // Issue one word a cycle while the skid buffer has room
-  // Three words may be in flight behind the buffer, so the count includes
-  // both read pipeline stages.
+  // Words in both read stages are counted with those in the buffer, so that
+  // every issued word finds a slot whatever tbl_ready does.
   assign occupancy = write_pointer - output_tag;
   assign room = ({1'b0, occupancy} + {3'd0, read_valid} + {3'd0, word_valid}) <= 4'd3;
   assign drain_last_row = (drain_addr + 9'd1) == page_rows[drain_page];
