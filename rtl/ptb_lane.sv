@@ -766,10 +766,10 @@ module ptb_lane #(
       if (emit_valid) begin
         write_count <= write_count + 16'd1;
       end
+      bound_final <= final_bound || (mode == MODE_OFF);
       if (!bound_hold) begin
         bound_stamp <= state.field_open ? state.start : position;
         bound_open <= state.field_open;
-        bound_final <= final_bound || (mode == MODE_OFF);
       end
     end
   end

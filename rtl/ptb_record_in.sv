@@ -15,7 +15,7 @@ module ptb_record_in #(
 
   // Control
   input  logic                  enable,
-  input  logic                  flush_busy,
+  input  logic                  stop,
   input  logic                  hold,
   input  logic                  room,
   input  logic [LANES*32-1:0]   lane_cfg,
@@ -145,7 +145,7 @@ module ptb_record_in #(
       rec_ready <= 1'b0;
     end else begin
       rec_ready <= enable
-                && !flush_busy
+                && !stop
                 && !hold
                 && room
                 && ((held_next + {1'b0, rec_ready}) <= 2'd1);
