@@ -24,7 +24,6 @@ module ptb_commit #(
   localparam int SLOTS = 7;
   localparam int LANE_BITS = $clog2(LANES);
 
-  logic [LANES-1:0][31:0]      report_stamp;
   logic [LANES-1:0]            report_open;
   logic [LANES-1:0]            report_final;
   logic [LANES-1:0][15:0]      report_count;
@@ -49,15 +48,15 @@ module ptb_commit #(
   endfunction
 
   // Register the bound reports together
+  // The bound stamp goes straight into the key registers below, so it keeps
+  // the same delay as the flags and the count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      report_stamp <= '0;
       report_open <= '0;
       report_final <= '1;
       report_count <= '0;
       ready <= 1'b0;
     end else begin
-      report_stamp <= bound_stamp;
       report_open <= bound_open;
       report_final <= bound_final;
       report_count <= write_count;
@@ -66,20 +65,24 @@ module ptb_commit #(
   end
 
   // Prefetch FIFOs
+  // The head register of each lane holds the key: the head stamp, or the
+  // bound while the FIFO is empty. The decision then starts at flip-flops.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_fifo
     logic [63:0] slot [SLOTS];
-    logic [2:0]  slot_read;
-    logic [2:0]  slot_write;
+    logic [SLOTS-1:0] slot_read;
+    logic [SLOTS-1:0] slot_write;
     logic [2:0]  count;
     logic [15:0] received;
     logic        valid;
-    logic [63:0] data;
+    logic [31:0] stamp;
+    logic [31:0] payload;
     logic        push;
     logic [63:0] incoming;
     logic        stored;
     logic        head_free;
     logic        refill;
     logic        keep;
+    logic [63:0] oldest_slot;
     logic [63:0] next_data;
 
     assign push = push_valid[lane];
@@ -90,46 +93,69 @@ module ptb_commit #(
     // Refill the head from the storage, or from the push when the storage is empty
     assign refill = head_free && stored;
     assign keep = push && !(head_free && !stored);
-    assign next_data = stored ? slot[slot_read] : incoming;
 
-    // Write every push into the storage
-    // The slot at the write index is always free, and a push that goes
-    // straight to the head leaves the index where it is.
-    always_ff @(posedge clk) begin
-      if (push) begin
-        slot[slot_write] <= incoming;
-      end
-      if (head_free) begin
-        data <= next_data;
+    always_comb begin
+      oldest_slot = '0;
+      for (int index = 0; index < SLOTS; index++) begin
+        oldest_slot = oldest_slot | ({64{slot_read[index]}} & slot[index]);
       end
     end
 
+    assign next_data = stored ? oldest_slot : incoming;
+
+    // Write every push into the storage
+    // The slot at the write pointer is always free, and a push that goes
+    // straight to the head leaves the pointer where it is.
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < SLOTS; index++) begin
+        if (push && slot_write[index]) begin
+          slot[index] <= incoming;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_free) begin
+        payload <= next_data[31:0];
+      end
+    end
+
+    // Load the key from the new head, or from the bound report
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp <= '0;
+      end else if (head_free) begin
+        stamp <= (stored || push) ? next_data[63:32] : bound_stamp[lane*32 +: 32];
+      end
+    end
+
+    // Advance the pointers
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid <= 1'b0;
         count <= 3'd0;
-        slot_read <= 3'd0;
-        slot_write <= 3'd0;
+        slot_read <= SLOTS'(1);
+        slot_write <= SLOTS'(1);
         received <= 16'd0;
       end else begin
         valid <= !head_free || stored || push;
         count <= count + 3'(keep) - 3'(refill);
         if (refill) begin
-          slot_read <= (slot_read == 3'(SLOTS - 1)) ? 3'd0 : slot_read + 3'd1;
+          slot_read <= {slot_read[SLOTS-2:0], slot_read[SLOTS-1]};
         end
         if (keep) begin
-          slot_write <= (slot_write == 3'(SLOTS - 1)) ? 3'd0 : slot_write + 3'd1;
+          slot_write <= {slot_write[SLOTS-2:0], slot_write[SLOTS-1]};
         end
         received <= received + 16'(push);
       end
     end
 
     assign head_valid[lane] = valid;
-    assign head_data[lane] = data;
+    assign head_data[lane] = {stamp, payload};
+    assign key[lane] = stamp;
     assign fifo_full[lane] = valid && (count == 3'(SLOTS));
 
-    // Form the key and the lane state
-    assign key[lane] = valid ? data[63:32] : report_stamp[lane];
+    // Classify the lane
     assign transparent[lane] = !valid && report_final[lane];
     assign blocking[lane] = !valid && (received != report_count[lane]);
   end
@@ -186,7 +212,8 @@ module ptb_commit #(
     end
   end
 
-  // Track the last commit of the record for the checks below
+  // Track the last bound and the last commit for the checks below
+  logic [LANES-1:0][31:0] report_stamp;
   logic                 checking;
   logic [1:0]           restart_delay;
   logic                 last_valid;
@@ -209,12 +236,14 @@ module ptb_commit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checking <= 1'b0;
+      report_stamp <= '0;
       restart_delay <= '0;
       last_valid <= 1'b0;
       last_stamp <= '0;
       last_lane <= '0;
     end else begin
       checking <= 1'b1;
+      report_stamp <= bound_stamp;
       restart_delay <= {restart_delay[0], record_restart};
       if (record_restart) begin
         last_valid <= 1'b0;

@@ -33,7 +33,7 @@ module ptb_rob #(
   // The entry at the write pointer is never read, so an entry is read at the
   // earliest in the cycle after its write.
   assign stored = write_pointer - read_pointer;
-  assign read = (stored != 9'd0) && (credits != 4'd0);
+  assign read = (write_pointer != read_pointer) && (credits != 4'd0);
 
   // Store each field in two macros
   ptb_sram_2p_256x32 u_low (
