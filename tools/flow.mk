@@ -1,0 +1,26 @@
+# Tool commands for the Asolo-PTB flow: gatesyn synthesizes, laypnr lays out, eqcheck proves.
+
+SYNTH_INPUTS := tools/synth.tcl tools/flow.mk
+
+# synthesis
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+CELL_AREAS := $(BUILD)/cell_areas.txt
+
+$(CELL_AREAS): $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	@mkdir -p $(@D)
+	awk '/^ *cell *\(/ { gsub(/[()"]/, " "); cell = $$2 } /^ *area *:/ { gsub(/;/, ""); print cell, $$3 }' $< > $@
+
+$(BUILD)/synth.v: | $(CELL_AREAS)
+
+RUN_SYNTH = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD) SYNTH_FILE_LIST=$(RTL_LIST) \
+  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC="$(FUNC_SDC)" \
+  SYNTH_CELL_AREAS=$(CELL_AREAS) SYNTH_CELL_COUNT=$(BUILD)/synth_cells.txt \
+  gatesyn tools/synth.tcl
+
+# layout: OpenROAD scripts in laypnr
+RUN_LAYOUT = laypnr -exit
+
+# equivalence
+EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(DESIGN)/eqcheck
+RUN_EQCHECK = tools/eqcheck/run.sh $(EQCHECK_DIR) $(DESIGN) $(RTL_LIST) "$(SLOW_LIBS)" $(BUILD)/5_scan_stitch.odb $(BUILD)/stages
