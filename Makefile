@@ -1,0 +1,134 @@
+# Asolo-PTB build
+
+DESIGN  := asolo_ptb
+BUILD   := build/$(DESIGN)
+STAMPS  := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+THREADS ?= 8
+
+# process kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# design sources
+RTL_LIST  := rtl/files.f
+RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
+FLOW_COMMON := flow/settings.tcl
+
+# settings for the layout scripts
+export PLATFORM_DIR TECH_LEF SC_LEF THREADS
+export MACRO_LEFS := $(MACRO_LEFS)
+export LIB_FILES  := $(SLOW_LIBS)
+export SDC_FILE   := $(FUNC_SDC)
+export RESULTS_DIR := $(BUILD)
+export NETLIST    := $(BUILD)/synth.v
+
+# tool commands: RUN_SYNTH, RUN_LAYOUT, RUN_EQCHECK, RUN_SIGNOFF_NETLIST
+-include tools/flow.mk
+-include model/model.mk
+
+.PHONY: all synth floorplan place timing early fpcheck eqcheck ci-flow pictures clean FORCE
+all: place
+
+# Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
+# they change, so a stage is redone for new content and never for a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^) $(1) | sed 's|$(CURDIR)/||'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+ifndef RUN_LAYOUT
+$(error tools/flow.mk is missing: it gives the commands for synthesis and layout)
+endif
+
+# synthesis
+$(STAMPS)/synth.md5: FORCE
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_INPUTS),$(SLOW_LIBS) $(THREADS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(BUILD)
+	$(RUN_SYNTH) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^wns|^tns" $(BUILD)/synth.log || true
+	@cat $(BUILD)/synth_cells.txt
+
+synth: $(BUILD)/synth.v
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(STAMPS)/$(1).md5: FORCE | $(2)
+	$$(call content_stamp,$(2) flow/$(3).tcl $(FLOW_COMMON) $(SDC_FILES),$(MACROS) $(THREADS))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).md5
+	$(RUN_LAYOUT) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
+	@grep -hE "^(floorplan|scan swap|scan stitch|placed timing|pdn|check):|worst slack" $(BUILD)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(BUILD)/synth.v,floorplan))
+$(eval $(call layout_stage,2_scan_swap,$(BUILD)/1_floorplan.odb,scan_swap))
+$(eval $(call layout_stage,3_pdn,$(BUILD)/2_scan_swap.odb,pdn))
+$(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
+$(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place))
+
+floorplan: $(BUILD)/3_pdn.odb
+
+# placed timing and the constraint checks
+$(STAMPS)/timing.md5: FORCE | $(BUILD)/6_detail_place.odb
+	$(call content_stamp,$(BUILD)/6_detail_place.odb flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES),)
+
+$(REPORTS)/6_placed.summary.rpt: $(STAMPS)/timing.md5
+	$(RUN_LAYOUT) flow/timing.tcl > $(BUILD)/timing.log 2>&1 || { tail -30 $(BUILD)/timing.log; exit 1; }
+	@cat $@
+
+$(STAMPS)/constraints.md5: FORCE | $(BUILD)/5_scan_stitch.odb
+	$(call content_stamp,$(BUILD)/5_scan_stitch.odb flow/constraints_check.tcl $(FLOW_COMMON) $(SDC_FILES),)
+
+# A constraint that matches nothing is an error, as is any line of check_setup.
+UNMATCHED := STA-036[0-9]|STA-0471|not found
+$(REPORTS)/constraints.rpt: $(STAMPS)/constraints.md5
+	@mkdir -p $(REPORTS)
+	@rm -f $@
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  log=$(BUILD)/constraints.$$(basename $$sdc .sdc).log; \
+	  CHECK_SDC=$$sdc $(RUN_LAYOUT) flow/constraints_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^check:" $$log; \
+	  if grep -E "$(UNMATCHED)" $$log; then echo "check: $$sdc names objects that do not exist"; exit 1; fi; \
+	done
+	@echo "every mode constrained, every name matched" > $@
+
+place timing: $(REPORTS)/6_placed.summary.rpt
+
+# floorplan check on the placed layout, or on the one given by FPCHECK_DEF
+FPCHECK_DEF ?= $(BUILD)/6_detail_place.def
+fpcheck: $(if $(filter $(BUILD)/%,$(FPCHECK_DEF)),$(patsubst %.def,%.odb,$(FPCHECK_DEF)))
+	FPCHECK_DEF=$(FPCHECK_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/fpcheck.tcl
+
+# early sign-off of the constraints on the placed layout
+early: $(BUILD)/6_detail_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_detail_place.def
+
+# equivalence of the stitched netlist with the RTL
+eqcheck: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
+	$(RUN_EQCHECK)
+
+# everything CI runs: synthesis through global placement and stitching, and the checks
+ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
+	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/5_scan_stitch.def
+	$(MAKE) --no-print-directory eqcheck
+
+# layout pictures
+pictures: $(BUILD)/6_detail_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,21 @@
+# Asolo-PTB detailed placement
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 5_scan_stitch
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# repair slew, load and fanout on the stitched netlist, then setup, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+save_stage 6_detail_place

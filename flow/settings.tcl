@@ -1,0 +1,81 @@
+# Asolo-PTB flow settings
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+  return $::env($name)
+}
+
+set design asolo_ptb
+set results [setting RESULTS_DIR]
+set reports [file join $results reports]
+file mkdir $reports
+
+# outline
+# Standard-cell area at the end of layout: synthesis with scan twins, clock tree, repair and spares.
+set cell_area_estimate 1250000.0
+set target_utilization 0.52
+set aspect_ratio 1.5
+# die margins on the site and row grid
+set margin_x 10.08
+set margin_y 11.34
+
+# macros
+set sram_rob RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_page RM_IHPSG13_1P_256x64_c2_bm_bist
+set corridor_least 80.0
+set page_corridor_height 60.0
+set channel_height 50.0
+set lane_gap 10.08
+set tile_gap 11.34
+set east_strip 20.16
+set halo 5.0
+
+# macro queries: hierarchy patterns on instance names
+set rob_lane_pattern {g_lane\[?(\d+)\]?\.}
+set rob_low_pattern {\.u_\w*(lo|low)\w*\.}
+set rob_high_pattern {\.u_\w*(hi|high)\w*\.}
+set desc_pattern {u_descriptor\.}
+set page0_pattern {u_table_writer\.u_page0\.}
+set page1_pattern {u_table_writer\.u_page1\.}
+
+# placement and routing
+set signal_layers Metal1-Metal5
+set placement_density 0.62
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# scan
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_count 8
+set scan_core_chains 7
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# read the technology, cells, macros and timing views
+proc read_views {} {
+  read_lef [setting TECH_LEF]
+  read_lef [setting SC_LEF]
+  foreach lef [setting MACRO_LEFS] { read_lef $lef }
+  foreach lib [setting LIB_FILES] { read_liberty $lib }
+}
+
+# load a stage database with its timing views and constraints
+proc load_stage {name} {
+  global results
+  read_views
+  read_db [file join $results $name.odb]
+  read_sdc [setting SDC_FILE]
+  source [file join [setting PLATFORM_DIR] setRC.tcl]
+}
+
+proc save_stage {name} {
+  global results
+  write_db [file join $results $name.odb]
+  write_def [file join $results $name.def]
+}
+
+set_thread_count [setting THREADS]
