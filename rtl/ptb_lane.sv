@@ -151,7 +151,7 @@ module ptb_lane #(
     end
   end
 
-  // Transport the beat
+  // Transport the beat, inverted on arrival to keep the inversion out of the state loop
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       transport_valid <= 1'b0;
@@ -161,10 +161,11 @@ module ptb_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    transport_bits <= bits;
+    transport_bits <= bits ^ {{8{select_invert}}, {8{clock_invert}}, {8{data_invert}}};
     transport_stamp <= beat_stamp;
-    transport_stamp_high <= beat_stamp[31:3] + 29'd1;
   end
+
+  assign transport_stamp_high = transport_stamp[31:3] + 29'd1;
 
   // Copy the configuration and layout
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -209,9 +210,9 @@ module ptb_lane #(
   logic [7:0] select_fall;
   logic       in_frame;
 
-  assign data = transport_bits[7:0] ^ {8{data_invert}};
-  assign clock = transport_bits[15:8] ^ {8{clock_invert}};
-  assign select = transport_bits[23:16] ^ {8{select_invert}};
+  assign data = transport_bits[7:0];
+  assign clock = transport_bits[15:8];
+  assign select = transport_bits[23:16];
   assign data_before = {data[6:0], state.prev_data};
   assign clock_before = {clock[6:0], state.prev_clock};
   assign select_before = {select[6:0], state.prev_select};
