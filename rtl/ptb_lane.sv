@@ -706,7 +706,11 @@ module ptb_lane #(
 
   assign save_state = {{(128 - STATE_BITS){1'b0}}, state};
 
-  // Track the position, the final bound and the restore hold
+  // Track the position, the final bound and the restore hold.
+  // The restart applies one cycle after its pulse, because the record input
+  // reloads stamp_next at the pulse. The bound stamp is held from restore
+  // word 0 to the first beat, so the idle state between word 0 and the state
+  // words never shows a younger bound.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
