@@ -93,8 +93,11 @@ I2C (``MODE`` = 3)
    The clock channel is SCL, the data channel SDA. A START (SDA falls while
    SCL is high) opens a frame; a STOP (SDA rises while SCL is high) ends it; a
    repeated START ends the frame and opens a new one at the same sample. Each
-   rising edge of SCL inside a frame gives one bit, SDA at the high sample.
-   Acknowledge bits are ordinary bits: describe them in the frame layout.
+   SCL pulse inside a frame that ends with SCL falling gives one bit, the value
+   of SDA at the pulse's first high sample. The bit is taken at the falling
+   edge (the first low sample), so the SCL pulse that precedes a STOP or a
+   repeated START gives no bit. Acknowledge bits are ordinary bits: describe
+   them in the frame layout.
 
 A lane with ``MODE`` = 0 emits nothing and never holds the commit unit back.
 
@@ -140,8 +143,10 @@ Fields
 
 The first field of a frame opens at the frame's start event: the falling edge
 in UART mode, the first low sample of select in SPI mode, the START in I2C
-mode. Every later field opens at its first bit. The field's start stamp is the
-sample number where it opened.
+mode. Every later field opens at its first bit, at the sample where that bit
+is taken (the high sample of an SPI clock edge, the UART sampling point, the
+falling edge of SCL). The field's start stamp is the sample number where it
+opened.
 
 A field ends, and is emitted, when its last bit is received, with one
 exception: in UART mode the field that holds the last data bit ends at the
