@@ -296,7 +296,7 @@ holds none. Fields not listed read as 0.
    * - 0x008 + i
      - ``LANE_CFG[i]``
      - RW
-     - Lane ``i`` (0 to 5): ``[1:0] MODE`` (0 off, 1 UART, 2 SPI, 3 I2C),
+     - Lane ``i`` (0 to 3): ``[1:0] MODE`` (0 off, 1 UART, 2 SPI, 3 I2C),
        ``[5:2] DATA_CH``, ``[9:6] CLOCK_CH``, ``[13:10] SELECT_CH``, ``[14]
        DATA_INV``, ``[15] CLOCK_INV``, ``[16] SELECT_INV``, ``[20:17]
        CHAR_BITS`` (UART character length less one, 4 to 15), ``[22:21]
@@ -310,7 +310,8 @@ holds none. Fields not listed read as 0.
      - RW
      - Predicate ``p`` (0 to 7): ``[0] ENABLE``, ``[1] KEEP`` (action when it
        matches: 1 keep, 0 drop), ``[2] RANGE`` (0 masked value, 1 range),
-       ``[8:3] LANES`` (bit ``i`` selects lane ``i``), ``[31:16] FIELDS`` (bit
+       ``[8:3] LANES`` (bit ``i`` selects lane ``i``; bits 4 and 5 select
+       nothing), ``[31:16] FIELDS`` (bit
        ``f`` selects field index ``f``)
    * - 0x021 + 4p
      - ``PRED_A[p]``
@@ -362,7 +363,7 @@ Descriptor SRAM
 The descriptor SRAM holds 256 words of 64 bits. Lane ``i`` owns words ``8i`` to
 ``8i+7``: words ``8i`` to ``8i+3`` hold its frame layout (descriptor ``4w+k`` in
 bits ``[16k+15:16k]`` of word ``8i+w``), words ``8i+4`` and ``8i+5`` its saved
-decode state, and words ``8i+6`` and ``8i+7`` are free. Words 48 to 255 are free
+decode state, and words ``8i+6`` and ``8i+7`` are free. Words 32 to 255 are free
 for software. The saved state has no format that software may rely on.
 
 Software and the lanes' save and restore meet on the SRAM's one port:

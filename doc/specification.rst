@@ -3,16 +3,16 @@ Asolo-PTB specification
 
 Asolo-PTB decodes serial buses from oscilloscope records that have already been
 captured, and writes a table of the decoded fields. The memory controller
-streams a record in as 128-bit beats of eight samples of 16 logic channels. Six
+streams a record in as 128-bit beats of eight samples of 16 logic channels. Four
 decoder lanes see every beat. Each lane frames the fields of one bus and writes
 them, stamped with their start sample, into its own reorder buffer. The commit
-unit merges the six buffers into start-stamp order, the filter keeps or drops
+unit merges the four buffers into start-stamp order, the filter keeps or drops
 each field, and the table writer drains rows, page headers and index entries to
 the memory controller. Software configures the block through a 32-bit register
 port on its own clock.
 
 The block is one flat level, ``asolo_ptb``, in IHP SG13G2. It runs at 137.5 MHz
-and holds 15 SRAM macros. The ports and registers are in the interface
+and holds 11 SRAM macros. The ports and registers are in the interface
 description; this page gives the behaviour behind them, the pipeline, the
 floorplan and the clocking.
 
@@ -46,7 +46,7 @@ Sizes and parameters
    * - Item
      - Value
    * - Lanes (``LANES``)
-     - 6 (the RTL allows 4 to 6)
+     - 4 (the RTL allows 4 to 6; see Lane count)
    * - Samples a beat, channels
      - 8, 16
    * - Reorder buffer
@@ -61,6 +61,15 @@ Sizes and parameters
      - 32 bits, serial-number comparison
    * - Age limit of a pending field
      - 2^30 samples
+
+Lane count
+----------
+
+The RTL takes ``LANES`` from 4 to 6 and was first synthesized at six lanes. The
+rule for the lane count is to come nearest the planned 31,000 cells. The trial
+synthesis gave 61,687 cells at six lanes, 53,528 at five and 45,126 at four,
+so the block has four lanes and 11 SRAMs. The commit rate of one field a cycle
+does not depend on the lane count. The run records give the counts by unit.
 
 Lanes
 -----
@@ -194,9 +203,9 @@ are not transparent, ties going to the lower lane. If that lane's FIFO holds
 the key, and no lane is blocking, the head is committed and popped. Otherwise
 nothing commits in that cycle.
 
-The decision reads only registers beside it: the six heads, the six bounds with
-their counts, and the output stage's ready. Fifteen stamp comparisons run in
-parallel.
+The decision reads only registers beside it: the heads, the bounds with their
+counts, and the table writer's ``accept``. One stamp comparison for each pair of
+lanes (six at four lanes, fifteen at six) runs in parallel.
 
 Splits
 ~~~~~~
@@ -254,12 +263,12 @@ Each lane has a saved-state mark, cleared by ``rst_n`` and by a flush, and set
 when a save of that lane completes. When the record input accepts a beat with
 ``rec_first`` set, it holds the beat and restores every lane: it reads the
 lane's four layout words and, if the mark is set, its two state words. A lane
-whose mark is clear starts the segment idle. The restore reads 36 words and
-holds the record input for at most 48 cycles. The restore is never held back by
+whose mark is clear starts the segment idle. The restore reads at most 24 words
+and holds the record input for at most 48 cycles. The restore is never held back by
 a full reorder buffer.
 
 After the lanes have processed a beat with ``rec_last`` set, every lane writes
-its two state words, and its mark is set. The save takes 12 writes, and the
+its two state words, and its mark is set. The save takes 8 writes, and the
 record input accepts no beat until it is complete.
 
 Flush and record start

@@ -4,7 +4,8 @@ Asolo-PTB units
 This page gives the units of the RTL, the signals between them and their cycle
 timing. Every unit runs on ``clk`` unless stated, and every unit output listed
 here comes from a register unless it is marked *comb*. Vectors that carry one
-entry a lane are packed with lane 0 in the low bits. ``LANES`` is 6.
+entry a lane are packed with lane 0 in the low bits. ``LANES`` is 4 (the RTL
+takes 4 to 6).
 
 Hierarchy
 ---------

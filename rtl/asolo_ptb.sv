@@ -1,7 +1,7 @@
 // Asolo-PTB top
 
 module asolo_ptb #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
