@@ -36,7 +36,7 @@ export NETLIST    := $(BUILD)/synth.v
 -include tools/flow.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan place timing early fpcheck eqcheck ci-flow pictures clean FORCE
+.PHONY: all synth floorplan place timing early fpcheck eqcheck ci-flow clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -125,10 +125,6 @@ eqcheck: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
 ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/5_scan_stitch.def
 	$(MAKE) --no-print-directory eqcheck
-
-# layout pictures
-pictures: $(BUILD)/6_detail_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)

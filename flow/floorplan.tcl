@@ -53,18 +53,23 @@ set page_height [expr {[$page_master getHeight] / double($dbu)}]
 set macro_area [expr {[llength $rob_macros] * $rob_width * $rob_height + [llength $page_macros] * $page_width * $page_height}]
 
 # outline: core area from the cell area at the target utilization, height at the aspect ratio
-# Height beyond the least macro stack widens the three corridors, where the lanes sit.
+# Height beyond the least macro stack first widens the corridors, where the lanes sit, up to
+# corridor_most; the rest widens the channel above the south band into a logic band.
+set tile_rows [expr {([llength $lanes] + 1) / 2}]
 set core_area [expr {$cell_area_estimate / $target_utilization + $macro_area}]
 set target_height [expr {sqrt($core_area / $aspect_ratio)}]
 set south_band [snap [expr {2 * $page_height + $page_corridor_height}] $row_height]
-set stack_least [expr {$south_band + $channel_height + 3 * (2 * $rob_height + $corridor_least) + 2 * $tile_gap}]
-set corridor_height [expr {$corridor_least + max(0.0, ($target_height - $stack_least) / 3.0)}]
+set stack_least [expr {$south_band + $channel_height + $tile_rows * (2 * $rob_height + $corridor_least) + ($tile_rows - 1) * $tile_gap}]
+set spare [expr {max(0.0, $target_height - $stack_least)}]
+set corridor_height [expr {min($corridor_most, $corridor_least + $spare / $tile_rows)}]
+set channel_height [expr {$channel_height + $spare - $tile_rows * ($corridor_height - $corridor_least)}]
 set tile_height [snap [expr {2 * $rob_height + $corridor_height}] $row_height]
 set reorder_base [snap [expr {$south_band + $channel_height}] $row_height]
-set core_height [snap [expr {$reorder_base + 3 * $tile_height + 2 * $tile_gap}] $row_height]
+set core_height [snap [expr {$reorder_base + $tile_rows * $tile_height + ($tile_rows - 1) * $tile_gap}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
-puts [format "floorplan: core %.2f x %.2f um, corridors %.2f um, macros %.0f um2, cells %.0f um2 at %.0f%%" \
-  $core_width $core_height [expr {$tile_height - 2 * $rob_height}] $macro_area $cell_area_estimate \
+puts [format "floorplan: core %.2f x %.2f um, %d tile rows, corridors %.2f um, channel %.2f um" \
+  $core_width $core_height $tile_rows [expr {$tile_height - 2 * $rob_height}] [expr {$reorder_base - $south_band}]]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2 at %.0f%%" $macro_area $cell_area_estimate \
   [expr {100 * $target_utilization}]]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -100,7 +105,7 @@ foreach lane $lanes {
   set tile_row [expr {$lane / 2}]
   set column [expr {$lane % 2}]
   set x [expr {$column * [snap [expr {$rob_width + $lane_gap}] $site_width]}]
-  set y [expr {$reorder_base + (2 - $tile_row) * ($tile_height + $tile_gap)}]
+  set y [expr {$reorder_base + ($tile_rows - 1 - $tile_row) * ($tile_height + $tile_gap)}]
   put_macro $high $x $y MX
   put_macro $low $x [expr {$y + $tile_height - $rob_height}] R0
 }
@@ -132,8 +137,8 @@ proc block_area {x1 y1 x2 y2} {
 # between the two lanes of each tile row
 block_area $rob_width $reorder_base [expr {$reorder_width - $rob_width}] $core_height
 # between tile rows, where the macros stand back to back
-foreach tile_row {0 1} {
-  set top [expr {$reorder_base + (2 - $tile_row) * ($tile_height + $tile_gap)}]
+for {set tile_row 0} {$tile_row < $tile_rows - 1} {incr tile_row} {
+  set top [expr {$reorder_base + ($tile_rows - 1 - $tile_row) * ($tile_height + $tile_gap)}]
   block_area 0 [expr {$top - $tile_gap}] $reorder_width $top
 }
 # east of the page buffers, kept for the table pins' wires

@@ -12,7 +12,7 @@ file mkdir $reports
 
 # outline
 # Standard-cell area at the end of layout: synthesis with scan twins, clock tree, repair and spares.
-set cell_area_estimate 1250000.0
+set cell_area_estimate 910000.0
 set target_utilization 0.52
 set aspect_ratio 1.5
 # die margins on the site and row grid
@@ -23,6 +23,7 @@ set margin_y 11.34
 set sram_rob RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_page RM_IHPSG13_1P_256x64_c2_bm_bist
 set corridor_least 80.0
+set corridor_most 140.0
 set page_corridor_height 60.0
 set channel_height 50.0
 set lane_gap 10.08

@@ -83,7 +83,14 @@ proc box {inst} {
 }
 
 puts "fpcheck: macros"
-check macro_count [expr {[llength $macros] == 15}] "[llength $macros] macros"
+set lanes {}
+foreach inst $macros {
+  if {[regexp $rob_lane_pattern [plain_name $inst] -> lane] && $lane ni $lanes} { lappend lanes $lane }
+}
+set lanes [lsort -integer $lanes]
+set lane_count [llength $lanes]
+check macro_count [expr {$lane_count >= 4 && $lane_count <= 6 && [lindex $lanes end] == $lane_count - 1 && \
+  [llength $macros] == 2 * $lane_count + 3}] "[llength $macros] macros, lanes $lanes"
 
 # legal: inside the core, on the grid, fixed, no overlaps
 set illegal {}
@@ -105,7 +112,7 @@ check macro_legal [expr {![llength $illegal]}] [expr {[llength $illegal] ? [join
 set problems {}
 set reorder_east 0.0
 set tiles {}
-for {set lane 0} {$lane < 6} {incr lane} {
+foreach lane $lanes {
   set prefix "g_lane\\\[?$lane\\\]?\\."
   set low [find $sram_rob "$prefix.*$rob_low_pattern"]
   set high [find $sram_rob "$prefix.*$rob_high_pattern"]
@@ -130,13 +137,14 @@ foreach {west east} {0 1 2 3 4 5} {
   if {!($wx < $ex) || abs($wy - $ey) > 0.01} { lappend problems "lanes $west and $east are not one tile row, west to east" }
 }
 foreach {north south} {0 2 2 4} {
+  if {$south >= $lane_count} continue
   if {[dict exists $tiles $north] && [dict exists $tiles $south] && !([lindex [dict get $tiles $north] 1] > [lindex [dict get $tiles $south] 1])} {
     lappend problems "lane $north is not north of lane $south"
   }
 }
 if {$reorder_east > 1430.0} { lappend problems [format "reorder block reaches %.1f um east" $reorder_east] }
 check reorder_block [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : \
-  [format "6 lanes in 3 tile rows, west %.1f um, corridors R0 over MX" $reorder_east]}]
+  [format "%d lanes in %d tile rows, west %.1f um, corridors R0 over MX" $lane_count [expr {($lane_count + 1) / 2}] $reorder_east]}]
 
 # south band: descriptor southwest, page buffers southeast face to face
 set problems {}
@@ -188,7 +196,7 @@ foreach row [$block getRows] {
 }
 check halo_rows [expr {$intruders == 0}] "$intruders rows within $halo um of a macro"
 set blockages [llength [$block getBlockages]]
-check blockages [expr {$blockages >= 4}] "$blockages placement blockages"
+check blockages [expr {$blockages >= 1 + ($lane_count + 1) / 2}] "$blockages placement blockages"
 
 # pins
 puts "fpcheck: pins"
