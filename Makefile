@@ -5,6 +5,7 @@ BUILD   := build/$(DESIGN)
 STAMPS  := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 # process kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -36,7 +37,7 @@ export NETLIST    := $(BUILD)/synth.v
 -include tools/flow.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan place timing early fpcheck eqcheck ci-flow clean FORCE
+.PHONY: all synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -125,6 +126,11 @@ eqcheck: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
 ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/5_scan_stitch.def
 	$(MAKE) --no-print-directory eqcheck
+
+# layout picture for the README
+PICTURE_DEF ?= $(BUILD)/6_detail_place.def
+picture: $(PICTURE_DEF)
+	$(PYTHON_EXE) scripts/picture.py $(PICTURE_DEF) doc/asolo_ptb_layout.png
 
 clean:
 	rm -rf $(BUILD)

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/asolo_ptb/synth.v"
-def = "build/asolo_ptb/final.def"
+def = "build/asolo_ptb/6_detail_place.def"
 gds = "build/asolo_ptb/final.gds"
 
 [[macro]]
@@ -25,3 +25,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Scan ports in functional mode: scan_en and test_mode are held at 0, so the
+# chains are idle, but the ports still carry the core's input and output budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
