@@ -162,7 +162,8 @@ module ptb_commit #(
 
   // Compare every pair of keys
   // Lane a precedes lane b when b's key is not older than a's, with ties
-  // going to the lower lane. All fifteen subtractions run side by side.
+  // going to the lower lane. The subtractions (fifteen at six lanes) run side
+  // by side.
   for (genvar first = 0; first < LANES; first++) begin : g_first
     assign precedes[first][first] = 1'b1;
     for (genvar second = first + 1; second < LANES; second++) begin : g_second
