@@ -37,7 +37,7 @@ export NETLIST    := $(BUILD)/synth.v
 -include tools/flow.mk
 -include model/model.mk
 
-.PHONY: all synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE
+.PHONY: all ci synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -126,6 +126,14 @@ eqcheck: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
 ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/5_scan_stitch.def
 	$(MAKE) --no-print-directory eqcheck
+
+# the README's test command: bench and design checks, the flow through global
+# placement with its checks, and early sign-off of the stitched layout
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+ci:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
 
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/6_detail_place.def
