@@ -24,3 +24,9 @@ RUN_LAYOUT = laypnr -exit
 # equivalence
 EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(DESIGN)/eqcheck
 RUN_EQCHECK = tools/eqcheck/run.sh $(EQCHECK_DIR) $(DESIGN) $(RTL_LIST) "$(SLOW_LIBS)" $(BUILD)/5_scan_stitch.odb $(BUILD)/stages
+
+# simulation: four states, the SRAM models in their functional form, no timing
+RUN_SIM = poppy sim +define+FUNCTIONAL -nospecify --seed 1 $(CELL_MODELS) $(SRAM_MODELS)
+RUN_SCAN_SHIFT = $(RUN_SIM) --top scan_shift_tb $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(SCAN_COUNTS) +flops=$(SCAN_FLOPS)
+RUN_XCHECK = $(RUN_SIM) --top xcheck_tb -f $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv
+RUN_XCHECK_NETLIST = $(RUN_SIM) --top xcheck_tb $(SCAN_NETLIST) tests/xcheck/xcheck_tb.sv
