@@ -135,6 +135,27 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
 
+# scan flush on the netlist of a stitched layout, against the chain lengths that stitching reported
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_DATABASE ?= $(BUILD)/5_scan_stitch.odb
+SCAN_NETLIST ?= $(BUILD)/sim/$(notdir $(SCAN_DATABASE:.odb=.v))
+SCAN_COUNTS = $(shell sed -n 's/^scan stitch: chain \([0-9]*\) on [a-z_]* *\([0-9]*\) registers.*/+length\1=\2/p' $(BUILD)/5_scan_stitch.log)
+SCAN_FLOPS = $(shell grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST))
+
+$(BUILD)/sim/%.v: $(BUILD)/%.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DATABASE=$< SCAN_NETLIST=$@ $(RUN_LAYOUT) tests/scan/write_netlist.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(BUILD)/sim
+	set -o pipefail; $(RUN_SCAN_SHIFT) 2>&1 | tee $(BUILD)/sim/scan_shift.log
+	@grep -q "^scan: every chain shifts" $(BUILD)/sim/scan_shift.log
+
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/6_detail_place.def
 picture: $(PICTURE_DEF)
