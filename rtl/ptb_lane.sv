@@ -45,6 +45,7 @@ module ptb_lane #(
   localparam logic [1:0] MODE_OFF = 2'd0;
   localparam logic [1:0] MODE_UART = 2'd1;
   localparam logic [1:0] MODE_SPI = 2'd2;
+  localparam logic [1:0] MODE_I2C = 2'd3;
 
   localparam logic [2:0] PHASE_IDLE = 3'd0;
   localparam logic [2:0] PHASE_FRAME = 3'd1;
@@ -52,8 +53,13 @@ module ptb_lane #(
   localparam logic [2:0] PHASE_PARITY = 3'd3;
   localparam logic [2:0] PHASE_STOP = 3'd4;
 
-  // Decode state, saved and restored as words 4 and 5
+  // Decode state, saved and restored as words 4 and 5. The 106 bits fill
+  // word 4 from start_base up and word 5 up to pulse_valid at bit 105.
+  // The start stamp is kept as a base and a sample offset, and the two are
+  // added only on the way out, to keep that sum out of the state loop.
   typedef struct packed {
+    logic        pulse_valid;
+    logic        pulse_data;
     logic        prev_select;
     logic        prev_clock;
     logic        prev_data;
@@ -68,11 +74,13 @@ module ptb_lane #(
     logic [3:0]  desc_index;
     logic [4:0]  bit_count;
     logic [20:0] value;
-    logic [31:0] start;
+    logic [2:0]  start_offset;
+    logic [31:0] start_base;
   } lane_state_t;
 
   typedef struct packed {
-    logic [31:0] stamp;
+    logic [31:0] stamp_base;
+    logic [2:0]  stamp_offset;
     logic        split_tail;
     logic [3:0]  index;
     logic        framing;
@@ -100,7 +108,6 @@ module ptb_lane #(
   logic        transport_valid;
   logic [23:0] transport_bits;
   logic [31:0] transport_stamp;
-  logic [28:0] transport_stamp_high;
 
   logic [1:0]   mode;
   logic         data_invert;
@@ -165,8 +172,6 @@ module ptb_lane #(
     transport_stamp <= beat_stamp;
   end
 
-  assign transport_stamp_high = transport_stamp[31:3] + 29'd1;
-
   // Copy the configuration and layout
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,6 +211,7 @@ module ptb_lane #(
   logic [7:0] data_fall;
   logic [7:0] data_rise;
   logic [7:0] clock_rise;
+  logic [7:0] clock_fall;
   logic [7:0] clock_high;
   logic [7:0] select_fall;
   logic       in_frame;
@@ -220,6 +226,7 @@ module ptb_lane #(
   assign data_fall = data_before & ~data;
   assign data_rise = data & ~data_before;
   assign clock_rise = clock & ~clock_before;
+  assign clock_fall = clock_before & ~clock;
   assign clock_high = clock & clock_before;
   assign select_fall = select_before & ~select;
   assign in_frame = (state.phase != PHASE_IDLE);
@@ -240,6 +247,13 @@ module ptb_lane #(
     end
   endfunction
 
+  function automatic logic [7:0] any_above(input logic [7:0] mask);
+    any_above[7] = 1'b0;
+    for (int k = 6; k >= 0; k--) begin
+      any_above[k] = any_above[k+1] || mask[k+1];
+    end
+  endfunction
+
   function automatic logic [4:0] field_length(input logic [4:0] length);
     if (length == 5'd0) begin
       field_length = 5'd1;
@@ -254,6 +268,7 @@ module ptb_lane #(
   logic [7:0] i2c_start;
   logic [7:0] i2c_stop;
   logic [7:0] frame_mask;
+  logic [7:0] frame_below;
   logic [7:0] bit_mask;
   logic       frame_found;
   logic [2:0] frame_index;
@@ -277,7 +292,57 @@ module ptb_lane #(
 
   assign frame_found = (frame_mask != 8'd0);
   assign frame_index = first_index(frame_mask);
+  assign frame_below = any_below(frame_mask);
   assign i2c_event_start = i2c_start[frame_index];
+
+  // I2C bits: an SCL pulse that rose inside the frame, with no START or STOP
+  // while it was high, gives its bit at the falling edge
+  logic [7:0] rise_below;
+  logic [7:0] rise_after_event;
+  logic [7:0] i2c_bits;
+  logic [8:0] pulse_value;
+  logic       pulse_in_event;
+  logic       pulse_valid_next;
+
+  assign rise_below = any_below(clock_rise);
+  assign rise_after_event = any_below(clock_rise & frame_below);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (frame_below[k]) begin
+        i2c_bits[k] = clock_fall[k] && i2c_event_start && rise_after_event[k];
+      end else begin
+        i2c_bits[k] = clock_fall[k] && in_frame && (rise_below[k] || state.pulse_valid);
+      end
+    end
+  end
+
+  function automatic logic [8:0] carry_value(
+    input logic       first,
+    input logic [7:0] rise,
+    input logic [7:0] value
+  );
+    carry_value[0] = first;
+    for (int k = 0; k < 8; k++) begin
+      carry_value[k+1] = rise[k] ? value[k] : carry_value[k];
+    end
+  endfunction
+
+  // Carry SDA from each rising edge of SCL
+  assign pulse_value = carry_value(state.pulse_data, clock_rise, data);
+
+  // Hand a pulse still high at the end of the beat to the next beat
+  assign pulse_in_event = ((frame_mask & ~any_above(clock_rise)) != 8'd0);
+
+  always_comb begin
+    if (!clock[7] || pulse_in_event) begin
+      pulse_valid_next = 1'b0;
+    end else if (clock_rise != 8'd0) begin
+      pulse_valid_next = frame_found ? i2c_event_start : in_frame;
+    end else begin
+      pulse_valid_next = state.pulse_valid;
+    end
+  end
 
   always_comb begin
     if (mode == MODE_SPI) begin
@@ -291,9 +356,7 @@ module ptb_lane #(
     end else begin
       frame_opens = i2c_event_start;
       frame_closes = in_frame;
-      for (int k = 0; k < 8; k++) begin
-        bit_mask[k] = clock_rise[k] && (any_below(frame_mask)[k] ? i2c_event_start : in_frame);
-      end
+      bit_mask = i2c_bits;
     end
   end
 
@@ -309,11 +372,28 @@ module ptb_lane #(
   logic [7:0]  uart_edges;
   logic        uart_edge_found;
   logic [2:0]  uart_edge_index;
-  logic [16:0] uart_check;
+  logic [13:0] half_high;
+  logic [13:0] half_high_less;
+  logic [13:0] period_high;
+  logic [13:0] period_high_less;
+  logic [3:0]  uart_check;
   logic        uart_check_in_beat;
   logic        uart_check_value;
+  logic [16:0] uart_check_point;
   logic [16:0] uart_next_point;
   logic [16:0] uart_late_check;
+
+  // Add a sample index to a count of whole beats and a remainder, less one beat
+  function automatic logic [16:0] point_after(
+    input logic [2:0]  index,
+    input logic [2:0]  low,
+    input logic [13:0] high,
+    input logic [13:0] high_less
+  );
+    logic [3:0] sum;
+    sum = {1'b0, index} + {1'b0, low};
+    point_after = {(sum[3] ? high : high_less), sum[2:0]};
+  endfunction
 
   assign uart_point = in_frame && (state.countdown[16:3] == 14'd0);
   assign uart_index = state.countdown[2:0];
@@ -328,14 +408,25 @@ module ptb_lane #(
   assign uart_edges = in_frame ? (data_fall & uart_after) : data_fall;
   assign uart_edge_found = (uart_edges != 8'd0);
   assign uart_edge_index = first_index(uart_edges);
-  assign uart_check = {14'd0, uart_edge_index} + {2'd0, period[15:1]};
-  assign uart_check_in_beat = (uart_check[16:3] == 14'd0);
+
+  // Prepare both beat counts of the half period and the period from the
+  // configuration, so the late sample index only adds three bits and selects
+  assign half_high = {2'd0, period[15:4]};
+  assign half_high_less = half_high - 14'd1;
+  assign period_high = {1'b0, period[15:3]};
+  assign period_high_less = period_high - 14'd1;
+
+  assign uart_check = {1'b0, uart_edge_index} + {1'b0, period[3:1]};
+  assign uart_check_in_beat = !uart_check[3] && (period[15:4] == 12'd0);
   assign uart_check_value = data[uart_check[2:0]];
-  assign uart_next_point = {14'd0, uart_index} + {1'b0, period} - 17'd8;
+  assign uart_check_point = point_after(uart_check[2:0], period[2:0], period_high, period_high_less);
+  assign uart_next_point = point_after(uart_index, period[2:0], period_high, period_high_less);
 
   // A start edge found after a stop bit in the same beat cannot be checked
   // within that beat, so its check moves to the first sample of the next one.
-  assign uart_late_check = uart_check_in_beat ? 17'd0 : (uart_check - 17'd8);
+  assign uart_late_check = uart_check_in_beat
+                         ? 17'd0
+                         : point_after(uart_edge_index, period[3:1], half_high, half_high_less);
 
   // ---------------------------------------------------------------------
   // Add one bit to the open field
@@ -345,14 +436,16 @@ module ptb_lane #(
   logic        engine_bit;
   logic        engine_hold;
   logic [11:0] desc_current;
-  logic [11:0] engine_desc;
-  logic [4:0]  engine_length;
+  logic [11:5] engine_desc;
   logic [4:0]  current_length;
+  logic        first_single;
+  logic        current_full;
   logic [3:0]  engine_desc_index;
   logic [4:0]  engine_count;
   logic [20:0] engine_value;
   logic [7:0]  engine_crc;
-  logic [31:0] engine_start;
+  logic [31:0] engine_base;
+  logic [2:0]  engine_offset;
   logic        engine_tail;
   logic [20:0] engine_value_next;
   logic [4:0]  engine_count_next;
@@ -360,33 +453,31 @@ module ptb_lane #(
   logic        engine_emit;
   lane_state_t engine_state;
   emission_t   engine_emission;
+  logic [2:0]  frame_offset;
 
-  logic [31:0] frame_stamp;
-  logic [31:0] bit_stamp;
-
-  function automatic logic [31:0] sample_stamp(
-    input logic [31:0] stamp,
-    input logic [28:0] stamp_high,
-    input logic [2:0]  index
-  );
-    logic [3:0] low;
-    low = {1'b0, stamp[2:0]} + {1'b0, index};
-    sample_stamp = {(low[3] ? stamp_high : stamp[31:3]), low[2:0]};
-  endfunction
-
-  assign frame_stamp = sample_stamp(transport_stamp, transport_stamp_high,
-                                    (mode == MODE_UART) ? uart_edge_index : frame_index);
-  assign bit_stamp = sample_stamp(transport_stamp, transport_stamp_high, engine_index);
+  assign frame_offset = (mode == MODE_UART) ? uart_edge_index : frame_index;
 
   assign engine_fresh = (mode != MODE_UART) && frame_found && frame_opens && !bit_first;
   assign engine_index = (mode == MODE_UART) ? uart_index : bit_index;
-  assign engine_bit = (mode == MODE_UART) ? uart_value : data[bit_index];
   assign engine_hold = (mode == MODE_UART) && (state.char_index == char_bits);
 
+  always_comb begin
+    if (mode == MODE_UART) begin
+      engine_bit = uart_value;
+    end else if (mode == MODE_I2C) begin
+      engine_bit = pulse_value[{1'b0, bit_index}];
+    end else begin
+      engine_bit = data[bit_index];
+    end
+  end
+
   assign desc_current = layout[state.desc_index*16 +: 12];
-  assign engine_desc = engine_fresh ? layout[11:0] : desc_current;
-  assign engine_length = field_length(engine_desc[4:0]);
+  assign engine_desc = engine_fresh ? layout[11:5] : desc_current[11:5];
   assign current_length = field_length(desc_current[4:0]);
+
+  // Judge the end of the field from the state alone, so the bit only selects
+  assign first_single = (layout[4:0] <= 5'd1);
+  assign current_full = ((state.bit_count + 5'd1) >= current_length);
 
   assign engine_desc_index = engine_fresh ? 4'd0 : state.desc_index;
   assign engine_count = engine_fresh ? 5'd0 : state.bit_count;
@@ -396,11 +487,14 @@ module ptb_lane #(
 
   always_comb begin
     if (engine_fresh) begin
-      engine_start = frame_stamp;
+      engine_base = transport_stamp;
+      engine_offset = frame_offset;
     end else if (state.field_open) begin
-      engine_start = state.start;
+      engine_base = state.start_base;
+      engine_offset = state.start_offset;
     end else begin
-      engine_start = bit_stamp;
+      engine_base = transport_stamp;
+      engine_offset = engine_index;
     end
   end
 
@@ -423,7 +517,7 @@ module ptb_lane #(
     end
   end
 
-  assign engine_emit = (engine_count_next >= engine_length) && !engine_hold;
+  assign engine_emit = (engine_fresh ? first_single : current_full) && !engine_hold;
 
   always_comb begin
     engine_state = state;
@@ -448,13 +542,15 @@ module ptb_lane #(
       engine_state.split_tail = engine_tail;
       engine_state.crc = engine_crc_next;
       engine_state.desc_index = engine_desc_index;
-      engine_state.start = engine_start;
+      engine_state.start_base = engine_base;
+      engine_state.start_offset = engine_offset;
     end
   end
 
   always_comb begin
     engine_emission = '0;
-    engine_emission.stamp = engine_start;
+    engine_emission.stamp_base = engine_base;
+    engine_emission.stamp_offset = engine_offset;
     engine_emission.split_tail = engine_tail;
     engine_emission.index = engine_desc_index;
     engine_emission.crc_check = engine_desc[6];
@@ -473,11 +569,14 @@ module ptb_lane #(
   lane_state_t middle_state;
   logic        drop_bit;
 
-  assign age = transport_stamp - state.start;
-  assign aged = state.field_open && (age >= 32'h4000_0000);
+  // Compare the age against 2^30 plus the start offset, to avoid adding the offset first
+  assign age = transport_stamp - state.start_base;
+  assign aged = state.field_open
+             && (age[31] || (age[30] && ((age[29:3] != 27'd0) || (age[2:0] >= state.start_offset))));
 
   function automatic emission_t close_field(
-    input logic [31:0] start,
+    input logic [31:0] start_base,
+    input logic [2:0]  start_offset,
     input logic        split_tail,
     input logic [3:0]  desc_index,
     input logic [4:0]  bit_count,
@@ -487,7 +586,8 @@ module ptb_lane #(
     input logic        crc_check
   );
     close_field = '0;
-    close_field.stamp = start;
+    close_field.stamp_base = start_base;
+    close_field.stamp_offset = start_offset;
     close_field.split_tail = split_tail;
     close_field.index = desc_index;
     close_field.framing = (bit_count < length);
@@ -505,6 +605,7 @@ module ptb_lane #(
     closed_state.bit_count = '0;
     closed_state.value = '0;
     closed_state.crc = '0;
+    closed_state.pulse_valid = 1'b0;
     closed_state.prev_data = data[7];
     closed_state.prev_clock = clock[7];
     closed_state.prev_select = select[7];
@@ -514,7 +615,8 @@ module ptb_lane #(
     fresh_state = closed_state;
     fresh_state.phase = PHASE_FRAME;
     fresh_state.field_open = 1'b1;
-    fresh_state.start = frame_stamp;
+    fresh_state.start_base = transport_stamp;
+    fresh_state.start_offset = frame_offset;
   end
 
   assign drop_bit = !bit_first
@@ -543,8 +645,9 @@ module ptb_lane #(
   always_comb begin
     state_next = state;
     emit_next_valid = 1'b0;
-    emit_next = close_field(state.start, state.split_tail, state.desc_index, state.bit_count,
-                            state.crc, state.value, current_length, desc_current[6]);
+    emit_next = close_field(state.start_base, state.start_offset, state.split_tail,
+                            state.desc_index, state.bit_count, state.crc, state.value,
+                            current_length, desc_current[6]);
 
     if (restore_hit) begin
       if (restore_word == 3'd0) begin
@@ -571,7 +674,7 @@ module ptb_lane #(
           // Open a candidate, then check it if the check falls in this beat
           if (uart_edge_found) begin
             state_next = fresh_state;
-            state_next.countdown = uart_check - 17'd8;
+            state_next.countdown = uart_late_check;
             if (uart_check_in_beat) begin
               if (uart_check_value) begin
                 state_next = closed_state;
@@ -580,7 +683,7 @@ module ptb_lane #(
                 state_next.char_index = '0;
                 state_next.parity_sum = 1'b0;
                 state_next.parity_error = 1'b0;
-                state_next.countdown = uart_check + {1'b0, period} - 17'd8;
+                state_next.countdown = uart_check_point;
               end
             end
           end
@@ -650,10 +753,10 @@ module ptb_lane #(
           if (frame_found) begin
             if (frame_closes && middle_state.field_open) begin
               emit_next_valid = 1'b1;
-              emit_next = close_field(middle_state.start, middle_state.split_tail,
-                                      middle_state.desc_index, middle_state.bit_count,
-                                      middle_state.crc, middle_state.value,
-                                      current_length, desc_current[6]);
+              emit_next = close_field(middle_state.start_base, middle_state.start_offset,
+                                      middle_state.split_tail, middle_state.desc_index,
+                                      middle_state.bit_count, middle_state.crc,
+                                      middle_state.value, current_length, desc_current[6]);
             end
             state_next = frame_opens ? fresh_state : closed_state;
           end
@@ -670,6 +773,10 @@ module ptb_lane #(
           end else begin
             state_next = frame_opens ? fresh_state : closed_state;
           end
+        end
+        if (mode == MODE_I2C) begin
+          state_next.pulse_valid = pulse_valid_next;
+          state_next.pulse_data = pulse_value[8];
         end
       end
     end else if (flush) begin
@@ -690,7 +797,8 @@ module ptb_lane #(
         emit_next.framing = 1'b0;
         emit_next.crc_check = 1'b0;
         emit_next.continuation = 1'b1;
-        state_next.start = position;
+        state_next.start_base = position;
+        state_next.start_offset = 3'd0;
         state_next.split_tail = 1'b1;
       end
     end
@@ -722,7 +830,7 @@ module ptb_lane #(
       if (restart_pending) begin
         position <= restart_stamp;
       end else if (transport_valid) begin
-        position <= {transport_stamp_high, transport_stamp[2:0]};
+        position <= transport_stamp + 32'd8;
       end
       if (flush) begin
         final_bound <= 1'b1;
@@ -773,7 +881,7 @@ module ptb_lane #(
       end
       bound_final <= final_bound || (mode == MODE_OFF);
       if (!bound_hold) begin
-        bound_stamp <= state.field_open ? state.start : position;
+        bound_stamp <= state.field_open ? (state.start_base + 32'(state.start_offset)) : position;
         bound_open <= state.field_open;
       end
     end
@@ -782,7 +890,7 @@ module ptb_lane #(
   always_ff @(posedge lane_clk) begin
     if (emit_valid) begin
       field_data <= {
-        emission.stamp,
+        emission.stamp_base + 32'(emission.stamp_offset),
         emission.split_tail,
         3'(LANE),
         emission.index,
