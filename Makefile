@@ -156,6 +156,20 @@ scan-shift: $(SCAN_NETLIST)
 	set -o pipefail; $(RUN_SCAN_SHIFT) 2>&1 | tee $(BUILD)/sim/scan_shift.log
 	@grep -q "^scan: every chain shifts" $(BUILD)/sim/scan_shift.log
 
+# four-state run from unknown state through both resets, on the RTL or on the stitched netlist
+XCHECK_LIST ?= $(RTL_LIST)
+
+.PHONY: xcheck xcheck-netlist
+xcheck:
+	@mkdir -p $(BUILD)/sim
+	set -o pipefail; $(RUN_XCHECK) 2>&1 | tee $(BUILD)/sim/xcheck.log
+	@grep -q "^xcheck: no unknown control output" $(BUILD)/sim/xcheck.log
+
+xcheck-netlist: $(SCAN_NETLIST)
+	@mkdir -p $(BUILD)/sim
+	set -o pipefail; $(RUN_XCHECK_NETLIST) 2>&1 | tee $(BUILD)/sim/xcheck_netlist.log
+	@grep -q "^xcheck: no unknown control output" $(BUILD)/sim/xcheck_netlist.log
+
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/6_detail_place.def
 picture: $(PICTURE_DEF)
