@@ -1,0 +1,767 @@
+// Asolo-PTB reference model
+
+`timescale 1ns/1ps
+
+package ptb_model_pkg;
+
+  localparam int LANES = 6;
+  localparam int PREDICATES = 8;
+  localparam int PAGE_ROWS = 256;
+  localparam int GROUP_ROWS = 64;
+  localparam bit [31:0] AGE_LIMIT = 32'h4000_0000;
+
+  localparam bit [1:0] KIND_ROW = 2'd0;
+  localparam bit [1:0] KIND_HEADER = 2'd1;
+  localparam bit [1:0] KIND_INDEX = 2'd2;
+  localparam bit [1:0] KIND_END = 2'd3;
+
+  typedef struct packed {
+    bit [1:0]  kind;
+    bit [63:0] data;
+  } table_word_t;
+
+  typedef table_word_t word_queue_t [$];
+
+  // Stamp order
+  function automatic bit stamp_before(bit [31:0] a, bit [31:0] b);
+    bit signed [31:0] difference;
+    difference = a - b;
+    return difference < 0;
+  endfunction
+
+  function automatic bit row_before(bit [63:0] a, bit [63:0] b);
+    if (a[63:32] == b[63:32])
+      return a[30:28] < b[30:28];
+    return stamp_before(a[63:32], b[63:32]);
+  endfunction
+
+  function automatic string word_text(table_word_t word);
+    string names [4] = '{"row", "header", "index", "end"};
+    return $sformatf("%s %016h", names[word.kind], word.data);
+  endfunction
+
+  function automatic string row_text(bit [63:0] row);
+    return $sformatf("stamp %08h lane %0d field %0d%s%s%s%s value %06h", row[63:32],
+                     row[30:28], row[27:24], row[31] ? " tail" : "", row[23] ? " ferr" : "",
+                     row[22] ? " cerr" : "", row[21] ? " cont" : "", row[20:0]);
+  endfunction
+
+  function automatic bit [15:0] descriptor(int length, bit msb_first = 0, bit crc_check = 0,
+                                           bit last = 0, int target = 0);
+    return {4'd0, 4'(target), last, crc_check, msb_first, 5'(length)};
+  endfunction
+
+  function automatic bit [7:0] crc_step(bit [7:0] crc, bit data);
+    return {crc[6:0], 1'b0} ^ ((data ^ crc[7]) ? 8'h07 : 8'h00);
+  endfunction
+
+  // Lane configuration
+  class ptb_lane_cfg;
+    bit [1:0]  mode;
+    bit [3:0]  data_ch;
+    bit [3:0]  clock_ch;
+    bit [3:0]  select_ch;
+    bit        data_inv;
+    bit        clock_inv;
+    bit        select_inv;
+    bit [3:0]  char_bits;
+    bit [1:0]  parity;
+    bit [15:0] bit_period;
+    bit [15:0] desc [16];
+
+    function new();
+      mode = 0;
+      data_ch = 0;
+      clock_ch = 0;
+      select_ch = 0;
+      data_inv = 0;
+      clock_inv = 0;
+      select_inv = 0;
+      char_bits = 7;
+      parity = 0;
+      bit_period = 16;
+      foreach (desc[i]) desc[i] = descriptor(8);
+    endfunction
+
+    function bit [31:0] cfg_word();
+      return {9'd0, parity, char_bits, select_inv, clock_inv, data_inv, select_ch, clock_ch,
+              data_ch, mode};
+    endfunction
+
+    function bit [63:0] layout_word(int w);
+      return {desc[4*w+3], desc[4*w+2], desc[4*w+1], desc[4*w]};
+    endfunction
+  endclass
+
+  // Predicate
+  class ptb_predicate;
+    bit        enable;
+    bit        keep;
+    bit        range;
+    bit [5:0]  lanes;
+    bit [15:0] fields;
+    bit [20:0] a;
+    bit [20:0] b;
+
+    function new();
+      enable = 0;
+      keep = 0;
+      range = 0;
+      lanes = 0;
+      fields = 0;
+      a = 0;
+      b = 0;
+    endfunction
+
+    function bit [31:0] ctrl_word();
+      return {fields, 7'd0, lanes, range, keep, enable};
+    endfunction
+
+    function bit hits(int lane, int index, bit [20:0] value, bit piece);
+      bit value_ok;
+      if (!enable || !lanes[lane] || !fields[index])
+        return 0;
+      if (range)
+        value_ok = (a <= value) && (value <= b);
+      else
+        value_ok = (value & a) == (b & a);
+      return piece || value_ok;
+    endfunction
+  endclass
+
+  // Field
+  class ptb_field;
+    bit [31:0] stamp;
+    bit [31:0] end_stamp;
+    int        lane;
+    int        index;
+    int        length;
+    bit        msb_first;
+    bit        crc_check;
+    bit        ferr;
+    bit        cerr;
+    int        nbits;
+    bit [20:0] received;
+    bit        ghost;
+    bit        keep_whole;
+    bit        keep_piece;
+    int        beat;
+
+    function new(bit [31:0] stamp_value, int lane_number, int desc_index, bit [15:0] desc_word);
+      stamp = stamp_value;
+      end_stamp = stamp_value;
+      lane = lane_number;
+      index = desc_index;
+      length = desc_word[4:0] == 0 ? 1 : (desc_word[4:0] > 21 ? 21 : int'(desc_word[4:0]));
+      msb_first = desc_word[5];
+      crc_check = desc_word[6];
+      ferr = 0;
+      cerr = 0;
+      nbits = 0;
+      received = 0;
+      ghost = 0;
+      keep_whole = 0;
+      keep_piece = 0;
+      beat = 0;
+    endfunction
+
+    // Partial values are right-aligned: an MSB-first field of n bits so far reads as an n-bit number.
+    function bit [20:0] value_of(int count);
+      bit [20:0] value;
+      value = 0;
+      for (int i = 0; i < count; i++)
+        if (msb_first) value = {value[19:0], received[i]};
+        else value[i] = received[i];
+      return value;
+    endfunction
+
+    function bit [20:0] value();
+      return ghost ? 21'd0 : value_of(nbits);
+    endfunction
+
+    function bit [63:0] row();
+      return {stamp, 1'b0, 3'(lane), 4'(index), ferr, cerr, 1'b0, value()};
+    endfunction
+  endclass
+
+  // Lane decoder
+  class ptb_lane_model;
+    int            lane;
+    ptb_lane_cfg   cfg;
+    ptb_field      fields [$];
+    ptb_field      open;
+    string         error;
+
+    bit            prev_data;
+    bit            prev_clock;
+    longint        count;
+    bit            candidate;
+    bit            in_frame;
+    longint        sample_at;
+    int            data_left;
+    bit            parity_due;
+    bit            parity_sum;
+    bit            parity_bit;
+    int            next_desc;
+    bit [7:0]      crc;
+    int            emitted;
+    int            beat;
+    bit [31:0]     next_stamp;
+
+    function new(int lane_number, ptb_lane_cfg lane_cfg);
+      lane = lane_number;
+      cfg = lane_cfg;
+      open = null;
+      error = "";
+      prev_data = 1;
+      prev_clock = 1;
+      count = 0;
+      candidate = 0;
+      in_frame = 0;
+      sample_at = 0;
+      data_left = 0;
+      parity_due = 0;
+      parity_sum = 0;
+      parity_bit = 0;
+      next_desc = 0;
+      crc = 0;
+      emitted = 0;
+      beat = 0;
+      next_stamp = 0;
+    endfunction
+
+    function bit field_open();
+      return open != null;
+    endfunction
+
+    function void open_field(bit [31:0] stamp);
+      open = new(stamp, lane, next_desc, cfg.desc[next_desc]);
+    endfunction
+
+    function void emit(bit [31:0] stamp);
+      open.end_stamp = stamp;
+      open.beat = beat;
+      fields.push_back(open);
+      if (!open.ghost) begin
+        emitted++;
+        if (emitted > 1 && error == "")
+          error = $sformatf("lane %0d emits two fields in the beat of stamp %08h", lane, stamp);
+      end
+      if (cfg.desc[open.index][7])
+        next_desc = cfg.desc[open.index][11:8];
+      else
+        next_desc = (open.index + 1) % 16;
+      open = null;
+    endfunction
+
+    function void take_bit(bit [31:0] stamp, bit value, bit hold);
+      if (open == null)
+        open_field(stamp);
+      if (open.nbits < 21) begin
+        open.received[open.nbits] = value;
+        open.nbits++;
+      end
+      if (!open.crc_check)
+        crc = crc_step(crc, value);
+      if (open.nbits == open.length && !hold) begin
+        if (open.crc_check) begin
+          open.cerr = open.value() != {13'd0, crc};
+          crc = 0;
+        end
+        emit(stamp);
+      end
+    endfunction
+
+    function void start_frame(bit [31:0] stamp);
+      in_frame = 1;
+      crc = 0;
+      next_desc = 0;
+      open_field(stamp);
+    endfunction
+
+    function void end_frame(bit [31:0] stamp);
+      if (open != null) begin
+        if (open.nbits < open.length)
+          open.ferr = 1;
+        emit(stamp);
+      end
+      in_frame = 0;
+    endfunction
+
+    // UART
+    function void uart_sample(bit [31:0] stamp, bit line);
+      if (!candidate && !in_frame) begin
+        if (prev_data && !line) begin
+          candidate = 1;
+          next_desc = 0;
+          crc = 0;
+          open_field(stamp);
+          sample_at = count + cfg.bit_period / 2;
+        end
+      end else if (candidate) begin
+        if (count == sample_at) begin
+          candidate = 0;
+          if (line) begin
+            open.ghost = 1;
+            open.ferr = 1;
+            emit(stamp);
+          end else begin
+            in_frame = 1;
+            data_left = cfg.char_bits + 1;
+            parity_due = cfg.parity == 1 || cfg.parity == 2;
+            parity_sum = 0;
+            sample_at = count + cfg.bit_period;
+          end
+        end
+      end else if (count == sample_at) begin
+        sample_at = count + cfg.bit_period;
+        if (data_left > 0) begin
+          data_left--;
+          parity_sum ^= line;
+          take_bit(stamp, line, data_left == 0);
+        end else if (parity_due) begin
+          parity_due = 0;
+          parity_bit = line;
+        end else begin
+          if (!line || open.nbits < open.length)
+            open.ferr = 1;
+          if (cfg.parity == 1)
+            open.cerr = parity_sum ^ parity_bit;
+          else if (cfg.parity == 2)
+            open.cerr = !(parity_sum ^ parity_bit);
+          emit(stamp);
+          in_frame = 0;
+        end
+      end
+    endfunction
+
+    // SPI
+    function void spi_sample(bit [31:0] stamp, bit data, bit clock, bit select);
+      if (!in_frame) begin
+        if (!select) begin
+          start_frame(stamp);
+          if (!prev_clock && clock)
+            take_bit(stamp, data, 0);
+        end
+      end else if (select) begin
+        end_frame(stamp);
+      end else if (!prev_clock && clock) begin
+        take_bit(stamp, data, 0);
+      end
+    endfunction
+
+    // I2C
+    function void i2c_sample(bit [31:0] stamp, bit sda, bit scl);
+      bit start_event;
+      bit stop_event;
+      start_event = prev_clock && scl && prev_data && !sda;
+      stop_event = prev_clock && scl && !prev_data && sda;
+      if (!in_frame) begin
+        if (start_event)
+          start_frame(stamp);
+      end else if (start_event) begin
+        end_frame(stamp);
+        start_frame(stamp);
+      end else if (stop_event) begin
+        end_frame(stamp);
+      end else if (!prev_clock && scl) begin
+        take_bit(stamp, sda, 0);
+      end
+    endfunction
+
+    function void process_beat(bit [31:0] stamp, bit [127:0] beat_data);
+      bit [15:0] sample;
+      bit data, clock, select;
+      bit aged;
+      aged = 0;
+      emitted = 0;
+      if (cfg.mode == 0) begin
+        count += 8;
+        next_stamp = stamp + 8;
+        beat++;
+        return;
+      end
+
+      // end a field past the age limit
+      if (open != null) aged = (stamp - open.stamp) >= AGE_LIMIT;
+      if (aged) begin
+        open.ferr = 1;
+        if (candidate) open.ghost = 1;
+        emit(stamp);
+        candidate = 0;
+        in_frame = 0;
+        sample = beat_data[127:112];
+        prev_data = sample[cfg.data_ch] ^ cfg.data_inv;
+        prev_clock = sample[cfg.clock_ch] ^ cfg.clock_inv;
+        count += 8;
+        next_stamp = stamp + 8;
+        beat++;
+        return;
+      end
+
+      for (int k = 0; k < 8; k++) begin
+        sample = beat_data[16*k +: 16];
+        data = sample[cfg.data_ch] ^ cfg.data_inv;
+        clock = sample[cfg.clock_ch] ^ cfg.clock_inv;
+        select = sample[cfg.select_ch] ^ cfg.select_inv;
+        case (cfg.mode)
+          2'd1: uart_sample(stamp + k, data);
+          2'd2: spi_sample(stamp + k, data, clock, select);
+          default: i2c_sample(stamp + k, data, clock);
+        endcase
+        prev_data = data;
+        prev_clock = clock;
+        count++;
+      end
+      next_stamp = stamp + 8;
+      beat++;
+    endfunction
+
+    // End of record by flush
+    function void flush();
+      if (open != null) begin
+        open.ferr = 1;
+        open.cerr = 0;
+        if (candidate) open.ghost = 1;
+        emit(next_stamp);
+      end
+      candidate = 0;
+      in_frame = 0;
+    endfunction
+  endclass
+
+  // Record
+  class ptb_record_model;
+    ptb_lane_cfg   cfg [LANES];
+    ptb_predicate  pred [PREDICATES];
+    bit            default_keep;
+    bit [31:0]     beat_stamp [$];
+    bit [127:0]    beat_data [$];
+    bit            all_open [$];
+    ptb_lane_model lanes [LANES];
+    ptb_field      merged [$];
+    bit [63:0]     rows [$];
+    table_word_t   expected [$];
+    int            committed;
+    int            ghosts;
+    int            lanes_open_at_end;
+    string         error;
+
+    function new();
+      foreach (cfg[i]) cfg[i] = new();
+      foreach (pred[i]) pred[i] = new();
+      default_keep = 1;
+      committed = 0;
+      ghosts = 0;
+      lanes_open_at_end = 0;
+      error = "";
+    endfunction
+
+    function void add_beat(bit [31:0] stamp, bit [127:0] data);
+      beat_stamp.push_back(stamp);
+      beat_data.push_back(data);
+    endfunction
+
+    function bit judge(ptb_field field, bit piece);
+      for (int p = 0; p < PREDICATES; p++)
+        if (pred[p].hits(field.lane, field.index, field.value(), piece))
+          return pred[p].keep;
+      return default_keep;
+    endfunction
+
+    function void compute();
+      int head [LANES];
+      int best;
+
+      // decode every lane
+      foreach (lanes[l]) lanes[l] = new(l, cfg[l]);
+      all_open.delete();
+      foreach (beat_stamp[b]) begin
+        bit every;
+        every = 1;
+        foreach (lanes[l]) begin
+          lanes[l].process_beat(beat_stamp[b], beat_data[b]);
+          if (cfg[l].mode != 0 && !lanes[l].field_open()) every = 0;
+        end
+        all_open.push_back(every);
+      end
+      lanes_open_at_end = 0;
+      foreach (lanes[l]) begin
+        if (lanes[l].field_open()) lanes_open_at_end++;
+        lanes[l].flush();
+        if (lanes[l].error != "" && error == "") error = lanes[l].error;
+      end
+
+      // judge every field
+      ghosts = 0;
+      for (int l = 0; l < LANES; l++) begin
+        ptb_lane_model lane_model;
+        lane_model = lanes[l];
+        for (int i = 0; i < lane_model.fields.size(); i++) begin
+          ptb_field field;
+          field = lane_model.fields[i];
+          field.keep_whole = judge(field, 0);
+          field.keep_piece = judge(field, 1);
+          if (field.ghost) ghosts++;
+        end
+      end
+
+      // merge in stamp order, lower lane first on a tie
+      merged.delete();
+      foreach (head[l]) head[l] = 0;
+      forever begin
+        best = -1;
+        // queue reads are guarded by nested tests, because the simulator may not short-circuit
+        foreach (lanes[l]) begin
+          while (head[l] < lanes[l].fields.size()) begin
+            if (!lanes[l].fields[head[l]].ghost) break;
+            head[l]++;
+          end
+          if (head[l] < lanes[l].fields.size()) begin
+            if (best < 0) best = l;
+            else if (row_before(lanes[l].fields[head[l]].row(), lanes[best].fields[head[best]].row()))
+              best = l;
+          end
+        end
+        if (best < 0) break;
+        merged.push_back(lanes[best].fields[head[best]]);
+        head[best]++;
+      end
+      committed = merged.size();
+
+      // kept rows and table words
+      rows.delete();
+      foreach (merged[i])
+        if (merged[i].keep_whole) rows.push_back(merged[i].row());
+      expected = table_words(rows, committed);
+    endfunction
+  endclass
+
+  // Pages, index entries and record end for a list of kept rows
+  function automatic word_queue_t table_words(bit [63:0] rows [$], int committed);
+    table_word_t words [$];
+    int total;
+    total = rows.size();
+    for (int first = 0; first < total; first += PAGE_ROWS) begin
+      int count;
+      count = (total - first) < PAGE_ROWS ? total - first : PAGE_ROWS;
+      words.push_back('{KIND_HEADER, {rows[first][63:32], 16'(first / PAGE_ROWS), 7'd0, 9'(count)}});
+      for (int r = 0; r < count; r++) begin
+        words.push_back('{KIND_ROW, rows[first + r]});
+        if ((r + 1) % GROUP_ROWS == 0)
+          words.push_back('{KIND_INDEX, {rows[first + r - 63][63:32], 32'(first + r - 63)}});
+      end
+    end
+    words.push_back('{KIND_END, {32'(committed), 32'(total)}});
+    return words;
+  endfunction
+
+  // Checks of an observed record against the model
+  class ptb_checker;
+    int pieces;
+    int tails;
+    int ghost_pieces;
+    int kept;
+    int committed;
+    bit [63:0] rows [$];
+
+    function new();
+      pieces = 0;
+      tails = 0;
+      ghost_pieces = 0;
+      kept = 0;
+      committed = 0;
+    endfunction
+
+    // Page layout, index entries and record end, read from the words alone
+    function string check_layout(table_word_t words [$]);
+      int position;
+      int page;
+      rows.delete();
+      position = 0;
+      page = 0;
+      while (position < words.size() && words[position].kind != KIND_END) begin
+        table_word_t header;
+        int count;
+        int base;
+        header = words[position];
+        if (header.kind != KIND_HEADER)
+          return $sformatf("word %0d: %s where a page header is due", position, word_text(header));
+        count = header.data[8:0];
+        base = rows.size();
+        if (header.data[31:16] != 16'(page) || header.data[15:9] != 0 || count == 0 || count > PAGE_ROWS)
+          return $sformatf("word %0d: header %s malformed for page %0d", position, word_text(header), page);
+        position++;
+        for (int r = 0; r < count; r++) begin
+          if (position >= words.size() || words[position].kind != KIND_ROW)
+            return $sformatf("word %0d: row %0d of page %0d missing", position, r, page);
+          rows.push_back(words[position].data);
+          if (r == 0 && words[position].data[63:32] != header.data[63:32])
+            return $sformatf("word %0d: header stamp %08h differs from first row", position - 1,
+                             header.data[63:32]);
+          position++;
+          if ((r + 1) % GROUP_ROWS == 0) begin
+            bit [63:0] index;
+            index = {rows[base + r - 63][63:32], 32'(base + r - 63)};
+            if (position >= words.size() || words[position].kind != KIND_INDEX ||
+                words[position].data != index)
+              return $sformatf("word %0d: index entry %016h due after row %0d", position, index,
+                               base + r);
+            position++;
+          end
+        end
+        if (count < PAGE_ROWS && (position >= words.size() || words[position].kind != KIND_END))
+          return $sformatf("word %0d: short page %0d is not the last", position, page);
+        page++;
+      end
+      if (position != words.size() - 1 || words[position].kind != KIND_END)
+        return $sformatf("word %0d: record end missing or not last", position);
+      kept = words[position].data[31:0];
+      committed = words[position].data[63:32];
+      if (kept != rows.size())
+        return $sformatf("record end counts %0d rows, the pages hold %0d", kept, rows.size());
+      return "";
+    endfunction
+
+    function string check_order();
+      for (int i = 1; i < rows.size(); i++)
+        if (row_before(rows[i], rows[i-1]))
+          return $sformatf("row %0d (%s) is older than row %0d (%s)", i, row_text(rows[i]), i - 1,
+                           row_text(rows[i-1]));
+      return "";
+    endfunction
+
+    // Word for word
+    function string check_exact(ptb_record_model model, table_word_t words [$]);
+      int count;
+      count = words.size() < model.expected.size() ? words.size() : model.expected.size();
+      for (int i = 0; i < count; i++)
+        if (words[i] != model.expected[i])
+          return $sformatf("word %0d is %s, expected %s", i, word_text(words[i]),
+                           word_text(model.expected[i]));
+      if (words.size() != model.expected.size())
+        return $sformatf("%0d words, expected %0d", words.size(), model.expected.size());
+      return check_layout(words);
+    endfunction
+
+    // Pieces merged into their tails give the model's fields, lane by lane
+    function string check_lane(ptb_record_model model, int lane);
+      bit [63:0] queue [$];
+      int position;
+      foreach (rows[i])
+        if (rows[i][30:28] == 3'(lane)) queue.push_back(rows[i]);
+      position = 0;
+      for (int n = 0; n < model.lanes[lane].fields.size(); n++) begin
+        ptb_field field;
+        int found;
+        int last_bits;
+        bit [31:0] last_stamp;
+        field = model.lanes[lane].fields[n];
+        found = 0;
+        last_bits = 0;
+        last_stamp = field.stamp;
+
+        // pieces
+        while (position < queue.size() && queue[position][21]) begin
+          bit [63:0] row;
+          int bits;
+          row = queue[position];
+          if (found == 0 && row[63:32] != field.stamp) break;
+          if (found > 0 && stamp_before(field.end_stamp, row[63:32])) break;
+          if (!field.keep_piece)
+            return $sformatf("lane %0d: piece %s of a field the filter drops", lane, row_text(row));
+          if (row[31] || row[23] || row[22] || row[27:24] != 4'(field.index) ||
+              stamp_before(row[63:32], last_stamp))
+            return $sformatf("lane %0d: piece %s does not fit field %s", lane, row_text(row),
+                             row_text(field.row()));
+          bits = -1;
+          for (int k = last_bits; k <= field.nbits && bits < 0; k++)
+            if (field.value_of(k) == row[20:0]) bits = k;
+          if (field.ghost && row[20:0] == 0) bits = 0;
+          if (bits < 0)
+            return $sformatf("lane %0d: piece %s is no prefix of %s", lane, row_text(row),
+                             row_text(field.row()));
+          last_bits = bits;
+          last_stamp = row[63:32];
+          found++;
+          position++;
+        end
+        pieces += found;
+
+        // closing piece of a split candidate
+        if (field.ghost) begin
+          if (position < queue.size() && queue[position][31] &&
+              stamp_before(field.stamp, queue[position][63:32]) &&
+              !stamp_before(field.end_stamp, queue[position][63:32])) begin
+            bit [63:0] row;
+            row = queue[position];
+            if (row[21] || !row[23] || row[22] || row[20:0] != 0 || row[27:24] != 4'(field.index))
+              return $sformatf("lane %0d: closing piece %s malformed", lane, row_text(row));
+            if (!field.keep_whole)
+              return $sformatf("lane %0d: closing piece %s the filter drops", lane, row_text(row));
+            ghost_pieces++;
+            position++;
+          end else if (found > 0 && field.keep_whole) begin
+            return $sformatf("lane %0d: closing piece after %0d pieces at %08h missing", lane,
+                             found, field.stamp);
+          end
+          continue;
+        end
+
+        // whole field or split tail
+        if (field.keep_whole) begin
+          bit [63:0] row;
+          bit [63:0] want;
+          if (position >= queue.size())
+            return $sformatf("lane %0d: field %s missing", lane, row_text(field.row()));
+          row = queue[position];
+          want = field.row();
+          if (row[31]) begin
+            if (!stamp_before(last_stamp, row[63:32]) || stamp_before(field.end_stamp, row[63:32]))
+              return $sformatf("lane %0d: split tail %s outside its field %s", lane, row_text(row),
+                               row_text(want));
+            if (found == 0 && field.keep_piece)
+              return $sformatf("lane %0d: split tail %s without its pieces", lane, row_text(row));
+            want[63:32] = row[63:32];
+            want[31] = 1;
+            tails++;
+          end else if (found > 0) begin
+            return $sformatf("lane %0d: %s follows pieces without the split tail flag", lane,
+                             row_text(row));
+          end
+          if (row != want)
+            return $sformatf("lane %0d: row %s, expected %s", lane, row_text(row), row_text(want));
+          position++;
+        end
+      end
+      if (position < queue.size())
+        return $sformatf("lane %0d: unexpected row %s", lane, row_text(queue[position]));
+      return "";
+    endfunction
+
+    // Rows that may hold split pieces
+    function string check_split(ptb_record_model model, table_word_t words [$], int splits);
+      string message;
+      int lowest;
+      message = check_layout(words);
+      if (message != "") return message;
+      message = check_order();
+      if (message != "") return message;
+      pieces = 0;
+      tails = 0;
+      ghost_pieces = 0;
+      for (int l = 0; l < LANES; l++) begin
+        message = check_lane(model, l);
+        if (message != "") return message;
+      end
+      if (pieces > splits)
+        return $sformatf("%0d pieces seen, SPLITS counts %0d", pieces, splits);
+      lowest = model.committed + splits + ghost_pieces;
+      if (committed < lowest || committed > lowest + model.ghosts)
+        return $sformatf("record end counts %0d commits, expected %0d (%0d splits)", committed,
+                         lowest, splits);
+      return "";
+    endfunction
+  endclass
+
+endpackage
