@@ -259,11 +259,11 @@ module ptb_commit #(
   // Check that commits keep stamp order within a record
   assign ordered = commit && last_valid && !record_restart;
 
-  assert property (@(posedge clk) disable iff (!checking)
+  assert property (@(posedge clk) disable iff (checking !== 1'b1)
       !ordered || !older(selected[63:32], last_stamp))
     else $error("commit: stamp %h after %h", selected[63:32], last_stamp);
 
-  assert property (@(posedge clk) disable iff (!checking)
+  assert property (@(posedge clk) disable iff (checking !== 1'b1)
       !ordered || (selected[63:32] != last_stamp) || (selected_lane >= last_lane))
     else $error("commit: lane %0d after lane %0d at equal stamp", selected_lane, last_lane);
 
@@ -272,7 +272,7 @@ module ptb_commit #(
   // that is not transparent holds the oldest key.
   assign single = (oldest != '0) && ((oldest & (oldest - 1'b1)) == '0);
 
-  assert property (@(posedge clk) disable iff (!checking)
+  assert property (@(posedge clk) disable iff (checking !== 1'b1)
       (&transparent) || single)
     else $error("commit: no single oldest key among lanes %b", ~transparent);
 
@@ -283,12 +283,12 @@ module ptb_commit #(
     assign settled[lane] = !record_restart && (restart_delay == 2'd0)
                            && !bound_final[lane] && !report_final[lane];
 
-    assert property (@(posedge clk) disable iff (!checking)
+    assert property (@(posedge clk) disable iff (checking !== 1'b1)
         !settled[lane] || !older(bound_stamp[lane*32 +: 32], report_stamp[lane]))
       else $error("commit: bound of lane %0d fell from %h to %h", lane,
                   report_stamp[lane], bound_stamp[lane*32 +: 32]);
 
-    assert property (@(posedge clk) disable iff (!checking)
+    assert property (@(posedge clk) disable iff (checking !== 1'b1)
         !(push_valid[lane] && fifo_full[lane] && !take[lane]))
       else $error("commit: prefetch FIFO of lane %0d overflowed", lane);
   end

@@ -119,11 +119,11 @@ module ptb_rob #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!checking)
+  assert property (@(posedge clk) disable iff (checking !== 1'b1)
       !(field_valid && (stored == 9'(DEPTH))))
     else $error("reorder buffer %0d: field written while full", LANE);
 
-  assert property (@(posedge clk) disable iff (!checking)
+  assert property (@(posedge clk) disable iff (checking !== 1'b1)
       !(pop && !read && (credits == 4'(CREDITS))))
     else $error("reorder buffer %0d: credit returned with none spent", LANE);
 
