@@ -268,15 +268,18 @@ and holds the record input for at most 48 cycles. The restore is never held back
 a full reorder buffer.
 
 After the lanes have processed a beat with ``rec_last`` set, every lane writes
-its two state words, and its mark is set. The save takes 8 writes, and the
+its two state words, and its mark is set. A lane keeps its decode state and
+its bound after the save, until the next restore or flush, so its bound never
+falls between segments. The save takes 8 writes, and the
 record input accepts no beat until it is complete.
 
 Flush and record start
 ----------------------
 
-Writing ``CTRL.FLUSH`` = 1 stops the record input at once; beats already
-accepted are processed first. A segment left open by the memory controller is
-ended by the flush without a save. Every lane then ends its open field (with the
+Writing ``CTRL.FLUSH`` = 1 stops the record input at once. Beats already
+accepted are processed first, with any restore or save they need, and a split
+can still fire while they wait. A segment left open by the memory controller
+then ends without a save. Every lane then ends its open field (with the
 framing error flag, or a closing piece for a split UART candidate, or nothing
 for an unsplit one), clears its saved-state mark and reports a final bound.
 The reorder buffers, the commit unit and the filter drain, the table writer

@@ -310,7 +310,9 @@ Flush sequence: raise ``stop``, which holds ``rec_ready`` at 0 while the beats
 already accepted still issue (with any restore or save they need), wait for
 ``ptb_record_in`` to be idle and the lane pipeline to empty, raise ``hold``,
 pulse ``lane_flush``, clear every mark, wait
-for ``drained``, pulse ``tw_flush_req``, wait for ``tw_flush_done``, pulse
+for the lane pipeline and the reorder buffer write (a lane raises
+``bound_final`` in the cycle of its last ``field_valid``, one cycle before its
+reorder buffer shows the field) and then for ``drained``, pulse ``tw_flush_req``, wait for ``tw_flush_done``, pulse
 ``record_restart``, release ``hold``, clear ``flush_busy``.
 
 Register file

@@ -392,7 +392,7 @@ module ptb_descriptor #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_active <= 1'b0;
-    end else if (issued_last || lane_flush || flush_start) begin
+    end else if (issued_last || lane_flush) begin
       segment_active <= 1'b0;
     end else if (seg_start_ack) begin
       segment_active <= 1'b1;
