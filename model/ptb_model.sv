@@ -41,9 +41,13 @@ package ptb_model_pkg;
   endfunction
 
   function automatic string row_text(bit [63:0] row);
-    return $sformatf("stamp %08h lane %0d field %0d%s%s%s%s value %06h", row[63:32],
-                     row[30:28], row[27:24], row[31] ? " tail" : "", row[23] ? " ferr" : "",
-                     row[22] ? " cerr" : "", row[21] ? " cont" : "", row[20:0]);
+    string text;
+    text = $sformatf("stamp %08h lane %0d field %0d", row[63:32], row[30:28], row[27:24]);
+    if (row[31]) text = {text, " tail"};
+    if (row[23]) text = {text, " ferr"};
+    if (row[22]) text = {text, " cerr"};
+    if (row[21]) text = {text, " cont"};
+    return {text, $sformatf(" value %06h", row[20:0])};
   endfunction
 
   function automatic bit [15:0] descriptor(int length, bit msb_first = 0, bit crc_check = 0,

@@ -1035,7 +1035,8 @@ module ptb_tb;
       int dropped;
       m = stim.new_record();
       dropped = r == 0 ? 256 : 384;
-      for (int n = 0; n < 1440; n++) values.push_back(n >= 512 && n < 512 + dropped);
+      // kept fields lead the dropped block, so the commit unit waits for a free page either way
+      for (int n = 0; n < 1440; n++) values.push_back(n >= 576 && n < 576 + dropped);
       stim.shared_spi(m, 250, values);
       stim.drop_ones(m);
       stim.load_beats(m, stamp_written);
@@ -1284,8 +1285,9 @@ module ptb_tb;
     @(negedge reg_clk);
     rst_reg_n = 0;
     repeat (2) @(negedge reg_clk);
+    // release 1 ns before an edge, so the request rises at the first edge the rule allows
     @(posedge reg_clk);
-    #9;
+    #19;
     rst_reg_n = 1;
     reg_expect(REG_ID, ID_VALUE, "first read after register reset");
 
