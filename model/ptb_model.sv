@@ -4,7 +4,7 @@
 
 package ptb_model_pkg;
 
-  localparam int LANES = 6;
+  localparam int LANES = 4;
   localparam int PREDICATES = 8;
   localparam int PAGE_ROWS = 256;
   localparam int GROUP_ROWS = 64;
@@ -208,6 +208,8 @@ package ptb_model_pkg;
     bit            parity_bit;
     int            next_desc;
     bit [7:0]      crc;
+    bit            pulse;
+    bit            pulse_bit;
     int            emitted;
     int            beat;
     bit [31:0]     next_stamp;
@@ -229,6 +231,8 @@ package ptb_model_pkg;
       parity_bit = 0;
       next_desc = 0;
       crc = 0;
+      pulse = 0;
+      pulse_bit = 0;
       emitted = 0;
       beat = 0;
       next_stamp = 0;
@@ -283,10 +287,17 @@ package ptb_model_pkg;
       open_field(stamp);
     endfunction
 
+    // A CRC check field cut short is still compared with the CRC register
+    function void check_crc();
+      if (open.crc_check)
+        open.cerr = open.value() != {13'd0, crc};
+    endfunction
+
     function void end_frame(bit [31:0] stamp);
       if (open != null) begin
         if (open.nbits < open.length)
           open.ferr = 1;
+        check_crc();
         emit(stamp);
       end
       in_frame = 0;
@@ -354,22 +365,31 @@ package ptb_model_pkg;
       end
     endfunction
 
-    // I2C
+    // I2C: a bit is SDA at the first high sample of an SCL pulse that rose inside the frame,
+    // taken at the pulse's falling edge
     function void i2c_sample(bit [31:0] stamp, bit sda, bit scl);
       bit start_event;
       bit stop_event;
       start_event = prev_clock && scl && prev_data && !sda;
       stop_event = prev_clock && scl && !prev_data && sda;
       if (!in_frame) begin
-        if (start_event)
+        if (start_event) begin
           start_frame(stamp);
+          pulse = 0;
+        end
       end else if (start_event) begin
         end_frame(stamp);
         start_frame(stamp);
+        pulse = 0;
       end else if (stop_event) begin
         end_frame(stamp);
+        pulse = 0;
       end else if (!prev_clock && scl) begin
-        take_bit(stamp, sda, 0);
+        pulse = 1;
+        pulse_bit = sda;
+      end else if (prev_clock && !scl && pulse) begin
+        pulse = 0;
+        take_bit(stamp, pulse_bit, 0);
       end
     endfunction
 
@@ -390,10 +410,12 @@ package ptb_model_pkg;
       if (open != null) aged = (stamp - open.stamp) >= AGE_LIMIT;
       if (aged) begin
         open.ferr = 1;
+        check_crc();
         if (candidate) open.ghost = 1;
         emit(stamp);
         candidate = 0;
         in_frame = 0;
+        pulse = 0;
         sample = beat_data[127:112];
         prev_data = sample[cfg.data_ch] ^ cfg.data_inv;
         prev_clock = sample[cfg.clock_ch] ^ cfg.clock_inv;
@@ -426,6 +448,7 @@ package ptb_model_pkg;
       if (open != null) begin
         open.ferr = 1;
         open.cerr = 0;
+        check_crc();
         if (candidate) open.ghost = 1;
         emit(next_stamp);
       end

@@ -110,12 +110,10 @@ package ptb_stimulus_pkg;
       return t + 2;
     endfunction
 
-    // I2C frame from its START; a last bit of 0 ends in a STOP, of 1 in a repeated START
-    function int i2c_frame(ptb_lane_cfg c, int start, int half, bit bits [$]);
+    // I2C frame from its START, ended by a STOP or by a repeated START; returns that sample
+    function int i2c_frame(ptb_lane_cfg c, int start, int half, bit bits [$], bit restart = 0);
       int t;
-      bit high;
-      high = !c.clock_inv;
-      put(c.clock_ch, start, start + half, high);
+      put(c.clock_ch, start, start + half, !c.clock_inv);
       put(c.data_ch, start, start + half + 1, c.data_inv);
       if (bits.size() == 0) begin
         put(c.data_ch, start, start + 4, c.data_inv);
@@ -129,11 +127,13 @@ package ptb_stimulus_pkg;
         put(c.data_ch, t + 1, t + 2 * half + 1, bits[i] ^ c.data_inv);
         t += 2 * half;
       end
-      // SCL stays high after the last bit, so no further rising edge precedes the STOP or START
-      put(c.clock_ch, t - half, t + 2, !c.clock_inv);
-      put(c.data_ch, t, t + 1, bits[bits.size() - 1] ^ c.data_inv);
-      put(c.data_ch, t + 1, t + 2, !bits[bits.size() - 1] ^ c.data_inv);
-      return t + 1;
+
+      // the closing pulse: SCL low, SDA set, SCL high, then SDA moves while SCL is high
+      put(c.clock_ch, t, t + half, c.clock_inv);
+      put(c.clock_ch, t + half, t + half + 3, !c.clock_inv);
+      put(c.data_ch, t + 1, t + half + 2, restart ^ c.data_inv);
+      put(c.data_ch, t + half + 2, t + half + 3, !restart ^ c.data_inv);
+      return t + half + 2;
     endfunction
 
     // Lane set-ups
@@ -248,11 +248,13 @@ package ptb_stimulus_pkg;
     endfunction
 
     function int i2c_traffic(ptb_lane_cfg c, int from, int to, int half, int gap,
-                                       bit abort = 0);
+                             bit abort = 0, bit tight = 0);
       int t;
       int frames;
+      bit restart;
       t = from + 4 + $urandom_range(gap);
       frames = 0;
+      restart = 0;
       while (1) begin
         bit bits [$];
         int bytes;
@@ -261,21 +263,20 @@ package ptb_stimulus_pkg;
         bits.push_back(0);
         for (int i = 0; i < bytes; i++) begin
           push_bits(bits, 21'($urandom_range(255)), 8, 1);
-          bits.push_back(0);
+          bits.push_back($urandom_range(99) < 20);
         end
-        if ($urandom_range(99) < 25) bits[bits.size() - 1] = 1;
-        if (abort && $urandom_range(99) < 25) begin
+        if (abort && $urandom_range(99) < 25)
           repeat ($urandom_range(bits.size() - 1)) void'(bits.pop_back());
-          bits[bits.size() - 1] = 0;
-        end
         if (abort && $urandom_range(99) < 10) bits.delete();
-        if (t + 2 * half * (bits.size() + 2) + 8 > to) break;
-        t = i2c_frame(c, t, half, bits);
+        if (t + 2 * half * (bits.size() + 3) + 8 > to) break;
+        restart = bits.size() > 0 && $urandom_range(99) < 25 &&
+                  t + 2 * half * (bits.size() + 3) + 2 * half * 42 < to;
+        t = i2c_frame(c, t, half, bits, restart);
         frames++;
-        // a repeated START continues at once, a STOP leaves the bus idle
-        if (bits.size() == 0 || bits[bits.size() - 1] == 0) t += 4 + $urandom_range(gap);
+        // a START in the beat of the STOP only where asked for
+        if (!restart) t += tight && $urandom_range(99) < 30 ? 4 + $urandom_range(3) :
+                           8 + $urandom_range(gap);
       end
-      if (frames > 0 && wave.size() > t) put(c.data_ch, t, t + 1, !c.data_inv);
       return frames;
     endfunction
 
@@ -324,19 +325,15 @@ package ptb_stimulus_pkg;
       ends.push_back(m.beat_stamp.size() - 1);
     endfunction
 
-    // Mixed six-lane traffic
+    // Mixed traffic on the four lanes
     function void mixed_lanes(ptb_record_model m);
       set_uart(m, 0, 0, 16);
-      set_spi(m, 1, 1, 2, 3);
+      set_spi(m, 1, 1, 2, 3, 0, 1);
       set_spi_crc(m, 1, 1);
       set_i2c(m, 2, 4, 5);
       set_uart(m, 3, 6, 24, 6, 1, 1);
       m.cfg[3].desc[0] = descriptor(4, 1);
       m.cfg[3].desc[1] = descriptor(3, 1, 0, 1, 0);
-      set_spi(m, 4, 7, 8, 9, 0, 1);
-      m.cfg[4].desc[0] = descriptor(4, 0);
-      m.cfg[4].desc[1] = descriptor(4, 0, 0, 1, 0);
-      set_i2c(m, 5, 10, 11);
     endfunction
 
     function void mixed_traffic(ptb_record_model m, int samples, int gap, bit noise = 0);
@@ -345,13 +342,11 @@ package ptb_stimulus_pkg;
       void'(spi_traffic(m.cfg[1], 16, samples, 4, 1, gap, 10));
       void'(i2c_traffic(m.cfg[2], 16, samples, 6, gap));
       void'(uart_traffic(m.cfg[3], 16, samples, gap, 0, 5));
-      void'(spi_traffic(m.cfg[4], 16, samples, 5, 0, gap));
-      void'(i2c_traffic(m.cfg[5], 16, samples, 4, gap));
       if (noise)
-        for (int i = 0; i < samples; i++) wave[i][15:12] = 4'($urandom);
+        for (int i = 0; i < samples; i++) wave[i][15:7] = 9'($urandom);
     endfunction
 
-    // Six SPI lanes on one select and one clock, one bit field a beat each
+    // SPI lanes on one select and one clock, one bit field a beat each
     function void shared_spi(ptb_record_model m, int beats, ref bit values [$]);
       for (int l = 0; l < LANES; l++) begin
         set_spi(m, l, 0, 1, 2 + l);
@@ -362,7 +357,8 @@ package ptb_stimulus_pkg;
       for (int j = 0; 8 + 8 * j + 8 <= 8 * beats - 8; j++) begin
         put(1, 12 + 8 * j, 16 + 8 * j, 1);
         for (int l = 0; l < LANES; l++)
-          if (6 * j + l < values.size()) put(2 + l, 8 + 8 * j, 16 + 8 * j, values[6 * j + l]);
+          if (LANES * j + l < values.size())
+            put(2 + l, 8 + 8 * j, 16 + 8 * j, values[LANES * j + l]);
       end
     endfunction
 
@@ -376,30 +372,37 @@ package ptb_stimulus_pkg;
     endfunction
 
     // Every bus mode, error and predicate
-    function void modes_traffic(ptb_record_model m, int samples);
-      wave_reset(samples, idle_levels(m));
-      void'(uart_traffic(m.cfg[0], 16, samples, 40, 15, 20));
-      void'(uart_traffic(m.cfg[1], 16, samples, 40, 10, 25));
-      void'(uart_traffic(m.cfg[2], 16, samples, 40, 10, 25));
-      void'(spi_traffic(m.cfg[3], 16, samples, 4, 1, 30, 30, 1));
-      void'(spi_traffic(m.cfg[4], 16, samples, 6, 1, 30, 30, 1));
-      void'(i2c_traffic(m.cfg[5], 16, samples, 5, 30, 1));
+    // UART parities and layouts with I2C, or SPI CRC fields both ways with UART and I2C
+    function void modes_lanes(ptb_record_model m, int variant);
+      if (variant == 0) begin
+        set_uart(m, 0, 0, 16);
+        set_uart(m, 1, 1, 20, 7, 1);
+        m.cfg[1].desc[0] = descriptor(5, 1);
+        m.cfg[1].desc[1] = descriptor(3, 1, 0, 1, 0);
+        set_uart(m, 2, 2, 12, 11, 2, 1);
+        m.cfg[2].desc[0] = descriptor(4);
+        m.cfg[2].desc[1] = descriptor(4);
+        m.cfg[2].desc[2] = descriptor(4, 0, 0, 1, 0);
+      end else begin
+        set_spi(m, 0, 3, 4, 5);
+        set_spi_crc(m, 0, 1);
+        set_spi(m, 1, 6, 7, 8, 1, 1);
+        set_spi_crc(m, 1, 0);
+        set_uart(m, 2, 2, 9, 4, 0);
+        m.cfg[2].desc[0] = descriptor(3, 1);
+        m.cfg[2].desc[1] = descriptor(4, 1, 0, 1, 0);
+      end
+      set_i2c(m, 3, 9, 10);
     endfunction
 
-    function void modes_lanes(ptb_record_model m);
-      set_uart(m, 0, 0, 16);
-      set_uart(m, 1, 1, 20, 7, 1);
-      m.cfg[1].desc[0] = descriptor(5, 1);
-      m.cfg[1].desc[1] = descriptor(3, 1, 0, 1, 0);
-      set_uart(m, 2, 2, 12, 11, 2, 1);
-      m.cfg[2].desc[0] = descriptor(4);
-      m.cfg[2].desc[1] = descriptor(4);
-      m.cfg[2].desc[2] = descriptor(5, 0, 0, 1, 0);
-      set_spi(m, 3, 3, 4, 5);
-      set_spi_crc(m, 3, 1);
-      set_spi(m, 4, 6, 7, 8, 1, 1);
-      set_spi_crc(m, 4, 0);
-      set_i2c(m, 5, 9, 10);
+    function void modes_traffic(ptb_record_model m, int samples);
+      wave_reset(samples, idle_levels(m));
+      for (int l = 0; l < LANES; l++)
+        case (m.cfg[l].mode)
+          2'd1: void'(uart_traffic(m.cfg[l], 16, samples, 40, 15, 20));
+          2'd2: void'(spi_traffic(m.cfg[l], 16, samples, 4 + l, 1, 30, 30, 1));
+          default: void'(i2c_traffic(m.cfg[l], 16, samples, 5, 30, 1, 1));
+        endcase
     endfunction
 
     function void random_predicates(ptb_record_model m);
@@ -917,6 +920,13 @@ module ptb_tb;
       end
   endfunction
 
+  function automatic string how_checked(int splits);
+    string text;
+    text = "word for word";
+    if (splits != 0) text = "against the invariants";
+    return text;
+  endfunction
+
   task automatic finish_record(ptb_record_model m, string label, bit allow_splits);
     int last;
     bit [31:0] splits;
@@ -940,9 +950,9 @@ module ptb_tb;
     end
     total_splits += splits;
     record_count++;
-    $display("%s: %0d beats, %0d fields, %0d rows, %0d splits, %0d words checked%s", label,
+    $display("%s: %0d beats, %0d fields, %0d rows, %0d splits, %0d words checked %s", label,
              m.beat_stamp.size(), m.committed, last_check.rows.size(), splits,
-             record_words.size(), splits == 0 ? " word for word" : " against the invariants");
+             record_words.size(), how_checked(splits));
   endtask
 
   // Whole records run in one process, for the same reason
@@ -1036,8 +1046,8 @@ module ptb_tb;
       m = stim.new_record();
       dropped = r == 0 ? 256 : 384;
       // kept fields lead the dropped block, so the commit unit waits for a free page either way
-      for (int n = 0; n < 1440; n++) values.push_back(n >= 576 && n < 576 + dropped);
-      stim.shared_spi(m, 250, values);
+      for (int n = 0; n < 1280; n++) values.push_back(n >= 576 && n < 576 + dropped);
+      stim.shared_spi(m, 330, values);
       stim.drop_ones(m);
       stim.load_beats(m, stamp_written);
       stim.one_segment(m, ends);
@@ -1072,7 +1082,7 @@ module ptb_tb;
     real pct;
     m = stim.new_record();
     for (int n = 0; n < 1800; n++) values.push_back($urandom_range(1));
-    stim.shared_spi(m, 304, values);
+    stim.shared_spi(m, 456, values);
     stim.load_beats(m, stamp_written);
     stim.pick_segments(m, 0, ends);
     ready_pct = 100;
@@ -1093,47 +1103,47 @@ module ptb_tb;
 
     // all kept
     m = stim.new_record();
-    stim.modes_lanes(m);
+    stim.modes_lanes(m, 0);
     stim.modes_traffic(m, samples);
     stim.load_beats(m, stamp_written);
     stim.pick_segments(m, 2, ends);
-    run_record(m, ends, "modes, every field kept");
+    run_record(m, ends, "modes, UART and I2C, every field kept");
 
     // fixed predicates on the same traffic
     begin
       ptb_record_model f;
       f = stim.new_record();
-      stim.modes_lanes(f);
-      foreach (m.beat_stamp[b]) f.add_beat(m.beat_stamp[b] - m.beat_stamp[0] + stamp_written,
-                                           m.beat_data[b]);
+      stim.modes_lanes(f, 0);
+      foreach (m.beat_stamp[b]) f.add_beat(m.beat_stamp[b], m.beat_data[b]);
       f.pred[0].enable = 1; f.pred[0].keep = 0; f.pred[0].lanes = 6'b001000;
-      f.pred[0].fields = 16'h0004; f.pred[0].a = 0; f.pred[0].b = 0;
+      f.pred[0].fields = 16'h000a; f.pred[0].a = 21'h1; f.pred[0].b = 21'h0;
       f.pred[1].enable = 1; f.pred[1].keep = 1; f.pred[1].range = 1; f.pred[1].lanes = 6'b000001;
       f.pred[1].fields = 16'h0001; f.pred[1].a = 21'h10; f.pred[1].b = 21'h7f;
       f.pred[2].enable = 1; f.pred[2].keep = 0; f.pred[2].lanes = 6'b000111;
       f.pred[2].fields = 16'hffff; f.pred[2].a = 21'h0f; f.pred[2].b = 21'h05;
-      f.pred[3].enable = 1; f.pred[3].keep = 1; f.pred[3].range = 1; f.pred[3].lanes = 6'b100000;
+      f.pred[3].enable = 1; f.pred[3].keep = 1; f.pred[3].range = 1; f.pred[3].lanes = 6'b001000;
       f.pred[3].fields = 16'h0001; f.pred[3].a = 21'h40; f.pred[3].b = 21'hbf;
-      f.pred[4].enable = 1; f.pred[4].keep = 0; f.pred[4].lanes = 6'b100000;
-      f.pred[4].fields = 16'h000a; f.pred[4].a = 21'h1; f.pred[4].b = 21'h0;
+      f.pred[4].enable = 1; f.pred[4].keep = 0; f.pred[4].lanes = 6'b001000;
+      f.pred[4].fields = 16'h0005; f.pred[4].a = 21'h80; f.pred[4].b = 21'h80;
       f.pred[5].enable = 0; f.pred[5].keep = 1; f.pred[5].lanes = 6'h3f; f.pred[5].fields = 16'hffff;
-      f.pred[6].enable = 1; f.pred[6].keep = 1; f.pred[6].lanes = 6'b010000;
+      f.pred[6].enable = 1; f.pred[6].keep = 1; f.pred[6].lanes = 6'b000010;
       f.pred[6].fields = 16'h0003; f.pred[6].a = 21'h3; f.pred[6].b = 21'h1;
-      f.pred[7].enable = 1; f.pred[7].keep = 0; f.pred[7].range = 1; f.pred[7].lanes = 6'b011110;
+      f.pred[7].enable = 1; f.pred[7].keep = 0; f.pred[7].range = 1; f.pred[7].lanes = 6'b110110;
       f.pred[7].fields = 16'h0007; f.pred[7].a = 21'h0; f.pred[7].b = 21'h1f;
       f.default_keep = 0;
-      run_record(f, ends, "modes, fixed predicates");
+      run_record(f, ends, "modes, UART and I2C, fixed predicates");
     end
 
-    // random predicates on new traffic
-    for (int r = 0; r < 2; r++) begin
+    // SPI CRC fields both ways, then random predicates on both lane sets
+    for (int r = 0; r < 3; r++) begin
       m = stim.new_record();
-      stim.modes_lanes(m);
-      stim.random_predicates(m);
+      stim.modes_lanes(m, r == 1 ? 0 : 1);
+      if (r > 0) stim.random_predicates(m);
       stim.modes_traffic(m, samples);
       stim.load_beats(m, stamp_written);
-      stim.one_segment(m, ends);
-      run_record(m, ends, $sformatf("modes, random predicates %0d", r));
+      stim.pick_segments(m, 1, ends);
+      if (r == 0) run_record(m, ends, "modes, SPI, UART and I2C, every field kept");
+      else run_record(m, ends, $sformatf("modes, lane set %0d, random predicates", 2 - r));
     end
   endtask
 
@@ -1398,12 +1408,12 @@ module ptb_tb;
       stim.set_uart(m, 0, 0, 64);
       stim.set_spi(m, 1, 1, 2, 3);
       m.cfg[1].desc[0] = descriptor(1, 0, 0, 1, 0);
-      stim.set_uart(m, 3, 4, 40, 7, 2);
-      stim.set_spi(m, 5, 5, 6, 7);
-      m.cfg[5].desc[0] = descriptor(2, 1, 0, 1, 0);
+      stim.set_uart(m, 2, 4, 40, 7, 2);
+      stim.set_spi(m, 3, 5, 6, 7);
+      m.cfg[3].desc[0] = descriptor(2, 1, 0, 1, 0);
       stim.wave_reset(8 * 900, stim.idle_levels(m));
       stim.fast_spi(m, 8 * 900);
-      void'(stim.spi_traffic(m.cfg[5], 16, 8 * 900, 4, 0, 4));
+      void'(stim.spi_traffic(m.cfg[3], 16, 8 * 900, 4, 0, 4));
       // falling edges on the fast lane's bit samples, and between them
       t = 20 + 8 * $urandom_range(4);
       while (t + stim.uart_length(m.cfg[0]) < 8 * 900) begin
@@ -1415,8 +1425,8 @@ module ptb_tb;
         end
       end
       t = 12 + 8 * $urandom_range(2);
-      while (t + stim.uart_length(m.cfg[3]) + 8 < 8 * 900) begin
-        t = stim.uart_char(m.cfg[3], t, 16'($urandom)) + $urandom_range(16);
+      while (t + stim.uart_length(m.cfg[2]) + 8 < 8 * 900) begin
+        t = stim.uart_char(m.cfg[2], t, 16'($urandom)) + $urandom_range(16);
         if ($urandom_range(1)) t = t - (t % 8) + 12;
       end
       stim.load_beats(m, stamp_written);
@@ -1476,25 +1486,27 @@ module ptb_tb;
       if (aged != 1) fail("stimulus: the jump ends no I2C field");
     end
 
-    // the next record restarts at the written stamp
+    // the next record restarts at the written stamp; STAMP is written again before its flush
     m = stim.new_record();
     stim.mixed_lanes(m);
     stim.mixed_traffic(m, 8 * 300, 16);
     stim.load_beats(m, stamp_written);
     stim.one_segment(m, ends);
-    run_record(m, ends, "record after the jump starts at STAMP");
-
-    // stamps that wrap through zero
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_sent(100000);
+    wait_cycles(100);
     reg_write(REG_STAMP, 32'hffff_fc00);
     stamp_written = 32'hffff_fc00;
+    finish_record(m, "record after the jump starts at STAMP", 0);
+
+    // stamps that wrap through zero
     m = stim.new_record();
     stim.mixed_lanes(m);
     stim.mixed_traffic(m, 8 * 400, 16);
     stim.load_beats(m, stamp_written);
     stim.pick_segments(m, 1, ends);
     run_record(m, ends, "record across stamp wrap");
-    reg_write(REG_STAMP, 0);
-    stamp_written = 0;
   endtask
 
   // A field opened one sample before the last, beside an idle lane
@@ -1502,6 +1514,7 @@ module ptb_tb;
     ptb_record_model m;
     int ends [$];
     int samples;
+    string what;
     samples = 8 * 200;
     for (int r = 0; r < 4; r++) begin
       m = stim.new_record();
@@ -1521,9 +1534,11 @@ module ptb_tb;
       endcase
       stim.load_beats(m, stamp_written);
       stim.one_segment(m, ends);
-      run_record(m, ends, $sformatf("flush with %s opened at the second last sample",
-                                    r == 0 ? "an SPI frame" : r == 1 ? "an I2C START" :
-                                    r == 2 ? "a UART start bit" : "nothing"));
+      what = "nothing";
+      if (r == 0) what = "an SPI frame";
+      if (r == 1) what = "an I2C START";
+      if (r == 2) what = "a UART start bit";
+      run_record(m, ends, {"flush with ", what, " opened at the second last sample"});
     end
   endtask
 
