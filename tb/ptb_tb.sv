@@ -347,7 +347,7 @@ package ptb_stimulus_pkg;
     endfunction
 
     // SPI lanes on one select and one clock, one bit field a beat each
-    function void shared_spi(ptb_record_model m, int beats, ref bit values [$]);
+    function void common_clock_spi(ptb_record_model m, int beats, ref bit values [$]);
       for (int l = 0; l < LANES; l++) begin
         set_spi(m, l, 0, 1, 2 + l);
         m.cfg[l].desc[0] = descriptor(1, 0, 0, 1, 0);
@@ -1047,7 +1047,7 @@ module ptb_tb;
       dropped = r == 0 ? 256 : 384;
       // kept fields lead the dropped block, so the commit unit waits for a free page either way
       for (int n = 0; n < 1280; n++) values.push_back(n >= 576 && n < 576 + dropped);
-      stim.shared_spi(m, 330, values);
+      stim.common_clock_spi(m, 330, values);
       stim.drop_ones(m);
       stim.load_beats(m, stamp_written);
       stim.one_segment(m, ends);
@@ -1082,7 +1082,7 @@ module ptb_tb;
     real pct;
     m = stim.new_record();
     for (int n = 0; n < 1800; n++) values.push_back($urandom_range(1));
-    stim.shared_spi(m, 456, values);
+    stim.common_clock_spi(m, 456, values);
     stim.load_beats(m, stamp_written);
     stim.pick_segments(m, 0, ends);
     ready_pct = 100;
