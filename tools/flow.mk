@@ -30,3 +30,6 @@ RUN_SIM = poppy sim +define+FUNCTIONAL -nospecify --seed 1 $(CELL_MODELS) $(SRAM
 RUN_SCAN_SHIFT = $(RUN_SIM) --top scan_shift_tb $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(SCAN_COUNTS) +flops=$(SCAN_FLOPS)
 RUN_XCHECK = $(RUN_SIM) --top xcheck_tb -f $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv
 RUN_XCHECK_NETLIST = $(RUN_SIM) --top xcheck_tb $(SCAN_NETLIST) tests/xcheck/xcheck_tb.sv
+
+# hooks that the late layout stages run by name (flow/corners.tcl)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
