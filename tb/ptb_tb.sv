@@ -1018,6 +1018,14 @@ module ptb_tb;
       if (seen == longest + 1 && accept_last[i]) last_index = i;
     end
     if (first_index < 0 || last_index <= first_index) fail("longest segment not found");
+
+    // skip the beats taken into the skid buffer before the restore stalled the input
+    for (int i = first_index; i < last_index; i++) begin
+      if (accept_cycle[i + 1] - accept_cycle[i] > 1) begin
+        first_index = i + 1;
+        break;
+      end
+    end
     pct = 100.0 * (last_index - first_index + 1) /
           real'(accept_cycle[last_index] - accept_cycle[first_index] + 1);
     $display("longest segment: %0d beats in %0d cycles", last_index - first_index + 1,
