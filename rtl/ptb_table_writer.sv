@@ -24,10 +24,10 @@ module ptb_table_writer (
   localparam logic [1:0] KIND_INDEX = 2'd2;
   localparam logic [1:0] KIND_END = 2'd3;
 
-  // Accept falls above this many rows in the open page while the other page
-  // is closed. Four fields may still arrive after it is decided, from the
-  // filter register, the commit output register and the two commits that
-  // the current and the next value of accept allow.
+  // Accept is low while the open page holds more than this many rows and
+  // the other page is closed. The commit unit registers accept once more, so
+  // four fields can still arrive while it reads 1: the filter register, the
+  // commit output register, and the commits of this cycle and the next.
   localparam logic [8:0] ACCEPT_LIMIT = 9'd252;
 
   typedef enum logic [1:0] {
@@ -55,6 +55,7 @@ module ptb_table_writer (
   logic             flush_close;
   logic             end_due;
   logic [30:0]      rows_upper_next;
+  logic [8:0]       rows_ahead;
 
   // Drain sequencer
   drain_state_t     drain_state;
@@ -169,6 +170,12 @@ module ptb_table_writer (
     .rdata (page_rdata[1])
   );
 
+  // Count the field in the filter register as written
+  // accept takes a cycle to appear, so it is decided on the rows the open
+  // page can hold by then. row_valid stands in for the write to keep pass off
+  // this path, and a dropped field only holds accept low for one cycle.
+  assign rows_ahead = page_rows[fill_page] + {8'd0, row_valid};
+
   // Close the open page once the filter has emptied
   assign flush_close = flush_wait && !row_valid;
 
@@ -199,7 +206,7 @@ module ptb_table_writer (
       end
 
       // Accept while the open page and a free second page can take four fields
-      accept <= !closed[fill_page] && (!closed[!fill_page] || (page_rows[fill_page] <= ACCEPT_LIMIT));
+      accept <= !closed[fill_page] && (!closed[!fill_page] || (rows_ahead <= ACCEPT_LIMIT));
 
       // Count fields and kept rows of the record
       // pass toggles the low bit and loads the upper bits from a register
@@ -409,5 +416,20 @@ module ptb_table_writer (
       pending <= (page_rows != '0) || end_due || (drain_state != DRAIN_IDLE) || !output_empty;
     end
   end
+
+  // Check that no kept field meets a closed page
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (checking !== 1'b1)
+      !(row_valid && pass && closed[fill_page]))
+    else $error("table writer: row %h written to closed page %0d", row_data, fill_page);
 
 endmodule
