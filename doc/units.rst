@@ -240,7 +240,9 @@ the row count of ``ptb_table_writer`` in the same cycle. The filter never
 stalls.
 
 ``ptb_table_writer`` raises ``accept`` while it can take every field that may
-still arrive: the commit output register and the two filter stages, so
+still arrive: the field in the filter's register, the one in the commit
+output register, and the commits of the cycle in which ``accept`` falls and of
+the next, because the commit unit registers ``accept`` before it decides. So
 ``accept`` must guarantee room for four more fields. ``flush_req`` (pulse)
 closes the filling page once ``row_valid`` has been 0 for the filter's
 pipeline depth, and ``flush_done`` pulses after the record end word has been
