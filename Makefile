@@ -16,6 +16,13 @@ SC_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+GDS_FILES    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # design sources
 RTL_LIST  := rtl/files.f
@@ -32,12 +39,17 @@ export LIB_FILES  := $(SLOW_LIBS)
 export SDC_FILE   := $(FUNC_SDC)
 export RESULTS_DIR := $(BUILD)
 export NETLIST    := $(BUILD)/synth.v
+export SLOW_LIB_FILES := $(SLOW_LIBS)
+export TYP_LIB_FILES  := $(TYP_LIBS)
+export FAST_LIB_FILES := $(FAST_LIBS)
+export EXTRACTION_RULES
 
 # tool commands: RUN_SYNTH, RUN_LAYOUT, RUN_EQCHECK, RUN_SIGNOFF_NETLIST
 -include tools/flow.mk
 -include model/model.mk
 
-.PHONY: all ci synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE
+.PHONY: all ci synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE \
+  spares cts spare_check clock_report
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -64,14 +76,16 @@ $(BUILD)/synth.v: $(STAMPS)/synth.md5
 
 synth: $(BUILD)/synth.v
 
-# layout stages, each from the database of the one before
+# layout stages, each from the database of the one before; the fourth argument lists further inputs
 define layout_stage
 $(STAMPS)/$(1).md5: FORCE | $(2)
-	$$(call content_stamp,$(2) flow/$(3).tcl $(FLOW_COMMON) $(SDC_FILES),$(MACROS) $(THREADS))
+	$$(call content_stamp,$(2) flow/$(3).tcl $(FLOW_COMMON) $(SDC_FILES) $(4),$(MACROS) $(THREADS))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).md5
+	@date +%s > $(BUILD)/$(1).start
 	$(RUN_LAYOUT) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
-	@grep -hE "^(floorplan|scan swap|scan stitch|placed timing|pdn|check):|worst slack" $(BUILD)/$(1).log || true
+	@echo "$(1): $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/$(1).start) )) s" | tee $(BUILD)/$(1).runtime
+	@grep -hE "^(floorplan|scan swap|scan stitch|placed timing|pdn|check|spares|clock tree|route|fill|final):|worst slack" $(BUILD)/$(1).log || true
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(BUILD)/synth.v,floorplan))
@@ -80,6 +94,11 @@ $(eval $(call layout_stage,3_pdn,$(BUILD)/2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place))
+
+# after placement: spares and clock tree, at every corner
+LATE_COMMON := flow/corners.tcl $(LAYOUT_HOOKS)
+$(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares))
+$(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
 
 floorplan: $(BUILD)/3_pdn.odb
 
@@ -169,6 +188,25 @@ xcheck-netlist: $(SCAN_NETLIST)
 	@mkdir -p $(BUILD)/sim
 	set -o pipefail; $(RUN_XCHECK_NETLIST) 2>&1 | tee $(BUILD)/sim/xcheck_netlist.log
 	@grep -q "^xcheck: no unknown control output" $(BUILD)/sim/xcheck_netlist.log
+
+spares: $(BUILD)/7_spares.odb
+cts: $(BUILD)/8_cts.odb
+
+# spare share and reach on the layout given by SPARE_DEF
+SPARE_DEF ?= $(BUILD)/7_spares.def
+spare_check: $(if $(filter $(BUILD)/%,$(SPARE_DEF)),$(patsubst %.def,%.odb,$(SPARE_DEF)))
+	$(PYTHON_EXE) scripts/spare_check.py $(SPARE_DEF) $(SC_LEF)
+
+# clock insertion and skew at every corner, on the layout given by CLOCK_LAYOUT
+CLOCK_LAYOUT ?= $(BUILD)/8_cts.odb
+CLOCK_EXTRACT ?= $(if $(filter %final.odb %final.def %route.odb %fill.odb,$(CLOCK_LAYOUT)),$(EXTRACTION_RULES))
+clock_report: $(if $(filter $(BUILD)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
+	@status=0; for corner in slow typ fast; do \
+	  CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_EXTRACT=$(CLOCK_EXTRACT) \
+	  CLOCK_REPORT=$(REPORTS)/clock_$$corner.rpt $(RUN_LAYOUT) scripts/clock_report.tcl \
+	    > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
+	  grep "^clock report:" $(BUILD)/clock_$$corner.log | tail -4; \
+	done; exit $$status
 
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/6_detail_place.def

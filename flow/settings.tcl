@@ -56,6 +56,43 @@ set scan_core_chains 7
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 
+# spares
+# Clusters cover every row point within the reach, less a margin for the cluster's own spread.
+set spare_share 0.02
+set spare_growth 1.05
+set spare_reach 100.0
+set spare_margin 9.0
+set spare_step 10.0
+set spare_snap 30.0
+set spare_point_step 8.0
+set spare_cells {
+  flop sg13g2_sdfrbpq_1
+  nand2 sg13g2_nand2_2
+  nor2 sg13g2_nor2_2
+  and_or sg13g2_a21o_1
+  or_and sg13g2_o21ai_1
+  inv sg13g2_inv_2
+  buf sg13g2_buf_2
+  mux2 sg13g2_mux2_1
+  xor2 sg13g2_xor2_1
+  tie_high sg13g2_tiehi
+  tie_low sg13g2_tielo
+}
+set spare_units {u_filter u_table_writer u_record_in u_reg_port}
+
+# clock tree
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_step 400.0
+set clock_trunk_inset 15.0
+set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_cluster 8
+set clock_max_skew 0.15
+
+# repair after the tree
+set setup_margin 0.05
+set hold_margin 0.1
+
+
 # read the technology, cells, macros and timing views
 proc read_views {} {
   read_lef [setting TECH_LEF]
