@@ -1,0 +1,261 @@
+# Asolo-PTB clock tree
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corner_stage 7_spares
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+layout_hook clock_tree
+
+proc um {value} { expr {$value / double($::dbu)} }
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# rows without hard blockages, for the trunk's cells
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [$row getOrient]]
+}
+
+# nearest legal spot for a cell of this width, on the site grid
+proc legal_spot {x y width} {
+  set best ""
+  set best_distance 1e9
+  foreach row $::rows {
+    lassign $row x1 y1 x2 orient
+    set spot_x [expr {$x1 + round((min(max($x, $x1), $x2 - $width) - $x1) / 0.48) * 0.48}]
+    if {$spot_x < $x1 || $spot_x + $width > $x2} continue
+    set blocked 0
+    foreach blockage $::blockages {
+      lassign $blockage bx1 by1 bx2 by2
+      if {$spot_x < $bx2 && $spot_x + $width > $bx1 && $y1 < $by2 && $y1 + 3.78 > $by1} { set blocked 1 }
+    }
+    if {$blocked} continue
+    set distance [expr {hypot($spot_x + $width / 2 - $x, $y1 + 1.89 - $y)}]
+    if {$distance < $best_distance} { set best [list $spot_x $y1 $orient]; set best_distance $distance }
+  }
+  return $best
+}
+
+# register mass of the core clock: the middle of its sinks
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set sum_x 0.0
+set sum_y 0.0
+foreach sink $sinks {
+  lassign [centre [$sink getInst]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set root_x [expr {$sum_x / [llength $sinks]}]
+set root_y [expr {$sum_y / [llength $sinks]}]
+puts [format "clock tree: %d sinks on clk, their middle at %.1f %.1f" [llength $sinks] $root_x $root_y]
+
+# Lead the trunk east along the north corridor from the clock pin, down the spine east of the reorder
+# block and west again to the root, because no cell can stand over a macro.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [um [$pin_box xMax]]
+set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set reorder_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_rob} {
+    set reorder_east [expr {max($reorder_east, [um [[$inst getBBox] xMax]])}]
+  }
+}
+set turn_x [expr {$reorder_east + $halo + $clock_trunk_inset}]
+set root [legal_spot $root_x $root_y 0]
+set root_y [expr {[lindex $root 1] + 1.89}]
+set path [list [list [expr {$pin_x + $clock_trunk_inset}] $pin_y] [list $turn_x $pin_y] [list $turn_x $root_y] [list $root_x $root_y]]
+
+# trunk buffers every step along the path, the last one at the root
+set spots [list [lindex $path 0]]
+set carried 0.0
+for {set leg 1} {$leg < [llength $path]} {incr leg} {
+  lassign [lindex $path [expr {$leg - 1}]] x1 y1
+  lassign [lindex $path $leg] x2 y2
+  set length [expr {hypot($x2 - $x1, $y2 - $y1)}]
+  set along [expr {$clock_trunk_step - $carried}]
+  while {$along < $length} {
+    lappend spots [list [expr {$x1 + ($x2 - $x1) * $along / $length}] [expr {$y1 + ($y2 - $y1) * $along / $length}]]
+    set along [expr {$along + $clock_trunk_step}]
+  }
+  set carried [expr {$length - ($along - $clock_trunk_step)}]
+}
+if {$carried < $clock_trunk_step / 2} { set spots [lrange $spots 0 end-1] }
+lappend spots [lindex $path end]
+
+set trunk_master [$db findMaster $clock_trunk_cell]
+set width [um [$trunk_master getWidth]]
+set driver $clock_net
+set trunk {}
+set index 0
+foreach spot $spots {
+  lassign [legal_spot {*}$spot $width] x y orient
+  set name [expr {$index == [llength $spots] - 1 ? "clk_root_buffer" : "clk_trunk_$index"}]
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $driver
+  set driver [odb::dbNet_create $block [expr {$name eq "clk_root_buffer" ? "clk_root" : "${name}_out"}]]
+  [$inst findITerm X] connect $driver
+  lappend trunk $inst
+  puts [format "clock tree: %-16s at %7.1f %7.1f" $name $x $y]
+  incr index
+}
+set root_net $driver
+
+# Every sink of clk goes onto the root, but the clock gates of large groups take the net ahead of the
+# root buffer, so their own trees start one stage early and end level with the rest.
+proc gated_sinks {gate} {
+  set count 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr count [llength [[$iterm getNet] getITerms]] }
+  }
+  return $count
+}
+set gate_net [[[lindex $trunk end] findITerm A] getNet]
+set gates {}
+foreach sink $sinks {
+  set inst [$sink getInst]
+  $sink disconnect
+  if {[regexp {lgcp} [[$inst getMaster] getName]]} { lappend gates $inst }
+  if {[regexp {lgcp} [[$inst getMaster] getName]] && [gated_sinks $inst] > $clock_tree_cluster ** 2} {
+    $sink connect $gate_net
+  } else {
+    $sink connect $root_net
+  }
+}
+
+# trees below the root, below the clock gates and on the register clock
+set tree_nets [list [$root_net getName]]
+foreach inst $gates {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tree_nets [[$iterm getNet] getName] }
+  }
+}
+lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+puts "clock tree: trees on [join $tree_nets {, }]"
+
+global_connect
+detailed_placement
+foreach inst $trunk { $inst setDoNotTouch 1 }
+foreach inst $trunk {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne $root_net} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+[$block findNet clk] setDoNotTouch 1
+
+estimate_parasitics -placement
+# The tree balances the arrival at the macros' clock pins, not inside them, and no tree waits for
+# another to spare hold cells, because that waiting pushed the gated trees 0.5 ns late.
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_tree_cluster -max_skew $clock_max_skew \
+  -buf_list $clock_tree_cells -apply_ndr none -no_insertion_delay -no_tree_balance
+set_propagated_clock [all_clocks]
+repair_clock_tree -max_skew $clock_max_skew
+estimate_parasitics -placement
+
+# clock sinks behind a net, through the tree's buffers
+proc tree_sinks {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend queue [$out getNet] } }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+proc arrival {iterm} {
+  get_property [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] arrival_max_rise
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Move each clock gate up or down the tree until its registers meet the rest: the gate's clock pin
+# goes to the net ahead of it in the tree that is earlier by the gap, and has room for one more load.
+set plain [lmap sink [tree_sinks $root_net] {
+  expr {[regexp {lgcp} [[[$sink getInst] getMaster] getName]] ? [continue] : [arrival $sink]}
+}]
+set target [mean $plain]
+puts [format "clock tree: registers off the gates arrive at %.3f ns on average" $target]
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set gated_net ""
+  foreach iterm [$gate getITerms] { if {[$iterm isOutputSignal]} { set gated_net [$iterm getNet] } }
+  set gap [expr {[mean [lmap sink [tree_sinks $gated_net] { arrival $sink }]] - $target}]
+  set here [arrival $clock_pin]
+  set best [$clock_pin getNet]
+  set best_error [expr {abs($gap)}]
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set error [expr {abs($gap - ($here - [arrival $input]))}]
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {$error < $best_error && $loads < $clock_tree_cluster} { set best $net; set best_error $error }
+  }
+  set old [$clock_pin getNet]
+  if {$best ne $old} {
+    set held [list $old [$old isDoNotTouch] $best [$best isDoNotTouch]]
+    $old setDoNotTouch 0
+    $best setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $best
+    foreach {net state} $held { $net setDoNotTouch $state }
+  }
+  puts [format "clock tree: gate %s, registers %+.3f ns off, clock pin now on %s" [$gate getName] $gap [$best getName]]
+}
+estimate_parasitics -placement
+detailed_placement
+
+# Port budgets follow the mean clock arrival once the tree stands, so read the constraints again.
+set ::clock_tree_built 1
+read_sdc [setting SDC_FILE]
+estimate_parasitics -placement
+foreach corner $corners {
+  report_clock_latency -corner $corner -digits 3
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# repairs at every corner: design rules, setup, then hold with margin for the SRAM inputs
+layout_hook repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner $corners {
+  puts [format "clock tree: %s setup %.3f ns, hold %.3f ns" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage 8_cts
