@@ -264,20 +264,37 @@ module ptb_lane #(
     end
   endfunction
 
+  function automatic logic [2:0] last_index(input logic [7:0] mask);
+    last_index = 3'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (mask[k]) begin
+        last_index = 3'(k);
+      end
+    end
+  endfunction
+
   // Frame events of SPI and I2C
   logic [7:0] i2c_start;
   logic [7:0] i2c_stop;
   logic [7:0] frame_mask;
-  logic [7:0] frame_below;
+  logic [7:0] open_mask;
+  logic [7:0] close_mask;
+  logic [7:0] event_mask;
+  logic [7:0] pair_mask;
   logic [7:0] bit_mask;
   logic       frame_found;
   logic [2:0] frame_index;
-  logic       frame_opens;
   logic       frame_closes;
+  logic [2:0] open_first;
+  logic [2:0] open_last;
+  logic       pair_found;
+  logic [2:0] pair_index;
+  logic       ends_open;
   logic       bit_found;
   logic [2:0] bit_index;
   logic       bit_first;
-  logic       i2c_event_start;
+  logic       bit_late;
+  logic       bit_in_pair;
 
   assign i2c_start = data_fall & clock_high;
   assign i2c_stop = data_rise & clock_high;
@@ -285,37 +302,54 @@ module ptb_lane #(
   always_comb begin
     if (mode == MODE_SPI) begin
       frame_mask = in_frame ? select : select_fall;
+      open_mask = select_fall;
+      close_mask = select;
     end else begin
       frame_mask = in_frame ? (i2c_start | i2c_stop) : i2c_start;
+      open_mask = i2c_start;
+      close_mask = i2c_start | i2c_stop;
     end
   end
 
   assign frame_found = (frame_mask != 8'd0);
   assign frame_index = first_index(frame_mask);
-  assign frame_below = any_below(frame_mask);
-  assign i2c_event_start = i2c_start[frame_index];
+  assign frame_closes = in_frame;
+
+  // A frame can open and end within one beat after its first event, because
+  // an empty frame or the bus free time before a START takes only a few
+  // samples. The pair is the first opening event and the event that ends it.
+  assign event_mask = open_mask | close_mask;
+  assign open_first = first_index(open_mask);
+  assign open_last = last_index(open_mask);
+  assign pair_mask = close_mask & any_below(open_mask);
+  assign pair_found = (pair_mask != 8'd0);
+  assign pair_index = first_index(pair_mask);
+  assign ends_open = ((open_mask & ~any_above(event_mask)) != 8'd0);
 
   // I2C bits: an SCL pulse that rose inside the frame, with no START or STOP
   // while it was high, gives its bit at the falling edge
-  logic [7:0] rise_below;
-  logic [7:0] rise_after_event;
+  logic [8:0] open_before;
+  logic [8:0] pulse_before;
   logic [7:0] i2c_bits;
   logic [8:0] pulse_value;
-  logic       pulse_in_event;
   logic       pulse_valid_next;
 
-  assign rise_below = any_below(clock_rise);
-  assign rise_after_event = any_below(clock_rise & frame_below);
-
+  // Follow the frame and the SCL pulse through the beat
   always_comb begin
+    open_before[0] = in_frame;
+    pulse_before[0] = state.pulse_valid;
     for (int k = 0; k < 8; k++) begin
-      if (frame_below[k]) begin
-        i2c_bits[k] = clock_fall[k] && i2c_event_start && rise_after_event[k];
+      if (i2c_start[k] || i2c_stop[k]) begin
+        open_before[k+1] = i2c_start[k];
+        pulse_before[k+1] = 1'b0;
       end else begin
-        i2c_bits[k] = clock_fall[k] && in_frame && (rise_below[k] || state.pulse_valid);
+        open_before[k+1] = open_before[k];
+        pulse_before[k+1] = clock_rise[k] ? open_before[k] : pulse_before[k];
       end
     end
   end
+
+  assign i2c_bits = clock_fall & pulse_before[7:0];
 
   function automatic logic [8:0] carry_value(
     input logic       first,
@@ -332,30 +366,16 @@ module ptb_lane #(
   assign pulse_value = carry_value(state.pulse_data, clock_rise, data);
 
   // Hand a pulse still high at the end of the beat to the next beat
-  assign pulse_in_event = ((frame_mask & ~any_above(clock_rise)) != 8'd0);
-
-  always_comb begin
-    if (!clock[7] || pulse_in_event) begin
-      pulse_valid_next = 1'b0;
-    end else if (clock_rise != 8'd0) begin
-      pulse_valid_next = frame_found ? i2c_event_start : in_frame;
-    end else begin
-      pulse_valid_next = state.pulse_valid;
-    end
-  end
+  assign pulse_valid_next = clock[7] && pulse_before[8];
 
   always_comb begin
     if (mode == MODE_SPI) begin
-      frame_opens = !in_frame;
-      frame_closes = in_frame;
       if (in_frame) begin
         bit_mask = clock_rise & ~any_below(select) & ~select;
       end else begin
         bit_mask = clock_rise & ~select & (any_below(select_fall) | select_fall);
       end
     end else begin
-      frame_opens = i2c_event_start;
-      frame_closes = in_frame;
       bit_mask = i2c_bits;
     end
   end
@@ -363,6 +383,8 @@ module ptb_lane #(
   assign bit_found = (bit_mask != 8'd0);
   assign bit_index = first_index(bit_mask);
   assign bit_first = bit_found && (!frame_found || (bit_index < frame_index));
+  assign bit_late = bit_found && !bit_first;
+  assign bit_in_pair = bit_late && pair_found && (bit_index < pair_index);
 
   // Sampling point and start edge of UART
   logic        uart_point;
@@ -382,6 +404,10 @@ module ptb_lane #(
   logic [16:0] uart_check_point;
   logic [16:0] uart_next_point;
   logic [16:0] uart_late_check;
+  logic [7:0]  uart_retry_edges;
+  logic        uart_retry_found;
+  logic [2:0]  uart_retry_index;
+  logic [16:0] uart_retry_check;
 
   // Add a sample index to a count of whole beats and a remainder, less one beat
   function automatic logic [16:0] point_after(
@@ -422,11 +448,18 @@ module ptb_lane #(
   assign uart_check_point = point_after(uart_check[2:0], period[2:0], period_high, period_high_less);
   assign uart_next_point = point_after(uart_index, period[2:0], period_high, period_high_less);
 
-  // A start edge found after a stop bit in the same beat cannot be checked
-  // within that beat, so its check moves to the first sample of the next one.
-  assign uart_late_check = uart_check_in_beat
-                         ? 17'd0
-                         : point_after(uart_edge_index, period[3:1], half_high, half_high_less);
+  assign uart_late_check = point_after(uart_edge_index, period[3:1], half_high, half_high_less);
+
+  // Edges after a check that rejects in this beat; their own checks fall in a later beat
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      uart_retry_edges[k] = data_fall[k] && (3'(k) > uart_check[2:0]);
+    end
+  end
+
+  assign uart_retry_found = (uart_retry_edges != 8'd0);
+  assign uart_retry_index = first_index(uart_retry_edges);
+  assign uart_retry_check = point_after(uart_retry_index, period[3:1], half_high, half_high_less);
 
   // ---------------------------------------------------------------------
   // Add one bit to the open field
@@ -455,9 +488,10 @@ module ptb_lane #(
   emission_t   engine_emission;
   logic [2:0]  frame_offset;
 
-  assign frame_offset = (mode == MODE_UART) ? uart_edge_index : frame_index;
+  assign frame_offset = (mode == MODE_UART) ? uart_edge_index : open_last;
 
-  assign engine_fresh = (mode != MODE_UART) && frame_found && frame_opens && !bit_first;
+  // A bit after the first event belongs to a frame opened in this beat
+  assign engine_fresh = (mode != MODE_UART) && bit_late;
   assign engine_index = (mode == MODE_UART) ? uart_index : bit_index;
   assign engine_hold = (mode == MODE_UART) && (state.char_index == char_bits);
 
@@ -488,7 +522,7 @@ module ptb_lane #(
   always_comb begin
     if (engine_fresh) begin
       engine_base = transport_stamp;
-      engine_offset = frame_offset;
+      engine_offset = bit_in_pair ? open_first : open_last;
     end else if (state.field_open) begin
       engine_base = state.start_base;
       engine_offset = state.start_offset;
@@ -547,6 +581,8 @@ module ptb_lane #(
     end
   end
 
+  // A field that its bit leaves open is short, so an event that closes it
+  // right after that bit always sets the framing error flag
   always_comb begin
     engine_emission = '0;
     engine_emission.stamp_base = engine_base;
@@ -556,6 +592,7 @@ module ptb_lane #(
     engine_emission.crc_check = engine_desc[6];
     engine_emission.crc = engine_crc;
     engine_emission.value = engine_value_next;
+    engine_emission.framing = !engine_emit;
   end
 
   // ---------------------------------------------------------------------
@@ -567,7 +604,8 @@ module ptb_lane #(
   lane_state_t closed_state;
   lane_state_t engine_moved;
   lane_state_t middle_state;
-  logic        drop_bit;
+  emission_t   empty_field;
+  lane_state_t candidate_state;
 
   // Compare the age against 2^30 plus the start offset, to avoid adding the offset first
   assign age = transport_stamp - state.start_base;
@@ -619,11 +657,34 @@ module ptb_lane #(
     fresh_state.start_offset = frame_offset;
   end
 
-  assign drop_bit = !bit_first
-                 && frame_found
-                 && frame_closes
-                 && state.field_open
-                 && engine_emit;
+  // Open a UART candidate at the edge, then check it if the check falls in this beat
+  always_comb begin
+    candidate_state = fresh_state;
+    candidate_state.countdown = uart_late_check;
+    if (uart_check_in_beat) begin
+      if (!uart_check_value) begin
+        candidate_state.phase = PHASE_DATA;
+        candidate_state.char_index = '0;
+        candidate_state.parity_sum = 1'b0;
+        candidate_state.parity_error = 1'b0;
+        candidate_state.countdown = uart_check_point;
+      end else if (uart_retry_found) begin
+        candidate_state.start_offset = uart_retry_index;
+        candidate_state.countdown = uart_retry_check;
+      end else begin
+        candidate_state = closed_state;
+      end
+    end
+  end
+
+  // Close a frame opened and ended in the beat before any bit
+  always_comb begin
+    empty_field = '0;
+    empty_field.stamp_base = transport_stamp;
+    empty_field.stamp_offset = open_first;
+    empty_field.framing = 1'b1;
+    empty_field.crc_check = layout[6];
+  end
 
   always_comb begin
     engine_moved = engine_state;
@@ -671,21 +732,8 @@ module ptb_lane #(
         state_next = closed_state;
       end else if (mode == MODE_UART) begin
         if (!in_frame) begin
-          // Open a candidate, then check it if the check falls in this beat
           if (uart_edge_found) begin
-            state_next = fresh_state;
-            state_next.countdown = uart_late_check;
-            if (uart_check_in_beat) begin
-              if (uart_check_value) begin
-                state_next = closed_state;
-              end else begin
-                state_next.phase = PHASE_DATA;
-                state_next.char_index = '0;
-                state_next.parity_sum = 1'b0;
-                state_next.parity_error = 1'b0;
-                state_next.countdown = uart_check_point;
-              end
-            end
+            state_next = candidate_state;
           end
         end else if (!uart_point) begin
           state_next.countdown = state.countdown - 17'd8;
@@ -738,41 +786,36 @@ module ptb_lane #(
           if ((state.phase != PHASE_DATA) && (state.phase != PHASE_PARITY)
               && !((state.phase == PHASE_FRAME) && !uart_value)
               && uart_edge_found) begin
-            state_next = fresh_state;
-            state_next.countdown = uart_late_check;
+            state_next = candidate_state;
           end
         end
       end else begin
-        // SPI and I2C: a frame event and a bit, in sample order
-        if (bit_first || !frame_found) begin
-          if (bit_found) begin
-            emit_next_valid = engine_emit;
-            emit_next = engine_emission;
-          end
-          state_next = middle_state;
-          if (frame_found) begin
-            if (frame_closes && middle_state.field_open) begin
-              emit_next_valid = 1'b1;
-              emit_next = close_field(middle_state.start_base, middle_state.start_offset,
-                                      middle_state.split_tail, middle_state.desc_index,
-                                      middle_state.bit_count, middle_state.crc,
-                                      middle_state.value, current_length, desc_current[6]);
-            end
-            state_next = frame_opens ? fresh_state : closed_state;
-          end
-        end else begin
-          if (frame_closes && state.field_open) begin
-            emit_next_valid = 1'b1;
-          end
-          if (bit_found && !drop_bit) begin
-            state_next = middle_state;
-            if (engine_emit) begin
-              emit_next_valid = 1'b1;
-              emit_next = engine_emission;
-            end
+        // SPI and I2C: the bit and the frame events in sample order
+        state_next = middle_state;
+        if (frame_found) begin
+          if (!ends_open) begin
+            state_next = closed_state;
+          end else if (bit_late && !bit_in_pair) begin
+            state_next = engine_moved;
           end else begin
-            state_next = frame_opens ? fresh_state : closed_state;
+            state_next = fresh_state;
           end
+        end
+
+        // Emit the first field to end in the beat. Only a beat outside the
+        // one-field rule can end a second one, and that field is dropped,
+        // while the state still follows every event of the beat.
+        if (bit_first && (engine_emit || frame_found)) begin
+          emit_next_valid = 1'b1;
+          emit_next = engine_emission;
+        end else if (frame_found && frame_closes && state.field_open) begin
+          emit_next_valid = 1'b1;
+        end else if (pair_found) begin
+          emit_next_valid = 1'b1;
+          emit_next = bit_in_pair ? engine_emission : empty_field;
+        end else if (bit_late) begin
+          emit_next_valid = engine_emit;
+          emit_next = engine_emission;
         end
         if (mode == MODE_I2C) begin
           state_next.pulse_valid = pulse_valid_next;
