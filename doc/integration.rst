@@ -1,0 +1,90 @@
+Integration notes
+=================
+
+Asolo-PTB is delivered as one hard block, ``asolo_ptb``, with its GDS, LEF,
+Liberty views, netlist, SPEF and SDC for each mode. This page lists what you
+must provide around it and what the block assumes of the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 7.2727 ns
+     - From the clock block, entering at the northwest corner. The block's
+       tree inserts at most 3.0 ns from the pin to any register or SRAM clock
+       pin, with at most 0.6 ns of skew, to balance with the memory
+       controller.
+   * - ``reg_clk``
+     - 20 ns
+     - Asynchronous to ``clk``. Enters on the south edge.
+
+In scan shift both clocks run at 20 ns. No clock is generated or divided inside
+the block.
+
+Resets
+------
+
+``rst_n`` and ``rst_reg_n`` are active low and may be asserted at any time,
+asynchronously. Each is released inside the block through a two-stage
+synchronizer on its own clock, so the clock must run for at least three
+cycles after release before the first transfer. What each reset alone does is
+given in the interface description, section Clocks and resets.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Ports
+     - Budget outside the block
+     - Reference
+   * - ``rec_*``, ``tbl_*``
+     - 3.3 ns in, 3.3 ns out
+     - ``clk``, from the mean clock arrival at the block's port registers
+   * - ``reg_*``
+     - 8 ns in, 8 ns out
+     - ``reg_clk``
+   * - ``scan_*``, ``test_mode``
+     - 8 ns in, 8 ns out
+     - Either clock, in scan shift
+
+Every record and table port is registered inside the block, at the east edge.
+Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
+10 fF load.
+
+Pins
+----
+
+The record and table ports are on the east edge in the memory controller's
+order, from north to south: ``rec_valid``, ``rec_ready``, ``rec_first``,
+``rec_last``, ``rec_data[127]`` to ``rec_data[0]``, ``tbl_valid``,
+``tbl_ready``, ``tbl_kind[1:0]``, ``tbl_data[63]`` to ``tbl_data[0]``. The
+register port, the test ports and ``reg_clk`` are on the south edge. ``clk``
+and ``rst_n`` are on the west edge within 0.2 mm of the northwest corner.
+
+Power
+-----
+
+The block's supply pins are the TopMetal1 vertical straps, ``VDD`` and ``VSS``.
+Connect them from the chip's TopMetal2 straps where those cross. TopMetal2 is
+left empty over the block. Signals use Metal1 to Metal5 only. The block's
+static IR drop is held within 2% of the supply per rail with feeds at those
+crossings; the chip's own drop adds to it.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, stitched in eight chains. Chains 0 to 6
+are clocked by ``clk`` and chain 7 by ``reg_clk``. Set ``test_mode`` to 1 for
+test; the reset synchronizers are then bypassed and ``rst_n`` and
+``rst_reg_n`` act directly. Hold ``scan_en`` at 0 and ``test_mode`` at 0 in
+functional operation.
