@@ -8,8 +8,8 @@ second reading of the plan later added cases S1 to S6. The table gives each
 finding, its severity, the fix now in the specification, and the test or run
 that covers it, with its state at the commit named in the README.
 
-States: *open* means the test or run does not exist yet or has not passed;
-*passes* names the run that passed; *fails* names the run that failed.
+The bench runs named here passed at the commit that the README names. *Open*
+means that the test or run does not exist yet or has not passed.
 
 First review
 ------------
@@ -31,14 +31,16 @@ First review
      - The oldest open field is split: a piece with the continuation flag
        under the original stamp, the rest continues under the current sample.
        Specification, section Splits, states the ratio.
-     - Bench run ``split``; Murphi protocol model. Open
+     - Bench run ``split`` passes; the commit protocol model passes. The
+       split tail carries the whole value (S5), so the run checks that the
+       tail holds every bit exactly once and each piece a prefix of it.
    * - R2
      - A record ends mid-field, the flush emits the field, and the next
        record's restore brings it back: duplicate row, wrong order, deadlock.
      - Serious
      - The flush ends open fields and clears every saved-state mark before it
        completes; a new record starts after the drain, and bounds restart.
-     - Bench run ``segments``; Murphi protocol model. Open
+     - Bench run ``segments`` passes; the commit protocol model passes.
    * - R3
      - With ``tbl_ready`` registered, the output stage advanced on last
        cycle's ready, losing or duplicating a word.
@@ -46,7 +48,8 @@ First review
      - ``tbl_ready`` drives only the output register's load enable, with a
        skid buffer behind it; ``rec_ready`` comes from a register with a
        two-entry skid buffer.
-     - Bench run ``backpressure``; sign-off timing of ``tbl_ready``. Open
+     - Bench run ``backpressure`` passes. Sign-off timing of ``tbl_ready``:
+       open, no routed layout yet.
    * - R4
      - A core reset alone while the acknowledge is in the ``reg_clk``
        synchronizer gives ``reg_ack`` for a write that the reset cleared, and
@@ -55,7 +58,8 @@ First review
      - Each reset clears the other side's handshake through a synchronizer in
        that domain; data registers of the crossing have no reset; a request
        that meets a core reset waits for it.
-     - Bench run ``resets``; sign-off crossings check. Open
+     - Bench run ``resets`` passes. Sign-off crossings check: open, no
+       routed layout yet.
    * - R5
      - A UART start bit confirmed at mid-bit: the lane reported its position
        as its bound, a younger SPI field committed, then the UART field
@@ -63,43 +67,48 @@ First review
      - Serious
      - The bound is the oldest sample that can still start a field, and a
        candidate start counts as an open field. Bounds never fall.
-     - Bench run ``bound``; commit unit assertion that no bound falls;
-       Murphi pipeline model. Open
+     - Bench run ``bound`` passes, with the commit unit's assertion that no
+       bound falls; the commit pipeline model passes.
    * - R6
      - A full buffer at a segment boundary: the stall counter splits a field
        during the restore, which then reloads it, so it commits twice.
      - Serious
      - A split fires only while a segment is active and no restore or save is
        in progress.
-     - Bench run ``split``; Murphi protocol model. Open
+     - Bench run ``split`` passes (a full buffer at a segment boundary);
+       the commit protocol model passes.
    * - R7
      - I2C SCL stuck low for 2^31 samples: the serial comparison wraps and the
        table deadlocks.
      - Serious
      - A lane ends any field open for 2^30 samples, with the framing error
        flag.
-     - Bench run ``ageout`` (``STAMP`` jump); assertion on stamp age at the
-       commit unit. Open
+     - Bench run ``ageout`` (``STAMP`` jump) passes. The commit unit asserts
+       that the keys form one order with one oldest lane, which catches most
+       but not every spread beyond 2^31; an exact age assertion is open,
+       because the commit unit does not see the lanes' positions.
    * - R8
      - No north-south opening between the south band and the spine for about
        160 signals.
      - Serious
      - A full-width channel of about 50 um; the filter's last stage at the
        west mouth of the page-buffer corridor.
-     - First placement and global route; floorplan check script. Open
+     - Floorplan check in CI passes on the placed layout. Global route:
+       open.
    * - R9
      - Corridor mouths carry 270 to 300 signals on 326 to 404 tracks before
        straps.
      - Serious
      - The west lane's links run east on Metal5 over the east lane's macros;
        the clock trunk's buffers stay in the north corridor.
-     - First global route, track use at each corridor mouth in runs/. Open
+     - First global route, track use at each corridor mouth in the run
+       records. Open
    * - R10
      - The unit estimates added up to 34,600 cells at six lanes.
      - Serious
      - Estimates corrected to 31,000 cells at six lanes.
-     - Trial synthesis cell count by unit and the lane-count decision in
-       runs/. Open
+     - Trial synthesis record: 61,687 cells at six lanes, 45,126 at four,
+       so four lanes were chosen. Done
    * - R11
      - The macro read budget used 0.10 ns of setup, where the scan flop needs
        0.33 ns; enables need 0.31 to 0.97 ns of setup.
@@ -113,20 +122,22 @@ First review
      - Minor
      - The frozen outline enters the limits as a die-area goal; the
        floorplan check measures the plan's figure.
-     - Floorplan check script in CI. Open
+     - Floorplan check script in CI passes (52.0% at placement).
    * - R13
      - Sustained commits cannot stay at one a cycle, because a page drains as
        261 words.
      - Minor
      - The specification states the sustained rate.
-     - Bench run ``sustained`` prints ``commit_sustained_pct``. Open
+     - Bench run ``sustained`` passes and prints ``commit_sustained_pct``
+       98.08.
    * - R14
      - The throughput figures were open to an off-by-one and to counting
        another segment's restore.
      - Minor
      - Inclusive cycle counts; the beat rate is measured after the segment's
        own restore.
-     - Bench runs ``workload`` and ``burst``. Open
+     - Bench runs ``workload`` (``beat_rate_pct`` 100) and ``burst``
+       (``commit_burst_pct`` 100) pass.
 
 Second reading
 --------------
@@ -147,35 +158,38 @@ Second reading
      - Serious
      - A candidate counts as an open field and can be split. A rejected,
        split candidate is closed by a piece with the framing error flag.
-     - Bench run ``split``; Murphi protocol model. Open
+     - Bench run ``split`` passes (a 2,400-baud candidate beside a fast
+       SPI lane); the commit protocol model passes.
    * - S2
      - A split made between segments is undone by the next restore, which
        brings back the state saved before it.
      - Serious
      - Splits fire only while a segment is active, and the restore is never
        held back by a full buffer, so no split happens between segments.
-     - Bench run ``split``; Murphi protocol model. Open
+     - Bench run ``split`` passes; the commit protocol model, whose variant
+       that splits between segments fails, passes.
    * - S3
      - After a core reset the first segment restores state saved in the
        cancelled record, or undefined state after power-up.
      - Serious
      - A saved-state mark a lane, cleared by reset and flush; a lane whose
        mark is clear starts idle.
-     - Bench run ``segments``; Murphi protocol model. Open
+     - Bench run ``segments`` passes (a core reset between records); the
+       commit protocol model passes.
    * - S4
      - A field opened near the end of a record waits for an idle lane's
        bound that no later beat will raise, so the flush never completes.
      - Serious
      - A flushed lane reports a final bound, and the commit unit treats it
        as unable to hold anything back until the next record.
-     - Bench run ``flushend``; Murphi protocol model. Open
+     - Bench run ``flushend`` passes; the commit protocol model passes.
    * - S5
      - A value predicate drops every piece of a split field, although the
        whole value matches, so the result depends on another lane's traffic.
      - Serious
      - Pieces pass every value test; the split tail carries the whole value
        and is judged on it.
-     - Bench run ``filtersplit``. Open
+     - Bench run ``filtersplit`` passes.
    * - S6
      - A reset of one domain asynchronously clears handshake registers of the
        other, running domain, corrupting a write in progress.
@@ -183,4 +197,45 @@ Second reading
      - Each reset is captured in the other domain by a synchronizer,
        assertion and release, and applied as a synchronous clear held until
        both sides are idle.
-     - Bench run ``resets``; sign-off crossings check. Open
+     - Bench run ``resets`` passes (a register reset just before a
+       descriptor write). Sign-off crossings check: open.
+
+Protocol model findings
+-----------------------
+
+The Murphi models of the commit protocol and pipeline found four faults in the
+specification and the unit description as first written. Each is now settled,
+and the models pass with the fix and fail without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 45
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - M1
+     - A flush that ends the open segment at once stops splits, so an accepted
+       beat stalled behind a full buffer never issues.
+     - Serious
+     - The segment ends after the accepted beats have been processed; the
+       sequencer keeps it active until ``lane_flush``.
+   * - M2
+     - The flush raised ``hold`` and then waited for the record input to go
+       idle, which it never did with a beat inside.
+     - Serious
+     - ``stop`` refuses new beats for the whole flush; ``hold`` rises once the
+       record input is idle.
+   * - M3
+     - A lane that went idle after its save let its bound fall at the next
+       restore.
+     - Serious
+     - A lane keeps its state and bound after a save until the next restore
+       or flush.
+   * - M4
+     - A final bound raised with the last ``field_valid`` let ``drained`` hold
+       while the field was still in the lane's output register.
+     - Serious
+     - The sequencer waits for the lane pipeline and the reorder buffer write
+       before it trusts ``drained``.
