@@ -49,7 +49,7 @@ export EXTRACTION_RULES
 -include model/model.mk
 
 .PHONY: all ci synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE \
-  spares cts spare_check clock_report
+  spares cts route final gds spare_check clock_report
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -95,10 +95,15 @@ $(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place))
 
-# after placement: spares and clock tree, at every corner
+# after placement: spares, clock tree, routing and fill, at every corner
 LATE_COMMON := flow/corners.tcl $(LAYOUT_HOOKS)
 $(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
+$(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,$(LATE_COMMON)))
+$(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb,detail_route,$(LATE_COMMON)))
+$(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb,eco,$(LATE_COMMON)))
+$(eval $(call layout_stage,12_fill,$(BUILD)/11_eco.odb,fill,$(LATE_COMMON)))
+$(eval $(call layout_stage,final,$(BUILD)/12_fill.odb,final,$(LATE_COMMON)))
 
 floorplan: $(BUILD)/3_pdn.odb
 
@@ -191,14 +196,24 @@ xcheck-netlist: $(SCAN_NETLIST)
 
 spares: $(BUILD)/7_spares.odb
 cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/10_detail_route.odb
+final: $(BUILD)/final.odb
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds_merge.py
+	@date +%s > $(BUILD)/gds.start
+	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $@ $(GDS_FILES) > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@echo "gds: $$(( $$(date +%s) - $$(cat $(BUILD)/gds.start) )) s" | tee $(BUILD)/gds.runtime
+	@tail -3 $(BUILD)/gds.log
+gds: $(BUILD)/final.gds
 
 # spare share and reach on the layout given by SPARE_DEF
-SPARE_DEF ?= $(BUILD)/7_spares.def
+SPARE_DEF ?= $(BUILD)/final.def
 spare_check: $(if $(filter $(BUILD)/%,$(SPARE_DEF)),$(patsubst %.def,%.odb,$(SPARE_DEF)))
 	$(PYTHON_EXE) scripts/spare_check.py $(SPARE_DEF) $(SC_LEF)
 
 # clock insertion and skew at every corner, on the layout given by CLOCK_LAYOUT
-CLOCK_LAYOUT ?= $(BUILD)/8_cts.odb
+CLOCK_LAYOUT ?= $(BUILD)/final.odb
 CLOCK_EXTRACT ?= $(if $(filter %final.odb %final.def %route.odb %fill.odb,$(CLOCK_LAYOUT)),$(EXTRACTION_RULES))
 clock_report: $(if $(filter $(BUILD)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
 	@status=0; for corner in slow typ fast; do \

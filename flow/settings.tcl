@@ -26,7 +26,7 @@ set corridor_least 80.0
 set corridor_most 140.0
 set page_corridor_height 60.0
 set channel_height 50.0
-set lane_gap 10.08
+set lane_gap 60.48
 set tile_gap 11.34
 set east_strip 20.16
 set halo 5.0
@@ -92,6 +92,17 @@ set clock_max_skew 0.15
 set setup_margin 0.05
 set hold_margin 0.1
 
+# routing
+# Metal1 carries the cells' pins, so signals route from Metal2 up. Metal2 and Metal3 keep more room
+# for the pins' access.
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set route_mouths {north_mouth 1111.3 1240.0 middle_mouth 684.2 812.7}
+set route_channel {317.5 533.0}
+set route_allow_overflow 1
+set antenna_margin 10
+set route_time_limit 2400
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # read the technology, cells, macros and timing views
 proc read_views {} {

@@ -1,0 +1,40 @@
+# Asolo-PTB final database
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corner_stage 12_fill
+set ::clock_tree_built 1
+read_sdc [setting SDC_FILE]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# write the database before extraction, which drops the router's patches
+save_stage final
+
+# routed timing at every corner
+extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
+set handle [open [file join $reports final.summary.rpt] w]
+foreach corner $corners {
+  set line [format "%s setup_wns_ns %.4f setup_tns_ns %.4f hold_wns_ns %.4f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  puts $handle $line
+  puts "final: $line"
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $reports final.setup_paths.rpt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $reports final.hold_paths.rpt]
+
+# cell area, fill excluded
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {fill|decap} [$master getName]]} continue
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts $handle [format "cell_area_um2 %.0f" $area]
+puts [format "final: cell area %.0f um2" $area]
+
+# wiring and antennas
+set antennas [check_antennas]
+puts $handle "antenna_nets $antennas"
+puts "final: $antennas nets break antenna rules"
+close $handle

@@ -1,0 +1,79 @@
+# Asolo-PTB global route
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corner_stage 8_cts
+set ::clock_tree_built 1
+read_sdc [setting SDC_FILE]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_dont_use $dont_use
+layout_hook global_route
+
+# Route on Metal2 to Metal5 and keep Metal2 and Metal3 loose, where the cells' pins crowd.
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# A route with overflow goes on only where the settings allow it, to land a layout that is known to be dirty.
+global_route -congestion_report_file [file join $reports congestion.rpt] -verbose \
+  {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
+
+# track use across each corridor mouth and the south channel, from the routing guides
+proc track_use {name x y1 y2} {
+  set block [ord::get_db_block]
+  set dbu $::dbu
+  set cut [expr {round($x * $dbu)}]
+  set low [expr {round($y1 * $dbu)}]
+  set high [expr {round($y2 * $dbu)}]
+  set used {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set seen {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box xMin] >= $cut || [$box xMax] <= $cut} continue
+      if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+      set layer [[$guide getLayer] getName]
+      if {[dict exists $seen $layer]} continue
+      dict set seen $layer 1
+      dict incr used $layer
+    }
+  }
+  foreach layer {Metal1 Metal3 Metal5} {
+    set tracks [expr {int(($y2 - $y1) / 0.42)}]
+    set count [expr {[dict exists $used $layer] ? [dict get $used $layer] : 0}]
+    puts [format "route: %-16s %-6s %4d of %4d tracks, %3.0f%%" $name $layer $count $tracks [expr {100.0 * $count / $tracks}]]
+  }
+}
+set reorder_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_rob} {
+    set reorder_east [expr {max($reorder_east, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
+foreach {name y1 y2} $route_mouths {
+  track_use $name [expr {$reorder_east + 2 * $halo}] $y1 $y2
+}
+track_use south_channel [expr {$reorder_east / 2}] {*}$route_channel
+
+# Repair hold on the global routes, then the antennas. Setup is left to the tree's repair, because
+# estimates on congested routes read 6 ns worse than extraction and setup repair then undid hold cells.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts [format "route: %s setup %.3f ns, hold %.3f ns at global route" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_tns
+save_stage 9_global_route
