@@ -76,7 +76,7 @@ puts them up.
      - Below its corridor, pins up
    * - Lanes 0 and 1, then 2 and 3
      -
-     - North and south tile rows, west to east, x = 0 and 712.8 um
+     - North and south tile rows, west to east, x = 0 and 763.68 um
    * - Descriptor, ``u_descriptor.u_desc_ram``
      - MX
      - Southwest corner, pins up
@@ -97,8 +97,12 @@ place of the south tile row that five or six lanes would need, and holds logic
 across the full width, with only macro backs above and below it. Each corridor
 holds 34 rows of cells for two lanes, 700 um long, and its mouth has about 330
 Metal3 and 330 Metal5 tracks. The tile rows stand back to back with an 11.34 um
-gap, and the two lanes of a row with a 10.08 um gap, so the reorder block ends
-1416.2 um from the west core edge. The spine east of it is 624 um wide.
+gap, and the two lanes of a row with a 60.48 um gap, so the reorder block ends
+1466.5 um from the west core edge. The spine east of it is 574 um wide.
+The gap between the lanes carries no cells. It is the only way north and
+south through the reorder block below Metal5, because the SRAMs block Metal1
+to Metal4, and at 10.08 um it left the middle corridor 379 tracks short of the
+882 nets that cross its edge (see the routing section).
 
 The page buffers end 20.16 um short of the east core edge. That strip carries
 the table pins' wires north and south past the page buffers, which block
@@ -186,6 +190,134 @@ to the register nearest the mean clock arrival. The trunk from the clock pin
 runs east along the north corridor, which has rows, to the register mass in
 the spine; no buffer can sit over a macro.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the ``clk`` tree in two parts. The trunk is a chain of
+``sg13g2_buf_16`` cells placed by the script: the first 15 um inside the clock
+pin, then one every 400 um along the north corridor at the pin's height, down
+the spine 15 um east of the reorder block's halo, and west to the root buffer
+``clk_root_buffer``. The root stands at the middle of the ``clk`` sinks
+(1428, 783 um), in the middle corridor. The trunk's cells and nets are
+``dont_touch``, so later repairs leave them alone.
+
+Every sink of ``clk`` then hangs on ``clk_root``, and the tree builder makes
+balanced trees under it, under the outputs of the five clock gates and on
+``reg_clk``. A leaf drives 8 sinks at most, because the cells' fanout limit
+of 8 also binds clock nets. The tree is built with ``-no_insertion_delay``, so
+the SRAM clock pins are balanced at the pin, which is where their Liberty arcs
+start, and with ``-no_tree_balance``, because the builder otherwise delayed the
+gated trees by up to 0.48 ns to spare hold cells.
+
+A gate's own tree comes on top of the path to the gate, so the registers behind
+the four lane gates arrived 0.4 to 0.9 ns after the rest. After the tree is
+built, each gate's clock pin is moved up the tree to the earlier net whose
+arrival is closest to that gap and which drives fewer than 8 pins. The lane
+gates then hang on the trunk, and the page-buffer gate two levels up from its
+leaf.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, and
+the design is repaired at the slow, typical and fast corners: design rules,
+then setup with a margin of 0.05 ns, then hold with a margin of 0.1 ns. Hold
+into the SRAM inputs needs that margin, because the macros' hold times are up
+to 1.0 ns at the slow corner.
+
+``make clock_report`` runs ``scripts/clock_report.tcl`` once for each corner,
+with only that corner's libraries read, on ``CLOCK_LAYOUT`` (by default the
+tree's database). It reports the late arrival at every ``clk`` sink, registers
+and SRAM clock pins alike, and compares each SRAM clock pin with the mean
+arrival of the registers that capture its outputs. It fails if any of these
+limits is broken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity, at every corner
+     - Limit
+   * - Latest arrival at a ``clk`` sink (insertion)
+     - 3.0 ns
+   * - Latest less earliest arrival over all ``clk`` sinks (skew)
+     - 0.6 ns
+   * - SRAM clock pin against the mean of its capture registers
+     - 0.2 ns
+
+It was seen to fail on the first tree, which left the gates where the builder
+put them::
+
+    clock report: slow, 8227 sinks, insertion 2.233 to 2.993 ns, skew 0.760 ns, macros within 0.331 ns
+    clock report: FAIL macro pin u_table_writer.u_page1.u_macro/A_CLK is +0.331 ns from its capture registers
+    clock report: FAIL skew 0.760 ns over 0.6
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` adds the spare cells after detailed placement, so that a
+later metal-only change can use them. A cluster holds one cell of each kind
+below, and three tie cells of its own that hold the gates' inputs and the
+flop's data and reset, eight pins to a tie cell. The spare tie cells stay free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Kind
+     - Cell
+     - Inputs
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - D low, reset high, clock on ``clk``, in a scan chain
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - tied
+   * - ``and_or``, ``or_and``
+     - ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``
+     - tied
+   * - ``inv``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - tied
+   * - ``mux2``, ``xor2``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - tied
+   * - ``tie_high``, ``tie_low``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - none
+
+A cluster takes three rows and 22 um, 192.3 um2 in all. Its cells are placed
+``FIRM`` and named ``spare_N_KIND``. The gates and tie cells are
+``dont_touch``. The flops are not, because the tree builder refuses a sink
+under ``dont_touch``. Each spare flop has its clock on ``clk`` before the tree
+is built, so the tree hangs it on a leaf like any register. It is stitched in
+front of the nearest member of a core scan chain, and the chains are filled in
+turn so that they stay within one register of each other.
+
+Clusters are placed so that every point of every row, where no hard blockage
+lies, has every kind within 100 um, straight-line, cell centre to point. The
+script starts from a hexagonal grid at a reach of 91 um (the 100 um less 9 um
+for the spread of a cluster's cells), keeps the grid points that have a legal
+place within 30 um, and then gives the first row point that is still out of
+reach a cluster at the place that covers most of the uncovered points. That
+took 128 clusters, 24,618 um2, which is 2.6% of the cell area after the
+spares and about 2.4% of the routed cell area. A share of 2% (about 100
+clusters) can't reach every row point, because the corridors are narrower than
+the reach and the cover wastes most of each circle over the macros. The reach
+is kept, and the share is taken as a least value. The registers of
+``u_filter``, ``u_table_writer``, ``u_record_in`` and ``u_reg_port``, which a
+metal change will touch, all have every kind within 92 um, and 5 to 7 clusters
+within 200 um of the unit's middle.
+
+``make spare_check SPARE_DEF=...`` runs ``scripts/spare_check.py`` on a DEF,
+by default the final one. It measures the spares' share of the cell area
+(fill excluded) and the distance from every row point, 2 um apart along the
+middle of each row, to the nearest spare of each kind. It fails if the share
+is under 2%, a kind is missing, a spare gate drives a load, an input is open,
+or any row point or register of the four units lies more than 100 um from a
+kind. It was seen to fail on a copy of the spare stage's DEF without clusters
+10 to 19::
+
+    spare check: spares 22695 um2 of 933057 um2 of cells, 2.43%
+    spare check: FAIL row point 1832.1 138.0 is 205.3 um from the nearest nand2
+
 ``reg_clk`` enters on the south edge with the register port, so its few
 registers sit near the south pins, and the handshake crosses to ``clk`` in the
 register port logic there. Scan chains 0 to 6 hold the ``clk`` registers and
@@ -203,6 +335,63 @@ an asynchronous port, as the first stage of a synchronizer does, gets the
 chain's last plain register moved to its end. ``scan_en`` reaches every scan
 enable and the clock gates' test enables through a buffer tree of fanout 8 at
 most.
+
+Routing
+-------
+
+Signals and clocks are routed on Metal2 to Metal5. Metal1 carries only the
+cells' pins and rails, and nothing but the supply grid uses TopMetal1. Global
+routing takes 30% of Metal2's capacity, 25% of Metal3's and 10% of Metal4's
+and Metal5's for the detailed router's pin access. The track use below is
+counted from the routing guides across the corridor mouths, 10 um east of the
+reorder block, and across the south channel halfway along the reorder block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Place
+     - Metal1 (pins)
+     - Metal3
+     - Metal5
+   * - North corridor mouth, 306 tracks
+     - 118
+     - 196 (64%)
+     - 194 (63%)
+   * - Middle corridor mouth, 305 tracks
+     - 68
+     - 266 (87%)
+     - 262 (86%)
+   * - South channel, 513 tracks
+     - 164
+     - 354 (69%)
+     - 350 (68%)
+
+Global routing still ends with overflow on 6,835 gcell edges, most of it on
+Metal2 and Metal3 at the channel's top rows and beside the lane gap, where the
+lanes' logic in the channel and the middle corridor meets. The lane logic is
+placed across the channel and both corridors, and the SRAMs leave only the lane
+gap for wires that run north and south. ``route_allow_overflow`` lets the flow
+go on to detailed routing all the same, and the detailed router closes it with
+no violation left.
+
+After global routing, hold is repaired on the global routes and antennas are
+repaired with ``sg13g2_antennanp`` diodes at a 10% margin. Setup is not
+repaired there, because the estimates on the congested routes read up to 6 ns
+worse than the extracted wires and setup repair then took out hold cells.
+Detailed routing is limited to 2400 s and runs on 8 threads. ``flow/eco.tcl``
+repairs hold on the extracted routed database, routes the touched nets again
+and writes ``11_eco``. Filling uses ``sg13g2_fill_8`` to ``sg13g2_fill_1``
+only, because decap cells break rule M1.b on this kit.
+
+``flow/final.tcl`` writes ``build/asolo_ptb/final.odb`` and ``final.def``, then
+extracts the wires and reports each corner in
+``reports/final.summary.rpt``. ``make gds`` merges the final DEF with the
+kit's cell and SRAM layouts in KLayout (``flow/gds_merge.py``) into
+``build/asolo_ptb/final.gds``. The LEF files are given by their full paths,
+because the kit's technology file counts them from the DEF's folder and a miss
+drops the vias with only a warning. The SRAMs' bit-cell edge cells are empty
+in the kit's GDS and are the only cells allowed to be.
 
 Floorplan check
 ---------------
