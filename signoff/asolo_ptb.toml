@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/asolo_ptb/synth.v"
-def = "build/asolo_ptb/6_detail_place.def"
+def = "build/asolo_ptb/final.def"
 gds = "build/asolo_ptb/final.gds"
 
 [[macro]]
