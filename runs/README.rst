@@ -44,11 +44,11 @@ violations.
      - +0.100
      -
      -
-     - about 975,000
+     - not recorded
    * - 03 global route, lane gap 10.08 um
      - a30cc1b
      - 9_global_route (stopped)
-     - +0.586 (tree)
+     - +0.644 (tree)
      - 0
      - +0.100 (tree)
      - 18,627
