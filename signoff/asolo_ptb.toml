@@ -1,10 +1,13 @@
 include = "signoff/asolo_ptb.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/asolo_ptb"
+
 [files]
-synth = "build/asolo_ptb/synth.v"
-def = "build/asolo_ptb/final.def"
-gds = "build/asolo_ptb/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
