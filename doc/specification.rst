@@ -171,7 +171,12 @@ processes a beat, with the framing error flag set, and returns to searching
 for a frame start. The rest of that beat is ignored by the lane. This keeps
 every live stamp within 2^31 samples of the others.
 
-A lane emits at most one field a beat.
+A beat may hold more than one frame event, such as a STOP and the next START
+or a short SPI select pulse, and the lane handles them in sample order. A lane
+emits at most one field a beat. Traffic that would end two fields in one beat
+(a STOP that ends an open field followed by a whole empty frame, for example)
+breaks the spacing rules above; the lane then emits the first field and drops
+the second.
 
 Bound
 ~~~~~
