@@ -87,6 +87,23 @@ package ptb_model_pkg;
       foreach (desc[i]) desc[i] = descriptor(8);
     endfunction
 
+    function ptb_lane_cfg copy();
+      ptb_lane_cfg other;
+      other = new();
+      other.mode = mode;
+      other.data_ch = data_ch;
+      other.clock_ch = clock_ch;
+      other.select_ch = select_ch;
+      other.data_inv = data_inv;
+      other.clock_inv = clock_inv;
+      other.select_inv = select_inv;
+      other.char_bits = char_bits;
+      other.parity = parity;
+      other.bit_period = bit_period;
+      other.desc = desc;
+      return other;
+    endfunction
+
     function bit [31:0] cfg_word();
       return {9'd0, parity, char_bits, select_inv, clock_inv, data_inv, select_ch, clock_ch,
               data_ch, mode};
@@ -340,10 +357,11 @@ package ptb_model_pkg;
         end else begin
           if (!line || open.nbits < open.length)
             open.ferr = 1;
+          check_crc();
           if (cfg.parity == 1)
-            open.cerr = parity_sum ^ parity_bit;
+            open.cerr |= parity_sum ^ parity_bit;
           else if (cfg.parity == 2)
-            open.cerr = !(parity_sum ^ parity_bit);
+            open.cerr |= !(parity_sum ^ parity_bit);
           emit(stamp);
           in_frame = 0;
         end
@@ -460,6 +478,9 @@ package ptb_model_pkg;
   // Record
   class ptb_record_model;
     ptb_lane_cfg   cfg [LANES];
+    ptb_lane_cfg   change_cfg [$];
+    int            change_lane [$];
+    int            change_beat [$];
     ptb_predicate  pred [PREDICATES];
     bit            default_keep;
     bit [31:0]     beat_stamp [$];
@@ -489,6 +510,12 @@ package ptb_model_pkg;
       beat_data.push_back(data);
     endfunction
 
+    function void change_setup(int beat, int lane, ptb_lane_cfg lane_cfg);
+      change_beat.push_back(beat);
+      change_lane.push_back(lane);
+      change_cfg.push_back(lane_cfg);
+    endfunction
+
     function bit judge(ptb_field field, bit piece);
       for (int p = 0; p < PREDICATES; p++)
         if (pred[p].hits(field.lane, field.index, field.value(), piece))
@@ -506,9 +533,14 @@ package ptb_model_pkg;
       foreach (beat_stamp[b]) begin
         bit every;
         every = 1;
+
+        // a set-up written between segments applies from the first beat of the next one
+        foreach (change_beat[i])
+          if (change_beat[i] == b) lanes[change_lane[i]].cfg = change_cfg[i];
+
         foreach (lanes[l]) begin
           lanes[l].process_beat(beat_stamp[b], beat_data[b]);
-          if (cfg[l].mode != 0 && !lanes[l].field_open()) every = 0;
+          if (lanes[l].cfg.mode != 0 && !lanes[l].field_open()) every = 0;
         end
         all_open.push_back(every);
       end

@@ -501,6 +501,312 @@ package ptb_stimulus_pkg;
         end
       end
     endfunction
+
+    // Frame bits that follow the lane's layout from descriptor 0, with CRC fields filled in
+    function void layout_bits(ptb_lane_cfg c, int fields, int bit_limit, int error_pct,
+                              ref bit bits [$]);
+      bit [7:0] crc;
+      int index;
+      crc = 0;
+      index = 0;
+      bits.delete();
+      for (int n = 0; n < fields && bits.size() < bit_limit; n++) begin
+        bit [15:0] word;
+        int length;
+        bit [20:0] value;
+        word = c.desc[index];
+        length = word[4:0] == 0 ? 1 : (word[4:0] > 21 ? 21 : int'(word[4:0]));
+        if (word[6]) begin
+          value = {13'd0, crc};
+          if ($urandom_range(99) < error_pct) value ^= 21'(1 << $urandom_range(length - 1));
+          push_bits(bits, value, length, word[5]);
+          crc = 0;
+        end else begin
+          value = 21'($urandom);
+          for (int i = 0; i < length; i++) begin
+            bit b;
+            b = word[5] ? value[length - 1 - i] : value[i];
+            bits.push_back(b);
+            crc = crc_step(crc, b);
+          end
+        end
+        index = word[7] ? int'(word[11:8]) : (index + 1) % 16;
+      end
+      while (bits.size() > bit_limit) void'(bits.pop_back());
+    endfunction
+
+    // UART characters cut by the layout; a glitch is followed by a start edge right after its check
+    function int uart_layout_traffic(ptb_lane_cfg c, int from, int to, int gap, int glitch_pct,
+                                     int error_pct);
+      int t;
+      int chars;
+      t = from + $urandom_range(gap);
+      chars = 0;
+      while (t + uart_length(c) + c.bit_period + 4 <= to) begin
+        bit bits [$];
+        bit [15:0] value;
+        if ($urandom_range(99) < glitch_pct) begin
+          put(c.data_ch, t, t + 1 + $urandom_range(c.bit_period / 2 - 1), c.data_inv);
+          t += c.bit_period / 2 + 1 + $urandom_range(3);
+        end
+        layout_bits(c, 16, c.char_bits + 1, error_pct, bits);
+        value = 0;
+        foreach (bits[i]) value[i] = bits[i];
+        t = uart_char(c, t, value, $urandom_range(99) < error_pct, $urandom_range(99) < error_pct);
+        chars++;
+        t += 1 + $urandom_range(gap);
+      end
+      return chars;
+    endfunction
+
+    // SPI frames of whole fields
+    function int spi_layout_traffic(ptb_lane_cfg c, int from, int to, int half, int gap,
+                                    int error_pct);
+      int t;
+      int frames;
+      t = from + 8 + $urandom_range(gap);
+      frames = 0;
+      while (1) begin
+        bit bits [$];
+        layout_bits(c, 1 + $urandom_range(7), 200, error_pct, bits);
+        if (t + 2 * half * bits.size() + 12 > to) break;
+        t = spi_frame(c, t, half, bits);
+        frames++;
+        t += 8 + $urandom_range(gap);
+      end
+      return frames;
+    endfunction
+
+    // I2C frames of whole fields, with repeated STARTs and STARTs in the beat of the STOP
+    function int i2c_layout_traffic(ptb_lane_cfg c, int from, int to, int half, int gap,
+                                    int error_pct);
+      int t;
+      int frames;
+      bit restart;
+      t = from + 4 + $urandom_range(gap);
+      frames = 0;
+      while (1) begin
+        bit bits [$];
+        layout_bits(c, 1 + $urandom_range(7), 200, error_pct, bits);
+        if (t + 2 * half * (bits.size() + 3) + 8 > to) break;
+        restart = $urandom_range(99) < 25 && t + 2 * half * (bits.size() + 3) + 2 * half * 42 < to;
+        t = i2c_frame(c, t, half, bits, restart);
+        frames++;
+        if (!restart) t += $urandom_range(99) < 30 ? 4 + $urandom_range(3) : 8 + $urandom_range(gap);
+      end
+      return frames;
+    endfunction
+
+    // Move every lane's set-up, channels included, over by turn lanes
+    function void rotate_lanes(ptb_record_model m, int turn);
+      ptb_lane_cfg moved [LANES];
+      foreach (moved[l]) moved[l] = m.cfg[(l + turn) % LANES];
+      foreach (moved[l]) m.cfg[l] = moved[l];
+    endfunction
+
+    // I2C frames chained by repeated STARTs, with the START pulse at every offset in the beat
+    function void i2c_restart_chain(ptb_lane_cfg c, int from, int to);
+      int t;
+      int frames;
+      t = from + $urandom_range(7);
+      frames = 0;
+      while (t + 160 < to) begin
+        bit bits [$];
+        bit restart;
+        repeat (1 + $urandom_range(9)) bits.push_back($urandom_range(1));
+        frames++;
+        restart = frames % 6 != 0 && t + 320 < to;
+        t = i2c_frame(c, t, 4 + $urandom_range(1), bits, restart);
+        if (!restart) t += 8 + $urandom_range(7);
+      end
+    endfunction
+
+    // SPI frames cut inside a field, select rising in or after the beat of the last bit
+    function void spi_cut_chain(ptb_lane_cfg c, int from, int to);
+      int t;
+      t = from + $urandom_range(7);
+      while (t + 12 * 10 + 24 < to) begin
+        bit bits [$];
+        repeat (1 + $urandom_range(11)) bits.push_back($urandom_range(1));
+        t = spi_frame(c, t, 4, bits) + 8 + $urandom_range(7);
+      end
+    endfunction
+
+    // Each lane in turn: I2C restart chains, cut SPI frames, UART at 8 to 15 samples with glitches
+    function void edge_lanes(ptb_record_model m, int turn, int samples);
+      for (int l = 0; l < LANES; l++) begin
+        int base;
+        base = 3 * l;
+        case ((l + turn) % 3)
+          0: set_i2c(m, l, base + 1, base);
+          1: begin
+            set_spi(m, l, base + 2, base + 1, base, turn % 2, l % 2);
+            m.cfg[l].desc[0] = descriptor(5, l % 2);
+            m.cfg[l].desc[1] = descriptor(3, 0, 0, 1, 0);
+          end
+          default: set_uart(m, l, base, 8 + (2 * turn + l) % 8, 7, turn % 3);
+        endcase
+      end
+      wave_reset(samples, idle_levels(m));
+      for (int l = 0; l < LANES; l++)
+        case (m.cfg[l].mode)
+          2'd1: void'(uart_layout_traffic(m.cfg[l], 16, samples, 12, 50, 10));
+          2'd2: spi_cut_chain(m.cfg[l], 16, samples);
+          default: i2c_restart_chain(m.cfg[l], 16, samples);
+        endcase
+    endfunction
+
+    // Every lane takes every mode in turn: UART with a CRC byte, wide SPI, I2C with CRC, SPI 12 bits
+    function void rotation_lanes(ptb_record_model m, int turn);
+      for (int l = 0; l < LANES; l++) begin
+        int base;
+        int kind;
+        base = 3 * l;
+        kind = (l + turn) % 4;
+        case (kind)
+          0: begin
+            set_uart(m, l, base, 8 + (l + 2 * turn) % 8, 15, (l + turn) % 3, (l + turn) % 2);
+            m.cfg[l].desc[0] = descriptor(8);
+            m.cfg[l].desc[1] = descriptor(8, turn % 2, 1, 1, 0);
+          end
+          1: begin
+            set_spi(m, l, base + 2, base + 1, base, turn % 2, (l + turn) % 2);
+            m.cfg[l].data_inv = turn >= 2;
+            m.cfg[l].desc[0] = descriptor(21, 1);
+            m.cfg[l].desc[1] = descriptor(27);
+            m.cfg[l].desc[2] = descriptor(8, 1, 1);
+            m.cfg[l].desc[3] = descriptor(0, 0, 0, 1, 1);
+          end
+          2: begin
+            set_i2c(m, l, base + 1, base);
+            m.cfg[l].clock_inv = turn % 2;
+            m.cfg[l].data_inv = turn >= 2;
+            m.cfg[l].desc[2] = descriptor(8, 1, 1);
+          end
+          default: begin
+            set_spi(m, l, base + 2, base + 1, base, (l + turn) % 2, turn % 2);
+            m.cfg[l].desc[0] = descriptor(12);
+            m.cfg[l].desc[1] = descriptor(16, 1);
+            m.cfg[l].desc[2] = descriptor(8, 0, 1, 1, 1);
+          end
+        endcase
+      end
+    endfunction
+
+    function void rotation_traffic(ptb_record_model m, int samples);
+      wave_reset(samples, idle_levels(m));
+      for (int l = 0; l < LANES; l++)
+        case (m.cfg[l].mode)
+          2'd1: void'(uart_layout_traffic(m.cfg[l], 16, samples, 24, 25, 15));
+          2'd2: void'(spi_layout_traffic(m.cfg[l], 16, samples, 4 + l % 3, 24, 15));
+          default: void'(i2c_layout_traffic(m.cfg[l], 16, samples, 4 + l % 2, 24, 15));
+        endcase
+    endfunction
+
+    // Four SPI lanes on one select and clock, four fields of 21 bits a frame, with the value's
+    // class (f + 2l + frame) % 8 in bits [shift+2:shift]
+    function void class_frames(ptb_record_model m, int shift);
+      int t;
+      for (int l = 0; l < LANES; l++) begin
+        set_spi(m, l, 0, 1, 2 + l);
+        for (int f = 0; f < 4; f++) m.cfg[l].desc[f] = descriptor(21, (f + l) % 2, 0, f == 3, 0);
+      end
+      wave_reset(4 * (4 * 21 * 8 + 24) + 32, idle_levels(m));
+      t = 16;
+      for (int r = 0; r < 4; r++) begin
+        int next;
+        for (int l = 0; l < LANES; l++) begin
+          bit bits [$];
+          for (int f = 0; f < 4; f++) begin
+            bit [20:0] value;
+            value = 21'($urandom);
+            value[shift +: 3] = 3'(f + 2 * l + r);
+            push_bits(bits, value, 21, m.cfg[l].desc[f][5]);
+          end
+          next = spi_frame(m.cfg[l], t, 4, bits);
+        end
+        t = next + 16;
+      end
+    endfunction
+
+    // Predicate p decides exactly the values of class p; selects hold a single 0
+    function void class_predicates(ptb_record_model m, int step, int shift);
+      foreach (m.pred[p]) begin
+        m.pred[p].enable = !(step % 3 == 0 && p == (step / 3) % 8);
+        m.pred[p].keep = $urandom_range(1);
+        m.pred[p].range = 0;
+        m.pred[p].lanes = ~6'(1 << ((step + p) % 6));
+        m.pred[p].fields = ~16'(1 << ((step + p) % 4));
+        m.pred[p].a = 21'(7) << shift;
+        m.pred[p].b = 21'(p) << shift;
+      end
+      m.default_keep = $urandom_range(1);
+    endfunction
+
+    // Ranges with bounds on decoded values, one above or below them in turn
+    function void bound_predicates(ptb_record_model m);
+      bit [20:0] values [$];
+      for (int l = 0; l < LANES; l++)
+        foreach (m.lanes[l].fields[i]) values.push_back(m.lanes[l].fields[i].value());
+      foreach (m.pred[p]) begin
+        bit [20:0] low;
+        bit [20:0] high;
+        low = values[$urandom_range(values.size() - 1)];
+        high = values[$urandom_range(values.size() - 1)];
+        if (low > high) begin
+          bit [20:0] swap;
+          swap = low;
+          low = high;
+          high = swap;
+        end
+        if (p % 4 == 1 && low != 0) low--;
+        if (p % 4 == 2 && high != 21'h1fffff) high++;
+        if (p % 4 == 3 && low != high) low++;
+        m.pred[p].enable = 1;
+        m.pred[p].keep = p % 2;
+        m.pred[p].range = 1;
+        m.pred[p].lanes = 6'h3f & ~6'(1 << (p % 6));
+        m.pred[p].fields = ~16'(1 << (p % 4));
+        m.pred[p].a = low;
+        m.pred[p].b = high;
+      end
+      m.default_keep = 0;
+    endfunction
+
+    // One-bit SPI fields on every lane with the same cadence, shifted by a chosen offset a lane
+    function void offset_lanes(ptb_record_model m, int mode_mask);
+      for (int l = 0; l < LANES; l++) begin
+        set_spi(m, l, 3 * l + 2, 3 * l + 1, 3 * l);
+        m.cfg[l].desc[0] = descriptor(1, 0, 0, 1, 0);
+        if (!mode_mask[l]) m.cfg[l].mode = 0;
+      end
+    endfunction
+
+    // Returns the last beat of each chunk, in the idle time after it
+    function void offset_traffic(ptb_record_model m, int offsets [$], int bits_a_frame,
+                                 ref int ends [$]);
+      int chunks;
+      int t;
+      int span;
+      chunks = offsets.size() / LANES;
+      span = 64 + 10 * bits_a_frame + 80;
+      wave_reset(chunks * span + 64, idle_levels(m));
+      ends.delete();
+      for (int k = 1; k < chunks; k++) ends.push_back((64 + k * span - 40) / 8 - 1);
+      ends.push_back(wave.size() / 8 - 1);
+      t = 64;
+      for (int k = 0; k < chunks; k++) begin
+        int half;
+        half = 4 + k % 2;
+        for (int l = 0; l < LANES; l++) begin
+          bit bits [$];
+          if (m.cfg[l].mode == 0) continue;
+          for (int i = 0; i < bits_a_frame; i++) bits.push_back($urandom_range(1));
+          void'(spi_frame(m.cfg[l], t + offsets[LANES * k + l], half, bits));
+        end
+        t += span;
+      end
+    endfunction
   endclass
 
 endpackage
@@ -650,6 +956,10 @@ module ptb_tb;
   table_word_t observed [$];
   longint      observed_cycle [$];
   int          ready_pct = 100;
+  // with ready_low_run set, tbl_ready is low for 1 to ready_low_run cycles, then high for 1 to 3
+  int          ready_low_run = 0;
+  int          ready_left = 0;
+  bit          ready_state = 0;
   bit          tbl_pending = 0;
   bit          tbl_stalled = 0;
   table_word_t held_word = '0;
@@ -668,7 +978,16 @@ module ptb_tb;
         fail("tbl_valid unknown after reset");
       if (tbl_stalled && (tbl_valid !== 1'b1 || {tbl_kind, tbl_data} !== held_word))
         fail($sformatf("table word %s changed before it was taken", word_text(held_word)));
-      tbl_ready = ready_pct >= 100 ? 1'b1 : ready_pct <= 0 ? 1'b0 : $urandom_range(99) < ready_pct;
+      if (ready_low_run > 0) begin
+        if (ready_left == 0) begin
+          ready_state = !ready_state;
+          ready_left = ready_state ? 1 + $urandom_range(2) : 1 + $urandom_range(ready_low_run - 1);
+        end
+        ready_left--;
+        tbl_ready = ready_state;
+      end else begin
+        tbl_ready = ready_pct >= 100 ? 1'b1 : ready_pct <= 0 ? 1'b0 : $urandom_range(99) < ready_pct;
+      end
       tbl_stalled = 0;
       if (tbl_valid) begin
         if ($isunknown({tbl_kind, tbl_data}))
@@ -1153,7 +1472,59 @@ module ptb_tb;
       if (r == 0) run_record(m, ends, "modes, SPI, UART and I2C, every field kept");
       else run_record(m, ends, $sformatf("modes, lane set %0d, random predicates", 2 - r));
     end
+
+    // every mode on every lane, CRC fields in all three modes, values up to 21 bits
+    for (int turn = 0; turn < LANES; turn++) begin
+      m = stim.new_record();
+      stim.rotation_lanes(m, turn);
+      stim.rotation_traffic(m, samples);
+      stim.load_beats(m, stamp_written);
+      stim.pick_segments(m, 2, ends);
+      run_record(m, ends, $sformatf("modes rotated by %0d lanes", turn));
+      report_crc_fields(m);
+    end
+
+    // the first lane sets moved to other lanes, aborted frames included
+    for (int turn = 1; turn < LANES; turn++)
+      for (int variant = 0; variant < 2; variant++) begin
+        m = stim.new_record();
+        stim.modes_lanes(m, variant);
+        stim.rotate_lanes(m, turn);
+        stim.modes_traffic(m, samples);
+        stim.load_beats(m, stamp_written);
+        stim.pick_segments(m, 1, ends);
+        run_record(m, ends, $sformatf("modes, lane set %0d moved by %0d lanes", variant, turn));
+      end
+
+    // repeated STARTs, cut SPI frames and short UART bits at every offset in the beat
+    for (int turn = 0; turn < LANES; turn++) begin
+      m = stim.new_record();
+      stim.edge_lanes(m, turn, 8 * 500);
+      stim.load_beats(m, stamp_written);
+      stim.pick_segments(m, 1, ends);
+      run_record(m, ends, $sformatf("beat edges, lane roles moved by %0d", turn));
+    end
   endtask
+
+  // Show how many CRC check fields each lane decoded, and how many failed
+  function automatic void report_crc_fields(ptb_record_model m);
+    string text;
+    text = "  CRC fields good/bad by lane:";
+    for (int l = 0; l < LANES; l++) begin
+      int good;
+      int bad;
+      good = 0;
+      bad = 0;
+      foreach (m.lanes[l].fields[i])
+        if (m.lanes[l].fields[i].crc_check) begin
+          if (m.lanes[l].fields[i].cerr) bad++;
+          else good++;
+        end
+      text = {text, $sformatf(" %0d/%0d", good, bad)};
+      if (good == 0) fail($sformatf("stimulus: lane %0d decoded no good CRC field", l));
+    end
+    $display("%s", text);
+  endfunction
 
   // Save and restore mid-field, back-to-back records, reset between records
   task automatic test_segments();
@@ -1195,6 +1566,111 @@ module ptb_tb;
     stim.load_beats(m, stamp_written);
     stim.pick_segments(m, 3, ends);
     run_record(m, ends, "record after reset");
+
+    setup_between_segments();
+    setup_during_segment();
+  endtask
+
+  // Lane set-ups rewritten between segments while the changed buses idle
+  task automatic setup_between_segments();
+    ptb_record_model m;
+    ptb_lane_cfg later [LANES];
+    ptb_lane_cfg first_cfg;
+    int ends [$];
+    int samples;
+    int boundary;
+    int third;
+    int fourth;
+    samples = 8 * 1200;
+    boundary = 8 * 450;
+    third = 8 * 800;
+    fourth = 8 * 1000;
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    foreach (later[l]) later[l] = m.cfg[l].copy();
+    later[0].bit_period = 11;
+    later[1].clock_inv = 0;
+    later[1].select_inv = 1;
+    later[2].desc[0] = descriptor(7, 1);
+    later[2].desc[1] = descriptor(2);
+    later[2].desc[2] = descriptor(8, 1, 1);
+    later[2].desc[3] = descriptor(1, 0, 0, 1, 2);
+    later[3].char_bits = 7;
+    later[3].parity = 2;
+    first_cfg = m.cfg[1].copy();
+
+    // first set-up, the second from the boundary, lane 1 back to the first for the last segment
+    stim.wave_reset(samples, stim.idle_levels(m));
+    void'(stim.uart_traffic(m.cfg[0], 16, boundary - 40, 12, 5, 5));
+    void'(stim.spi_traffic(m.cfg[1], 16, boundary - 40, 4, 1, 12, 10));
+    void'(stim.i2c_traffic(m.cfg[2], 16, boundary - 40, 6, 12));
+    void'(stim.uart_traffic(m.cfg[3], 16, boundary - 40, 12, 0, 5));
+    stim.put(later[1].clock_ch, boundary, fourth, later[1].clock_inv);
+    stim.put(later[1].select_ch, boundary, fourth, !later[1].select_inv);
+    void'(stim.uart_traffic(later[0], boundary + 8, samples, 12, 5, 5));
+    void'(stim.spi_traffic(later[1], boundary + 8, third - 40, 4, 1, 12, 10));
+    void'(stim.spi_traffic(later[1], third + 8, fourth - 40, 4, 1, 12, 10));
+    void'(stim.spi_traffic(first_cfg, fourth + 8, samples, 4, 1, 12, 10));
+    void'(stim.i2c_layout_traffic(later[2], boundary + 8, samples, 6, 12, 15));
+    void'(stim.uart_traffic(later[3], boundary + 8, samples, 12, 0, 5));
+    stim.load_beats(m, stamp_written);
+    foreach (later[l]) m.change_setup(boundary / 8, l, later[l]);
+    m.change_setup(fourth / 8, 1, first_cfg);
+    ends = '{boundary / 16, boundary / 8 - 1, boundary / 8 + 200, third / 8 - 1, fourth / 8 - 1,
+             samples / 8 - 1};
+
+    start_record(m, 1);
+    send_beats(m, 0, boundary / 8 - 1, ends);
+    wait_sent(100000);
+    wait_cycles(100);
+    $display("rewriting every lane's set-up between segments");
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(REG_LANE_CFG + 10'(l), later[l].cfg_word());
+      reg_write(REG_LANE_BIT + 10'(l), {16'd0, later[l].bit_period});
+      for (int w = 0; w < 4; w++) desc_write(8 * l + w, later[l].layout_word(w));
+    end
+    send_beats(m, boundary / 8, fourth / 8 - 1, ends);
+    wait_sent(100000);
+    wait_cycles(100);
+    reg_write(REG_LANE_CFG + 10'd1, first_cfg.cfg_word());
+    send_beats(m, fourth / 8, samples / 8 - 1, ends);
+    finish_record(m, "set-up rewritten between segments", 0);
+  endtask
+
+  // LANE_CFG written just after a segment's first beat is taken applies from the next segment
+  task automatic setup_during_segment();
+    ptb_record_model m;
+    ptb_lane_cfg later;
+    int ends [$];
+    int accepted;
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    later = m.cfg[1].copy();
+    later.clock_inv = 0;
+    later.select_inv = 1;
+    stim.wave_reset(8 * 900, stim.idle_levels(m));
+    void'(stim.uart_traffic(m.cfg[0], 16, 8 * 900, 12, 5, 5));
+    void'(stim.spi_traffic(m.cfg[1], 16, 8 * 600 - 40, 4, 1, 12, 10));
+    stim.put(later.clock_ch, 8 * 600, 8 * 900, later.clock_inv);
+    stim.put(later.select_ch, 8 * 600, 8 * 900, !later.select_inv);
+    void'(stim.spi_traffic(later, 8 * 600 + 8, 8 * 900, 4, 1, 12, 10));
+    void'(stim.i2c_traffic(m.cfg[2], 16, 8 * 900, 6, 12));
+    void'(stim.uart_traffic(m.cfg[3], 16, 8 * 900, 12, 0, 5));
+    stim.load_beats(m, stamp_written);
+    m.change_setup(600, 1, later);
+    ends = '{299, 599, 899};
+
+    start_record(m, 1);
+    send_beats(m, 0, 299, ends);
+    wait_sent(100000);
+    wait_cycles(100);
+    accepted = accept_cycle.size();
+    send_beats(m, 300, 899, ends);
+    wait (accept_cycle.size() > accepted);
+    reg_write(REG_LANE_CFG + 10'd1, later.cfg_word());
+    $display("lane 1 set-up written %0d cycles after the segment's first beat was taken",
+             cycle - accept_cycle[accepted]);
+    finish_record(m, "lane 1 set-up written during a segment", 0);
   endtask
 
   // Random tbl_ready and rec_valid gaps
@@ -1213,8 +1689,47 @@ module ptb_tb;
       valid_pct = 60;
       run_record(m, ends, $sformatf("backpressure, tbl_ready %0d%%, rec_valid 60%%", ready[r]), 1);
     end
-    ready_pct = 100;
     valid_pct = 100;
+
+    // lanes shifted against each other, every prefetch FIFO full behind a slow table output
+    for (int r = 0; r < 4; r++) begin
+      int offsets [$];
+      int steps [11] = '{1, 2, 4, 8, 16, 17, 24, 31, 32, 48, 0};
+      string pattern;
+      m = stim.new_record();
+      stim.offset_lanes(m, r == 1 ? 4'b1001 : 4'b1111);
+      for (int k = 0; k < 6; k++) begin
+        int chunk;
+        chunk = 6 * r + k;
+        offsets.push_back(0);
+        offsets.push_back($urandom_range(32) - 16);
+        offsets.push_back($urandom_range(32) - 16);
+        offsets.push_back(chunk % 2 ? -steps[(chunk / 2) % 11] : steps[(chunk / 2) % 11]);
+      end
+      stim.offset_traffic(m, offsets, 30, ends);
+      stim.load_beats(m, stamp_written);
+      ready_pct = r % 2 ? 50 : 25;
+      ready_low_run = r >= 2 ? 4 * r : 0;
+      if (ready_low_run > 0) pattern = $sformatf("low for up to %0d cycles", ready_low_run);
+      else pattern = $sformatf("ready %0d%%", ready_pct);
+
+      // STAMP moved on by 2^24 between segments, so stamp bit 24 toggles in the output buffer
+      for (int i = 0; i < ends.size() - 1; i++)
+        for (int b = ends[i] + 1; b < m.beat_stamp.size(); b++) m.beat_stamp[b] += 32'h0100_0000;
+      start_record(m, 1);
+      for (int i = 0; i < ends.size(); i++) begin
+        send_beats(m, i == 0 ? 0 : ends[i - 1] + 1, ends[i], ends);
+        wait_sent(100000);
+        if (i < ends.size() - 1) begin
+          stamp_written = m.beat_stamp[ends[i] + 1];
+          reg_write(REG_STAMP, stamp_written);
+        end
+      end
+      finish_record(m, {"lanes offset by up to 48 samples, STAMP steps of 2^24, table output ",
+                        pattern}, 0);
+    end
+    ready_low_run = 0;
+    ready_pct = 100;
   endtask
 
   // Resets in traffic and in register accesses
@@ -1344,6 +1859,8 @@ module ptb_tb;
              whole_old, whole_new);
     if (whole_old == 0 || whole_new == 0) fail("the reset sweep missed one of the outcomes");
 
+    reset_release_timing();
+
     // a clean record after all resets
     m = stim.new_record();
     stim.mixed_lanes(m);
@@ -1351,6 +1868,41 @@ module ptb_tb;
     stim.load_beats(m, stamp_written);
     stim.one_segment(m, ends);
     run_record(m, ends, "record after resets");
+  endtask
+
+  // A CTRL write held through the core reset may only be performed once rst_n has been
+  // released for three clk cycles, so rec_ready, a register, cannot rise before the fourth edge
+  task automatic reset_release_timing();
+    bit [31:0] value;
+    int edges;
+    for (int k = 0; k < 3; k++) begin
+      judging = 0;
+      @(posedge clk);
+      #(period_ns * (0.15 + 0.3 * k));
+      rst_n = 0;
+      raise_request(1, REG_CTRL, 1);
+      repeat (5 + k) @(posedge reg_clk);
+      if (rec_ready !== 1'b0) fail("rec_ready high during the core reset");
+      @(posedge clk);
+      #(period_ns * (0.15 + 0.3 * k));
+      rst_n = 1;
+      edges = 0;
+      do begin
+        @(posedge clk);
+        #0.1;
+        edges++;
+        if (edges > 200) fail("the write held through the core reset never enabled the input");
+      end while (rec_ready !== 1'b1);
+      $display("write held through the core reset: rec_ready high at clk edge %0d after release",
+               edges);
+      if (edges < 4) fail($sformatf("rec_ready high %0d clk edges after the core reset", edges));
+      finish_request(value);
+      reg_write(REG_CTRL, 0);
+      stamp_written = 0;
+      observed.delete();
+      observed_cycle.delete();
+      judging = 1;
+    end
   endtask
 
   task automatic check_split_count(ptb_record_model m, string label);
@@ -1607,6 +2159,30 @@ module ptb_tb;
     run_record(m, ends, "split bytes, drop value 0", 1);
     if (last_check.pieces != 0 || last_check.tails == 0)
       fail("pieces passed a drop predicate on their lane and field");
+
+    // a single 0 walked through every predicate's LANES and FIELDS, mask windows across the value
+    for (int step = 0; step < 16; step++) begin
+      int shift;
+      shift = step * 18 / 15;
+      m = stim.new_record();
+      stim.class_frames(m, shift);
+      stim.class_predicates(m, step, shift);
+      stim.load_beats(m, stamp_written);
+      stim.one_segment(m, ends);
+      run_record(m, ends, $sformatf("predicate walk %0d, class in value bits %0d to %0d", step,
+                                    shift, shift + 2));
+    end
+
+    // ranges bounded by decoded values
+    for (int r = 0; r < 2; r++) begin
+      m = stim.new_record();
+      stim.class_frames(m, 9 * r);
+      stim.load_beats(m, stamp_written);
+      m.compute();
+      stim.bound_predicates(m);
+      stim.one_segment(m, ends);
+      run_record(m, ends, $sformatf("range predicates on decoded values, record %0d", r));
+    end
   endtask
 
   // Main
