@@ -348,10 +348,12 @@ holds none. Fields not listed read as 0.
      - RO
      - Read data ``[63:32]``
 
-Lane configuration takes effect at the start of the next segment: the lane and
-its channel selection copy ``LANE_CFG`` and ``LANE_BIT`` when a beat with
-``rec_first`` set is accepted. A write during a segment does not change that
-segment's decoding.
+Lane configuration takes effect at the start of the next segment: the lanes and
+the channel selection copy ``LANE_CFG`` and ``LANE_BIT`` when the restore for a
+beat with ``rec_first`` set begins. That is within four cycles of the beat's
+acceptance, or up to 16 cycles later when the save of the segment before is
+still running. A write that is acknowledged later than that does not change the
+segment's decoding. Write lane configuration between segments.
 
 Predicates and ``FILTER`` are used as they stand at the cycle in which a field
 is judged. Write them while no field is flowing; a write during traffic applies

@@ -100,7 +100,7 @@ It issues a beat when its head beat is valid, ``enable`` is 1,
 ``hold`` is 0 and ``room`` is 1. A head beat with ``rec_first`` set is not
 issued until the sequencer has restored the lanes: ``ptb_record_in`` raises
 ``seg_start_req`` (held) and waits for the one-cycle ``seg_start_ack``; it
-copies the channel selects of ``lane_cfg`` in that ``seg_start_ack`` cycle.
+copies the channel selects of ``lane_cfg`` when ``config_capture`` pulses.
 ``stall_full`` is 1 while a beat is waiting and ``room`` is 0, and
 ``stall_16`` is 1 once ``stall_full`` has lasted 16 cycles. ``stamp_next``
 is the stamp that the next issued beat will carry; ``stamp_load`` (with
@@ -121,9 +121,11 @@ Lane
    * - ``beat_*``, ``bits[23:0]``
      - in
      - The beat, as above, this lane's 24 bits
-   * - ``cfg[31:0]``, ``bit_period[15:0]``
+   * - ``cfg[31:0]``, ``bit_period[15:0]``, ``config_capture``
      - in
-     - ``LANE_CFG`` and ``LANE_BIT`` as written; copied at restore word 0
+     - ``LANE_CFG`` and ``LANE_BIT`` as written; copied when
+       ``config_capture`` pulses, one cycle after the sequencer starts a
+       restore
    * - ``restore_valid``, ``restore_lane[2:0]``, ``restore_word[2:0]``,
        ``restore_data[63:0]``
      - in

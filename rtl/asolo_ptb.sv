@@ -67,6 +67,7 @@ module asolo_ptb #(
   logic [31:0]         stamp_next;
   logic                seg_start_req;
   logic                seg_start_ack;
+  logic                  config_capture;
   logic                issued_last;
   logic                stall_16;
   logic                record_idle;
@@ -160,6 +161,7 @@ module asolo_ptb #(
     .stamp_next    (stamp_next),
     .seg_start_req (seg_start_req),
     .seg_start_ack (seg_start_ack),
+    .config_capture (config_capture),
     .stall_full    (),
     .stall_16      (stall_16),
     .issued_last   (issued_last),
@@ -187,6 +189,7 @@ module asolo_ptb #(
       .bits          (lane_bits[i*24 +: 24]),
       .cfg           (lane_cfg[i*32 +: 32]),
       .bit_period    (lane_bit[i*16 +: 16]),
+      .config_capture (config_capture),
       .restore_valid (restore_valid),
       .restore_lane  (restore_lane),
       .restore_word  (restore_word),
@@ -291,6 +294,7 @@ module asolo_ptb #(
     .rst_n         (core_rst_n),
     .seg_start_req (seg_start_req),
     .seg_start_ack (seg_start_ack),
+    .config_capture (config_capture),
     .issued_last   (issued_last),
     .record_idle   (record_idle),
     .hold          (hold),

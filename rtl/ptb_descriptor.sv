@@ -10,6 +10,7 @@ module ptb_descriptor #(
   // Restore handshake with the record input
   input  logic                 seg_start_req,
   output logic                 seg_start_ack,
+  output logic                 config_capture,
   input  logic                 issued_last,
   input  logic                 record_idle,
   output logic                 hold,
@@ -307,12 +308,14 @@ module ptb_descriptor #(
       restore_lane <= '0;
       restore_word <= '0;
       seg_start_ack <= 1'b0;
+      config_capture <= 1'b0;
       sw_ack <= 1'b0;
     end else begin
       restore_valid <= read_restore_q;
       restore_lane <= read_addr_q[5:3];
       restore_word <= read_addr_q[2:0];
       seg_start_ack <= read_last_q;
+      config_capture <= restore_start;
       sw_ack <= read_sw_q;
     end
   end

@@ -21,6 +21,7 @@ module ptb_lane #(
   input  logic [31:0]  cfg,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  bit_period,
+  input  logic         config_capture,
   input  logic         restore_valid,
   input  logic [2:0]   restore_lane,
   input  logic [2:0]   restore_word,
@@ -136,6 +137,7 @@ module ptb_lane #(
   assign work = beat_valid
              || transport_valid
              || restore_hit
+             || config_capture
              || flush
              || split
              || record_restart
@@ -182,7 +184,7 @@ module ptb_lane #(
       char_bits <= '0;
       parity_mode <= '0;
       period <= '0;
-    end else if (restore_hit && (restore_word == 3'd0)) begin
+    end else if (config_capture) begin
       mode <= cfg[1:0];
       data_invert <= cfg[14];
       clock_invert <= cfg[15];
@@ -194,8 +196,10 @@ module ptb_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    if (restore_hit && !restore_word[2]) begin
-      layout[restore_word[1:0]*64 +: 64] <= restore_data;
+    for (int word = 0; word < 4; word++) begin
+      if (restore_hit && (restore_word == 3'(word))) begin
+        layout[word*64 +: 64] <= restore_data;
+      end
     end
   end
 

@@ -28,6 +28,7 @@ module ptb_record_in #(
   // Restore handshake and status
   output logic                  seg_start_req,
   input  logic                  seg_start_ack,
+  input  logic                  config_capture,
   output logic                  stall_full,
   output logic                  stall_16,
   output logic                  issued_last,
@@ -175,7 +176,7 @@ module ptb_record_in #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_select <= '0;
-    end else if (seg_start_ack) begin
+    end else if (config_capture) begin
       for (int lane = 0; lane < LANES; lane++) begin
         channel_select[lane*12 +: 12] <= lane_cfg[lane*32+2 +: 12];
       end
