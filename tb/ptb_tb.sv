@@ -405,13 +405,13 @@ package ptb_stimulus_pkg;
         endcase
     endfunction
 
-    function void random_predicates(ptb_record_model m);
+    function void random_predicates(ptb_record_model m, int top_field = 3);
       foreach (m.pred[p]) begin
         m.pred[p].enable = $urandom_range(99) < 80;
         m.pred[p].keep = $urandom_range(1);
         m.pred[p].range = $urandom_range(1);
         m.pred[p].lanes = 6'($urandom) | 6'(1 << $urandom_range(5));
-        m.pred[p].fields = 16'($urandom) | 16'(1 << $urandom_range(3));
+        m.pred[p].fields = 16'($urandom) | 16'(1 << $urandom_range(top_field));
         if (m.pred[p].range) begin
           m.pred[p].a = 21'($urandom_range(200));
           m.pred[p].b = m.pred[p].a + 21'($urandom_range(120));
@@ -579,7 +579,7 @@ package ptb_stimulus_pkg;
 
     // I2C frames of whole fields, with repeated STARTs and STARTs in the beat of the STOP
     function int i2c_layout_traffic(ptb_lane_cfg c, int from, int to, int half, int gap,
-                                    int error_pct);
+                                    int error_pct, int most_fields = 8);
       int t;
       int frames;
       bit restart;
@@ -587,7 +587,7 @@ package ptb_stimulus_pkg;
       frames = 0;
       while (1) begin
         bit bits [$];
-        layout_bits(c, 1 + $urandom_range(7), 200, error_pct, bits);
+        layout_bits(c, 1 + $urandom_range(most_fields - 1), 200, error_pct, bits);
         if (t + 2 * half * (bits.size() + 3) + 8 > to) break;
         restart = $urandom_range(99) < 25 && t + 2 * half * (bits.size() + 3) + 2 * half * 42 < to;
         t = i2c_frame(c, t, half, bits, restart);
@@ -656,6 +656,315 @@ package ptb_stimulus_pkg;
         endcase
     endfunction
 
+    // One sample of an I2C bus, and a run of equal samples from a cursor
+    function void i2c_level(ptb_lane_cfg c, int t, bit scl, bit sda);
+      put(c.clock_ch, t, t + 1, scl ^ c.clock_inv);
+      put(c.data_ch, t, t + 1, sda ^ c.data_inv);
+    endfunction
+
+    function void i2c_hold(ptb_lane_cfg c, ref int t, input int samples, input bit scl,
+                           input bit sda);
+      for (int i = 0; i < samples; i++) i2c_level(c, t + i, scl, sda);
+      t += samples;
+    endfunction
+
+    // A bit is taken at the sample after these, which must have SCL low
+    function void i2c_pulse(ptb_lane_cfg c, ref int t, input int low, input int high);
+      bit value;
+      value = $urandom_range(1);
+      i2c_hold(c, t, low, 0, value);
+      i2c_hold(c, t, high, 1, value);
+    endfunction
+
+    // STOP or repeated START at the last sample written
+    function void i2c_close(ptb_lane_cfg c, ref int t, input int low, input int high,
+                            input bit restart);
+      i2c_hold(c, t, low, 0, restart);
+      i2c_hold(c, t, high, 1, restart);
+      i2c_hold(c, t, 1, 1, !restart);
+    endfunction
+
+    // Bits of four samples low and four high, then a STOP
+    function void i2c_finish(ptb_lane_cfg c, ref int t);
+      repeat (1 + $urandom_range(1)) i2c_pulse(c, t, 4, 4);
+      i2c_close(c, t, 4, 1 + $urandom_range(2), 0);
+    endfunction
+
+    // A frame of two bits whose last bit is taken at sample last_bit
+    function void i2c_lead(ptb_lane_cfg c, int last_bit, ref int t);
+      t = last_bit - 17;
+      i2c_hold(c, t, 1, 1, 0);
+      i2c_pulse(c, t, 4, 4);
+      i2c_pulse(c, t, 4, 4);
+    endfunction
+
+    // I2C frame events and bits in one beat, every order and offset, eight beats an episode:
+    // START, bit, STOP or repeated START; START, repeated START, bit; STOP, START, bit;
+    // bit, STOP, START; bit, repeated START
+    function int i2c_beat_pairs(ptb_lane_cfg c, int from, int to);
+      int beat;
+      int episodes;
+      int t;
+      beat = (from + 31) / 8 * 8;
+      episodes = 0;
+      for (int s = 0; s <= 2; s++)
+        for (int b = s + 3; b <= 5; b++)
+          for (int e = b + 2; e <= 7; e++)
+            for (int restart = 0; restart < 2; restart++) begin
+              t = beat + s;
+              i2c_hold(c, t, 1, 1, 0);
+              i2c_pulse(c, t, b - s - 2, 1);
+              i2c_close(c, t, e - b - 1, 1, restart);
+              if (restart) i2c_finish(c, t);
+              beat += 64;
+              episodes++;
+            end
+      for (int s = 0; s <= 1; s++)
+        for (int e = s + 3; e <= 4; e++)
+          for (int b = e + 3; b <= 7; b++) begin
+            t = beat + s;
+            i2c_hold(c, t, 1, 1, 0);
+            i2c_close(c, t, e - s - 2, 1, 1);
+            i2c_pulse(c, t, b - e - 2, 1);
+            i2c_finish(c, t);
+            beat += 64;
+            episodes++;
+          end
+      for (int e = 0; e <= 3; e++)
+        for (int f = e + 1; f <= 4; f++)
+          for (int b = f + 3; b <= 7; b++) begin
+            int last_bit;
+            last_bit = beat + (b - 8 < e - 2 ? b - 8 : e - 2);
+            i2c_lead(c, last_bit, t);
+            i2c_close(c, t, beat + e - last_bit - 1, 1, 0);
+            i2c_hold(c, t, f - e - 1, 1, 1);
+            i2c_hold(c, t, 1, 1, 0);
+            i2c_pulse(c, t, b - f - 2, 1);
+            i2c_finish(c, t);
+            beat += 64;
+            episodes++;
+          end
+      for (int b = 0; b <= 5; b++)
+        for (int e = b + 2; e <= 7; e++)
+          for (int f = e; f <= 7; f++) begin
+            i2c_lead(c, beat + b, t);
+            // f equal to e marks a repeated START at e
+            i2c_close(c, t, e - b - 1, 1, f == e);
+            if (f > e) begin
+              i2c_hold(c, t, f - e - 1, 1, 1);
+              i2c_hold(c, t, 1, 1, 0);
+            end
+            i2c_finish(c, t);
+            beat += 64;
+            episodes++;
+          end
+      if (beat > to) stimulus_fail($sformatf("I2C beat pairs need %0d samples", beat));
+      return episodes;
+    endfunction
+
+    // SPI clock edge at sample t, data valid around it
+    function void spi_edge(ptb_lane_cfg c, int t);
+      put(c.clock_ch, t, t + 2, !c.clock_inv);
+      put(c.data_ch, t - 1, t + 1, $urandom_range(1) ^ c.data_inv);
+    endfunction
+
+    // SPI select edges and clock edges in one beat, every order and offset: frames that open
+    // and end in one beat with the edge before, inside or after them, then longer frames whose
+    // first and last beats each hold a clock edge at every offset
+    function int spi_beat_pairs(ptb_lane_cfg c, int from, int to);
+      int beat;
+      int episodes;
+      beat = (from + 23) / 8 * 8;
+      episodes = 0;
+      for (int a = 0; a <= 6; a++)
+        for (int r = a + 1; r <= 7; r++)
+          for (int p = 0; p <= 7; p++) begin
+            put(c.select_ch, beat + a, beat + r, c.select_inv);
+            spi_edge(c, beat + p);
+            beat += 16;
+            episodes++;
+          end
+      for (int i = 0; i < 64; i++) begin
+        int a;
+        int p;
+        int r;
+        int q;
+        int t;
+        a = i / 8;
+        p = i % 8;
+        r = i % 8;
+        q = (i / 8 + 3 * (i % 8)) % 8;
+        put(c.select_ch, beat + a, beat + 32 + r, c.select_inv);
+        spi_edge(c, beat + p);
+        for (t = beat + p + 8 + $urandom_range(3); t <= beat + 24 + q; t += 8 + $urandom_range(3))
+          spi_edge(c, t);
+        spi_edge(c, beat + 32 + q);
+        beat += 48;
+        episodes++;
+      end
+      if (beat > to) stimulus_fail($sformatf("SPI beat pairs need %0d samples", beat));
+      return episodes;
+    endfunction
+
+    // Two SPI lanes and two I2C lanes with every bit and frame event order in one beat
+    function void pair_lanes(ptb_record_model m, int turn);
+      for (int l = 0; l < LANES; l++) begin
+        int base;
+        base = 3 * l;
+        if ((l + turn) % 2 == 0) begin
+          set_spi(m, l, base + 2, base + 1, base, l / 2, turn);
+          m.cfg[l].desc[0] = descriptor(1 + l / 2, l % 2);
+          m.cfg[l].desc[1] = descriptor(3, 0, 0, 1, 0);
+        end else begin
+          set_i2c(m, l, base + 1, base);
+          m.cfg[l].clock_inv = l / 2;
+          m.cfg[l].desc[0] = descriptor(2 + l / 2, 1);
+          m.cfg[l].desc[1] = descriptor(1, 0, 0, 1, 0);
+        end
+      end
+    endfunction
+
+    function void pair_traffic(ptb_record_model m, int samples);
+      wave_reset(samples, idle_levels(m));
+      for (int l = 0; l < LANES; l++)
+        if (m.cfg[l].mode == 2) void'(spi_beat_pairs(m.cfg[l], 8, samples));
+        else void'(i2c_beat_pairs(m.cfg[l], 8, samples));
+    endfunction
+
+    // UART glitches of 1 to 3 samples from every offset in a beat, each followed by a start edge
+    // 1 to 3 samples after the check that rejects it. Where it fits, the glitch of the second
+    // start edge bounces once before the check.
+    function int uart_retry_traffic(ptb_lane_cfg c, int from, int to);
+      int beat;
+      int chars;
+      beat = (from + 15) / 8 * 8;
+      chars = 0;
+      for (int e = 0; e < 8; e++)
+        for (int glitch = 1; glitch <= 3; glitch++)
+          for (int after = 1; after <= 3; after++) begin
+            bit bits [$];
+            bit [15:0] value;
+            int t;
+            put(c.data_ch, beat + e, beat + e + glitch, c.data_inv);
+            if (after == 2 && glitch + 2 <= c.bit_period / 2)
+              put(c.data_ch, beat + e + glitch + 1, beat + e + glitch + 2, c.data_inv);
+            layout_bits(c, 16, c.char_bits + 1, 10, bits);
+            value = 0;
+            foreach (bits[i]) value[i] = bits[i];
+            t = uart_char(c, beat + e + c.bit_period / 2 + after, value, $urandom_range(99) < 10,
+                          $urandom_range(99) < 10);
+            beat = (t + 8 + 7) / 8 * 8;
+            chars++;
+          end
+      if (beat > to) stimulus_fail($sformatf("UART retries need %0d samples", beat));
+      return chars;
+    endfunction
+
+    // Four UART lanes, each at its own bit period of 8 to 15 samples
+    function void retry_lanes(ptb_record_model m, int turn);
+      for (int l = 0; l < LANES; l++) begin
+        set_uart(m, l, 3 * l, 8 + (turn + l) % 8, 4 + (turn + 3 * l) % 5, (turn + 2 * l) % 3,
+                 (turn + l) % 2);
+        m.cfg[l].desc[0] = descriptor(3, l % 2);
+        m.cfg[l].desc[1] = descriptor(8, turn % 2, 0, 1, 0);
+      end
+    endfunction
+
+    // Every lane takes every mode in turn with layouts over all sixteen descriptors: UART of
+    // sixteen one-bit fields or a loop to descriptor 9 with a CRC byte, SPI through descriptors 4
+    // to 15 and back to 3, I2C looping to 7 and wrapping after 15
+    function void long_layout_lanes(ptb_record_model m, int turn);
+      for (int l = 0; l < LANES; l++) begin
+        int base;
+        ptb_lane_cfg c;
+        base = 3 * l;
+        case ((l + turn) % 4)
+          0: begin
+            set_uart(m, l, base, 8 + (3 * l + turn) % 8, 15, (l + turn) % 3, turn % 2);
+            c = m.cfg[l];
+            if (turn < 2) begin
+              foreach (c.desc[d]) c.desc[d] = descriptor(1);
+            end else begin
+              c.desc[0] = descriptor(2);
+              c.desc[1] = descriptor(2, 1, 0, 1, 9);
+              c.desc[9] = descriptor(1);
+              c.desc[10] = descriptor(3, 1);
+              c.desc[11] = descriptor(8, turn % 2, 1, 1, 4);
+            end
+          end
+          1: begin
+            set_spi(m, l, base + 2, base + 1, base, turn % 2, l % 2);
+            c = m.cfg[l];
+            c.desc[0] = descriptor(5);
+            c.desc[1] = descriptor(3, 1);
+            c.desc[2] = descriptor(8, 1, 1);
+            c.desc[3] = descriptor(2);
+            c.desc[4] = descriptor(21, 1);
+            c.desc[5] = descriptor(0);
+            c.desc[6] = descriptor(27);
+            c.desc[7] = descriptor(8, 0, 1);
+            c.desc[8] = descriptor(13, 1);
+            c.desc[9] = descriptor(4);
+            c.desc[10] = descriptor(17);
+            c.desc[11] = descriptor(8, 1, 1);
+            c.desc[12] = descriptor(6, 1);
+            c.desc[13] = descriptor(1);
+            c.desc[14] = descriptor(9, 1);
+            c.desc[15] = descriptor(8, 0, 1, 1, 3);
+          end
+          2: begin
+            set_i2c(m, l, base + 1, base);
+            c = m.cfg[l];
+            c.clock_inv = turn % 2;
+            c.desc[2] = descriptor(8, 1, 0, 1, 7);
+            c.desc[7] = descriptor(1);
+            c.desc[8] = descriptor(8, 1, 1);
+            c.desc[9] = descriptor(1);
+            c.desc[10] = descriptor(4);
+            c.desc[11] = descriptor(4, 1);
+            c.desc[12] = descriptor(1, 0, 0, 1, 14);
+            c.desc[14] = descriptor(8, 1);
+            c.desc[15] = descriptor(1);
+          end
+          default: begin
+            set_spi(m, l, base + 2, base + 1, base, (l + turn) % 2, turn % 2);
+            c = m.cfg[l];
+            foreach (c.desc[d]) c.desc[d] = descriptor(1 + (d + turn) % 4, d % 3 == 1);
+            c.desc[7] = descriptor(8, 1, 1);
+            c.desc[15] = descriptor(8, 0, 1);
+          end
+        endcase
+      end
+    endfunction
+
+    function void long_layout_traffic(ptb_record_model m, int samples);
+      wave_reset(samples, idle_levels(m));
+      for (int l = 0; l < LANES; l++)
+        case (m.cfg[l].mode)
+          2'd1: void'(uart_layout_traffic(m.cfg[l], 16, samples, 24, 20, 15));
+          2'd2: void'(spi_long_traffic(m.cfg[l], 16, samples, 4 + l % 2, 24, 15));
+          default: void'(i2c_layout_traffic(m.cfg[l], 16, samples, 4 + l % 2, 24, 15, 16));
+        endcase
+    endfunction
+
+    // SPI frames of up to twenty fields, so the layout wraps
+    function int spi_long_traffic(ptb_lane_cfg c, int from, int to, int half, int gap,
+                                  int error_pct);
+      int t;
+      int frames;
+      t = from + 8 + $urandom_range(gap);
+      frames = 0;
+      while (1) begin
+        bit bits [$];
+        layout_bits(c, 4 + $urandom_range(16), 400, error_pct, bits);
+        if (t + 2 * half * bits.size() + 12 > to) break;
+        t = spi_frame(c, t, half, bits);
+        frames++;
+        t += 8 + $urandom_range(gap);
+      end
+      return frames;
+    endfunction
+
     // Every lane takes every mode in turn: UART with a CRC byte, wide SPI, I2C with CRC, SPI 12 bits
     function void rotation_lanes(ptb_record_model m, int turn);
       for (int l = 0; l < LANES; l++) begin
@@ -704,12 +1013,15 @@ package ptb_stimulus_pkg;
     endfunction
 
     // Four SPI lanes on one select and clock, four fields of 21 bits a frame, with the value's
-    // class (f + 2l + frame) % 8 in bits [shift+2:shift]
-    function void class_frames(ptb_record_model m, int shift);
+    // class (f + 2l + frame) % 8 in bits [shift+2:shift]. The fields after the first use
+    // descriptors first to first + 2.
+    function void class_frames(ptb_record_model m, int shift, int first = 1);
       int t;
       for (int l = 0; l < LANES; l++) begin
         set_spi(m, l, 0, 1, 2 + l);
-        for (int f = 0; f < 4; f++) m.cfg[l].desc[f] = descriptor(21, (f + l) % 2, 0, f == 3, 0);
+        m.cfg[l].desc[0] = descriptor(21, l % 2, 0, first != 1, first);
+        for (int f = 1; f < 4; f++)
+          m.cfg[l].desc[first + f - 1] = descriptor(21, (f + l) % 2, 0, f == 3, 0);
       end
       wave_reset(4 * (4 * 21 * 8 + 24) + 32, idle_levels(m));
       t = 16;
@@ -730,17 +1042,37 @@ package ptb_stimulus_pkg;
     endfunction
 
     // Predicate p decides exactly the values of class p; selects hold a single 0
-    function void class_predicates(ptb_record_model m, int step, int shift);
+    function void class_predicates(ptb_record_model m, int step, int shift, int first = 1);
       foreach (m.pred[p]) begin
+        int index;
+        index = (step + p) % 4;
+        if (index > 0) index += first - 1;
         m.pred[p].enable = !(step % 3 == 0 && p == (step / 3) % 8);
         m.pred[p].keep = $urandom_range(1);
         m.pred[p].range = 0;
         m.pred[p].lanes = ~6'(1 << ((step + p) % 6));
-        m.pred[p].fields = ~16'(1 << ((step + p) % 4));
+        m.pred[p].fields = ~16'(1 << index);
         m.pred[p].a = 21'(7) << shift;
         m.pred[p].b = 21'(p) << shift;
       end
       m.default_keep = $urandom_range(1);
+    endfunction
+
+    // Each predicate selects a few field indices from 4 to 15 and one or two value bits, so most
+    // fields pass by default
+    function void field_predicates(ptb_record_model m, int turn);
+      foreach (m.pred[p]) begin
+        m.pred[p].enable = 1;
+        m.pred[p].keep = p % 2;
+        m.pred[p].range = p == 7;
+        m.pred[p].lanes = 6'h0f & ~6'(1 << ((p + turn) % 4));
+        m.pred[p].fields = 16'(1 << (4 + (3 * p + turn) % 12)) | 16'(1 << (4 + (5 * p + 2 * turn) % 12));
+        m.pred[p].a = 21'(1 << $urandom_range(3)) | 21'(1 << $urandom_range(3));
+        m.pred[p].b = 21'($urandom_range(15));
+      end
+      m.pred[7].a = 21'd2;
+      m.pred[7].b = 21'd9;
+      m.default_keep = 1;
     endfunction
 
     // Ranges with bounds on decoded values, one above or below them in turn
@@ -1504,7 +1836,43 @@ module ptb_tb;
       stim.pick_segments(m, 1, ends);
       run_record(m, ends, $sformatf("beat edges, lane roles moved by %0d", turn));
     end
+
+    // a bit and a frame event in one beat, both orders, every offset, SPI and I2C on every lane
+    for (int turn = 0; turn < 2; turn++) begin
+      m = stim.new_record();
+      stim.pair_lanes(m, turn);
+      stim.pair_traffic(m, 8 * 1000);
+      stim.load_beats(m, stamp_written);
+      stim.pick_segments(m, 2, ends);
+      run_record(m, ends, $sformatf("bits and frame events in one beat, SPI on lanes %0d and %0d",
+                                    turn, turn + 2));
+    end
+
+    // layouts over all sixteen descriptors, every mode on every lane, predicates on every field
+    for (int turn = 0; turn < LANES; turn++) begin
+      m = stim.new_record();
+      stim.long_layout_lanes(m, turn);
+      stim.field_predicates(m, turn);
+      stim.long_layout_traffic(m, samples);
+      stim.load_beats(m, stamp_written);
+      stim.pick_segments(m, 2, ends);
+      run_record(m, ends, $sformatf("descriptors 0 to 15, modes rotated by %0d lanes", turn));
+      report_fields(m);
+    end
   endtask
+
+  // Show which field indices each lane decoded
+  function automatic void report_fields(ptb_record_model m);
+    string text;
+    text = "  field indices by lane:";
+    for (int l = 0; l < LANES; l++) begin
+      bit [15:0] seen;
+      seen = 0;
+      foreach (m.lanes[l].fields[i]) seen[m.lanes[l].fields[i].index] = 1;
+      text = {text, $sformatf(" %04h", seen)};
+    end
+    $display("%s", text);
+  endfunction
 
   // Show how many CRC check fields each lane decoded, and how many failed
   function automatic void report_crc_fields(ptb_record_model m);
@@ -1993,6 +2361,22 @@ module ptb_tb;
       stim.pick_segments(m, 2, ends);
       run_record(m, ends, $sformatf("bound record %0d", r));
     end
+
+    // a start edge just after the check that rejects a glitch, every lane at every bit period
+    for (int turn = 0; turn < 8; turn++) begin
+      int longest;
+      m = stim.new_record();
+      stim.retry_lanes(m, turn);
+      longest = 0;
+      for (int l = 0; l < LANES; l++)
+        if (stim.uart_length(m.cfg[l]) > longest) longest = stim.uart_length(m.cfg[l]);
+      stim.wave_reset(72 * (longest + 40) + 64, stim.idle_levels(m));
+      for (int l = 0; l < LANES; l++) void'(stim.uart_retry_traffic(m.cfg[l], 8, stim.wave.size()));
+      stim.load_beats(m, stamp_written);
+      stim.pick_segments(m, 1, ends);
+      run_record(m, ends, $sformatf("UART retries after rejected glitches, lane 0 at %0d samples a bit",
+                                    m.cfg[0].bit_period));
+    end
   endtask
 
   // STAMP jump by 2^30 while an I2C byte holds SCL low
@@ -2160,17 +2544,20 @@ module ptb_tb;
     if (last_check.pieces != 0 || last_check.tails == 0)
       fail("pieces passed a drop predicate on their lane and field");
 
-    // a single 0 walked through every predicate's LANES and FIELDS, mask windows across the value
+    // a single 0 walked through every predicate's LANES and FIELDS, mask windows across the value,
+    // the later fields moved from descriptors 1 to 3 up to 13 to 15
     for (int step = 0; step < 16; step++) begin
       int shift;
+      int first;
       shift = step * 18 / 15;
+      first = 1 + step * 12 / 15;
       m = stim.new_record();
-      stim.class_frames(m, shift);
-      stim.class_predicates(m, step, shift);
+      stim.class_frames(m, shift, first);
+      stim.class_predicates(m, step, shift, first);
       stim.load_beats(m, stamp_written);
       stim.one_segment(m, ends);
-      run_record(m, ends, $sformatf("predicate walk %0d, class in value bits %0d to %0d", step,
-                                    shift, shift + 2));
+      run_record(m, ends, $sformatf("predicate walk %0d, class in value bits %0d to %0d, fields 0 and %0d to %0d",
+                                    step, shift, shift + 2, first, first + 2));
     end
 
     // ranges bounded by decoded values
