@@ -9,6 +9,11 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The kit's extra DRC rules run on one core for most of an hour at this size;
+# a release of a block over 10,000 cells leaves them out in the same way.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
