@@ -698,9 +698,9 @@ package ptb_stimulus_pkg;
       i2c_pulse(c, t, 4, 4);
     endfunction
 
-    // I2C frame events and bits in one beat, every order and offset, eight beats an episode:
-    // START, bit, STOP or repeated START; START, repeated START, bit; STOP, START, bit;
-    // bit, STOP, START; bit, repeated START
+    // I2C frame events and bits in one beat at every offset, eight beats an episode. The orders
+    // in the beat are START, bit and STOP or repeated START, then START, repeated START and bit,
+    // then STOP, START and bit, then bit, STOP and START, and last bit and repeated START.
     function int i2c_beat_pairs(ptb_lane_cfg c, int from, int to);
       int beat;
       int episodes;
