@@ -83,7 +83,9 @@ UART (``MODE`` = 1)
    The data channel idles high. A falling edge (a high sample followed by a low
    one) opens a candidate character at the low sample. The lane checks the line
    half a bit later (``LANE_BIT`` / 2 samples, rounded down, after the edge). A
-   high line rejects the candidate. Otherwise the character's bits are sampled
+   high line rejects the candidate, and the lane looks for the next falling
+   edge from the sample after that check. Otherwise the character's bits are
+   sampled
    every ``LANE_BIT`` samples after that check: ``CHAR_BITS`` + 1 data bits,
    least significant first on the wire, then a parity bit when ``PARITY`` is 1
    or 2, then the stop bit. A low stop bit sets the framing error flag, and a
