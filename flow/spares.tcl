@@ -345,12 +345,14 @@ foreach place $clusters {
     lappend spare_insts $inst
   }
 
-  # inputs to the tie cells, eight to each
-  set high_net [odb::dbNet_create $block "${prefix}_tie_high"]
+  # Inputs go to the tie cells, eight to each. The nets take names of their own, because the spare
+  # tie cells are named ${prefix}_tie_high and _tie_low, and a netlist can't hold a net and an
+  # instance of one name.
+  set high_net [odb::dbNet_create $block "${prefix}_tied_high"]
   [[dict get $made tie0] findITerm L_HI] connect $high_net
   set low_nets {}
   for {set tie 1} {$tie < $tie_count} {incr tie} {
-    set net [odb::dbNet_create $block "${prefix}_tie_low$tie"]
+    set net [odb::dbNet_create $block "${prefix}_tied_low$tie"]
     [[dict get $made "tie$tie"] findITerm L_LO] connect $net
     lappend low_nets $net
   }
@@ -422,7 +424,7 @@ foreach inst $spare_insts {
   $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie_* [$net getName]]} { $net setDoNotTouch 1 }
+  if {[string match spare_*_tied_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 
 global_connect

@@ -70,6 +70,7 @@ rows = []
 blockages = []
 components = {}
 spare_pins = {}
+spare_nets = set()
 section = None
 with open(def_file) as handle:
     text = handle.read()
@@ -106,6 +107,8 @@ for statement in text.split(";"):
         for inst, pin in pins:
             if inst.startswith("spare_"):
                 spare_pins[(inst, pin)] = (words[1], len(pins))
+        if words[1].startswith("spare_"):
+            spare_nets.add(words[1])
 if not rows:
     fail("the DEF has no rows")
 row_height = min(size[1] for name, size in sizes.items() if name.startswith("sg13g2_inv"))
@@ -141,6 +144,10 @@ problems = []
 if share < SHARE_LEAST:
     problems.append(f"spares take {100 * share:.2f}% of the cell area, less than {100 * SHARE_LEAST:.0f}%")
 
+# A net named like an instance breaks the netlist that simulation reads.
+for net in sorted(spare_nets & set(components)):
+    problems.append(f"net {net} has the name of an instance")
+
 # every input of a spare is tied or in a chain, and no gate output has a load
 for kind, names in spares.items():
     if not names:
@@ -156,7 +163,7 @@ for kind, names in spares.items():
                 if (name, pin) not in spare_pins:
                     problems.append(f"{name}/{pin} is open")
         elif kind not in ("tie_high", "tie_low"):
-            tied = [pin for (inst, pin), net in spare_pins.items() if inst == name and "_tie_" in net[0]]
+            tied = [pin for (inst, pin), net in spare_pins.items() if inst == name and "_tied_" in net[0]]
             if not tied:
                 problems.append(f"{name} has no tied input")
 
