@@ -37,6 +37,7 @@ export PLATFORM_DIR TECH_LEF SC_LEF THREADS
 export MACRO_LEFS := $(MACRO_LEFS)
 export LIB_FILES  := $(SLOW_LIBS)
 export SDC_FILE   := $(FUNC_SDC)
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export RESULTS_DIR := $(BUILD)
 export NETLIST    := $(BUILD)/synth.v
 export SLOW_LIB_FILES := $(SLOW_LIBS)
@@ -85,7 +86,7 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1).md5
 	@date +%s > $(BUILD)/$(1).start
 	$(RUN_LAYOUT) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
 	@echo "$(1): $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/$(1).start) )) s" | tee $(BUILD)/$(1).runtime
-	@grep -hE "^(floorplan|scan swap|scan stitch|placed timing|pdn|check|spares|clock tree|route|fill|final):|worst slack" $(BUILD)/$(1).log || true
+	@grep -hE "^(floorplan|scan swap|scan stitch|placed timing|pdn|check|spares|clock tree|guard|route|eco|shift|fill|final):|worst slack" $(BUILD)/$(1).log || true
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(BUILD)/synth.v,floorplan))
@@ -102,7 +103,8 @@ $(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,$(LATE_COMMON)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb,detail_route,$(LATE_COMMON)))
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb,eco,$(LATE_COMMON)))
-$(eval $(call layout_stage,12_fill,$(BUILD)/11_eco.odb,fill,$(LATE_COMMON)))
+$(eval $(call layout_stage,11_shift_eco,$(BUILD)/11_eco.odb,shift_eco,$(LATE_COMMON)))
+$(eval $(call layout_stage,12_fill,$(BUILD)/11_shift_eco.odb,fill,$(LATE_COMMON)))
 $(eval $(call layout_stage,final,$(BUILD)/12_fill.odb,final,$(LATE_COMMON)))
 
 floorplan: $(BUILD)/3_pdn.odb
@@ -167,7 +169,12 @@ SRAM_MODELS := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SCAN_DATABASE ?= $(BUILD)/5_scan_stitch.odb
 SCAN_NETLIST ?= $(BUILD)/sim/$(notdir $(SCAN_DATABASE:.odb=.v))
-SCAN_COUNTS = $(shell sed -n 's/^scan stitch: chain \([0-9]*\) on [a-z_]* *\([0-9]*\) registers.*/+length\1=\2/p' $(BUILD)/5_scan_stitch.log)
+# Chains 0 to 6 take the spare flops in the spare stage, so later databases take those lengths.
+SCAN_STAGE = $(notdir $(basename $(SCAN_DATABASE)))
+SCAN_STITCHED = $(shell sed -n 's/^scan stitch: chain \([0-9]*\) on [a-z_]* *\([0-9]*\) registers.*/\1 \2/p' $(BUILD)/5_scan_stitch.log)
+SCAN_SPARE_LENGTHS = $(if $(filter 5_scan_stitch 6_detail_place,$(SCAN_STAGE)),,$(shell sed -n 's/^spares: core chains after, lengths \([0-9 ]*\),.*/\1/p' $(BUILD)/7_spares.log))
+SCAN_COUNTS = $(shell echo $(SCAN_STITCHED) | awk -v spares="$(SCAN_SPARE_LENGTHS)" \
+  '{ n = split(spares, length_of, " "); for (i = 1; i < NF; i += 2) printf "+length%d=%d ", $$i, ($$i < n ? length_of[$$i + 1] : $$(i + 1)) }')
 SCAN_FLOPS = $(shell grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST))
 
 $(BUILD)/sim/%.v: $(BUILD)/%.odb tests/scan/write_netlist.tcl

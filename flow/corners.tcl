@@ -28,3 +28,40 @@ proc layout_hook {name} {
   if {[info procs hook_$name] eq ""} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }
   if {[info procs hook_$name] ne ""} { hook_$name }
 }
+
+# Extract the routed wires and time them. The layout tool keeps an extraction away from the timer
+# until it comes back through a SPEF file, and timing without it sees no wires at all.
+proc time_extracted {name} {
+  set spef [file join $::results $name.spef]
+  extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
+  write_spef $spef
+  read_spef $spef
+}
+
+# Ask hold repair for more slack at the SRAM inputs before routing, because extraction takes more
+# off these than off register inputs. Uncertainty on the macros' clock pins bears on their hold
+# checks alone and stays out of the constraint files. It replaces the clocks' own 0.05 ns there,
+# so that is added back.
+proc guard_sram_hold {margin} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+        lappend pins [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {0.05 + $margin}] $pins
+  puts [format "guard: %d SRAM clock pins ask %.3f ns more hold" [llength $pins] $margin]
+}
+
+# slack and limits at every corner, one line each
+proc report_corners {stage when} {
+  foreach corner $::corners {
+    puts [format "%s: %s setup %.3f ns, hold %.3f ns %s" $stage $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $when]
+  }
+  puts [format "%s: %d slew, %d capacitance, %d fanout violations %s" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] $when]
+}

@@ -5,6 +5,10 @@ load_stage 5_scan_stitch
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# Buffer the ports, which sign-off wants apart from the logic. The buffers match the ports' given
+# driver, because the smallest ones could not drive the wires from the east edge.
+buffer_ports -buffer_cell $port_buffer
+
 # repair slew, load and fanout on the stitched netlist, then setup, then legalize
 estimate_parasitics -placement
 repair_design

@@ -1,4 +1,4 @@
-# Asolo-PTB hold repair on the routed database
+# Asolo-PTB repair on the routed database
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -13,26 +13,120 @@ foreach {layer adjustment} $route_adjustments {
 }
 layout_hook eco
 
-# time the routed wires as extracted
-extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
-foreach corner $corners {
-  puts [format "route: %s setup %.3f ns, hold %.3f ns before the repair" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+# SRAM inputs that still miss the hold margin, with their hold and setup slack
+proc sram_hold_misses {margin} {
+  set misses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      if {$pin eq ""} continue
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || ![string is double $hold] || $hold >= $margin} continue
+      lappend misses [list $pin $hold [get_property $pin slack_max]]
+    }
+  }
+  return $misses
 }
 
-# add hold cells, then route what they touched
-global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc [file join $reports eco_drc.rpt] -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -droute_time_limit $route_time_limit -verbose 1
-global_connect
-
-extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
-foreach corner $corners {
-  puts [format "route: %s setup %.3f ns, hold %.3f ns after the repair" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+# Move each SRAM clock pin that the routed tree clocks later than the macro's other clock pin onto
+# that pin's net, if it drives fewer than eight pins. Both ports sample the same registers' data,
+# and a leaf of one load that routed round a mouth came 0.3 ns late.
+set sram_clock_gap 0.1
+proc join_sram_clocks {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set port_a [$inst findITerm A_CLK]
+    set port_b [$inst findITerm B_CLK]
+    if {$port_a eq "NULL" || $port_b eq "NULL"} continue
+    set arrival_a [get_property [get_pins [string map {\\ {}} "[$inst getName]/A_CLK"]] arrival_max_rise]
+    set arrival_b [get_property [get_pins [string map {\\ {}} "[$inst getName]/B_CLK"]] arrival_max_rise]
+    lassign [expr {$arrival_a < $arrival_b ? [list $port_a $port_b] : [list $port_b $port_a]}] early late
+    if {abs($arrival_a - $arrival_b) < $::sram_clock_gap} continue
+    set net [$early getNet]
+    set old [$late getNet]
+    if {[llength [$net getITerms]] > 8} continue
+    set held [list $net [$net isDoNotTouch] $old [$old isDoNotTouch]]
+    $net setDoNotTouch 0
+    $old setDoNotTouch 0
+    $late disconnect
+    $late connect $net
+    foreach {each state} $held { $each setDoNotTouch $state }
+    puts [format "eco: %s clock pins %.3f and %.3f ns apart, now on %s" [$inst getName] $arrival_a $arrival_b [$net getName]]
+    incr moved
+  }
+  return $moved
 }
+
+# Put a delay cell ahead of each SRAM input that repair_timing left short of the margin. The cell
+# is the shortest that covers the miss, if setup can give its slow delay.
+proc pad_sram_hold {margin} {
+  set padded 0
+  foreach miss [sram_hold_misses $margin] {
+    lassign $miss pin hold setup
+    set need [expr {$margin - $hold}]
+    foreach {cell fast slow} $::hold_pad_cells {
+      if {$fast < $need && $cell ne [lindex $::hold_pad_cells end-2]} continue
+      if {$setup - $slow < $::setup_margin} {
+        puts [format "eco: %s misses hold by %.3f ns and has no setup slack for %s" [get_full_name $pin] $need $cell]
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad_net
+      incr padded
+      break
+    }
+  }
+  puts "eco: $padded delay cells ahead of SRAM inputs"
+}
+
+time_extracted 11_eco_0
+report_corners eco "as routed"
+
+# Even out the clock tree first, because detours round the crowded mouths leave single leaves up to
+# 0.4 ns late. The layout tool does this by a hook of its own.
+layout_hook routed_clock_tree
+time_extracted 11_eco_0
+report_corners eco "before the repair"
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap} \
+  > [file join $reports eco_before.hold_paths.rpt]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap} \
+  > [file join $reports eco_before.setup_paths.rpt]
+
+# Repair limits, setup and hold on the extracted wires at every corner, pad the SRAM inputs that
+# are left, route what changed and extract again, until nothing is left or the rounds run out.
+# New nets in the crowded mouths can route round them and lose more than the repair gained, so
+# the rounds also end when one leaves setup worse.
+set setup_before [worst_slack -max]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
+  if {$round == 1} { join_sram_clocks }
+  repair_design -slew_margin $eco_slew_margin
+  if {[worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  pad_sram_hold $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  detailed_route -output_drc [file join $reports eco_drc_$round.rpt] -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -droute_time_limit $route_time_limit -verbose 1
+  global_connect
+
+  time_extracted 11_eco_$round
+  report_corners eco "after round $round"
+  set clean [expr {[worst_slack -max] >= $eco_setup_margin && [worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0 && [sta::max_fanout_violation_count] == 0}]
+  if {$clean} break
+  if {[worst_slack -max] < min($setup_before, 0) - 0.05} {
+    puts "eco: round $round left setup worse, so the repair ends"
+    break
+  }
+  set setup_before [worst_slack -max]
+}
+check_antennas -report_file [file join $reports eco_antenna.rpt]
+report_tns
 save_stage 11_eco

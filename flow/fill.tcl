@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corner_stage 11_eco
+load_corner_stage 11_shift_eco
 
 # Plain fill only: decap cells break the Metal1 spacing rule M1.b on this kit.
 filler_placement $fill_cells

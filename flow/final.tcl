@@ -6,20 +6,26 @@ load_corner_stage 12_fill
 set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]
 set_propagated_clock [all_clocks]
+set_max_capacitance $max_capacitance [current_design]
 set block [ord::get_db_block]
 
 # write the database before extraction, which drops the router's patches
 save_stage final
 
-# routed timing at every corner
-extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
+# routed timing at every corner, on the extracted wires
+time_extracted final
 set handle [open [file join $reports final.summary.rpt] w]
 foreach corner $corners {
-  set line [format "%s setup_wns_ns %.4f setup_tns_ns %.4f hold_wns_ns %.4f" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  set line [format "%s setup_wns_ns %.4f setup_tns_ns %.4f hold_wns_ns %.4f hold_tns_ns %.4f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   puts $handle $line
   puts "final: $line"
 }
+set line [format "slew_violations %d capacitance_violations %d fanout_violations %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+puts $handle $line
+puts "final: $line"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $reports final.setup_paths.rpt]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $reports final.hold_paths.rpt]
 

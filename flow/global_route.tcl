@@ -58,10 +58,14 @@ foreach {name y1 y2} $route_mouths {
 }
 track_use south_channel [expr {$reorder_east / 2}] {*}$route_channel
 
-# Repair hold on the global routes, then the antennas. Setup is left to the tree's repair, because
-# estimates on congested routes read 6 ns worse than extraction and setup repair then undid hold cells.
+# Repair design rules, setup and hold on the global routes, then the antennas. Detours round the
+# crowded mouths cost up to 3 ns of setup, which the estimates on these routes show as extraction
+# does, so setup is repaired here and not left to the routed database.
 estimate_parasitics -global_routing
+report_corners route "at global route before the repair"
+guard_sram_hold $sram_hold_margin
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
@@ -71,9 +75,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-foreach corner $corners {
-  puts [format "route: %s setup %.3f ns, hold %.3f ns at global route" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
+report_corners route "at global route"
 report_tns
 save_stage 9_global_route

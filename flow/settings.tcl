@@ -43,6 +43,7 @@ set page1_pattern {u_table_writer\.u_page1\.}
 set signal_layers Metal1-Metal5
 set placement_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set port_buffer sg13g2_buf_4
 
 # scan
 set scan_twins {
@@ -91,6 +92,8 @@ set clock_max_skew 0.15
 # repair after the tree
 set setup_margin 0.05
 set hold_margin 0.1
+# Extraction took 0.11 ns more hold slack off the SRAM inputs than global-route estimates did.
+set sram_hold_margin 0.1
 
 # routing
 # Metal1 carries the cells' pins, so signals route from Metal2 up. Metal2 and Metal3 keep more room
@@ -103,6 +106,24 @@ set route_allow_overflow 1
 set antenna_margin 10
 set route_time_limit 2400
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# repair on the routed database
+# Sign-off bounds every load at 300 fF, below the larger buffers' own Liberty limits. The final
+# report counts loads against it, but no repair aims at it, because the new buffers' nets routed
+# round the crowded mouths and cost more setup than the loads were worth.
+set max_capacitance 0.3
+set eco_rounds 2
+# Sign-off read the routed setup 0.14 to 0.24 ns worse than this extraction on functional paths,
+# and 0.5 ns worse on the long scan enable tree, and a few slews over 2.5 ns where this read none.
+set eco_setup_margin 0.3
+set shift_setup_margin 0.6
+set eco_slew_margin 20
+# delay cells for SRAM inputs, each with its least delay (fast) and its largest (slow), in ns
+set hold_pad_cells {
+  sg13g2_dlygate4sd1_1 0.10 0.40
+  sg13g2_dlygate4sd2_1 0.14 0.50
+  sg13g2_dlygate4sd3_1 0.27 0.85
+}
 
 # read the technology, cells, macros and timing views
 proc read_views {} {

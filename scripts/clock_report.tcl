@@ -26,7 +26,11 @@ if {[llength [get_nets -quiet clk_root]] == 0} {
 }
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) ne ""} {
+  # The layout tool hands an extraction to the timer only through a SPEF file.
+  set spef [file rootname $report].spef
   extract_parasitics -ext_model_file [setting CLOCK_EXTRACT]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
