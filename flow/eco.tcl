@@ -94,6 +94,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap} \
   > [file join $reports eco_before.setup_paths.rpt]
 
+# Sign-off read the heaviest loads up to 12% above this extraction, so loads keep 15% in hand.
+set eco_cap_margin 15
+
 # Repair limits, setup and hold on the extracted wires at every corner, pad the SRAM inputs that
 # are left, route what changed and extract again, until nothing is left or the rounds run out.
 # New nets in the crowded mouths can route round them and lose more than the repair gained, so
@@ -102,7 +105,7 @@ set setup_before [worst_slack -max]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
   if {$round == 1} { join_sram_clocks }
-  repair_design -slew_margin $eco_slew_margin
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }

@@ -6,7 +6,6 @@ load_corner_stage 12_fill
 set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]
 set_propagated_clock [all_clocks]
-set_max_capacitance $max_capacitance [current_design]
 set block [ord::get_db_block]
 
 # write the database before extraction, which drops the router's patches

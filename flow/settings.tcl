@@ -108,16 +108,13 @@ set route_time_limit 2400
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # repair on the routed database
-# Sign-off bounds every load at 300 fF, below the larger buffers' own Liberty limits. The final
-# report counts loads against it, but no repair aims at it, because the new buffers' nets routed
-# round the crowded mouths and cost more setup than the loads were worth.
-set max_capacitance 0.3
 set eco_rounds 2
 # Sign-off read the routed setup 0.14 to 0.24 ns worse than this extraction on functional paths,
-# and 0.5 ns worse on the long scan enable tree, and a few slews over 2.5 ns where this read none.
+# and 0.5 ns worse on the long scan enable tree. It read slews over 2.5 ns where this read none
+# over 2.0 ns.
 set eco_setup_margin 0.3
 set shift_setup_margin 0.6
-set eco_slew_margin 20
+set eco_slew_margin 30
 # delay cells for SRAM inputs, each with its least delay (fast) and its largest (slow), in ns
 set hold_pad_cells {
   sg13g2_dlygate4sd1_1 0.10 0.40

@@ -22,9 +22,12 @@ report_corners shift "before the repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > [file join $reports shift_before.setup_paths.rpt]
 
-# repair the failing shift paths, then route what changed
+# Repair the shift paths and the scan enable tree's loads, then route what changed. Functional
+# mode holds that tree constant, so its loads are judged only here, with the routed repair's margins.
+set shift_cap_margin 15
 if {[worst_slack -max] < $shift_setup_margin || [worst_slack -min] < 0} {
   global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $shift_cap_margin
   repair_timing -setup -setup_margin $shift_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin [expr {$hold_margin / 2}]
   detailed_placement
