@@ -145,6 +145,11 @@ edge. No signal is routed above Metal5.
    * - ``rst_n``
      - West, 8 um below ``clk``
 
+At detailed placement every port gets a buffer of its own
+(``sg13g2_buf_4``, the driver that the constraints give the inputs), so that
+no port meets logic directly. The clocks and the ports that functional mode
+holds constant (``scan_en``, ``test_mode``) get none.
+
 Power grid
 ----------
 
@@ -220,11 +225,17 @@ After the tree the constraints are read again with ``clock_tree_built`` set, and
 the design is repaired at the slow, typical and fast corners: design rules,
 then setup with a margin of 0.05 ns, then hold with a margin of 0.1 ns. Hold
 into the SRAM inputs needs that margin, because the macros' hold times are up
-to 1.0 ns at the slow corner.
+to 1.0 ns at the slow corner. The SRAM inputs ask 0.1 ns more
+(``sram_hold_margin``), because extraction took about 0.11 ns more hold slack
+off them than the estimates did. The flow sets this as a hold uncertainty of
+0.15 ns on the macros' clock pins, which replaces the clocks' own 0.05 ns
+there, and the constraint files do not carry it.
 
 ``make clock_report`` runs ``scripts/clock_report.tcl`` once for each corner,
 with only that corner's libraries read, on ``CLOCK_LAYOUT`` (by default the
-tree's database). It reports the late arrival at every ``clk`` sink, registers
+final database). A routed layout is timed on its extracted wires, which the
+script writes to a SPEF file and reads back, since the layout tool gives an
+extraction to the timer only that way. It reports the late arrival at every ``clk`` sink, registers
 and SRAM clock pins alike, and compares each SRAM clock pin with the mean
 arrival of the registers that capture its outputs. It fails if any of these
 limits is broken:
@@ -284,7 +295,8 @@ flop's data and reset, eight pins to a tie cell. The spare tie cells stay free.
      - none
 
 A cluster takes three rows and 22 um, 192.3 um2 in all. Its cells are placed
-``FIRM`` and named ``spare_N_KIND``. The gates and tie cells are
+``FIRM`` and named ``spare_N_KIND``, and its tie nets ``spare_N_tied_high`` and
+``spare_N_tied_lowM``, so that no net shares a name with the spare tie cells. The gates and tie cells are
 ``dont_touch``. The flops are not, because the tree builder refuses a sink
 under ``dont_touch``. Each spare flop has its clock on ``clk`` before the tree
 is built, so the tree hangs it on a leaf like any register. It is stitched in
@@ -311,8 +323,8 @@ by default the final one. It measures the spares' share of the cell area
 (fill excluded) and the distance from every row point, 2 um apart along the
 middle of each row, to the nearest spare of each kind. It fails if the share
 is under 2%, a kind is missing, a spare gate drives a load, an input is open,
-or any row point or register of the four units lies more than 100 um from a
-kind. It was seen to fail on a copy of the spare stage's DEF without clusters
+a spare net has the name of an instance, or any row point or register of the
+four units lies more than 100 um from a kind. It was seen to fail on a copy of the spare stage's DEF without clusters
 10 to 19::
 
     spare check: spares 22695 um2 of 933057 um2 of cells, 2.43%
@@ -334,7 +346,10 @@ chain. A chain whose last register takes data or reset from another domain or
 an asynchronous port, as the first stage of a synchronizer does, gets the
 chain's last plain register moved to its end. ``scan_en`` reaches every scan
 enable and the clock gates' test enables through a buffer tree of fanout 8 at
-most.
+most. The spare stage then puts 18 or 19 spare flops into each ``clk`` chain,
+which makes chains 0 to 6 1177 or 1178 registers long. ``make scan-shift``
+takes the lengths from the stitching log for databases up to detailed
+placement, and from the spare stage's log for later ones.
 
 Routing
 -------
@@ -375,18 +390,43 @@ gap for wires that run north and south. ``route_allow_overflow`` lets the flow
 go on to detailed routing all the same, and the detailed router closes it with
 no violation left.
 
-After global routing, hold is repaired on the global routes and antennas are
-repaired with ``sg13g2_antennanp`` diodes at a 10% margin. Setup is not
-repaired there, because the estimates on the congested routes read up to 6 ns
-worse than the extracted wires and setup repair then took out hold cells.
-Detailed routing is limited to 2400 s and runs on 8 threads. ``flow/eco.tcl``
-repairs hold on the extracted routed database, routes the touched nets again
-and writes ``11_eco``. Filling uses ``sg13g2_fill_8`` to ``sg13g2_fill_1``
+The cost of the overflow is in the detours. Global routing clears most of it
+by taking nets round the crowded mouths, and the detailed router follows, so
+some two-pin nets of 200 um end up with 2 to 3 mm of wire. The global-route
+estimates show these detours, and extraction agrees with them to within about
+0.6 ns of setup. Global routing with no rounds against congestion kept the
+estimates 2.9 ns better, but the detailed router was still at 2,700
+violations after six passes, where it is at about 500 after three with the
+detours.
+
+After global routing the design rules, setup (margin 0.05 ns) and hold are
+repaired on the global routes, and antennas with ``sg13g2_antennanp`` diodes at
+a 10% margin. Detailed routing is limited to 2400 s and runs on 8 threads.
+
+``flow/eco.tcl`` times the routed database on its extraction. The layout
+tool's hook then evens out the routed clock tree, and an SRAM clock pin that
+arrives 0.1 ns or more after the macro's other clock pin is moved onto that
+pin's net. The database is then repaired at every corner: design rules with
+30% of each slew limit and 15% of each load limit in hand, setup to a margin
+of 0.3 ns, and hold with a margin of 0.1 ns. Sign-off read functional setup
+0.14 to 0.24 ns worse than this extraction, the heaviest loads up to 12%
+higher and the slowest slews about a third higher, which these margins
+cover. An SRAM input that hold repair leaves short gets a delay cell
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``, the shortest that covers the miss and
+that setup can carry) by ``insert_buffer -load_pins``. The changed nets are
+routed again and the wires extracted again, for up to two rounds. The rounds
+end early once a round leaves setup worse, because new nets in the crowded
+mouths can take detours that cost more than the repair gained.
+``flow/shift_eco.tcl`` then times the shift mode on its own constraints and
+repairs its setup, to a margin of 0.6 ns, and its hold. That is mostly the
+``scan_en`` tree, which functional mode holds constant, and which sign-off read
+0.5 ns slower than this extraction. It writes ``11_shift_eco``. Filling uses ``sg13g2_fill_8`` to ``sg13g2_fill_1``
 only, because decap cells break rule M1.b on this kit.
 
 ``flow/final.tcl`` writes ``build/asolo_ptb/final.odb`` and ``final.def``, then
-extracts the wires and reports each corner in
-``reports/final.summary.rpt``. ``make gds`` merges the final DEF with the
+extracts the wires, reads them back through a SPEF file and reports each
+corner in ``reports/final.summary.rpt``, with the slew, fanout and load
+violations against the cells' Liberty limits. ``make gds`` merges the final DEF with the
 kit's cell and SRAM layouts in KLayout (``flow/gds_merge.py``) into
 ``build/asolo_ptb/final.gds``. The LEF files are given by their full paths,
 because the kit's technology file counts them from the DEF's folder and a miss
