@@ -92,6 +92,9 @@ cells, and the extracted timing of the final database is unchanged::
     route: slow setup 0.945 ns, hold -0.733 ns before the repair
     [INFO RSZ-0032] Inserted 33 hold buffers.
 
+These figures were read with no wires at all, because the extraction never
+reached the timer. Run 05 times this layout again on its extracted wires.
+
 Unfinished: the hold misses at the SRAM inputs need delay cells put in by
 ``insert_buffer -load_pins`` on each failing pin in the ECO stage, checked on
 extracted wires; setup leaves 0.94 ns for them at the slow corner. The global

@@ -4,7 +4,9 @@ Runs
 Each run that decided something has a record here. Timing is at the slow
 corner unless a record says otherwise. Hold is the worst over the corners.
 Overflow counts global-route gcell edges, and DRC counts the detailed router's
-violations.
+violations. Routed timing from run 05 on is read on the extracted wires. Run
+04's own row was read with no wires at all, and the row after it gives the same
+layout as sign-off reads it.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +74,39 @@ violations.
      - 6,835
      - 0
      - 1,004,330
+   * - 04 layout on extracted wires, sign-off
+     - 3cae42a
+     - final
+     - -3.080
+     - -294.9
+     - -0.014
+     - 6,835
+     - 0
+     - 1,004,330
+   * - 05 timing on extracted wires
+     - 79c7185, flow edits
+     - final, GDS
+     - +0.350
+     - 0
+     - +0.110
+     - not recorded
+     - 0
+     - 986,384
+   * - 06 port buffers and shift repair
+     - cac53a1, flow edits
+     - final
+     - +0.051
+     - 0
+     - +0.134
+     - 3,106
+     - 0
+     - 982,303
+   * - 07 sign-off margins and routed clock
+     - 23e030d
+     - final, GDS
+     - +0.315
+     - 0
+     - +0.134
+     - 3,106
+     - 0
+     - 977,737
