@@ -119,7 +119,12 @@ overflow on 3,106 gcell edges. The scan flush passes on every chain (1177 or
 1178 registers on ``clk``, 39 on ``reg_clk``), the four-state check of the
 netlist finds no unknown control output, and the spare check passes at 2.52%.
 
-Unchecked: the floorplan check crashes on the routed DEF in its layer check,
-and on the placed DEF it fails the reorder block's east edge (1466.6 um),
-which it has not followed since the lane gap was widened to 60.48 um. No
-KLayout DRC was run on the GDS.
+The floorplan check, which now reads the routed layers from the DEF, passes
+every check on the final DEF but utilization. That check compares the cells
+with the planned 52%, and the routed block holds 55.9% after the tree, the
+repairs and the spares::
+
+    fpcheck: FAIL utilization: 55.9% of 1750150 um2 (cells 977737 um2, plan 52%)
+
+Unchecked: no KLayout DRC was run on the GDS, and antennas into the SRAMs stay
+unchecked, because their LEF pins have no antenna values.
