@@ -6,6 +6,9 @@ STAMPS  := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 THREADS ?= 8
 PYTHON_EXE ?= python3
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 # process kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -49,7 +52,7 @@ export EXTRACTION_RULES
 -include tools/flow.mk
 -include model/model.mk
 
-.PHONY: all ci synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE \
+.PHONY: all ci signoff synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE \
   spares cts route final gds spare_check clock_report
 all: place
 
@@ -155,11 +158,21 @@ ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 
 # the README's test command: bench and design checks, the flow through global
 # placement with its checks, and early sign-off of the stitched layout
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
+
+# the whole build to GDS, the project's own checks on the final layout, and
+# the whole sign-off run
+signoff: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(BUILD)/final.odb
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory clock_report
+	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/final.def
+	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/final.def
+	signoff run signoff/$(DESIGN).toml
 
 # scan flush on the netlist of a stitched layout, against the chain lengths that stitching reported
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
