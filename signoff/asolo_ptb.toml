@@ -41,3 +41,62 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_reg_port.u_req_sync.stage1_q"]
+reason = "four-phase request from the register port, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_ack_q"]
+reason = "core acknowledge, synchronized back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+to = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "held by the protocol while reg_req is high, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata_q"]
+to = ["u_reg_port.rdata_q"]
+reason = "held while the core acknowledge is high, loaded once the synchronized acknowledge is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+reason = "core reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q"]
+reason = "register port reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2_q", "u_reg_reset.stage2_q"]
+reason = "each synchronized reset is captured by a synchronizer in the other domain and clears its handshake synchronously"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_reg_port.u_core_reset_sync.stage1_q"]
+reason = "test mode bypasses the reset synchronizer, so the port reaches the other domain's capture synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_reg_n"]
+to = ["u_reg_port.u_reg_reset_sync.stage1_q"]
+reason = "test mode bypasses the reset synchronizer, so the port reaches the other domain's capture synchronizer"
