@@ -36,7 +36,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 FLOW_COMMON := flow/settings.tcl
 
 # settings for the layout scripts
-export PLATFORM_DIR TECH_LEF SC_LEF THREADS
+export PLATFORM_DIR TECH_LEF SC_LEF THREADS PYTHON_EXE
 export MACRO_LEFS := $(MACRO_LEFS)
 export LIB_FILES  := $(SLOW_LIBS)
 export SDC_FILE   := $(FUNC_SDC)
@@ -100,7 +100,7 @@ $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch
 $(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place))
 
 # after placement: spares, clock tree, routing and fill, at every corner
-LATE_COMMON := flow/corners.tcl $(LAYOUT_HOOKS)
+LATE_COMMON := flow/corners.tcl flow/spef_scale.py $(LAYOUT_HOOKS)
 $(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,$(LATE_COMMON)))
@@ -158,7 +158,7 @@ ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 
 # the README's test command: bench and design checks, the flow through global
 # placement with its checks, and early sign-off of the stitched layout
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
 	$(MAKE) --no-print-directory ci-flow

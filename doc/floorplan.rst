@@ -2,7 +2,7 @@ Asolo-PTB floorplan and clocking
 ================================
 
 Asolo-PTB is laid out flat in IHP SG13G2 as one rectangle, long east-west, with
-its 15 SRAMs along the west and south edges and the logic in corridors between
+its 11 SRAMs along the west and south edges and the logic in corridors between
 them and in a spine to the east. Record and table ports come in on the east
 edge, the register port and test pins on the south edge, and the core clock on
 the west edge near the northwest corner. The numbers below are the ones that
@@ -22,35 +22,37 @@ fill excluded, over the core area less the macro footprints. The target is 52%.
      - Value
      - Source
    * - Cells after synthesis, four lanes
-     - 729,395 um2
-     - ``synth_cells.txt``, 45,126 cells
-   * - Scan twins, 8,118 flops at 14.5 um2 each
-     - 117,700 um2
-     - ``sdfrbpq_1`` less ``dfrbpq_1``
-   * - Clock tree, repair and 2% spares, about 7%
-     - 63,000 um2
-     -
-   * - Cell area for the outline (``cell_area_estimate``)
-     - 910,000 um2
+     - 715,276 um2
+     - ``synth_cells.txt``, 43,318 cells
+   * - Final standard-cell area at RTL freeze, spares included, fill left out
+     - 977,737 um2
+     - ``final.log`` of run record 12
+   * - Cell area for the outline (``cell_area_frozen``)
+     - 977,737 um2
      -
    * - Macro footprints, 8 x 702.83 x 136.97 and 3 x 784.48 x 118.78
      - 1,049,675 um2
      -
-   * - Core area, 910,000 / 0.52 + 1,049,675
-     - 2.800 mm2
+   * - Core area, 977,737 / 0.52 + 1,049,675
+     - 2.930 mm2
      -
-   * - Core height at 1.5:1, then snapped to the row grid
-     - 1372.14 um
+   * - Core height at 1.5:1, then set by the macro stack on the row grid
+     - 1402.38 um
      -
    * - Core width, core area over height
-     - 2040.48 um
+     - 2089.44 um
      - 1.49:1
+   * - Die, core plus 10.08 um east and west and 11.34 um north and south
+     - 2109.60 x 1425.06 um
+     - 3.006 mm2
 
-The planning estimate of 0.75 to 0.86 mm2 gave a core of about 2.1 by 1.4 mm.
-The outline now follows the synthesized area at four lanes. To move it, change
-``cell_area_estimate``; the floorplan script derives everything else from it
-and from the number of lanes that it finds. The die is the core plus 10.08 um
-east and west and 11.34 um north and south, on the site and row grid.
+The outline was derived once, at RTL freeze, from the final standard-cell area
+of the frozen RTL on the earlier outline (2040.48 x 1372.14 um, sized from an
+estimate of 910,000 um2). It is fixed from then on. The floorplan script
+derives the core from ``cell_area_frozen`` and from the number of lanes that it
+finds. Height beyond the least macro stack first widens the lane corridors up
+to 140 um, and the rest widens the channel above the south band, which is
+260.82 um high on this outline.
 
 Macros
 ------
@@ -183,6 +185,14 @@ only over the macros, not over the cell rows, because core straps on Metal5
 beside the Metal1-to-TopMetal1 via stacks left channels that the grid
 generator could not repair. The grid script stops if any SRAM supply pin has
 no net, and ``check_power_grid`` must pass on VDD and VSS.
+
+Sign-off's static IR analysis feeds each net only where the chip's TopMetal2
+straps would cross the block's TopMetal1 straps, as the integration notes
+state them: east-west every 200 um for each net, ``VDD`` from 50 um and ``VSS``
+from 150 um above the die's south edge. ``make ir_sources`` writes these feed
+points from the final DEF into ``signoff/asolo_ptb.sources.toml`` (generated,
+not edited), and ``make signoff`` stops if the committed file differs from the
+one that the final layout gives.
 
 Clocking
 --------
@@ -403,24 +413,28 @@ After global routing the design rules, setup (margin 0.05 ns) and hold are
 repaired on the global routes, and antennas with ``sg13g2_antennanp`` diodes at
 a 10% margin. Detailed routing is limited to 2400 s and runs on 8 threads.
 
-``flow/eco.tcl`` times the routed database on its extraction. The layout
-tool's hook then evens out the routed clock tree, and an SRAM clock pin that
-arrives 0.1 ns or more after the macro's other clock pin is moved onto that
+``flow/eco.tcl`` times the routed database on its extraction. The extraction
+rules are nominal, and sign-off takes the slow corner's wires at their
+capacitance times 1.12 and the fast corner's times 0.88, so the flow times the
+slow and fast corners on copies of the SPEF file scaled the same way
+(``flow/spef_scale.py``). Timed at nominal capacitance, a weak cell driving a
+long wire read up to 0.37 ns faster than sign-off read it (run record 13). The
+layout tool's hook then evens out the routed clock tree, and an SRAM clock pin
+that arrives 0.1 ns or more after the macro's other clock pin is moved onto that
 pin's net. The database is then repaired at every corner: design rules with
 30% of each slew limit and 15% of each load limit in hand, setup to a margin
-of 0.3 ns, and hold with a margin of 0.1 ns. Sign-off read functional setup
-0.14 to 0.24 ns worse than this extraction, the heaviest loads up to 12%
-higher and the slowest slews about a third higher, which these margins
-cover. An SRAM input that hold repair leaves short gets a delay cell
-(``sg13g2_dlygate4sd1_1`` to ``sd3_1``, the shortest that covers the miss and
-that setup can carry) by ``insert_buffer -load_pins``. The changed nets are
-routed again and the wires extracted again, for up to two rounds. The rounds
-end early once a round leaves setup worse, because new nets in the crowded
-mouths can take detours that cost more than the repair gained.
-``flow/shift_eco.tcl`` then times the shift mode on its own constraints and
-repairs its setup, to a margin of 0.6 ns, and its hold. That is mostly the
-``scan_en`` tree, which functional mode holds constant, and which sign-off read
-0.5 ns slower than this extraction. It writes ``11_shift_eco``. Filling uses ``sg13g2_fill_8`` to ``sg13g2_fill_1``
+of 0.1 ns, and hold with a margin of 0.1 ns. An SRAM input that hold repair
+leaves short gets a delay cell (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, the
+shortest that covers the miss and that setup can carry) by ``insert_buffer
+-load_pins``. The changed nets are routed again and the wires extracted again,
+for up to two rounds. A round that leaves hold under 0.03 ns is followed by
+another, because routing the repair's own buffers took up to 0.085 ns off the
+hold that it had reached. The rounds end early once a round leaves setup
+worse, because new nets in the crowded mouths can take detours that cost more
+than the repair gained. ``flow/shift_eco.tcl`` then times the shift mode on its
+own constraints and repairs its setup, to a margin of 0.2 ns, and its hold.
+That is mostly the ``scan_en`` tree, which functional mode holds constant. It
+writes ``11_shift_eco``. Filling uses ``sg13g2_fill_8`` to ``sg13g2_fill_1``
 only, because decap cells break rule M1.b on this kit.
 
 ``flow/final.tcl`` writes ``build/asolo_ptb/final.odb`` and ``final.def``, then

@@ -253,6 +253,9 @@ dropped by the action of the lowest-numbered predicate that matches, or by
 
 The pass decision drives the page write and the row count in the same cycle.
 Stepping A keeps at least 0.5 ns of setup slack on that path, for stepping B.
+``make reserve_report`` measures the worst setup slack from the filter's
+registers to the page buffers' inputs, to the row count and to anything else
+at the slow corner on the extracted wires, and fails under 0.5 ns.
 
 Table writer
 ------------
@@ -319,3 +322,34 @@ Throughput
      - recorded
      - The same over at least 768 commits; the page drain bounds it at 256/261
        (98.1%).
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``cac53a1``, the last change to ``rtl/``. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and a run record in ``runs/`` that gives it. The outline was derived at
+the freeze from the final standard-cell area of the frozen RTL, spares included
+and fill left out, at 52% utilization as the floorplan defines it, and stays
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Final standard-cell area at the freeze
+     - 977,737 um2 (run record 12)
+   * - Macro footprints, 11 macros
+     - 1,049,675 um2
+   * - Core, 977,737 / 0.52 + 1,049,675
+     - 2089.44 x 1402.38 um (2.930 mm2)
+   * - Die width
+     - 2109.60 um
+   * - Die height
+     - 1425.06 um
+   * - Die area
+     - 3.006 mm2
+   * - Aspect ratio of the die
+     - 1.48:1, long east-west

@@ -31,11 +31,25 @@ proc layout_hook {name} {
 
 # Extract the routed wires and time them. The layout tool keeps an extraction away from the timer
 # until it comes back through a SPEF file, and timing without it sees no wires at all.
+# The rules are nominal. Sign-off takes the slow corner's RC as their capacitance times 1.12 and the
+# fast corner's times 0.88, and weak cells on long wires read up to 0.4 ns slower that way, so each
+# corner is timed on its own copy here too.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+set spef_scaler [file join [file dirname [info script]] spef_scale.py]
 proc time_extracted {name} {
   set spef [file join $::results $name.spef]
   extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
   write_spef $spef
-  read_spef $spef
+  foreach corner $::corners {
+    set factor [dict get $::rc_scale $corner]
+    if {$factor == 1.0} {
+      read_spef -corner $corner $spef
+      continue
+    }
+    set scaled [file join $::results ${name}_$corner.spef]
+    puts [exec [setting PYTHON_EXE] $::spef_scaler $spef $scaled $factor]
+    read_spef -corner $corner $scaled
+  }
 }
 
 # Ask hold repair for more slack at the SRAM inputs before routing, because extraction takes more

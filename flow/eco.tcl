@@ -121,7 +121,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   time_extracted 11_eco_$round
   report_corners eco "after round $round"
-  set clean [expr {[worst_slack -max] >= $eco_setup_margin && [worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0
+  set clean [expr {[worst_slack -max] >= $eco_setup_margin && [worst_slack -min] >= $eco_hold_least && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0 && [sta::max_fanout_violation_count] == 0}]
   if {$clean} break
   if {[worst_slack -max] < min($setup_before, 0) - 0.05} {

@@ -56,7 +56,7 @@ set macro_area [expr {[llength $rob_macros] * $rob_width * $rob_height + [llengt
 # Height beyond the least macro stack first widens the corridors, where the lanes sit, up to
 # corridor_most; the rest widens the channel above the south band into a logic band.
 set tile_rows [expr {([llength $lanes] + 1) / 2}]
-set core_area [expr {$cell_area_estimate / $target_utilization + $macro_area}]
+set core_area [expr {$cell_area_frozen / $target_utilization + $macro_area}]
 set target_height [expr {sqrt($core_area / $aspect_ratio)}]
 set south_band [snap [expr {2 * $page_height + $page_corridor_height}] $row_height]
 set stack_least [expr {$south_band + $channel_height + $tile_rows * (2 * $rob_height + $corridor_least) + ($tile_rows - 1) * $tile_gap}]
@@ -69,7 +69,7 @@ set core_height [snap [expr {$reorder_base + $tile_rows * $tile_height + ($tile_
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 puts [format "floorplan: core %.2f x %.2f um, %d tile rows, corridors %.2f um, channel %.2f um" \
   $core_width $core_height $tile_rows [expr {$tile_height - 2 * $rob_height}] [expr {$reorder_base - $south_band}]]
-puts [format "floorplan: macros %.0f um2, cells %.0f um2 at %.0f%%" $macro_area $cell_area_estimate \
+puts [format "floorplan: macros %.0f um2, cells %.0f um2 at %.0f%%" $macro_area $cell_area_frozen \
   [expr {100 * $target_utilization}]]
 
 set die_width [expr {$core_width + 2 * $margin_x}]

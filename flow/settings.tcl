@@ -11,8 +11,9 @@ set reports [file join $results reports]
 file mkdir $reports
 
 # outline
-# Standard-cell area at the end of layout: synthesis with scan twins, clock tree, repair and spares.
-set cell_area_estimate 910000.0
+# Final standard-cell area at RTL freeze, spares included and fill left out, from the routed layout
+# of the frozen RTL on the outline before it (run record 12). The outline stays fixed from here on.
+set cell_area_frozen 977737.0
 set target_utilization 0.52
 set aspect_ratio 1.5
 # die margins on the site and row grid
@@ -108,12 +109,14 @@ set route_time_limit 2400
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # repair on the routed database
+# Routed timing reads the slow and fast corners on capacitance scaled as sign-off scales it, so the
+# margins cover only the two extractions' own difference.
 set eco_rounds 2
-# Sign-off read the routed setup 0.14 to 0.24 ns worse than this extraction on functional paths,
-# and 0.5 ns worse on the long scan enable tree. It read slews over 2.5 ns where this read none
-# over 2.0 ns.
-set eco_setup_margin 0.3
-set shift_setup_margin 0.6
+set eco_setup_margin 0.1
+set shift_setup_margin 0.2
+# Routing the repair's own buffers took up to 0.085 ns off the hold that it had reached, so a round
+# that leaves less than this is followed by another.
+set eco_hold_least 0.03
 set eco_slew_margin 30
 # delay cells for SRAM inputs, each with its least delay (fast) and its largest (slow), in ns
 set hold_pad_cells {

@@ -27,9 +27,16 @@ if {[llength [get_nets -quiet clk_root]] == 0} {
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) ne ""} {
   # The layout tool hands an extraction to the timer only through a SPEF file.
+  # Scale the capacitance of the slow and fast corners as sign-off does.
   set spef [file rootname $report].spef
   extract_parasitics -ext_model_file [setting CLOCK_EXTRACT]
   write_spef $spef
+  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  if {$factor != 1.0} {
+    set scaled [file rootname $report]_scaled.spef
+    puts [exec [setting PYTHON_EXE] flow/spef_scale.py $spef $scaled $factor]
+    set spef $scaled
+  }
   read_spef $spef
 } else {
   estimate_parasitics -placement
