@@ -53,7 +53,7 @@ export EXTRACTION_RULES
 -include model/model.mk
 
 .PHONY: all ci signoff synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE \
-  spares cts route final gds spare_check clock_report
+  spares cts route final gds spare_check clock_report reserve_report ir_sources ir_sources_check handoff
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -172,6 +172,8 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory clock_report
 	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/final.def
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/final.def
+	$(MAKE) --no-print-directory reserve_report
+	$(MAKE) --no-print-directory ir_sources_check
 	signoff run signoff/$(DESIGN).toml
 
 # scan flush on the netlist of a stitched layout, against the chain lengths that stitching reported
@@ -242,6 +244,42 @@ clock_report: $(if $(filter $(BUILD)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
 	    > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
 	  grep "^clock report:" $(BUILD)/clock_$$corner.log | tail -4; \
 	done; exit $$status
+
+# setup slack that stepping B's filter change can spend, on the layout given by RESERVE_LAYOUT
+RESERVE_LAYOUT ?= $(BUILD)/final.odb
+reserve_report: $(if $(filter $(BUILD)/%,$(RESERVE_LAYOUT)),$(RESERVE_LAYOUT))
+	RESERVE_LAYOUT=$(RESERVE_LAYOUT) RESERVE_REPORT=$(REPORTS)/reserve.rpt \
+	  $(RUN_LAYOUT) scripts/reserve_report.tcl > $(BUILD)/reserve.log 2>&1; status=$$?; \
+	  grep "^reserve report:" $(BUILD)/reserve.log; exit $$status
+
+# supply feed points for the sign-off IR analysis, where the chip's straps cross the block's pins
+IR_SOURCES := signoff/$(DESIGN).sources.toml
+$(BUILD)/sources.toml: $(BUILD)/final.odb scripts/ir_sources.py
+	$(PYTHON_EXE) scripts/ir_sources.py $(BUILD)/final.def $@
+ir_sources: $(BUILD)/sources.toml
+	cp $< $(IR_SOURCES)
+ir_sources_check: $(BUILD)/sources.toml
+	@cmp -s $< $(IR_SOURCES) || { echo "ir sources: $(IR_SOURCES) differs from the final layout's, run make ir_sources"; exit 1; }
+	@echo "ir sources: $(IR_SOURCES) matches the final layout"
+
+# hand-off views: GDS, LEF, netlist, SPEF, Liberty at each corner, and the constraints of each mode
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(BUILD)/final.spef $(HANDOFF)/$(DESIGN)_typ.spef
+	cp $(BUILD)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	@for mode in func shift; do \
+	  HANDOFF_MODE=$$mode $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/handoff_$$mode.log; exit 1; }; \
+	  grep "^handoff:" $(HANDOFF)/handoff_$$mode.log; \
+	done
+	@for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff_model.tcl > $(HANDOFF)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/model_$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(HANDOFF)/model_$$corner.log; \
+	done
 
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/6_detail_place.def

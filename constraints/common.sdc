@@ -11,5 +11,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing model for the chip leaves the drivers out, because the chip times its own.
+if {![info exists ::port_drivers_outside] || !$::port_drivers_outside} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]

@@ -74,11 +74,47 @@ and ``rst_n`` are on the west edge within 0.2 mm of the northwest corner.
 Power
 -----
 
-The block's supply pins are the TopMetal1 vertical straps, ``VDD`` and ``VSS``.
-Connect them from the chip's TopMetal2 straps where those cross. TopMetal2 is
-left empty over the block. Signals use Metal1 to Metal5 only. The block's
-static IR drop is held within 2% of the supply per rail with feeds at those
-crossings; the chip's own drop adds to it.
+The block's supply pins are the TopMetal1 vertical straps, ``VDD`` and ``VSS``,
+2.2 um wide at a pitch of 75.6 um for each net. Connect them from the chip's
+TopMetal2 straps where those cross. TopMetal2 is left empty over the block.
+Signals use Metal1 to Metal5 only.
+
+The block's static IR drop is signed off with feeds only at those crossings,
+for a chip grid of east-west TopMetal2 straps every 200 um for each net, the
+first ``VDD`` strap 50 um and the first ``VSS`` strap 150 um above the die's
+south edge. Your grid must cross the block at least that densely. A coarser
+grid, or one that misses a strap, needs the analysis run again with its own
+feed points (``scripts/ir_sources.py`` holds the pitch and offsets). The
+chip's own drop adds to the block's.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/asolo_ptb/handoff/`` from the
+final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``asolo_ptb.gds``
+     - The layout, with the kit's cell and SRAM layouts merged in
+   * - ``asolo_ptb.lef``
+     - Abstract: pins on their layers, Metal1 to TopMetal1 blocked over the
+       die where used
+   * - ``asolo_ptb.v``
+     - Netlist without fill cells
+   * - ``asolo_ptb_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models of the functional mode, one corner each, without the
+       port drivers, which your own constraints give
+   * - ``asolo_ptb_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics: the extraction's nominal capacitance at the typical corner,
+       times 1.12 at the slow and 0.88 at the fast one, as sign-off takes them
+   * - ``asolo_ptb_func.sdc``, ``asolo_ptb_shift.sdc``
+     - Constraints of each mode as written by the timer on the built clock
+       tree
 
 Scan
 ----

@@ -1,4 +1,4 @@
-include = "signoff/asolo_ptb.limits.toml"
+include = ["signoff/asolo_ptb.limits.toml", "signoff/asolo_ptb.sources.toml"]
 design = "design.json"
 
 [vars]
