@@ -70,6 +70,17 @@ proc guard_sram_hold {margin} {
   puts [format "guard: %d SRAM clock pins ask %.3f ns more hold" [llength $pins] $margin]
 }
 
+# Ask setup repair for more slack into the register port's registers, whose read and write paths
+# stepping B's metal change lengthens with spare gates that can't be sized. Uncertainty on their
+# clock pins bears on their setup checks alone and stays out of the constraint files. It replaces
+# the clocks' own 0.22 ns there, so that is added back.
+proc guard_reserve {margin} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet u_reg_port.*] -filter "is_register_clock == 1"]
+  if {[llength $pins] == 0} { error "guard: no register of u_reg_port found" }
+  set_clock_uncertainty -setup [expr {0.22 + $margin}] $pins
+  puts [format "guard: %d register port clock pins ask %.3f ns more setup" [llength $pins] $margin]
+}
+
 # slack and limits at every corner, one line each
 proc report_corners {stage when} {
   foreach corner $::corners {

@@ -243,6 +243,7 @@ report_worst_slack -min
 
 # repairs at every corner: design rules, setup, then hold with margin for the SRAM inputs
 guard_sram_hold $sram_hold_margin
+guard_reserve $reserve_margin
 layout_hook repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -6,6 +6,7 @@ load_corner_stage 10_detail_route
 set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]
 set_propagated_clock [all_clocks]
+guard_reserve $reserve_margin
 set_dont_use $dont_use
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustments {

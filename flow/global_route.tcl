@@ -47,16 +47,30 @@ proc track_use {name x y1 y2} {
     puts [format "route: %-16s %-6s %4d of %4d tracks, %3.0f%%" $name $layer $count $tracks [expr {100.0 * $count / $tracks}]]
   }
 }
+# mouths between each tile row's macro pair in the east column, and the channel above the south band
 set reorder_east 0.0
+set south_top 0.0
+set reorder_bottom 1e9
+set east_column {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_rob} {
-    set reorder_east [expr {max($reorder_east, [[$inst getBBox] xMax] / double($dbu))}]
+  set box [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram_rob} {
+    set reorder_east [expr {max($reorder_east, [$box xMax] / double($dbu))}]
+    set reorder_bottom [expr {min($reorder_bottom, [$box yMin] / double($dbu))}]
+    lappend east_column [list [$box xMax] [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  } elseif {$master eq $sram_page} {
+    set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
   }
 }
-foreach {name y1 y2} $route_mouths {
-  track_use $name [expr {$reorder_east + 2 * $halo}] $y1 $y2
+set east_x [tcl::mathfunc::max {*}[lmap item $east_column { lindex $item 0 }]]
+set east_column [lsort -real -decreasing -index 1 [lmap item $east_column { expr {[lindex $item 0] == $east_x ? $item : [continue]} }]]
+set tile_row 0
+foreach {low high} $east_column {
+  track_use tile_row_${tile_row}_mouth [expr {$reorder_east + 2 * $halo}] [lindex $high 2] [lindex $low 1]
+  incr tile_row
 }
-track_use south_channel [expr {$reorder_east / 2}] {*}$route_channel
+track_use south_channel [expr {$reorder_east / 2}] $south_top $reorder_bottom
 
 # Repair design rules, setup and hold on the global routes, then the antennas. Detours round the
 # crowded mouths cost up to 3 ns of setup, which the estimates on these routes show as extraction
@@ -64,6 +78,7 @@ track_use south_channel [expr {$reorder_east / 2}] {*}$route_channel
 estimate_parasitics -global_routing
 report_corners route "at global route before the repair"
 guard_sram_hold $sram_hold_margin
+guard_reserve $reserve_margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

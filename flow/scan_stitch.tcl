@@ -86,9 +86,17 @@ dict for {inst root} $domain {
   foreach port $ports {
     if {$port in $async_ports || ($root eq "clk" && [string match reg_* $port])} { set foreign 1 }
   }
+  # The reset port reaches a synchronizer through its port buffer, and every other register through
+  # the test bypass mux as well, so follow buffers and inverters alone.
   set reset [[$inst findITerm RESET_B] getNet]
-  if {$reset ne "NULL" && [llength [lmap bterm [$reset getBTerms] { expr {[$bterm getName] in $async_ports ? 1 : [continue]} }]]} {
-    set foreign 1
+  while {$reset ne "NULL"} {
+    if {[llength [lmap bterm [$reset getBTerms] { expr {[$bterm getName] in $async_ports ? 1 : [continue]} }]]} {
+      set foreign 1
+      break
+    }
+    set driver [driver_inst $reset]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+    set reset [[$driver findITerm A] getNet]
   }
   if {$foreign} { lappend first_stages $inst }
 }

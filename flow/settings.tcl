@@ -59,22 +59,24 @@ set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 
 # spares
-# Clusters cover every row point within the reach, less a margin for the cluster's own spread.
+# Clusters cover every row point within the reach, less the cluster's own spread and half the step
+# between row points, which the spare stage works out from the cluster's layout.
 set spare_share 0.02
 set spare_growth 1.05
 set spare_reach 100.0
-set spare_margin 9.0
 set spare_step 10.0
 set spare_snap 30.0
-set spare_point_step 8.0
+set spare_point_step 4.0
+# Each tie cell of a cluster holds up to eight inputs, the cells' fanout limit.
+set spare_tie_fanout 8
 set spare_cells {
   flop sg13g2_sdfrbpq_1
-  nand2 sg13g2_nand2_2
-  nor2 sg13g2_nor2_2
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
   and_or sg13g2_a21o_1
   or_and sg13g2_o21ai_1
-  inv sg13g2_inv_2
-  buf sg13g2_buf_2
+  inv sg13g2_inv_1
+  buf sg13g2_buf_1
   mux2 sg13g2_mux2_1
   xor2 sg13g2_xor2_1
   tie_high sg13g2_tiehi
@@ -95,14 +97,14 @@ set setup_margin 0.05
 set hold_margin 0.1
 # Extraction took 0.11 ns more hold slack off the SRAM inputs than global-route estimates did.
 set sram_hold_margin 0.1
+# Stepping B adds spare gates on the register port's paths and on the filter's pass decision.
+set reserve_margin 0.5
 
 # routing
 # Metal1 carries the cells' pins, so signals route from Metal2 up. Metal2 and Metal3 keep more room
 # for the pins' access.
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
-set route_mouths {north_mouth 1111.3 1240.0 middle_mouth 684.2 812.7}
-set route_channel {317.5 533.0}
 set route_allow_overflow 1
 set antenna_margin 10
 set route_time_limit 2400

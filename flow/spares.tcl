@@ -50,9 +50,89 @@ foreach row [$block getRows] {
 set row_keys [lsort -real [dict keys $row_segments]]
 set row_count [llength $row_keys]
 
-# a cluster spans three rows and about 22 um
+# The cluster spans three rows: the flop in the middle one, the gates and spare ties centred in the
+# rows above and below, and the tie cells for their inputs at the ends. The narrower the cluster,
+# the closer each spare sits to the cluster's centre, which the covering below measures from.
 set cluster_rows 3
-set cluster_width 22.0
+set cluster_width 17.28
+set cluster_masters {}
+foreach {kind name} $spare_cells {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} { error "spares: no cell $name" }
+  dict set cluster_masters $kind $master
+}
+
+# Tie the gates' inputs and the flop's D and RESET_B through tie cells of the cluster's own, so the
+# spare tie cells stay free.
+set tie_high [$db findMaster sg13g2_tiehi]
+set tie_low [$db findMaster sg13g2_tielo]
+set inputs 0
+foreach {kind master} $cluster_masters {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    if {$kind eq "flop" && [$mterm getName] ni {D RESET_B}} continue
+    incr inputs
+  }
+}
+set tie_count [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+
+proc width_of {master} { um [$master getWidth] }
+
+# rows of the cluster, widest cells first into the emptier outer row
+set row_kinds [dict create 0 {} 1 flop 2 {}]
+set row_widths [dict create 0 0.0 1 [width_of [dict get $cluster_masters flop]] 2 0.0]
+set others [lmap {kind master} $cluster_masters { expr {$kind eq "flop" ? [continue] : [list $kind [width_of $master]]} }]
+foreach item [lsort -real -decreasing -index 1 $others] {
+  lassign $item kind width
+  set row [expr {[dict get $row_widths 0] <= [dict get $row_widths 2] ? 0 : 2}]
+  dict lappend row_kinds $row $kind
+  dict set row_widths $row [expr {[dict get $row_widths $row] + $width}]
+}
+
+# offsets of each cell in the cluster, in um from its southwest corner, as {kind master row x}
+set cluster_cells {}
+set cluster_area 0.0
+set spread 0.0
+foreach row {0 1 2} {
+  set run [dict get $row_widths $row]
+  set x [expr {floor(($cluster_width - $run) / 2 / $site_width + 1e-6) * $site_width}]
+  set left $x
+  foreach kind [dict get $row_kinds $row] {
+    set master [dict get $cluster_masters $kind]
+    lappend cluster_cells [list $kind $master $row $x]
+    set dx [expr {$x + [width_of $master] / 2 - $cluster_width / 2}]
+    set dy [expr {($row - 1) * $row_height}]
+    set spread [expr {max($spread, hypot($dx, $dy))}]
+    set x [expr {$x + [width_of $master]}]
+  }
+  dict set row_widths $row [list $left $x]
+}
+for {set tie 0} {$tie < $tie_count} {incr tie} {
+  set master [expr {$tie == 0 ? $tie_high : $tie_low}]
+  set width [width_of $master]
+  set row [expr {$tie % 2 ? 2 : 0}]
+  lassign [dict get $row_widths $row] left right
+  if {$right + $width <= $cluster_width + 0.01} {
+    lappend cluster_cells [list "tie$tie" $master $row $right]
+    dict set row_widths $row [list $left [expr {$right + $width}]]
+  } elseif {$left - $width >= -0.01} {
+    lappend cluster_cells [list "tie$tie" $master $row [expr {$left - $width}]]
+    dict set row_widths $row [list [expr {$left - $width}] $right]
+  } else {
+    error "spares: tie cell $tie does not fit in a cluster $cluster_width um wide"
+  }
+}
+foreach cell $cluster_cells {
+  set master [lindex $cell 1]
+  set cluster_area [expr {$cluster_area + [width_of $master] * [um [$master getHeight]]}]
+}
+
+# Every point of a row lies within half a point step of a row point, and every spare within the
+# spread of its cluster's centre, so a row point within the aim of a centre keeps each spare type
+# within the reach.
+set aim [expr {$spare_reach - $spread - $spare_point_step / 2}]
+puts [format "spares: cluster %.2f um by %d rows, spares within %.1f um of its centre, aim %.1f um" \
+  $cluster_width $cluster_rows $spread $aim]
 
 proc fits {row_index x} {
   if {$row_index < 0 || $row_index + $::cluster_rows > $::row_count} { return 0 }
@@ -122,10 +202,35 @@ foreach y $row_keys {
   }
 }
 
-# Start from a hexagonal grid whose points have a place close by, then give the first point that a
-# sweep from the southwest finds uncovered a cluster at the place, within reach of it, that covers
-# most of the points still uncovered.
-set aim [expr {$spare_reach - $spare_margin}]
+# Lines of clusters for a band of the given height: the staggered lattice with the fewest clusters
+# per length that still covers the band, as {lines spacing edge pitch}. The lines sit at the edge
+# distance inside the band and the pitch apart, and the clusters on a line at the spacing, every
+# other line shifted by half of it. The spacing is the widest for which the point midway between
+# two lines and two clusters stays within the aim.
+proc lattice_plan {height aim} {
+  set best {}
+  for {set lines 1} {$lines <= 12} {incr lines} {
+    set found {}
+    for {set half 0.5} {$half < $aim} {set half [expr {$half + 0.5}]} {
+      set edge [expr {sqrt($aim * $aim - $half * $half)}]
+      set pitch 0.0
+      if {$lines == 1} {
+        set covered [expr {$height <= 2 * $edge}]
+      } else {
+        set pitch [expr {($height - 2 * $edge) / ($lines - 1)}]
+        set covered [expr {$pitch > 0 && $half * $half <= $pitch * (2 * $aim - $pitch)}]
+      }
+      if {$covered} { set found [list $lines [expr {2 * $half}] $edge $pitch] }
+    }
+    if {$found eq ""} continue
+    if {$best eq "" || $lines / [lindex $found 1] < [lindex $best 0] / [lindex $best 1]} { set best $found }
+  }
+  return $best
+}
+
+# Start from a lattice in each region, fitted to the rows inside it, then give the first point
+# that a sweep from the southwest finds uncovered a cluster at the place, within reach of it, that
+# covers most of the points still uncovered.
 set clusters {}
 proc crowded {place} {
   lassign $place index x
@@ -135,20 +240,70 @@ proc crowded {place} {
   }
   return 0
 }
+# Lattice regions from the macros, x1 y1 x2 y2 and the axis that the lines run along: the band
+# above the south memories, the gap between them, each corridor of the reorder block, and the
+# column east of it. They only set where the lattices go; the gap filling covers any row they miss.
 set core [$block getCoreArea]
-set pitch [expr {sqrt(3) * $aim}]
-set line 0
-for {set y [expr {[um [$core yMin]] + $aim / 2}]} {$y < [um [$core yMax]]} {set y [expr {$y + 1.5 * $aim}]} {
-  set shift [expr {$line % 2 ? $pitch / 2 : 0.0}]
-  for {set x [expr {[um [$core xMin]] + $shift}]} {$x < [um [$core xMax]] + $pitch / 2} {set x [expr {$x + $pitch}]} {
-    set place [nearest_place $x $y]
-    if {$place eq "" || [crowded $place]} continue
-    lassign [cluster_centre $place] cx cy
-    if {hypot($cx - $x, $cy - $y) <= $spare_snap} { lappend clusters $place }
-  }
-  incr line
+lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_x1 core_y1 core_x2 core_y2
+set rob_boxes {}
+set page_boxes {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram_rob} { lappend rob_boxes $corners }
+  if {$master eq $sram_page} { lappend page_boxes $corners }
 }
-puts "spares: [llength $clusters] clusters on a hexagonal grid"
+set reorder_east [tcl::mathfunc::max {*}[lmap box $rob_boxes { lindex $box 2 }]]
+set reorder_bottom [tcl::mathfunc::min {*}[lmap box $rob_boxes { lindex $box 1 }]]
+set page_boxes [lsort -real -index 0 $page_boxes]
+set south_top [lindex $page_boxes 0 3]
+set spare_regions [list \
+  [list $core_x1 $south_top $core_x2 $reorder_bottom x] \
+  [list [lindex $page_boxes 0 2] $core_y1 [lindex $page_boxes end 0] $south_top x]]
+set west_x [tcl::mathfunc::min {*}[lmap box $rob_boxes { lindex $box 0 }]]
+set west_column [lsort -real -index 1 [lmap box $rob_boxes { expr {[lindex $box 0] == $west_x ? $box : [continue]} }]]
+foreach {below above} $west_column {
+  lappend spare_regions [list $core_x1 [lindex $below 3] $reorder_east [lindex $above 1] x]
+}
+lappend spare_regions [list $reorder_east $reorder_bottom $core_x2 $core_y2 y]
+foreach region $spare_regions {
+  puts [format "spares: lattice region %.1f %.1f %.1f %.1f along %s" {*}$region]
+}
+
+foreach region $spare_regions {
+  lassign $region rx1 ry1 rx2 ry2 axis
+  set inside [lmap point $points {
+    lassign $point x y
+    expr {$x >= $rx1 && $x <= $rx2 && $y >= $ry1 && $y <= $ry2 ? $point : [continue]}
+  }]
+  if {![llength $inside]} continue
+  set xs [lsort -real [lmap point $inside { lindex $point 0 }]]
+  set ys [lsort -real [lmap point $inside { lindex $point 1 }]]
+  set x1 [lindex $xs 0]
+  set x2 [lindex $xs end]
+  set y1 [lindex $ys 0]
+  set y2 [lindex $ys end]
+  # for lines along y, work in swapped coordinates
+  if {$axis eq "y"} { lassign [list $y1 $x1 $y2 $x2] x1 y1 x2 y2 }
+  # Plan for half a row less than the aim, since each line snaps to the rows where a cluster fits.
+  lassign [lattice_plan [expr {$y2 - $y1}] [expr {$aim - $row_height / 2}]] lines spacing edge pitch
+  set length [expr {$x2 - $x1}]
+  set count [expr {max(1, int(ceil($length / $spacing - 1e-6)))}]
+  set spacing [expr {$length / $count}]
+  for {set line 0} {$line < $lines} {incr line} {
+    set v [expr {$y1 + $edge + $line * $pitch}]
+    for {set i [expr {1 - $line % 2}]} {$i <= 2 * $count} {incr i 2} {
+      set u [expr {$x1 + $i * $spacing / 2}]
+      if {$axis eq "y"} { lassign [list $v $u] x y } else { lassign [list $u $v] x y }
+      set place [nearest_place $x $y]
+      if {$place eq "" || [crowded $place]} continue
+      lassign [cluster_centre $place] cx cy
+      if {hypot($cx - $x, $cy - $y) <= $spare_snap} { lappend clusters $place }
+    }
+  }
+}
+puts "spares: [llength $clusters] clusters on lattices in [llength $spare_regions] regions"
 
 set missing [lmap point $points {
   lassign $point qx qy
@@ -189,29 +344,7 @@ while {[llength $missing]} {
     expr {hypot($cx - $qx, $cy - $qy) <= $aim ? [continue] : $point}
   }]
 }
-puts "spares: [llength $clusters] clusters cover every row point within $aim um"
-
-# the cluster's cells, widest first, and its area
-set cluster_masters {}
-set cluster_area 0.0
-foreach {kind name} $spare_cells {
-  set master [$db findMaster $name]
-  if {$master eq "NULL"} { error "spares: no cell $name" }
-  dict set cluster_masters $kind $master
-  set cluster_area [expr {$cluster_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-# Tie the gates' inputs through cells of the cluster's own, so the spare tie cells stay free.
-set tie_high [$db findMaster sg13g2_tiehi]
-set tie_low [$db findMaster sg13g2_tielo]
-set tie_area [expr {[um [$tie_low getWidth]] * [um [$tie_low getHeight]]}]
-set inputs 0
-foreach {kind master} $cluster_masters {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
-  }
-}
-set tie_count [expr {($inputs + $scan_fanout - 1) / $scan_fanout}]
-set cluster_area [expr {$cluster_area + $tie_count * $tie_area}]
+puts [format "spares: %d clusters cover every row point within %.1f um" [llength $clusters] $aim]
 
 # enough clusters for the share; the rest go to the units that a metal change will touch
 set cell_area 0.0
@@ -319,34 +452,20 @@ set flop_insts {}
 foreach place $clusters {
   lassign $place row_index x0
   set prefix "spare_$built"
-  set slots {}
-  for {set offset 0} {$offset < $cluster_rows} {incr offset} { lappend slots $x0 }
-  set row 0
-  set cells {}
-  foreach {kind master} $cluster_masters { lappend cells $kind $master }
-  for {set tie 0} {$tie < $tie_count} {incr tie} {
-    lappend cells "tie$tie" [expr {$tie == 0 ? $tie_high : $tie_low}]
-  }
   set made {}
-  foreach {kind master} $cells {
-    set width [um [$master getWidth]]
-    while {[lindex $slots $row] + $width > $x0 + $cluster_width + 0.01} {
-      incr row
-      if {$row >= $cluster_rows} { error "spares: cluster $built does not fit in $cluster_rows rows" }
-    }
+  foreach cell $cluster_cells {
+    lassign $cell kind master row x
     set key [lindex $row_keys [expr {$row_index + $row}]]
-    set x [lindex $slots $row]
     set inst [odb::dbInst_create $block $master "${prefix}_$kind"]
     $inst setOrient [dict get $row_orient $key]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($key * $dbu)}]
+    $inst setLocation [expr {round(($x0 + $x) * $dbu)}] [expr {round($key * $dbu)}]
     $inst setPlacementStatus FIRM
-    lset slots $row [expr {$x + ceil($width / $site_width - 1e-6) * $site_width}]
     dict set made $kind $inst
     lappend spare_insts $inst
   }
 
-  # Inputs go to the tie cells, eight to each. The nets take names of their own, because the spare
-  # tie cells are named ${prefix}_tie_high and _tie_low, and a netlist can't hold a net and an
+  # Inputs go to the tie cells, up to the tie fanout to each. The nets take names of their own,
+  # because the spare tie cells are named ${prefix}_tie_high and _tie_low, and a netlist can't hold a net and an
   # instance of one name.
   set high_net [odb::dbNet_create $block "${prefix}_tied_high"]
   [[dict get $made tie0] findITerm L_HI] connect $high_net
@@ -365,11 +484,11 @@ foreach place $clusters {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} continue
       if {$kind eq "flop" && [[$iterm getMTerm] getName] ne "D"} continue
-      if {$high_loads < $scan_fanout && $kind ne "flop"} {
+      if {$high_loads < $spare_tie_fanout && $kind ne "flop"} {
         $iterm connect $high_net
         incr high_loads
       } else {
-        $iterm connect [lindex $low_nets [expr {$low_loads / $scan_fanout}]]
+        $iterm connect [lindex $low_nets [expr {$low_loads / $spare_tie_fanout}]]
         incr low_loads
       }
     }

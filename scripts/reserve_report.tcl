@@ -44,6 +44,8 @@ set groups [dict create]
 dict set groups page_write [get_pins -quiet -of_objects [get_cells -quiet u_table_writer.u_page*.u_macro] -filter "direction == input"]
 dict set groups row_count [get_pins -quiet -of_objects [get_cells -quiet u_table_writer.rows*] -filter "direction == input"]
 dict set groups any {}
+# The register port's reads and writes take the stall flag's gates.
+dict set groups register_port [get_pins -quiet -of_objects [get_cells -quiet u_reg_port.*] -filter "direction == input"]
 
 set handle [open $report w]
 set problems {}
@@ -54,6 +56,8 @@ dict for {group endpoints} $groups {
   }
   if {$group eq "any"} {
     set paths [find_timing_paths -from $sources -path_delay max -group_path_count 1]
+  } elseif {$group eq "register_port"} {
+    set paths [find_timing_paths -to $endpoints -path_delay max -group_path_count 1]
   } else {
     set paths [find_timing_paths -from $sources -to $endpoints -path_delay max -group_path_count 1]
   }
@@ -61,7 +65,11 @@ dict for {group endpoints} $groups {
     lappend problems "no path from the filter to $group"
     continue
   }
+  # Each path group gives its own worst path, so take the worst of them.
   set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} { set path $other }
+  }
   set slack [get_property $path slack]
   set endpoint [get_full_name [get_property $path endpoint]]
   puts $handle [format "%-11s slack %.3f ns at %s" $group $slack $endpoint]
