@@ -12,11 +12,13 @@ $(CELL_AREAS): $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 $(BUILD)/synth.v: | $(CELL_AREAS)
 
-RUN_SYNTH = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(BUILD) SYNTH_FILE_LIST=$(RTL_LIST) \
+synth_command = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILE_LIST=$(3) \
   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC="$(FUNC_SDC)" \
-  SYNTH_CELL_AREAS=$(CELL_AREAS) SYNTH_CELL_COUNT=$(BUILD)/synth_cells.txt \
+  SYNTH_CELL_AREAS=$(CELL_AREAS) SYNTH_CELL_COUNT=$(2)/synth_cells.txt \
   gatesyn tools/synth.tcl
+RUN_SYNTH = $(call synth_command,$(DESIGN),$(BUILD),$(RTL_LIST))
+RUN_SYNTH_B = $(call synth_command,$(B_DESIGN),$(B_BUILD),$(B_BUILD)/files.f)
 
 # layout: OpenROAD scripts in laypnr
 RUN_LAYOUT = laypnr -exit
@@ -28,7 +30,7 @@ RUN_EQCHECK = tools/eqcheck/run.sh $(EQCHECK_DIR) $(DESIGN) $(RTL_LIST) "$(SLOW_
 # simulation: four states, the SRAM models in their functional form, no timing
 RUN_SIM = poppy sim +define+FUNCTIONAL -nospecify --seed 1 $(CELL_MODELS) $(SRAM_MODELS)
 RUN_SCAN_SHIFT = $(RUN_SIM) --top scan_shift_tb $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(SCAN_COUNTS) +flops=$(SCAN_FLOPS)
-RUN_XCHECK = $(RUN_SIM) --top xcheck_tb -f $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv
+RUN_XCHECK = $(RUN_SIM) $(XCHECK_DEFINES) --top xcheck_tb -f $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv
 RUN_XCHECK_NETLIST = $(RUN_SIM) --top xcheck_tb $(SCAN_NETLIST) tests/xcheck/xcheck_tb.sv
 
 # hooks that the late layout stages run by name (flow/corners.tcl)

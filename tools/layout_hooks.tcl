@@ -6,8 +6,10 @@ proc hook_clock_tree {} {
 }
 
 # even out the routed clock tree, where detours left a few leaves late
+# A round is judged by skew alone, since the repairs after it mend hold; judged by slack, the one
+# round that took skew from 0.545 to 0.516 ns was undone for 0.19 ns of hold.
 proc hook_routed_clock_tree {} {
-  repair_clock_tree -max_skew $::clock_max_skew -rounds 2 \
+  repair_clock_tree -max_skew $::clock_max_skew -rounds 2 -more_rounds -judge_by skew \
     -extract_args [list -ext_model_file [setting EXTRACTION_RULES]] \
     -route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_time_limit $::route_time_limit]
 }
