@@ -2,6 +2,9 @@
 
 DESIGN  := asolo_ptb
 BUILD   := build/$(DESIGN)
+B_DESIGN := $(DESIGN)_b
+B_BUILD  := build/$(B_DESIGN)
+B_SRC    := $(B_BUILD)/src
 STAMPS  := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 THREADS ?= 8
@@ -53,7 +56,7 @@ export EXTRACTION_RULES
 -include model/model.mk
 
 .PHONY: all ci signoff synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE \
-  spares cts route final gds spare_check clock_report reserve_report ir_sources ir_sources_check handoff
+  spares cts route final gds spare_check clock_report reserve_report ir_sources ir_sources_check
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -164,9 +167,11 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
 
-# the whole build to GDS, the project's own checks on the final layout, and
-# the whole sign-off run
-signoff: $(BUILD)/final.gds
+# both steppings built to GDS, the project's own checks on each final layout,
+# and the whole sign-off run of each
+signoff: signoff-a signoff-b
+.PHONY: signoff-a signoff-b
+signoff-a: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory clock_report
@@ -175,6 +180,12 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory reserve_report
 	$(MAKE) --no-print-directory ir_sources_check
 	signoff run signoff/$(DESIGN).toml
+signoff-b: stepping_b
+	$(MAKE) --no-print-directory base_layers
+	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(B_BUILD)/files.f XCHECK_DEFINES=+define+DUT_MODULE=$(B_DESIGN)
+	$(MAKE) --no-print-directory clock_report CLOCK_LAYOUT=$(B_BUILD)/final.odb
+	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(B_BUILD)/final.def
+	signoff run signoff/$(B_DESIGN).toml
 
 # scan flush on the netlist of a stitched layout, against the chain lengths that stitching reported
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -262,24 +273,70 @@ ir_sources_check: $(BUILD)/sources.toml
 	@cmp -s $< $(IR_SOURCES) || { echo "ir sources: $(IR_SOURCES) differs from the final layout's, run make ir_sources"; exit 1; }
 	@echo "ir sources: $(IR_SOURCES) matches the final layout"
 
-# hand-off views: GDS, LEF, netlist, SPEF, Liberty at each corner, and the constraints of each mode
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(BUILD)/final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(BUILD)/final.spef $(HANDOFF)/$(DESIGN)_typ.spef
-	cp $(BUILD)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+# hand-off views of a stepping: GDS, LEF, netlist, SPEF, Liberty at each corner, and the
+# constraints of each mode
+define handoff_views
+	@mkdir -p $(1)/handoff
+	cp $(1)/final.gds $(1)/handoff/$(2).gds
+	cp $(1)/final_slow.spef $(1)/handoff/$(2)_slow.spef
+	cp $(1)/final.spef $(1)/handoff/$(2)_typ.spef
+	cp $(1)/final_fast.spef $(1)/handoff/$(2)_fast.spef
 	@for mode in func shift; do \
-	  HANDOFF_MODE=$$mode $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/handoff_$$mode.log; exit 1; }; \
-	  grep "^handoff:" $(HANDOFF)/handoff_$$mode.log; \
+	  RESULTS_DIR=$(1) HANDOFF_DESIGN=$(2) HANDOFF_MODE=$$mode $(RUN_LAYOUT) flow/handoff.tcl > $(1)/handoff/handoff_$$mode.log 2>&1 \
+	    || { tail -20 $(1)/handoff/handoff_$$mode.log; exit 1; }; \
+	  grep "^handoff:" $(1)/handoff/handoff_$$mode.log; \
 	done
 	@for corner in slow typ fast; do \
-	  HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff_model.tcl > $(HANDOFF)/model_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/model_$$corner.log; exit 1; }; \
-	  grep "^handoff:" $(HANDOFF)/model_$$corner.log; \
+	  RESULTS_DIR=$(1) HANDOFF_DESIGN=$(2) HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff_model.tcl > $(1)/handoff/model_$$corner.log 2>&1 \
+	    || { tail -20 $(1)/handoff/model_$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(1)/handoff/model_$$corner.log; \
 	done
+endef
+.PHONY: handoff handoff-a handoff-b
+handoff: handoff-a handoff-b
+handoff-a: $(BUILD)/final.gds
+	$(call handoff_views,$(BUILD),$(DESIGN))
+handoff-b: $(B_BUILD)/final.gds
+	$(call handoff_views,$(B_BUILD),$(B_DESIGN))
+
+# stepping B sources: copies of the RTL, testbench and model with the patches in eco/
+B_PATCHES := $(wildcard eco/*.patch)
+$(B_BUILD)/stamps/src.md5: FORCE
+	$(call content_stamp,$(B_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv),)
+$(B_SRC)/rtl/files.f: $(B_BUILD)/stamps/src.md5
+	rm -rf $(B_SRC)
+	mkdir -p $(B_SRC)
+	cp -r rtl tb model $(B_SRC)/
+	for patch in $(B_PATCHES); do patch -d $(B_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo "stepping B sources: $(B_SRC) with $(notdir $(B_PATCHES))"
+.PHONY: b-src
+b-src: $(B_SRC)/rtl/files.f
+
+# stepping B synthesis, for the equivalence of the changed layout
+$(B_BUILD)/files.f: $(B_SRC)/rtl/files.f
+	sed -e 's|^rtl/|$(B_SRC)/rtl/|' $< > $@
+$(B_BUILD)/synth.v: $(B_BUILD)/files.f $(SYNTH_INPUTS) $(SDC_FILES) | $(CELL_AREAS)
+	$(RUN_SYNTH_B) > $(B_BUILD)/synth.log 2>&1 || { tail -20 $(B_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(B_BUILD)/synth.log || true
+
+# stepping B layout: the change points found in stepping A's final layout, then the metal change
+$(B_BUILD)/points.tcl: $(BUILD)/final.odb flow/stepping_b_points.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/stepping_b_points.py $(BUILD)/final.def $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@
+$(B_BUILD)/final.odb: RESULTS_DIR = $(B_BUILD)
+$(B_BUILD)/final.odb: $(B_BUILD)/points.tcl flow/stepping_b.tcl $(FLOW_COMMON) $(LATE_COMMON) $(SDC_FILES)
+	BASE_LAYOUT=$(BUILD)/final.odb CHANGE_POINTS=$(B_BUILD)/points.tcl \
+	  $(RUN_LAYOUT) flow/stepping_b.tcl > $(B_BUILD)/stepping_b.log 2>&1 || { tail -30 $(B_BUILD)/stepping_b.log; exit 1; }
+	@grep "^stepping B:" $(B_BUILD)/stepping_b.log
+$(B_BUILD)/final.gds: $(B_BUILD)/final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $(B_BUILD)/final.def $@ $(GDS_FILES) > $(B_BUILD)/gds.log 2>&1 || { tail -20 $(B_BUILD)/gds.log; exit 1; }
+	@tail -1 $(B_BUILD)/gds.log
+.PHONY: stepping_b base_layers
+stepping_b: $(B_BUILD)/final.gds $(B_BUILD)/synth.v
+
+# every layer below Metal1 of stepping B against stepping A
+base_layers: $(B_BUILD)/final.gds $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final.gds $(B_BUILD)/final.gds | tee $(B_BUILD)/base_layers.log
 
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/6_detail_place.def

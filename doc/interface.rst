@@ -270,9 +270,10 @@ holds none. Fields not listed read as 0.
        ``FLUSH`` has no effect
    * - 0x002
      - ``STATUS``
-     - RO
+     - RO (bit 2 W1C in stepping B)
      - ``[0]`` flush in progress, ``[1]`` segment active (restored and not yet
-       saved), ``[2]`` reserved for the stall flag of stepping B, reads 0,
+       saved), ``[2]`` ``STALL_SEEN``: reads 0 in stepping A; in stepping B
+       set by a full reorder buffer and cleared by writing 1 (see Stepping B),
        ``[3]`` restore or save in progress, ``[4]`` table output holds words
        not yet taken
    * - 0x003
@@ -420,3 +421,29 @@ straight through. With ``scan_en`` = 1 every register shifts from ``scan_in`` to
 ``scan_out`` of its chain on the rising edge of its clock. Chains 0 to 6 hold
 the ``clk`` registers and chain 7 the ``reg_clk`` registers; their lengths are
 in the integration notes.
+
+Stepping B
+----------
+
+Stepping B changes two things that software sees. Everything else is as in
+stepping A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Stepping B
+   * - ``STATUS[2]``, ``STALL_SEEN``
+     - Set to 1 at the clock edge after any cycle in which the record input
+       holds a beat back because a lane's reorder buffer has no room for it.
+       It stays 1 until software writes ``STATUS`` with bit 2 set, which
+       clears it; writing 0 to bit 2 leaves it as it is, and the other bits of
+       ``STATUS`` ignore writes. When a clearing write and a new stall meet in
+       one cycle, the flag stays 1, so no stall goes unseen. ``rst_n`` clears
+       it. A stall on the table output alone does not set it.
+   * - Error-flagged fields
+     - A field whose framing error or CRC error flag is set is kept and
+       written to the table, whatever the predicates and
+       ``FILTER.DEFAULT_KEEP`` decide. It counts in ``ROWS`` like any kept
+       field.

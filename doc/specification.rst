@@ -257,6 +257,12 @@ Stepping A keeps at least 0.5 ns of setup slack on that path, for stepping B.
 registers to the page buffers' inputs, to the row count and to anything else
 at the slow corner on the extracted wires, and fails under 0.5 ns.
 
+In stepping B a field whose framing error flag or CRC error flag is set is
+kept whatever the predicates decide: the pass decision is the stepping A
+decision OR either error flag of the same field. The bypass term sits on the
+decision itself, so it drives the page write, the row count and the page
+buffer's clock gate in the same cycle, as the decision does.
+
 Table writer
 ------------
 
@@ -353,3 +359,23 @@ fixed.
      - 3.006 mm2
    * - Aspect ratio of the die
      - 1.48:1, long east-west
+
+Stepping B
+----------
+
+Stepping B is a metal-only respin of stepping A. Both steppings ship. It carries
+two changes, which the interface description gives as software sees them:
+
+* A field with its framing error or CRC error flag set passes the filter
+  whatever the predicates say (section Filter).
+* ``STATUS[2]`` (``STALL_SEEN``) records that a full reorder buffer held the
+  record input back. The record input's registered stall flag, which is high
+  in each cycle after one in which a beat waits for a lane's reorder buffer,
+  sets it. Software clears it by writing 1, and a set in the same cycle wins.
+
+Each change is made by a script on stepping A's routed database that
+reconnects placed spare cells only. No instance is added or moved, and every
+layer below Metal1, contacts included, is the same as in stepping A's GDS. The
+stepping B RTL is stepping A's with the patch in ``eco/``, and its top module
+is ``asolo_ptb_b``. The change is proved equivalent to that RTL and signed off
+at the same limits as stepping A.

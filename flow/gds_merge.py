@@ -9,7 +9,11 @@ if len(sys.argv) < 4:
     sys.exit("usage: gds_merge.py LAYOUT.def OUT.gds CELLS.gds ...")
 def_file, gds_file = sys.argv[1:3]
 cell_gds = sys.argv[3:]
-design = "asolo_ptb"
+# the top cell takes the DEF's design name, which differs between the steppings
+with open(def_file) as handle:
+    design = next((line.split()[1] for line in handle if line.startswith("DESIGN ")), None)
+if design is None:
+    sys.exit(f"gds merge: {def_file} has no DESIGN line")
 
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
 sram = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_sram/lef"

@@ -1,11 +1,13 @@
 # Asolo-PTB hand-off views
 source [file join [file dirname [info script]] settings.tcl]
+set design [setting HANDOFF_DESIGN]
 
 # One mode a session, since constraints add up across read_sdc calls.
 set mode [setting HANDOFF_MODE]
 set sdc [dict get [list func [setting SDC_FILE] shift [setting SHIFT_SDC_FILE]] $mode]
+# The DEF names each stepping's own top, which the database can't.
 read_views
-read_db [file join $results final.odb]
+read_def [file join $results final.def]
 set ::clock_tree_built 1
 read_sdc $sdc
 set handoff [file join $results handoff]

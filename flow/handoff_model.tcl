@@ -1,5 +1,6 @@
 # Asolo-PTB timing model of one corner
 source [file join [file dirname [info script]] settings.tcl]
+set design [setting HANDOFF_DESIGN]
 
 # One corner a session: with several loaded, a model takes the slow corner's delays.
 set corner [setting HANDOFF_CORNER]
@@ -7,7 +8,7 @@ read_lef [setting TECH_LEF]
 read_lef [setting SC_LEF]
 foreach lef [setting MACRO_LEFS] { read_lef $lef }
 foreach lib [setting [string toupper $corner]_LIB_FILES] { read_liberty $lib }
-read_db [file join $results final.odb]
+read_def [file join $results final.def]
 
 # Leave the ports' drivers out, so the chip's own drivers are not counted twice.
 set ::port_drivers_outside 1

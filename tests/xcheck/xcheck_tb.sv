@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Stepping B names its top asolo_ptb_b.
+`ifndef DUT_MODULE
+`define DUT_MODULE asolo_ptb
+`endif
+
 module xcheck_tb;
 
   localparam realtime CLK_PERIOD = 7.2727ns;
@@ -47,7 +52,7 @@ module xcheck_tb;
   wire  [31:0]  reg_rdata;
   wire  [7:0]   scan_out;
 
-  asolo_ptb dut (.*);
+  `DUT_MODULE dut (.*);
 
   always #(CLK_PERIOD / 2) clk = ~clk;
   initial begin

@@ -1,0 +1,70 @@
+Stepping B
+==========
+
+Stepping B is a metal-only respin of stepping A with two changes: error-flagged
+fields pass the filter whatever the predicates say, and ``STATUS[2]``
+(``STALL_SEEN``) records that a full reorder buffer held the record input back.
+The specification and the interface description give both as software sees
+them. Stepping A's RTL, testbench and layout scripts stay as they are, so make
+rebuilds stepping A's database first and changes a copy of it.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - Stepping B's RTL against ``rtl/``: the bypass on the filter's pass
+       decision, the ``stall_seen`` register in the register port and its read
+       at ``STATUS[2]``, and the top renamed ``asolo_ptb_b``
+   * - ``bench.patch``
+     - Stepping B's testbench and reference model against ``tb/`` and
+       ``model/``: the model keeps error-flagged fields, and two runs,
+       ``errorpass`` and ``stallflag``, check the changes
+   * - ``design_b.json``
+     - The design description that the sign-off configuration
+       ``signoff/asolo_ptb_b.toml`` reads, naming the patched copies
+
+``make b-src`` copies ``rtl/``, ``tb/`` and ``model/`` into
+``build/asolo_ptb_b/src/`` and applies both patches there.
+
+Building stepping B
+-------------------
+
+``make stepping_b`` runs these steps on stepping A's final layout:
+
+#. ``flow/stepping_b_points.py`` reads the final DEF and the cells' Liberty
+   functions and finds where the changes attach, by function and not by name:
+   the nets that carry the pass decision into the rest of the logic (it
+   evaluates the decision's whole cone over its 17 registers), the nets that
+   decode the ``STATUS`` address, the access cycle and a write, and the
+   registers that the changes read. It fails if any of them is missing or the
+   decision leaves its cone in a form that the script does not handle. It
+   writes ``build/asolo_ptb_b/points.tcl``.
+#. ``flow/stepping_b.tcl`` reads stepping A's final database and reconnects
+   nine spare cells of the nearest clusters: a ``nor2``, a ``nand2`` and an
+   ``inv`` hold the inverted pass decision low while either error flag is set,
+   and a spare flop with two ``mux2``, a ``nand2`` and two ``and_or`` gates
+   make the stall flag, its clear on a write of 1 and its read. Among nets
+   that carry the same signal it takes the nearest one with the setup reserve
+   to spare. It adds and moves no cell. It routes the changed nets again,
+   times the result at every corner on scaled capacitance, and writes
+   ``final.odb`` and ``final.def`` with the top renamed ``asolo_ptb_b``.
+#. The GDS merge writes ``final.gds``, and synthesis of the patched RTL writes
+   ``synth.v``, which sign-off's equivalence check compares with the changed
+   layout.
+
+``make base_layers`` compares every layer below Metal1, contacts included, of
+stepping B's GDS with stepping A's after flattening both, and fails on any
+difference. ``make signoff-b`` runs it, the four-state reset check on the
+patched RTL, the clock report and the floorplan check on the changed layout,
+and the sign-off command with ``signoff/asolo_ptb_b.toml``, whose
+``[frozen]`` table holds placement, base layers, pins and outline to stepping
+A's final DEF. ``make handoff-b`` writes stepping B's hand-off views.
+
+The spare check is not run on stepping B, because its rule that every spare
+stays free no longer holds once the change uses nine of them.

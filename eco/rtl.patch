@@ -1,0 +1,826 @@
+diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
+--- a/rtl/asolo_ptb.sv
++++ b/rtl/asolo_ptb.sv
+@@ -1,369 +0,0 @@
+-// Asolo-PTB top
+-
+-module asolo_ptb #(
+-  parameter int LANES = 4
+-) (
+-  input  logic         clk,
+-  input  logic         rst_n,
+-
+-  // Record input
+-  input  logic         rec_valid,
+-  output logic         rec_ready,
+-  input  logic         rec_first,
+-  input  logic         rec_last,
+-  input  logic [127:0] rec_data,
+-
+-  // Table output
+-  output logic         tbl_valid,
+-  input  logic         tbl_ready,
+-  output logic [1:0]   tbl_kind,
+-  output logic [63:0]  tbl_data,
+-
+-  // Register port
+-  input  logic         reg_clk,
+-  input  logic         rst_reg_n,
+-  input  logic         reg_req,
+-  input  logic         reg_we,
+-  input  logic [9:0]   reg_addr,
+-  input  logic [31:0]  reg_wdata,
+-  output logic         reg_ack,
+-  output logic [31:0]  reg_rdata,
+-
+-  // Test
+-  input  logic         scan_en,
+-  input  logic         test_mode,
+-  // The chains are stitched after placement, so scan_in has no load here
+-  /* verilator lint_off UNUSEDSIGNAL */
+-  input  logic [7:0]   scan_in,
+-  /* verilator lint_on UNUSEDSIGNAL */
+-  output logic [7:0]   scan_out
+-);
+-
+-  // Resets
+-  // Each reset is also sampled as data by the other domain's synchronizer
+-  /* verilator lint_off SYNCASYNCNET */
+-  logic core_rst_n;
+-  logic reg_rst_n;
+-  /* verilator lint_on SYNCASYNCNET */
+-
+-  // Configuration
+-  logic                ctrl_enable;
+-  logic [LANES*32-1:0] lane_cfg;
+-  logic [LANES*16-1:0] lane_bit;
+-  logic [8*32-1:0]     pred_ctrl;
+-  logic [8*21-1:0]     pred_a;
+-  logic [8*21-1:0]     pred_b;
+-  logic                default_keep;
+-  logic                flush_start;
+-  logic                stamp_load;
+-  logic [31:0]         stamp_value;
+-
+-  // Record input to lanes
+-  logic                beat_valid;
+-  logic                beat_first;
+-  logic                beat_last;
+-  logic [31:0]         beat_stamp;
+-  logic [LANES*24-1:0] lane_bits;
+-  logic [31:0]         stamp_next;
+-  logic                seg_start_req;
+-  logic                seg_start_ack;
+-  logic                  config_capture;
+-  logic                issued_last;
+-  logic                stall_16;
+-  logic                record_idle;
+-
+-  // Sequencer
+-  logic                 hold;
+-  logic                 stop;
+-  logic                 restore_valid;
+-  logic [2:0]           restore_lane;
+-  logic [2:0]           restore_word;
+-  logic [63:0]          restore_data;
+-  logic                 lane_flush;
+-  logic                 record_restart;
+-  logic [LANES-1:0]     split;
+-  logic                 flush_busy;
+-  logic                 tw_flush_req;
+-  logic                 tw_flush_done;
+-  logic                 drained;
+-  logic                 segment_active;
+-  logic                 busy;
+-  logic                 sw_req;
+-  logic                 sw_we;
+-  logic [7:0]           sw_addr;
+-  logic [63:0]          sw_wdata;
+-  logic                 sw_ack;
+-  logic [63:0]          sw_rdata;
+-
+-  // Lanes and reorder buffers
+-  logic [LANES*128-1:0] save_state;
+-  logic [LANES-1:0]     field_valid;
+-  logic [LANES*64-1:0]  field_data;
+-  logic [LANES*32-1:0]  bound_stamp;
+-  logic [LANES-1:0]     bound_open;
+-  logic [LANES-1:0]     bound_final;
+-  logic [LANES*16-1:0]  write_count;
+-  logic [LANES-1:0]     rob_room;
+-  logic [LANES-1:0]     rob_empty;
+-  logic [LANES-1:0]     rob_pop;
+-  logic [LANES-1:0]     head_valid;
+-  logic [LANES*64-1:0]  head_data;
+-
+-  // Commit, filter and table writer
+-  logic                 commit_valid;
+-  logic [63:0]          commit_data;
+-  logic                 commit_empty;
+-  logic [LANES-1:0]     wait_open;
+-  logic                 accept;
+-  logic                 row_valid;
+-  logic [63:0]          row_data;
+-  logic                 pass;
+-  logic [31:0]          rows;
+-  logic                 tbl_pending;
+-
+-  // Synchronize the resets
+-  ptb_reset_sync u_core_reset (
+-    .clk        (clk),
+-    .rst_async_n(rst_n),
+-    .test_mode  (test_mode),
+-    .rst_n      (core_rst_n)
+-  );
+-
+-  ptb_reset_sync u_reg_reset (
+-    .clk        (reg_clk),
+-    .rst_async_n(rst_reg_n),
+-    .test_mode  (test_mode),
+-    .rst_n      (reg_rst_n)
+-  );
+-
+-  // Record input
+-  // The stall flag is kept for the sticky status bit of the next stepping
+-  /* verilator lint_off PINCONNECTEMPTY */
+-  ptb_record_in #(
+-    .LANES(LANES)
+-  ) u_record_in (
+-    .clk           (clk),
+-    .rst_n         (core_rst_n),
+-    .rec_valid     (rec_valid),
+-    .rec_ready     (rec_ready),
+-    .rec_first     (rec_first),
+-    .rec_last      (rec_last),
+-    .rec_data      (rec_data),
+-    .enable        (ctrl_enable),
+-    .stop          (stop),
+-    .hold          (hold),
+-    .room          (&rob_room),
+-    .lane_cfg      (lane_cfg),
+-    .stamp_load    (stamp_load),
+-    .stamp_value   (stamp_value),
+-    .record_restart(record_restart),
+-    .split_seen    (|split),
+-    .stamp_next    (stamp_next),
+-    .seg_start_req (seg_start_req),
+-    .seg_start_ack (seg_start_ack),
+-    .config_capture (config_capture),
+-    .stall_full    (),
+-    .stall_16      (stall_16),
+-    .issued_last   (issued_last),
+-    .idle          (record_idle),
+-    .beat_valid    (beat_valid),
+-    .beat_first    (beat_first),
+-    .beat_last     (beat_last),
+-    .beat_stamp    (beat_stamp),
+-    .lane_bits     (lane_bits)
+-  );
+-  /* verilator lint_on PINCONNECTEMPTY */
+-
+-  // Lanes, each with its reorder buffer
+-  for (genvar i = 0; i < LANES; i++) begin : g_lane
+-    ptb_lane #(
+-      .LANE(i)
+-    ) u_lane (
+-      .clk           (clk),
+-      .rst_n         (core_rst_n),
+-      .scan_en       (scan_en),
+-      .beat_valid    (beat_valid),
+-      .beat_first    (beat_first),
+-      .beat_last     (beat_last),
+-      .beat_stamp    (beat_stamp),
+-      .bits          (lane_bits[i*24 +: 24]),
+-      .cfg           (lane_cfg[i*32 +: 32]),
+-      .bit_period    (lane_bit[i*16 +: 16]),
+-      .config_capture (config_capture),
+-      .restore_valid (restore_valid),
+-      .restore_lane  (restore_lane),
+-      .restore_word  (restore_word),
+-      .restore_data  (restore_data),
+-      .save_state    (save_state[i*128 +: 128]),
+-      .flush         (lane_flush),
+-      .split         (split[i]),
+-      .record_restart(record_restart),
+-      .restart_stamp (stamp_next),
+-      .field_valid   (field_valid[i]),
+-      .field_data    (field_data[i*64 +: 64]),
+-      .bound_stamp   (bound_stamp[i*32 +: 32]),
+-      .bound_open    (bound_open[i]),
+-      .bound_final   (bound_final[i]),
+-      .write_count   (write_count[i*16 +: 16])
+-    );
+-
+-    ptb_rob #(
+-      .LANE(i)
+-    ) u_rob (
+-      .clk        (clk),
+-      .rst_n      (core_rst_n),
+-      .field_valid(field_valid[i]),
+-      .field_data (field_data[i*64 +: 64]),
+-      .room       (rob_room[i]),
+-      .empty      (rob_empty[i]),
+-      .pop        (rob_pop[i]),
+-      .head_valid (head_valid[i]),
+-      .head_data  (head_data[i*64 +: 64])
+-    );
+-  end
+-
+-  // Commit
+-  ptb_commit #(
+-    .LANES(LANES)
+-  ) u_commit (
+-    .clk           (clk),
+-    .rst_n         (core_rst_n),
+-    .push_valid    (head_valid),
+-    .push_data     (head_data),
+-    .pop           (rob_pop),
+-    .bound_stamp   (bound_stamp),
+-    .bound_open    (bound_open),
+-    .bound_final   (bound_final),
+-    .write_count   (write_count),
+-    .out_valid     (commit_valid),
+-    .out_data      (commit_data),
+-    .out_ready     (accept),
+-    .wait_open     (wait_open),
+-    .empty         (commit_empty),
+-    .record_restart(record_restart)
+-  );
+-
+-  // Filter
+-  ptb_filter u_filter (
+-    .clk         (clk),
+-    .rst_n       (core_rst_n),
+-    .in_valid    (commit_valid),
+-    .in_data     (commit_data),
+-    .pred_ctrl   (pred_ctrl),
+-    .pred_a      (pred_a),
+-    .pred_b      (pred_b),
+-    .default_keep(default_keep),
+-    .row_valid   (row_valid),
+-    .row_data    (row_data),
+-    .pass        (pass)
+-  );
+-
+-  // Table writer
+-  // The committed count only feeds the record end word inside the unit
+-  /* verilator lint_off PINCONNECTEMPTY */
+-  ptb_table_writer u_table_writer (
+-    .clk       (clk),
+-    .rst_n     (core_rst_n),
+-    .scan_en   (scan_en),
+-    .row_valid (row_valid),
+-    .pass      (pass),
+-    .row_data  (row_data),
+-    .flush_req (tw_flush_req),
+-    .tbl_ready (tbl_ready),
+-    .accept    (accept),
+-    .flush_done(tw_flush_done),
+-    .rows      (rows),
+-    .committed (),
+-    .pending   (tbl_pending),
+-    .tbl_valid (tbl_valid),
+-    .tbl_kind  (tbl_kind),
+-    .tbl_data  (tbl_data)
+-  );
+-  /* verilator lint_on PINCONNECTEMPTY */
+-
+-  // Descriptor and sequencer
+-  assign drained = record_idle
+-                && (&rob_empty)
+-                && commit_empty
+-                && (&bound_final);
+-
+-  ptb_descriptor #(
+-    .LANES(LANES)
+-  ) u_descriptor (
+-    .clk           (clk),
+-    .rst_n         (core_rst_n),
+-    .seg_start_req (seg_start_req),
+-    .seg_start_ack (seg_start_ack),
+-    .config_capture (config_capture),
+-    .issued_last   (issued_last),
+-    .record_idle   (record_idle),
+-    .hold          (hold),
+-    .stop          (stop),
+-    .restore_valid (restore_valid),
+-    .restore_lane  (restore_lane),
+-    .restore_word  (restore_word),
+-    .restore_data  (restore_data),
+-    .save_state    (save_state),
+-    .lane_flush    (lane_flush),
+-    .record_restart(record_restart),
+-    .split         (split),
+-    .wait_open     (wait_open),
+-    .stall_16      (stall_16),
+-    .flush_start   (flush_start),
+-    .flush_busy    (flush_busy),
+-    .tw_flush_req  (tw_flush_req),
+-    .tw_flush_done (tw_flush_done),
+-    .drained       (drained),
+-    .sw_req        (sw_req),
+-    .sw_we         (sw_we),
+-    .sw_addr       (sw_addr),
+-    .sw_wdata      (sw_wdata),
+-    .sw_ack        (sw_ack),
+-    .sw_rdata      (sw_rdata),
+-    .segment_active(segment_active),
+-    .busy          (busy)
+-  );
+-
+-  // Register port and register file
+-  ptb_reg_port #(
+-    .LANES(LANES)
+-  ) u_reg_port (
+-    .reg_clk       (reg_clk),
+-    .reg_rst_n     (reg_rst_n),
+-    .reg_req       (reg_req),
+-    .reg_we        (reg_we),
+-    .reg_addr      (reg_addr),
+-    .reg_wdata     (reg_wdata),
+-    .reg_ack       (reg_ack),
+-    .reg_rdata     (reg_rdata),
+-    .clk           (clk),
+-    .rst_n         (core_rst_n),
+-    .ctrl_enable   (ctrl_enable),
+-    .lane_cfg      (lane_cfg),
+-    .lane_bit      (lane_bit),
+-    .pred_ctrl     (pred_ctrl),
+-    .pred_a        (pred_a),
+-    .pred_b        (pred_b),
+-    .default_keep  (default_keep),
+-    .flush_start   (flush_start),
+-    .stamp_load    (stamp_load),
+-    .stamp_value   (stamp_value),
+-    .split         (split),
+-    .stamp_next    (stamp_next),
+-    .rows          (rows),
+-    .flush_busy    (flush_busy),
+-    .segment_active(segment_active),
+-    .busy          (busy),
+-    .tbl_pending   (tbl_pending),
+-    .sw_req        (sw_req),
+-    .sw_we         (sw_we),
+-    .sw_addr       (sw_addr),
+-    .sw_wdata      (sw_wdata),
+-    .sw_ack        (sw_ack),
+-    .sw_rdata      (sw_rdata)
+-  );
+-
+-  // Scan chains are stitched in the layout
+-  assign scan_out = '0;
+-
+-endmodule
+diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
+--- a/rtl/asolo_ptb_b.sv
++++ b/rtl/asolo_ptb_b.sv
+@@ -0,0 +1,368 @@
++// Asolo-PTB top, stepping B
++
++module asolo_ptb_b #(
++  parameter int LANES = 4
++) (
++  input  logic         clk,
++  input  logic         rst_n,
++
++  // Record input
++  input  logic         rec_valid,
++  output logic         rec_ready,
++  input  logic         rec_first,
++  input  logic         rec_last,
++  input  logic [127:0] rec_data,
++
++  // Table output
++  output logic         tbl_valid,
++  input  logic         tbl_ready,
++  output logic [1:0]   tbl_kind,
++  output logic [63:0]  tbl_data,
++
++  // Register port
++  input  logic         reg_clk,
++  input  logic         rst_reg_n,
++  input  logic         reg_req,
++  input  logic         reg_we,
++  input  logic [9:0]   reg_addr,
++  input  logic [31:0]  reg_wdata,
++  output logic         reg_ack,
++  output logic [31:0]  reg_rdata,
++
++  // Test
++  input  logic         scan_en,
++  input  logic         test_mode,
++  // The chains are stitched after placement, so scan_in has no load here
++  /* verilator lint_off UNUSEDSIGNAL */
++  input  logic [7:0]   scan_in,
++  /* verilator lint_on UNUSEDSIGNAL */
++  output logic [7:0]   scan_out
++);
++
++  // Resets
++  // Each reset is also sampled as data by the other domain's synchronizer
++  /* verilator lint_off SYNCASYNCNET */
++  logic core_rst_n;
++  logic reg_rst_n;
++  /* verilator lint_on SYNCASYNCNET */
++
++  // Configuration
++  logic                ctrl_enable;
++  logic [LANES*32-1:0] lane_cfg;
++  logic [LANES*16-1:0] lane_bit;
++  logic [8*32-1:0]     pred_ctrl;
++  logic [8*21-1:0]     pred_a;
++  logic [8*21-1:0]     pred_b;
++  logic                default_keep;
++  logic                flush_start;
++  logic                stamp_load;
++  logic [31:0]         stamp_value;
++
++  // Record input to lanes
++  logic                beat_valid;
++  logic                beat_first;
++  logic                beat_last;
++  logic [31:0]         beat_stamp;
++  logic [LANES*24-1:0] lane_bits;
++  logic [31:0]         stamp_next;
++  logic                seg_start_req;
++  logic                seg_start_ack;
++  logic                  config_capture;
++  logic                issued_last;
++  logic                stall_full;
++  logic                stall_16;
++  logic                record_idle;
++
++  // Sequencer
++  logic                 hold;
++  logic                 stop;
++  logic                 restore_valid;
++  logic [2:0]           restore_lane;
++  logic [2:0]           restore_word;
++  logic [63:0]          restore_data;
++  logic                 lane_flush;
++  logic                 record_restart;
++  logic [LANES-1:0]     split;
++  logic                 flush_busy;
++  logic                 tw_flush_req;
++  logic                 tw_flush_done;
++  logic                 drained;
++  logic                 segment_active;
++  logic                 busy;
++  logic                 sw_req;
++  logic                 sw_we;
++  logic [7:0]           sw_addr;
++  logic [63:0]          sw_wdata;
++  logic                 sw_ack;
++  logic [63:0]          sw_rdata;
++
++  // Lanes and reorder buffers
++  logic [LANES*128-1:0] save_state;
++  logic [LANES-1:0]     field_valid;
++  logic [LANES*64-1:0]  field_data;
++  logic [LANES*32-1:0]  bound_stamp;
++  logic [LANES-1:0]     bound_open;
++  logic [LANES-1:0]     bound_final;
++  logic [LANES*16-1:0]  write_count;
++  logic [LANES-1:0]     rob_room;
++  logic [LANES-1:0]     rob_empty;
++  logic [LANES-1:0]     rob_pop;
++  logic [LANES-1:0]     head_valid;
++  logic [LANES*64-1:0]  head_data;
++
++  // Commit, filter and table writer
++  logic                 commit_valid;
++  logic [63:0]          commit_data;
++  logic                 commit_empty;
++  logic [LANES-1:0]     wait_open;
++  logic                 accept;
++  logic                 row_valid;
++  logic [63:0]          row_data;
++  logic                 pass;
++  logic [31:0]          rows;
++  logic                 tbl_pending;
++
++  // Synchronize the resets
++  ptb_reset_sync u_core_reset (
++    .clk        (clk),
++    .rst_async_n(rst_n),
++    .test_mode  (test_mode),
++    .rst_n      (core_rst_n)
++  );
++
++  ptb_reset_sync u_reg_reset (
++    .clk        (reg_clk),
++    .rst_async_n(rst_reg_n),
++    .test_mode  (test_mode),
++    .rst_n      (reg_rst_n)
++  );
++
++  // Record input
++  ptb_record_in #(
++    .LANES(LANES)
++  ) u_record_in (
++    .clk           (clk),
++    .rst_n         (core_rst_n),
++    .rec_valid     (rec_valid),
++    .rec_ready     (rec_ready),
++    .rec_first     (rec_first),
++    .rec_last      (rec_last),
++    .rec_data      (rec_data),
++    .enable        (ctrl_enable),
++    .stop          (stop),
++    .hold          (hold),
++    .room          (&rob_room),
++    .lane_cfg      (lane_cfg),
++    .stamp_load    (stamp_load),
++    .stamp_value   (stamp_value),
++    .record_restart(record_restart),
++    .split_seen    (|split),
++    .stamp_next    (stamp_next),
++    .seg_start_req (seg_start_req),
++    .seg_start_ack (seg_start_ack),
++    .config_capture (config_capture),
++    .stall_full    (stall_full),
++    .stall_16      (stall_16),
++    .issued_last   (issued_last),
++    .idle          (record_idle),
++    .beat_valid    (beat_valid),
++    .beat_first    (beat_first),
++    .beat_last     (beat_last),
++    .beat_stamp    (beat_stamp),
++    .lane_bits     (lane_bits)
++  );
++
++  // Lanes, each with its reorder buffer
++  for (genvar i = 0; i < LANES; i++) begin : g_lane
++    ptb_lane #(
++      .LANE(i)
++    ) u_lane (
++      .clk           (clk),
++      .rst_n         (core_rst_n),
++      .scan_en       (scan_en),
++      .beat_valid    (beat_valid),
++      .beat_first    (beat_first),
++      .beat_last     (beat_last),
++      .beat_stamp    (beat_stamp),
++      .bits          (lane_bits[i*24 +: 24]),
++      .cfg           (lane_cfg[i*32 +: 32]),
++      .bit_period    (lane_bit[i*16 +: 16]),
++      .config_capture (config_capture),
++      .restore_valid (restore_valid),
++      .restore_lane  (restore_lane),
++      .restore_word  (restore_word),
++      .restore_data  (restore_data),
++      .save_state    (save_state[i*128 +: 128]),
++      .flush         (lane_flush),
++      .split         (split[i]),
++      .record_restart(record_restart),
++      .restart_stamp (stamp_next),
++      .field_valid   (field_valid[i]),
++      .field_data    (field_data[i*64 +: 64]),
++      .bound_stamp   (bound_stamp[i*32 +: 32]),
++      .bound_open    (bound_open[i]),
++      .bound_final   (bound_final[i]),
++      .write_count   (write_count[i*16 +: 16])
++    );
++
++    ptb_rob #(
++      .LANE(i)
++    ) u_rob (
++      .clk        (clk),
++      .rst_n      (core_rst_n),
++      .field_valid(field_valid[i]),
++      .field_data (field_data[i*64 +: 64]),
++      .room       (rob_room[i]),
++      .empty      (rob_empty[i]),
++      .pop        (rob_pop[i]),
++      .head_valid (head_valid[i]),
++      .head_data  (head_data[i*64 +: 64])
++    );
++  end
++
++  // Commit
++  ptb_commit #(
++    .LANES(LANES)
++  ) u_commit (
++    .clk           (clk),
++    .rst_n         (core_rst_n),
++    .push_valid    (head_valid),
++    .push_data     (head_data),
++    .pop           (rob_pop),
++    .bound_stamp   (bound_stamp),
++    .bound_open    (bound_open),
++    .bound_final   (bound_final),
++    .write_count   (write_count),
++    .out_valid     (commit_valid),
++    .out_data      (commit_data),
++    .out_ready     (accept),
++    .wait_open     (wait_open),
++    .empty         (commit_empty),
++    .record_restart(record_restart)
++  );
++
++  // Filter
++  ptb_filter u_filter (
++    .clk         (clk),
++    .rst_n       (core_rst_n),
++    .in_valid    (commit_valid),
++    .in_data     (commit_data),
++    .pred_ctrl   (pred_ctrl),
++    .pred_a      (pred_a),
++    .pred_b      (pred_b),
++    .default_keep(default_keep),
++    .row_valid   (row_valid),
++    .row_data    (row_data),
++    .pass        (pass)
++  );
++
++  // Table writer
++  // The committed count only feeds the record end word inside the unit
++  /* verilator lint_off PINCONNECTEMPTY */
++  ptb_table_writer u_table_writer (
++    .clk       (clk),
++    .rst_n     (core_rst_n),
++    .scan_en   (scan_en),
++    .row_valid (row_valid),
++    .pass      (pass),
++    .row_data  (row_data),
++    .flush_req (tw_flush_req),
++    .tbl_ready (tbl_ready),
++    .accept    (accept),
++    .flush_done(tw_flush_done),
++    .rows      (rows),
++    .committed (),
++    .pending   (tbl_pending),
++    .tbl_valid (tbl_valid),
++    .tbl_kind  (tbl_kind),
++    .tbl_data  (tbl_data)
++  );
++  /* verilator lint_on PINCONNECTEMPTY */
++
++  // Descriptor and sequencer
++  assign drained = record_idle
++                && (&rob_empty)
++                && commit_empty
++                && (&bound_final);
++
++  ptb_descriptor #(
++    .LANES(LANES)
++  ) u_descriptor (
++    .clk           (clk),
++    .rst_n         (core_rst_n),
++    .seg_start_req (seg_start_req),
++    .seg_start_ack (seg_start_ack),
++    .config_capture (config_capture),
++    .issued_last   (issued_last),
++    .record_idle   (record_idle),
++    .hold          (hold),
++    .stop          (stop),
++    .restore_valid (restore_valid),
++    .restore_lane  (restore_lane),
++    .restore_word  (restore_word),
++    .restore_data  (restore_data),
++    .save_state    (save_state),
++    .lane_flush    (lane_flush),
++    .record_restart(record_restart),
++    .split         (split),
++    .wait_open     (wait_open),
++    .stall_16      (stall_16),
++    .flush_start   (flush_start),
++    .flush_busy    (flush_busy),
++    .tw_flush_req  (tw_flush_req),
++    .tw_flush_done (tw_flush_done),
++    .drained       (drained),
++    .sw_req        (sw_req),
++    .sw_we         (sw_we),
++    .sw_addr       (sw_addr),
++    .sw_wdata      (sw_wdata),
++    .sw_ack        (sw_ack),
++    .sw_rdata      (sw_rdata),
++    .segment_active(segment_active),
++    .busy          (busy)
++  );
++
++  // Register port and register file
++  ptb_reg_port #(
++    .LANES(LANES)
++  ) u_reg_port (
++    .reg_clk       (reg_clk),
++    .reg_rst_n     (reg_rst_n),
++    .reg_req       (reg_req),
++    .reg_we        (reg_we),
++    .reg_addr      (reg_addr),
++    .reg_wdata     (reg_wdata),
++    .reg_ack       (reg_ack),
++    .reg_rdata     (reg_rdata),
++    .clk           (clk),
++    .rst_n         (core_rst_n),
++    .ctrl_enable   (ctrl_enable),
++    .lane_cfg      (lane_cfg),
++    .lane_bit      (lane_bit),
++    .pred_ctrl     (pred_ctrl),
++    .pred_a        (pred_a),
++    .pred_b        (pred_b),
++    .default_keep  (default_keep),
++    .flush_start   (flush_start),
++    .stamp_load    (stamp_load),
++    .stamp_value   (stamp_value),
++    .split         (split),
++    .stamp_next    (stamp_next),
++    .rows          (rows),
++    .flush_busy    (flush_busy),
++    .segment_active(segment_active),
++    .busy          (busy),
++    .tbl_pending   (tbl_pending),
++    .stall_full    (stall_full),
++    .sw_req        (sw_req),
++    .sw_we         (sw_we),
++    .sw_addr       (sw_addr),
++    .sw_wdata      (sw_wdata),
++    .sw_ack        (sw_ack),
++    .sw_rdata      (sw_rdata)
++  );
++
++  // Scan chains are stitched in the layout
++  assign scan_out = '0;
++
++endmodule
+diff -ruN a/rtl/files.f b/rtl/files.f
+--- a/rtl/files.f
++++ b/rtl/files.f
+@@ -11,4 +11,4 @@
+ rtl/ptb_table_writer.sv
+ rtl/ptb_descriptor.sv
+ rtl/ptb_reg_port.sv
+-rtl/asolo_ptb.sv
++rtl/asolo_ptb_b.sv
+diff -ruN a/rtl/ptb_filter.sv b/rtl/ptb_filter.sv
+--- a/rtl/ptb_filter.sv
++++ b/rtl/ptb_filter.sv
+@@ -87,9 +87,10 @@
+   end
+ 
+   // Stage 2: lowest-numbered match decides
+-  // Resolve the priority as a tree of pairs to keep this cone short. The pass
+-  // decision needs 0.5 ns of setup slack for a later OR term on the error
+-  // flags of row_data.
++  // Resolve the priority as a tree of pairs to keep this cone short. A field
++  // with its framing error flag (bit 23) or CRC error flag (bit 22) set is
++  // kept whatever the predicates decide. That OR term spends part of the
++  // setup slack that stepping A kept on the pass decision.
+   for (genvar k = 0; k < 4; k++) begin : g_pair
+     assign pair_any[k] = match_q[2*k] || match_q[2*k+1];
+     assign pair_keep[k] = match_q[2*k] ? keep_q[2*k] : keep_q[2*k+1];
+@@ -102,6 +103,6 @@
+ 
+   assign all_any = quad_any[0] || quad_any[1];
+   assign all_keep = quad_any[0] ? quad_keep[0] : quad_keep[1];
+-  assign pass = all_any ? all_keep : default_keep_q;
++  assign pass = (all_any ? all_keep : default_keep_q) || row_data[23] || row_data[22];
+ 
+ endmodule
+diff -ruN a/rtl/ptb_reg_port.sv b/rtl/ptb_reg_port.sv
+--- a/rtl/ptb_reg_port.sv
++++ b/rtl/ptb_reg_port.sv
+@@ -42,6 +42,7 @@
+   input  logic                segment_active,
+   input  logic                busy,
+   input  logic                tbl_pending,
++  input  logic                stall_full,
+ 
+   // Descriptor access
+   output logic                sw_req,
+@@ -107,6 +108,7 @@
+   logic [31:0] desc_wlo_q;
+   logic [31:0] desc_whi_q;
+   logic [63:0] desc_rdata_q;
++  logic        stall_seen;
+ 
+   // See the core reset and the acknowledge on reg_clk
+   ptb_sync u_core_reset_sync (
+@@ -223,7 +225,7 @@
+     case (access_addr)
+       ADDR_ID:        read_value = ID_VALUE;
+       ADDR_CTRL:      read_value = {30'd0, flush_busy, ctrl_enable};
+-      ADDR_STATUS:    read_value = {27'd0, tbl_pending, busy, 1'b0, segment_active, flush_busy};
++      ADDR_STATUS:    read_value = {27'd0, tbl_pending, busy, stall_seen, segment_active, flush_busy};
+       ADDR_STAMP:     read_value = stamp_next;
+       ADDR_SPLITS:    read_value = splits_q;
+       ADDR_ROWS:      read_value = rows;
+@@ -346,6 +348,18 @@
+     end
+   end
+ 
++  // Keep the stall flag until software writes 1 to STATUS bit 2. A stall in
++  // the same cycle wins over the clearing write, so no stall goes unseen.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      stall_seen <= 1'b0;
++    end else if (stall_full) begin
++      stall_seen <= 1'b1;
++    end else if (write_strobe && (access_addr == ADDR_STATUS) && access_wdata[2]) begin
++      stall_seen <= 1'b0;
++    end
++  end
++
+   // Keep descriptor read data
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin

@@ -1,0 +1,93 @@
+# Settings that both steppings share
+
+# The kit's extra DRC rules run on one core for most of an hour at this size;
+# a release of a block over 10,000 cells leaves them out in the same way.
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Scan ports in functional mode: scan_en and test_mode are held at 0, so the
+# chains are idle, but the ports still carry the core's input and output budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_reg_port.u_req_sync.stage1_q"]
+reason = "four-phase request from the register port, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_ack_q"]
+reason = "core acknowledge, synchronized back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+to = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "held by the protocol while reg_req is high, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata_q"]
+to = ["u_reg_port.rdata_q"]
+reason = "held while the core acknowledge is high, loaded once the synchronized acknowledge is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+reason = "core reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q"]
+reason = "register port reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2_q", "u_reg_reset.stage2_q"]
+reason = "each synchronized reset is captured by a synchronizer in the other domain and clears its handshake synchronously"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_reg_port.u_core_reset_sync.stage1_q"]
+reason = "test mode bypasses the reset synchronizer, so the port reaches the other domain's capture synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_reg_n"]
+to = ["u_reg_port.u_reg_reset_sync.stage1_q"]
+reason = "test mode bypasses the reset synchronizer, so the port reaches the other domain's capture synchronizer"
