@@ -154,10 +154,12 @@ early: $(BUILD)/6_detail_place.odb
 eqcheck: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
 	$(RUN_EQCHECK)
 
-# everything CI runs: synthesis through global placement and stitching, and the checks
+# everything CI runs: synthesis through global placement and stitching, and the checks,
+# then the spare cells on the placed design and their check
 ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/5_scan_stitch.def
 	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/7_spares.def
 
 # the README's test command: bench and design checks, the flow through global
 # placement with its checks, and early sign-off of the stitched layout
@@ -331,8 +333,14 @@ $(B_BUILD)/final.odb: $(B_BUILD)/points.tcl flow/stepping_b.tcl $(FLOW_COMMON) $
 $(B_BUILD)/final.gds: $(B_BUILD)/final.odb flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $(B_BUILD)/final.def $@ $(GDS_FILES) > $(B_BUILD)/gds.log 2>&1 || { tail -20 $(B_BUILD)/gds.log; exit 1; }
 	@tail -1 $(B_BUILD)/gds.log
+# Sign-off compares stepping B with stepping A's final layout under stepping B's top name.
+$(B_BUILD)/start.def: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	sed -e 's/^DESIGN $(DESIGN) ;$$/DESIGN $(B_DESIGN) ;/' $(BUILD)/final.def > $@
+	@grep -q "^DESIGN $(B_DESIGN) ;" $@ || { echo "stepping B: no DESIGN line in $(BUILD)/final.def"; rm -f $@; exit 1; }
+
 .PHONY: stepping_b base_layers
-stepping_b: $(B_BUILD)/final.gds $(B_BUILD)/synth.v
+stepping_b: $(B_BUILD)/final.gds $(B_BUILD)/synth.v $(B_BUILD)/start.def
 
 # every layer below Metal1 of stepping B against stepping A
 base_layers: $(B_BUILD)/final.gds $(BUILD)/final.gds

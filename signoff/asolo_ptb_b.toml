@@ -7,7 +7,6 @@ design = "eco/design_b.json"
 
 [vars]
 layout = "build/asolo_ptb_b"
-base = "build/asolo_ptb"
 
 # The netlist is stepping B's RTL synthesized afresh, which the changed layout must equal.
 [files]
@@ -15,8 +14,9 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Stepping B reconnects placed spare cells on stepping A's routed layout and nothing else.
+# Stepping B reconnects placed spare cells on stepping A's routed layout and nothing else. The
+# start is stepping A's final DEF with the top renamed.
 [frozen]
-start = "$base/final.def"
+start = "$layout/start.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
 reason = "metal-only respin: every cell stays where stepping A placed it, and only the wiring of Metal1 and up changes"
