@@ -48,8 +48,8 @@ First review
      - ``tbl_ready`` drives only the output register's load enable, with a
        skid buffer behind it; ``rec_ready`` comes from a register with a
        two-entry skid buffer.
-     - Bench run ``backpressure`` passes. Sign-off timing of ``tbl_ready``:
-       open, no routed layout yet.
+     - Bench run ``backpressure`` passes. Sign-off timing of ``tbl_ready``
+       passes in the slack check of run record 14.
    * - R4
      - A core reset alone while the acknowledge is in the ``reg_clk``
        synchronizer gives ``reg_ack`` for a write that the reset cleared, and
@@ -58,8 +58,8 @@ First review
      - Each reset clears the other side's handshake through a synchronizer in
        that domain; data registers of the crossing have no reset; a request
        that meets a core reset waits for it.
-     - Bench run ``resets`` passes. Sign-off crossings check: open, no
-       routed layout yet.
+     - Bench run ``resets`` passes. Sign-off crossings check passes, 13 of 13
+       items (run record 14).
    * - R5
      - A UART start bit confirmed at mid-bit: the lane reported its position
        as its bound, a younger SPI field committed, then the UART field
@@ -94,15 +94,18 @@ First review
      - A full-width channel of about 50 um; the filter's last stage at the
        west mouth of the page-buffer corridor.
      - Floorplan check in CI passes on the placed layout. Global route:
-       open.
+       the channel takes 54% of its Metal3 and 53% of its Metal5 tracks, but
+       global routing ends with overflow on about 1,650 gcell edges, which the
+       detailed router clears (run record 14). No overflow: open.
    * - R9
      - Corridor mouths carry 270 to 300 signals on 326 to 404 tracks before
        straps.
      - Serious
      - The west lane's links run east on Metal5 over the east lane's macros;
        the clock trunk's buffers stay in the north corridor.
-     - First global route, track use at each corridor mouth in the run
-       records. Open
+     - Track use at each corridor mouth, at every global route, in the
+       floorplan description: 60% of Metal3 and 66% of Metal5 at the middle
+       mouth (run record 14). Done
    * - R10
      - The unit estimates added up to 34,600 cells at six lanes.
      - Serious
@@ -115,14 +118,18 @@ First review
      - Minor
      - Budget corrected to 1.06 ns; each macro's clock within 0.2 ns of its
        capture registers.
-     - Routed timing of every macro read path and enable. Open
+     - Sign-off slack on extracted wires covers every macro read path and
+       enable and passes; the clock report puts every SRAM clock pin within
+       0.083 ns of its capture registers (run record 14). Done
    * - R12
      - The plan's 52% excludes the macros; sign-off's utilisation includes
        them (about 75%).
      - Minor
      - The frozen outline enters the limits as a die-area goal; the
        floorplan check measures the plan's figure.
-     - Floorplan check script in CI passes (52.0% at placement).
+     - Floorplan check script in CI passes; the frozen outline gives 52.1% on
+       the final layout (run record 14). The die-area goal is not in the
+       limits yet.
    * - R13
      - Sustained commits cannot stay at one a cycle, because a page drains as
        261 words.
@@ -198,7 +205,7 @@ Second reading
        assertion and release, and applied as a synchronous clear held until
        both sides are idle.
      - Bench run ``resets`` passes (a register reset just before a
-       descriptor write). Sign-off crossings check: open.
+       descriptor write). Sign-off crossings check passes (run record 14).
 
 Protocol model findings
 -----------------------

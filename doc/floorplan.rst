@@ -192,7 +192,8 @@ state them: east-west every 200 um for each net, ``VDD`` from 50 um and ``VSS``
 from 150 um above the die's south edge. ``make ir_sources`` writes these feed
 points from the final DEF into ``signoff/asolo_ptb.sources.toml`` (generated,
 not edited), and ``make signoff`` stops if the committed file differs from the
-one that the final layout gives.
+one that the final layout gives. It was seen to stop on a copy of the file
+with one coordinate moved by 0.02 um.
 
 Clocking
 --------
@@ -239,7 +240,14 @@ to 1.0 ns at the slow corner. The SRAM inputs ask 0.1 ns more
 (``sram_hold_margin``), because extraction took about 0.11 ns more hold slack
 off them than the estimates did. The flow sets this as a hold uncertainty of
 0.15 ns on the macros' clock pins, which replaces the clocks' own 0.05 ns
-there, and the constraint files do not carry it.
+there, and the constraint files do not carry it. In the same way the register
+port's registers ask 0.5 ns more setup (``reserve_margin``), here, at global
+route and on the routed database, because stepping B's metal change puts
+spare gates on their read and write paths. The filter's pass decision had
+more than that already. ``make reserve_report`` measures both reserves on the
+final layout at the slow corner on scaled extracted wires, and fails under
+0.5 ns. It was seen to fail with its bar raised to 1.5 ns
+(``RESERVE_LIMIT=1.5``).
 
 ``make clock_report`` runs ``scripts/clock_report.tcl`` once for each corner,
 with only that corner's libraries read, on ``CLOCK_LAYOUT`` (by default the
@@ -276,7 +284,8 @@ Spare cells
 ``flow/spares.tcl`` adds the spare cells after detailed placement, so that a
 later metal-only change can use them. A cluster holds one cell of each kind
 below, and three tie cells of its own that hold the gates' inputs and the
-flop's data and reset, eight pins to a tie cell. The spare tie cells stay free.
+flop's data and reset, at most eight pins to a tie cell, the cells' fanout
+limit. The spare tie cells stay free.
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +298,13 @@ flop's data and reset, eight pins to a tie cell. The spare tie cells stay free.
      - ``sg13g2_sdfrbpq_1``
      - D low, reset high, clock on ``clk``, in a scan chain
    * - ``nand2``, ``nor2``
-     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - tied
    * - ``and_or``, ``or_and``
      - ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``
      - tied
    * - ``inv``, ``buf``
-     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``
      - tied
    * - ``mux2``, ``xor2``
      - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
@@ -304,29 +313,35 @@ flop's data and reset, eight pins to a tie cell. The spare tie cells stay free.
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - none
 
-A cluster takes three rows and 22 um, 192.3 um2 in all. Its cells are placed
-``FIRM`` and named ``spare_N_KIND``, and its tie nets ``spare_N_tied_high`` and
-``spare_N_tied_lowM``, so that no net shares a name with the spare tie cells. The gates and tie cells are
-``dont_touch``. The flops are not, because the tree builder refuses a sink
-under ``dont_touch``. Each spare flop has its clock on ``clk`` before the tree
-is built, so the tree hangs it on a leaf like any register. It is stitched in
-front of the nearest member of a core scan chain, and the chains are filled in
-turn so that they stay within one register of each other.
+A cluster takes three rows and 17.28 um, 181.4 um2 in all, with the flop in the
+middle row and the gates and spare tie cells centred above and below it, so
+that no spare lies more than 6.7 um from the cluster's centre. Its cells are
+placed ``FIRM`` and named ``spare_N_KIND``, and its tie nets
+``spare_N_tied_high`` and ``spare_N_tied_lowM``, so that no net shares a name
+with the spare tie cells. The gates and tie cells are ``dont_touch``. The flops
+are not, because the tree builder refuses a sink under ``dont_touch``. Each
+spare flop has its clock on ``clk`` before the tree is built, so the tree hangs
+it on a leaf like any register. It is stitched in front of the nearest member
+of a core scan chain, and the chains are filled in turn so that they stay
+within one register of each other.
 
 Clusters are placed so that every point of every row, where no hard blockage
 lies, has every kind within 100 um, straight-line, cell centre to point. The
-script starts from a hexagonal grid at a reach of 91 um (the 100 um less 9 um
-for the spread of a cluster's cells), keeps the grid points that have a legal
-place within 30 um, and then gives the first row point that is still out of
-reach a cluster at the place that covers most of the uncovered points. That
-took 128 clusters, 24,618 um2, which is 2.6% of the cell area after the
-spares and about 2.4% of the routed cell area. A share of 2% (about 100
-clusters) can't reach every row point, because the corridors are narrower than
-the reach and the cover wastes most of each circle over the macros. The reach
-is kept, and the share is taken as a least value. The registers of
-``u_filter``, ``u_table_writer``, ``u_record_in`` and ``u_reg_port``, which a
-metal change will touch, all have every kind within 92 um, and 5 to 7 clusters
-within 200 um of the unit's middle.
+script aims at 91.3 um from a cluster's centre: the 100 um less the 6.7 um
+spread and half the 4 um step between the row points that it covers. It takes
+five regions from the macros (the band above the south memories, the gap
+between them, the two corridors and the column east of the reorder block),
+fits to each the staggered lattice that covers it with the fewest clusters,
+and snaps each lattice point to a legal place within 30 um. A sweep then gives
+each row point still out of reach a cluster at the place that covers most of
+the uncovered points. On the frozen outline that took 108 clusters from the
+lattices and 8 from the sweep, 116 in all, 21,047 um2, which is 2.15% of the
+final cell area (run record 14). A hexagonal grid over the whole core had
+taken 137 clusters, because its lines did not follow the edges that the
+macros leave. The share stays above 2% because the reach binds. The registers
+of ``u_filter``, ``u_table_writer``, ``u_record_in`` and ``u_reg_port``, which
+a metal change will touch, all have every kind within 91 um, and 6 to 9
+clusters within 200 um of the unit's middle.
 
 ``make spare_check SPARE_DEF=...`` runs ``scripts/spare_check.py`` on a DEF,
 by default the final one. It measures the spares' share of the cell area
@@ -354,10 +369,13 @@ placement the flops of each domain are ordered along 40 um bands, alternating
 in direction, and cut into seven equal ``clk`` chains and one ``reg_clk``
 chain. A chain whose last register takes data or reset from another domain or
 an asynchronous port, as the first stage of a synchronizer does, gets the
-chain's last plain register moved to its end. ``scan_en`` reaches every scan
+chain's last plain register moved to its end. A reset port reaches its reset
+synchronizer through the port's buffer, so the search follows buffers and
+inverters back from each reset pin, but not the test bypass multiplexer, which
+every register's reset passes. ``scan_en`` reaches every scan
 enable and the clock gates' test enables through a buffer tree of fanout 8 at
-most. The spare stage then puts 18 or 19 spare flops into each ``clk`` chain,
-which makes chains 0 to 6 1177 or 1178 registers long. ``make scan-shift``
+most. The spare stage then puts 16 or 17 spare flops into each ``clk`` chain,
+which makes chains 0 to 6 1175 or 1176 registers long. ``make scan-shift``
 takes the lengths from the stitching log for databases up to detailed
 placement, and from the spare stage's log for later ones.
 
@@ -368,8 +386,10 @@ Signals and clocks are routed on Metal2 to Metal5. Metal1 carries only the
 cells' pins and rails, and nothing but the supply grid uses TopMetal1. Global
 routing takes 30% of Metal2's capacity, 25% of Metal3's and 10% of Metal4's
 and Metal5's for the detailed router's pin access. The track use below is
-counted from the routing guides across the corridor mouths, 10 um east of the
+counted from the routing guides across each corridor mouth, 10 um east of the
 reorder block, and across the south channel halfway along the reorder block.
+The global-route script finds the mouths and the channel from the macros'
+places. Figures are from the final layout of run record 14.
 
 .. list-table::
    :header-rows: 1
@@ -379,26 +399,27 @@ reorder block, and across the south channel halfway along the reorder block.
      - Metal1 (pins)
      - Metal3
      - Metal5
-   * - North corridor mouth, 306 tracks
-     - 118
-     - 196 (64%)
-     - 194 (63%)
-   * - Middle corridor mouth, 305 tracks
-     - 68
-     - 266 (87%)
-     - 262 (86%)
-   * - South channel, 513 tracks
-     - 164
-     - 354 (69%)
-     - 350 (68%)
+   * - North corridor mouth, 337 tracks
+     - 97
+     - 161 (48%)
+     - 185 (55%)
+   * - Middle corridor mouth, 337 tracks
+     - 58
+     - 203 (60%)
+     - 221 (66%)
+   * - South channel, 621 tracks
+     - 141
+     - 333 (54%)
+     - 328 (53%)
 
-Global routing still ends with overflow on 6,835 gcell edges, most of it on
-Metal2 and Metal3 at the channel's top rows and beside the lane gap, where the
-lanes' logic in the channel and the middle corridor meets. The lane logic is
-placed across the channel and both corridors, and the SRAMs leave only the lane
-gap for wires that run north and south. ``route_allow_overflow`` lets the flow
-go on to detailed routing all the same, and the detailed router closes it with
-no violation left.
+Global routing still ends with overflow on about 1,650 gcell edges (3,120
+tracks), most of it on Metal2 and Metal3 in the channel and beside the lane
+gap, where the lanes' logic in the channel and the middle corridor meets. The
+lane logic is placed across the channel and both corridors, and the SRAMs leave
+only the lane gap for wires that run north and south. ``route_allow_overflow``
+lets the flow go on to detailed routing all the same, and the detailed router
+closes it with no violation left. This misses the plan's aim of a global route
+without overflow, and stays open.
 
 The cost of the overflow is in the detours. Global routing clears most of it
 by taking nets round the crowded mouths, and the detailed router follows, so
@@ -419,7 +440,10 @@ capacitance times 1.12 and the fast corner's times 0.88, so the flow times the
 slow and fast corners on copies of the SPEF file scaled the same way
 (``flow/spef_scale.py``). Timed at nominal capacitance, a weak cell driving a
 long wire read up to 0.37 ns faster than sign-off read it (run record 13). The
-layout tool's hook then evens out the routed clock tree, and an SRAM clock pin
+layout tool's hook then evens out the routed clock tree, judging its rounds by
+skew alone, because the repairs after it mend hold. Judged by slack, the one
+round that took the skew from 0.545 to 0.516 ns had been undone for 0.19 ns of
+hold, and the slow corner's skew ended at 0.618 ns (run record 14). An SRAM clock pin
 that arrives 0.1 ns or more after the macro's other clock pin is moved onto that
 pin's net. The database is then repaired at every corner: design rules with
 30% of each slew limit and 15% of each load limit in hand, setup to a margin

@@ -90,8 +90,12 @@ chip's own drop adds to the block's.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/asolo_ptb/handoff/`` from the
-final database:
+``make handoff`` writes each stepping's views from its final layout, stepping
+A's into ``build/asolo_ptb/handoff/`` and stepping B's, named ``asolo_ptb_b``,
+into ``build/asolo_ptb_b/handoff/``. The two steppings have the same outline,
+pins and supply straps, and the same layers below Metal1, so either fits the
+same place in the chip. Their timing models differ on the paths that the
+change touches.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +104,8 @@ final database:
    * - File
      - Contents
    * - ``asolo_ptb.gds``
-     - The layout, with the kit's cell and SRAM layouts merged in
+     - The layout, with the kit's cell and SRAM layouts merged in (names
+       below are stepping A's; stepping B's begin ``asolo_ptb_b``)
    * - ``asolo_ptb.lef``
      - Abstract: pins on their layers, Metal1 to TopMetal1 blocked over the
        die where used

@@ -110,3 +110,48 @@ layout as sign-off reads it.
      - 3,106
      - 0
      - 977,737
+   * - 12 whole sign-off, earlier outline, SIGNOFF PASS
+     - 094c1ce
+     - final, GDS, sign-off
+     - +0.097 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 3,106
+     - 0
+     - 977,737
+   * - 13 frozen outline, nominal repair
+     - be0f400, flow edits
+     - final, GDS
+     - -0.013 (sign-off)
+     - -0.013
+     - -0.012 (sign-off)
+     - 1,763
+     - 0
+     - 984,299
+   * - 13 frozen outline, scaled corners
+     - be0f400
+     - final, GDS, sign-off
+     - +0.036 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 1,763
+     - 0
+     - 985,081
+   * - 14 frozen outline, SIGNOFF PASS
+     - 0c083c5
+     - final, GDS, sign-off
+     - +0.079 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 1,648
+     - 0
+     - 979,714
+   * - 15 stepping B metal change, SIGNOFF PASS
+     - 3fcc959
+     - final, GDS, sign-off
+     - +0.079 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - (stepping A's)
+     - 0
+     - 979,714
