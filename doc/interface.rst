@@ -435,13 +435,15 @@ stepping A.
    * - Item
      - Stepping B
    * - ``STATUS[2]``, ``STALL_SEEN``
-     - Set to 1 at the clock edge after any cycle in which the record input
-       holds a beat back because a lane's reorder buffer has no room for it.
+     - Set to 1 at the second clock edge after any cycle in which the record
+       input holds a beat back because a lane's reorder buffer has no room for
+       it (the stall is registered first).
        It stays 1 until software writes ``STATUS`` with bit 2 set, which
-       clears it; writing 0 to bit 2 leaves it as it is, and the other bits of
+       clears it. Writing 0 to bit 2 leaves it as it is, and the other bits of
        ``STATUS`` ignore writes. When a clearing write and a new stall meet in
        one cycle, the flag stays 1, so no stall goes unseen. ``rst_n`` clears
-       it. A stall on the table output alone does not set it.
+       it. A stall on the table output sets it only once it has filled a
+       reorder buffer and that buffer holds the record input back.
    * - Error-flagged fields
      - A field whose framing error or CRC error flag is set is kept and
        written to the table, whatever the predicates and
