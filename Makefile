@@ -215,6 +215,11 @@ scan-shift: $(SCAN_NETLIST)
 	set -o pipefail; $(RUN_SCAN_SHIFT) 2>&1 | tee $(BUILD)/sim/scan_shift.log
 	@grep -q "^scan: every chain shifts" $(BUILD)/sim/scan_shift.log
 
+# proof that the surviving stamp-difference mutant is equivalent
+.PHONY: mutant-proof
+mutant-proof:
+	tests/mutants/prove.sh 4
+
 # four-state run from unknown state through both resets, on the RTL or on the stitched netlist
 XCHECK_LIST ?= $(RTL_LIST)
 
