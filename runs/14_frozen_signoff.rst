@@ -36,6 +36,13 @@ corridors to 200 um, so that less lane logic lands in the channel, left the
 detailed router stuck at five Metal5 spacing violations. Both were undone;
 the final layout has neither.
 
+The global route's tightest spot on the final layout is at the east edge of
+the west lanes' macros, beside the lane gap. Widening the gap from 60.48 um to
+90.72, 120.96 and 151.2 um, judged at global route, left 1,701, 507 and 370
+overflowed gcell edges (1,648 now). The two wider gaps would take the reorder
+block to 1,527 and 1,557 um from the west edge, past the plan's 1.43 mm and the
+floorplan check's 1,470 um, so the gap stays and the overflow stays open.
+
 Clock tree and reserve
 ----------------------
 
