@@ -349,7 +349,8 @@ stepping_b: $(B_BUILD)/final.gds $(B_BUILD)/synth.v $(B_BUILD)/start.def
 
 # every layer below Metal1 of stepping B against stepping A
 base_layers: $(B_BUILD)/final.gds $(BUILD)/final.gds
-	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final.gds $(B_BUILD)/final.gds | tee $(B_BUILD)/base_layers.log
+	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final.gds $(B_BUILD)/final.gds > $(B_BUILD)/base_layers.log 2>&1; \
+	  status=$$?; cat $(B_BUILD)/base_layers.log; exit $$status
 
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/6_detail_place.def
