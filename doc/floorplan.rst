@@ -92,15 +92,16 @@ puts them up.
 The south band is two page buffers and their corridor: 2 x 118.78 + 60 um,
 snapped to 298.62 um, with a page corridor of 61.1 um. A tile row is two 2P
 macros and a corridor. With four lanes there are two tile rows, and the least
-stack (corridors of 80 um, a channel of 50 um) is 1068 um high. The 298 um left
-to the 1.5:1 height first widen both corridors, up to 140 um (141.86 um after
-snapping), and the rest widens the channel to 230.6 um. That channel takes the
+stack (corridors of 80 um, a channel of 50 um) is 1068 um high. The 330 um left
+to the 1.5:1 height of the frozen outline first widen both corridors, up to
+140 um (141.86 um after snapping), and the rest widens the channel to
+260.8 um. That channel takes the
 place of the south tile row that five or six lanes would need, and holds logic
 across the full width, with only macro backs above and below it. Each corridor
-holds 34 rows of cells for two lanes, 700 um long, and its mouth has about 330
-Metal3 and 330 Metal5 tracks. The tile rows stand back to back with an 11.34 um
+holds 34 rows of cells for two lanes, 700 um long, and its mouth has 337
+Metal3 and 337 Metal5 tracks. The tile rows stand back to back with an 11.34 um
 gap, and the two lanes of a row with a 60.48 um gap, so the reorder block ends
-1466.5 um from the west core edge. The spine east of it is 574 um wide.
+1466.5 um from the west core edge. The spine east of it is 623 um wide.
 The gap between the lanes carries no cells. It is the only way north and
 south through the reorder block below Metal5, because the SRAMs block Metal1
 to Metal4, and at 10.08 um it left the middle corridor 379 tracks short of the
