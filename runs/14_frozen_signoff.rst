@@ -42,6 +42,9 @@ the west lanes' macros, beside the lane gap. Widening the gap from 60.48 um to
 overflowed gcell edges (1,648 now). The two wider gaps would take the reorder
 block to 1,527 and 1,557 um from the west edge, past the plan's 1.43 mm and the
 floorplan check's 1,470 um, so the gap stays and the overflow stays open.
+A placement density of 0.56 in place of 0.62, and routability-driven global
+placement, left 1,943 and 1,779 edges, with the tightest spot beside the lane
+gap in both, so neither was kept.
 
 Clock tree and reserve
 ----------------------
