@@ -55,7 +55,7 @@ export EXTRACTION_RULES
 -include tools/flow.mk
 -include model/model.mk
 
-.PHONY: all ci signoff synth floorplan place timing early fpcheck eqcheck ci-flow picture clean FORCE \
+.PHONY: all ci signoff synth floorplan place timing early fpcheck equivalence ci-flow picture clean FORCE \
   spares cts route final gds spare_check clock_report reserve_report ir_sources ir_sources_check
 all: place
 
@@ -151,14 +151,14 @@ early: $(BUILD)/6_detail_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_detail_place.def
 
 # equivalence of the stitched netlist with the RTL
-eqcheck: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
+equivalence: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
 	$(RUN_EQCHECK)
 
 # everything CI runs: synthesis through global placement and stitching, and the checks,
 # then the spare cells on the placed design and their check
 ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/5_scan_stitch.def
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/7_spares.def
 
 # the README's test command: bench and design checks, the flow through global
