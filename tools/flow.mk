@@ -25,7 +25,7 @@ RUN_LAYOUT = laypnr -exit
 
 # equivalence
 EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(DESIGN)/eqcheck
-RUN_EQCHECK = tools/eqcheck/run.sh $(EQCHECK_DIR) $(DESIGN) $(RTL_LIST) "$(SLOW_LIBS)" $(BUILD)/5_scan_stitch.odb $(BUILD)/stages
+RUN_EQUIVALENCE = tools/eqcheck/run.sh $(EQCHECK_DIR) $(DESIGN) $(RTL_LIST) "$(SLOW_LIBS)" $(BUILD)/5_scan_stitch.odb $(BUILD)/stages
 
 # simulation: four states, the SRAM models in their functional form, no timing
 RUN_SIM = poppy sim +define+FUNCTIONAL -nospecify --seed 1 $(CELL_MODELS) $(SRAM_MODELS)
