@@ -51,7 +51,7 @@ export TYP_LIB_FILES  := $(TYP_LIBS)
 export FAST_LIB_FILES := $(FAST_LIBS)
 export EXTRACTION_RULES
 
-# tool commands: RUN_SYNTH, RUN_LAYOUT, RUN_EQCHECK, RUN_SIGNOFF_NETLIST
+# tool commands: RUN_SYNTH, RUN_LAYOUT, RUN_EQUIVALENCE, RUN_SIM and the rest
 -include tools/flow.mk
 -include model/model.mk
 
@@ -152,7 +152,7 @@ early: $(BUILD)/6_detail_place.odb
 
 # equivalence of the stitched netlist with the RTL
 equivalence: $(BUILD)/5_scan_stitch.odb $(BUILD)/synth.v
-	$(RUN_EQCHECK)
+	$(RUN_EQUIVALENCE)
 
 # everything CI runs: synthesis through global placement and stitching, and the checks,
 # then the spare cells on the placed design and their check
