@@ -63,3 +63,8 @@ min = 100.0
 [[goal]]
 figure = "bench_commit_burst_pct"
 min = 100.0
+
+# Outline fixed at RTL freeze: 2109.60 x 1425.06 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3006400
