@@ -56,7 +56,7 @@ export EXTRACTION_RULES
 -include model/model.mk
 
 .PHONY: all ci signoff synth floorplan place timing early fpcheck equivalence ci-flow picture clean FORCE \
-  spares cts route final gds spare_check clock_report reserve_report ir_sources ir_sources_check
+  spares cts route final gds spare_check clock_report reserve_report reset_report ir_sources ir_sources_check
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -92,7 +92,7 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1).md5
 	@date +%s > $(BUILD)/$(1).start
 	$(RUN_LAYOUT) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
 	@echo "$(1): $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/$(1).start) )) s" | tee $(BUILD)/$(1).runtime
-	@grep -hE "^(floorplan|scan swap|scan stitch|placed timing|pdn|check|spares|clock tree|guard|route|eco|shift|fill|final):|worst slack" $(BUILD)/$(1).log || true
+	@grep -hE "^(floorplan|placement|reset tree|repair|scan swap|scan stitch|placed timing|pdn|check|spares|clock tree|guard|route|eco|shift|fill|final):|worst slack" $(BUILD)/$(1).log || true
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(BUILD)/synth.v,floorplan))
@@ -100,7 +100,7 @@ $(eval $(call layout_stage,2_scan_swap,$(BUILD)/1_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,3_pdn,$(BUILD)/2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place))
+$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/reset_tree.tcl))
 
 # after placement: spares, clock tree, routing and fill, at every corner
 LATE_COMMON := flow/corners.tcl flow/spef_scale.py $(LAYOUT_HOOKS)
@@ -269,6 +269,16 @@ reserve_report: $(if $(filter $(BUILD)/%,$(RESERVE_LAYOUT)),$(RESERVE_LAYOUT))
 	RESERVE_LAYOUT=$(RESERVE_LAYOUT) RESERVE_REPORT=$(REPORTS)/reserve.rpt \
 	  $(RUN_LAYOUT) scripts/reserve_report.tcl > $(BUILD)/reserve.log 2>&1; status=$$?; \
 	  grep "^reserve report:" $(BUILD)/reserve.log; exit $$status
+
+# core reset tree: insertion, recovery and removal at every corner, on the layout given by RESET_LAYOUT
+RESET_LAYOUT ?= $(BUILD)/final.odb
+reset_report: $(if $(filter $(BUILD)/%,$(RESET_LAYOUT)),$(RESET_LAYOUT))
+	@status=0; for corner in slow typ fast; do \
+	  spef=$(basename $(RESET_LAYOUT))$$(test $$corner = typ || echo _$$corner).spef; \
+	  RESET_LAYOUT=$(RESET_LAYOUT) RESET_CORNER=$$corner RESET_SPEF=$$spef RESET_REPORT=$(REPORTS)/reset_$$corner.rpt \
+	    $(RUN_LAYOUT) scripts/reset_report.tcl > $(BUILD)/reset_$$corner.log 2>&1 || status=1; \
+	  grep -E "^reset report:|Error" $(BUILD)/reset_$$corner.log; \
+	done; exit $$status
 
 # supply feed points for the sign-off IR analysis, where the chip's straps cross the block's pins
 IR_SOURCES := signoff/$(DESIGN).sources.toml

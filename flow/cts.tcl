@@ -245,6 +245,7 @@ report_worst_slack -min
 guard_sram_hold $sram_hold_margin
 guard_reserve $reserve_margin
 layout_hook repair
+limit_data_transition
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -5,12 +5,17 @@ load_stage 5_scan_stitch
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# distribute the core reset
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_tree $reset_register
+
 # Buffer the ports, which sign-off wants apart from the logic. The buffers match the ports' given
 # driver, because the smallest ones could not drive the wires from the east edge.
 buffer_ports -buffer_cell $port_buffer
 
 # repair slew, load and fanout on the stitched netlist, then setup, then legalize
 estimate_parasitics -placement
+limit_data_transition
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -106,6 +106,7 @@ set setup_before [worst_slack -max]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
   if {$round == 1} { join_sram_clocks }
+  limit_data_transition
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap

@@ -25,6 +25,24 @@ set line [format "slew_violations %d capacitance_violations %d fanout_violations
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 puts $handle $line
 puts "final: $line"
+
+# slowest data edge, against the flow's own limit
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} continue
+  if {$slew > $max_data_transition} { incr over }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set line [format "data_slew_worst_ns %.3f data_slew_over_limit %d" $worst_slew $over]
+puts $handle $line
+puts "final: $line at $worst_pin"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $reports final.setup_paths.rpt]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $reports final.hold_paths.rpt]
 

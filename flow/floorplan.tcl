@@ -52,25 +52,19 @@ set page_width [expr {[$page_master getWidth] / double($dbu)}]
 set page_height [expr {[$page_master getHeight] / double($dbu)}]
 set macro_area [expr {[llength $rob_macros] * $rob_width * $rob_height + [llength $page_macros] * $page_width * $page_height}]
 
-# outline: core area from the cell area at the target utilization, height at the aspect ratio
-# Height beyond the least macro stack first widens the corridors, where the lanes sit, up to
-# corridor_most; the rest widens the channel above the south band into a logic band.
+# Corridors as tall as the lanes need, reorder block at the top of the frozen core, and the rest
+# above the south band as the channel and its logic band.
 set tile_rows [expr {([llength $lanes] + 1) / 2}]
-set core_area [expr {$cell_area_frozen / $target_utilization + $macro_area}]
-set target_height [expr {sqrt($core_area / $aspect_ratio)}]
 set south_band [snap [expr {2 * $page_height + $page_corridor_height}] $row_height]
-set stack_least [expr {$south_band + $channel_height + $tile_rows * (2 * $rob_height + $corridor_least) + ($tile_rows - 1) * $tile_gap}]
-set spare [expr {max(0.0, $target_height - $stack_least)}]
-set corridor_height [expr {min($corridor_most, $corridor_least + $spare / $tile_rows)}]
-set channel_height [expr {$channel_height + $spare - $tile_rows * ($corridor_height - $corridor_least)}]
-set tile_height [snap [expr {2 * $rob_height + $corridor_height}] $row_height]
-set reorder_base [snap [expr {$south_band + $channel_height}] $row_height]
-set core_height [snap [expr {$reorder_base + $tile_rows * $tile_height + ($tile_rows - 1) * $tile_gap}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set tile_height [snap [expr {2 * $rob_height + $lane_corridor}] $row_height]
+set reorder_base [expr {$core_height - $tile_rows * $tile_height - ($tile_rows - 1) * $tile_gap}]
+if {$reorder_base - $south_band < $channel_height} {
+  error [format "floorplan: the channel is %.2f um, under %.2f" [expr {$reorder_base - $south_band}] $channel_height]
+}
 puts [format "floorplan: core %.2f x %.2f um, %d tile rows, corridors %.2f um, channel %.2f um" \
   $core_width $core_height $tile_rows [expr {$tile_height - 2 * $rob_height}] [expr {$reorder_base - $south_band}]]
 puts [format "floorplan: macros %.0f um2, cells %.0f um2 at %.0f%%" $macro_area $cell_area_frozen \
-  [expr {100 * $target_utilization}]]
+  [expr {100 * $cell_area_frozen / ($core_width * $core_height - $macro_area)}]]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -163,7 +157,7 @@ set table_pins [list tbl_valid tbl_ready {*}[bus tbl_kind 1 0] {*}[bus tbl_data 
 set record_top [expr {$margin_y + $core_height - 40.0}]
 set record_bottom [expr {$margin_y + $reorder_base + $tile_height}]
 set table_top [expr {$margin_y + $reorder_base + 0.8 * $tile_height}]
-set table_bottom [expr {$margin_y + $page_height + 10.0}]
+set table_bottom [expr {$margin_y + $south_band + 10.0}]
 set east [expr {$die_width}]
 foreach {pins top bottom} [list $record_pins $record_top $record_bottom $table_pins $table_top $table_bottom] {
   set step [expr {($top - $bottom) / ([llength $pins] - 1)}]

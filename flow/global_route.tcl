@@ -79,6 +79,7 @@ estimate_parasitics -global_routing
 report_corners route "at global route before the repair"
 guard_sram_hold $sram_hold_margin
 guard_reserve $reserve_margin
+limit_data_transition
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -11,11 +11,13 @@ set reports [file join $results reports]
 file mkdir $reports
 
 # outline
-# Final standard-cell area at RTL freeze, spares included and fill left out, from the routed layout
-# of the frozen RTL on the outline before it (run record 12). The outline stays fixed from here on.
+# The core was fixed at RTL freeze from the final cell area of the frozen RTL at 52% utilization and
+# 1.5:1 (run record 13), and stays as it is.
 set cell_area_frozen 977737.0
 set target_utilization 0.52
 set aspect_ratio 1.5
+set core_width 2089.44
+set core_height 1402.38
 # die margins on the site and row grid
 set margin_x 10.08
 set margin_y 11.34
@@ -24,10 +26,11 @@ set margin_y 11.34
 set sram_rob RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_page RM_IHPSG13_1P_256x64_c2_bm_bist
 set corridor_least 80.0
-set corridor_most 140.0
-set page_corridor_height 60.0
+# Each corridor holds its lane's cells, about 92,000 um2 at global placement, at two thirds density.
+set lane_corridor 141.86
+set page_corridor_height 90.0
 set channel_height 50.0
-set lane_gap 60.48
+set lane_gap 105.6
 set tile_gap 11.34
 set east_strip 20.16
 set halo 5.0
@@ -45,6 +48,23 @@ set signal_layers Metal1-Metal5
 set placement_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
+
+# data edges
+# Repair holds every data net to about a tenth of the clock period at the slow corner, where the
+# cells' own limit is 2.5 ns. Slower edges made delays swing with every derate, and the worst path
+# ran through 1.4 to 1.7 ns edges on long wires.
+set max_data_transition 0.75
+proc limit_data_transition {} {
+  set_max_transition $::max_data_transition [current_design]
+  puts [format "repair: data edges at most %.2f ns" $::max_data_transition]
+}
+
+# reset distribution
+# The core reset's tree starts behind the synchronizer's test bypass. Each buffer drives up to the
+# cells' fanout limit, and the cells grow towards the root.
+set reset_register {u_core_reset.stage2_q*}
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # scan
 set scan_twins {

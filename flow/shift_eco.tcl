@@ -27,6 +27,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 set shift_cap_margin 15
 if {[worst_slack -max] < $shift_setup_margin || [worst_slack -min] < 0} {
   global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
+  limit_data_transition
   repair_design -slew_margin $eco_slew_margin -cap_margin $shift_cap_margin
   repair_timing -setup -setup_margin $shift_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin [expr {$hold_margin / 2}]

@@ -32,6 +32,8 @@ set core_x1 [um [$core xMin]]
 set core_y1 [um [$core yMin]]
 set core_x2 [um [$core xMax]]
 set core_y2 [um [$core yMax]]
+set frozen_width $core_width
+set frozen_height $core_height
 set core_width [expr {$core_x2 - $core_x1}]
 set core_height [expr {$core_y2 - $core_y1}]
 set die [$block getDieArea]
@@ -61,6 +63,8 @@ foreach inst $macros {
 # outline and utilization
 puts "fpcheck: outline and utilization"
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+check outline [expr {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01}] \
+  [format "core %.2f x %.2f um, frozen at %.2f x %.2f" $core_width $core_height $frozen_width $frozen_height]
 check core_aspect [expr {$core_width > $core_height && abs($core_width / $core_height - $aspect_ratio) < 0.15}] \
   [format "core %.2f x %.2f um, %.2f:1" $core_width $core_height [expr {$core_width / $core_height}]]
 check utilization [expr {$utilization > $target_utilization - 0.10 && $utilization < $target_utilization + 0.03}] \
@@ -142,9 +146,11 @@ foreach {north south} {0 2 2 4} {
     lappend problems "lane $north is not north of lane $south"
   }
 }
-# Allow the 60.48 um gap between the lanes of a tile row, which carries the only
-# north-south routes through the reorder block, on top of the plan's 1.43 mm.
-if {$reorder_east > 1470.0} { lappend problems [format "reorder block reaches %.1f um east" $reorder_east] }
+# The reorder block is two macros wide plus the lane gap, which carries the only north-south routes
+# through it and is sized from their count.
+set rob_width [expr {[[[ord::get_db] findMaster $sram_rob] getWidth] / $dbu}]
+set reorder_most [expr {2 * $rob_width + $lane_gap + 1.0}]
+if {$reorder_east > $reorder_most} { lappend problems [format "reorder block reaches %.1f um east, past %.1f" $reorder_east $reorder_most] }
 check reorder_block [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : \
   [format "%d lanes in %d tile rows, west %.1f um, corridors R0 over MX" $lane_count [expr {($lane_count + 1) / 2}] $reorder_east]}]
 

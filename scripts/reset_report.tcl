@@ -1,0 +1,91 @@
+# Asolo-PTB core reset distribution
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "reset report: $name is not set" }
+  return $::env($name)
+}
+
+set layout [setting RESET_LAYOUT]
+set corner [setting RESET_CORNER]
+set spef [setting RESET_SPEF]
+set report [setting RESET_REPORT]
+source flow/reset_tree.tcl
+
+# read one corner, so no arrival mixes corners
+read_lef [setting TECH_LEF]
+read_lef [setting SC_LEF]
+foreach lef [setting MACRO_LEFS] { read_lef $lef }
+foreach lib [setting [string toupper $corner]_LIB_FILES] { read_liberty $lib }
+if {[file extension $layout] eq ".odb"} { read_db $layout } else { read_def $layout }
+set ::clock_tree_built 1
+read_sdc [setting SDC_FILE]
+set_propagated_clock [all_clocks]
+read_spef $spef
+puts "reset report: $layout at the $corner corner, wires from $spef"
+
+# the tree behind the synchronizer
+set root [find_reset_root {u_core_reset.stage2_q*}]
+lassign [reset_loads $root] sinks buffers
+if {[llength $sinks] == 0} {
+  puts "reset report: FAIL no pin behind [$root getName]"
+  exit 1
+}
+set driver ""
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} { set driver [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] }
+}
+
+# buffers between the root and each pin
+proc depth {iterm root} {
+  set levels 0
+  set net [$iterm getNet]
+  while {$net ne $root} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set inst [$other getInst] }
+    }
+    set net [[$inst findITerm A] getNet]
+    incr levels
+  }
+  return $levels
+}
+
+# release edge from the bypass mux to every pin, late and early
+set start_late [get_property $driver arrival_max_rise]
+set start_early [get_property $driver arrival_min_rise]
+set insertions {}
+set depths {}
+set pins {}
+foreach iterm $sinks {
+  set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} {
+    puts "reset report: FAIL no arrival at [get_full_name $pin]"
+    exit 1
+  }
+  lappend insertions [expr {$late - $start_late}] [expr {$early - $start_early}]
+  lappend depths [depth $iterm $root]
+  lappend pins $pin
+}
+set insertion_least [tcl::mathfunc::min {*}$insertions]
+set insertion_most [tcl::mathfunc::max {*}$insertions]
+
+# recovery and removal at the pins
+set recovery [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
+set removal [lindex [find_timing_paths -to $pins -path_delay min -group_path_count 1] 0]
+if {$recovery eq "" || $removal eq ""} {
+  puts "reset report: FAIL no recovery or removal check at the reset pins"
+  exit 1
+}
+
+set handle [open $report w]
+set lines [list \
+  [format "pins %d buffers %d levels %d to %d" [llength $sinks] [llength $buffers] \
+    [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]] \
+  [format "insertion %.3f to %.3f ns" $insertion_least $insertion_most] \
+  [format "recovery slack %.3f ns at %s" [get_property $recovery slack] [get_full_name [get_property $recovery endpoint]]] \
+  [format "removal slack %.3f ns at %s" [get_property $removal slack] [get_full_name [get_property $removal endpoint]]]]
+foreach line $lines {
+  puts $handle $line
+  puts "reset report: $corner $line"
+}
+close $handle
