@@ -180,6 +180,7 @@ signoff-a: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/final.def
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/final.def
 	$(MAKE) --no-print-directory reserve_report
+	$(MAKE) --no-print-directory reset_report
 	$(MAKE) --no-print-directory ir_sources_check
 	signoff run signoff/$(DESIGN).toml
 signoff-b: stepping_b
@@ -363,7 +364,7 @@ base_layers: $(B_BUILD)/final.gds $(BUILD)/final.gds
 	  status=$$?; cat $(B_BUILD)/base_layers.log; exit $$status
 
 # layout picture for the README
-PICTURE_DEF ?= $(BUILD)/6_detail_place.def
+PICTURE_DEF ?= $(BUILD)/final.def
 picture: $(PICTURE_DEF)
 	$(PYTHON_EXE) scripts/picture.py $(PICTURE_DEF) doc/asolo_ptb_layout.png
 

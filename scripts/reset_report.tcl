@@ -89,3 +89,14 @@ foreach line $lines {
   puts "reset report: $corner $line"
 }
 close $handle
+
+# a balanced tree, and both checks met
+set problems {}
+if {[tcl::mathfunc::min {*}$depths] != [tcl::mathfunc::max {*}$depths]} { lappend problems "pins see different numbers of buffers" }
+if {[get_property $recovery slack] < 0} { lappend problems "recovery missed" }
+if {[get_property $removal slack] < 0} { lappend problems "removal missed" }
+if {[llength $problems]} {
+  puts "reset report: FAIL [join $problems {, }]"
+  exit 1
+}
+puts "reset report: the tree is balanced and meets recovery and removal"
