@@ -246,3 +246,57 @@ and the models pass with the fix and fail without it.
      - Serious
      - The sequencer waits for the lane pipeline and the reorder buffer write
        before it trusts ``drained``.
+
+Review of the signed-off layout
+-------------------------------
+
+A review of the layout of run record 14, read for a production hand-off, found
+the points below. Run record 16 gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - L1
+     - Run records said that the SRAM pins carry no antenna values, so that
+       antennas into the macros went unchecked. The kit's LEF gives them.
+     - Minor
+     - Records corrected. The ratios on all nets into SRAM inputs were read
+       in the router and in sign-off's timer, and the kit's antenna deck ran
+       on the GDS without diode credit. No net is over its rule.
+     - Run records 16 and 17, sign-off's antenna item; closed
+   * - L2
+     - Global routing ended with overflow on 1,648 gcell edges, mostly
+       where 272 nets crossed the reorder block in a 60.48 um lane gap and
+       along the west die edge. Metal-only changes must find tracks there.
+     - Serious
+     - Lane gap sized from the crossing count (105.6 um), page corridor
+       90 um, table pins above the south band. Overflow on 617 edges remains
+       at the strip east of the page buffers and the west die edge.
+     - Run records 16 and 17; open in ``signoff/pending``
+   * - L3
+     - The worst path ran through 1.38 ns and 1.69 ns data edges on long
+       wires, because repair held only the cells' 2.5 ns limit.
+     - Serious
+     - Every repair holds data edges to 0.75 ns. Slowest edge 0.738 ns,
+       worst setup +0.302 ns.
+     - Run records 16 and 17; closed
+   * - L4
+     - The core reset reached its pins through up to 14 rebuffers in series,
+       4.67 ns after the bypass at the slow corner.
+     - Minor
+     - A balanced tree of four levels built in the flow and kept from
+       repair. Insertion 0.87 to 1.94 ns, recovery +3.94 ns.
+     - ``make reset_report``, run records 16 and 17; closed
+   * - L5
+     - The README showed 43,318 cells against the requirements' 31,000
+       with no explanation.
+     - Minor
+     - Planned size by unit in the specification, and both figures in the
+       README's size row.
+     - Specification, Planned size; closed

@@ -48,11 +48,10 @@ fill excluded, over the core area less the macro footprints. The target is 52%.
 
 The outline was derived once, at RTL freeze, from the final standard-cell area
 of the frozen RTL on the earlier outline (2040.48 x 1372.14 um, sized from an
-estimate of 910,000 um2). It is fixed from then on. The floorplan script
-derives the core from ``cell_area_frozen`` and from the number of lanes that it
-finds. Height beyond the least macro stack first widens the lane corridors up
-to 140 um, and the rest widens the channel above the south band, which is
-260.82 um high on this outline.
+estimate of 910,000 um2). It is fixed from then on, and the settings give the
+core's width and height. The floorplan script places the reorder block at the
+top of the core with corridors of ``lane_corridor``, and what is left above the
+south band is the channel, 230.58 um high on this outline.
 
 Macros
 ------
@@ -78,7 +77,7 @@ puts them up.
      - Below its corridor, pins up
    * - Lanes 0 and 1, then 2 and 3
      -
-     - North and south tile rows, west to east, x = 0 and 763.68 um
+     - North and south tile rows, west to east, x = 0 and 808.80 um
    * - Descriptor, ``u_descriptor.u_desc_ram``
      - MX
      - Southwest corner, pins up
@@ -89,27 +88,32 @@ puts them up.
      - R0
      - Southeast, above the page corridor, pins down
 
-The south band is two page buffers and their corridor: 2 x 118.78 + 60 um,
-snapped to 298.62 um, with a page corridor of 61.1 um. A tile row is two 2P
-macros and a corridor. With four lanes there are two tile rows, and the least
-stack (corridors of 80 um, a channel of 50 um) is 1068 um high. The 330 um left
-to the 1.5:1 height of the frozen outline first widen both corridors, up to
-140 um (141.86 um after snapping), and the rest widens the channel to
-260.8 um. That channel takes the
-place of the south tile row that five or six lanes would need, and holds logic
-across the full width, with only macro backs above and below it. Each corridor
-holds 34 rows of cells for two lanes, 700 um long, and its mouth has 337
-Metal3 and 337 Metal5 tracks. The tile rows stand back to back with an 11.34 um
-gap, and the two lanes of a row with a 60.48 um gap, so the reorder block ends
-1466.5 um from the west core edge. The spine east of it is 623 um wide.
-The gap between the lanes carries no cells. It is the only way north and
-south through the reorder block below Metal5, because the SRAMs block Metal1
-to Metal4, and at 10.08 um it left the middle corridor 379 tracks short of the
-882 nets that cross its edge (see the routing section).
+The south band is two page buffers and their corridor: 2 x 118.78 + 90 um,
+snapped to 328.86 um, with a page corridor of 91.3 um. A tile row is two 2P
+macros and a corridor of 141.86 um. With four lanes there are two tile rows,
+and the channel between them and the south band is 230.58 um high. That
+channel takes the place of the south tile row that five or six lanes would
+need, and holds logic across the full width, with only macro backs above and
+below it. Each corridor holds 34 rows of cells for two lanes, 700 um long, and
+its mouth has 337 Metal3 and 337 Metal5 tracks. The tile rows stand back to
+back with an 11.34 um gap.
 
-The page buffers end 20.16 um short of the east core edge. That strip carries
-the table pins' wires north and south past the page buffers, which block
-Metal1 to Metal4.
+The gap between the two lanes of a tile row carries no cells. Below Metal5 it
+is the only way north and south through the reorder block, because the SRAMs
+block Metal1 to Metal4. Its width is set by the nets that cross it. On the
+layout of run record 14, 231 nets crossed the south tile row's macros in the
+60.48 um gap and another 41 along the west die edge, 272 in all. Metal2 (70%
+free for routing) and Metal4 (90%) give 3.33 vertical tracks a micron, so
+272 nets at 80% of those tracks need 102 um, and the gap is 105.6 um. The
+reorder block therefore ends 1511.6 um from the west core edge, and the spine
+east of it is 577.8 um wide. The plan's 1.43 mm was an estimate for three tile
+rows, not a requirement.
+
+The page corridor was widened from 60 um to 90 um, because the page buffers'
+pins along it (data, bit masks and addresses of both macros) crowded its west
+mouth on Metal3. The page buffers end 20.16 um short of the east core edge.
+That strip carries the wires between the table writer's registers in the page
+corridor and the spine above the south band.
 
 Keep-outs
 ---------
@@ -138,7 +142,7 @@ edge. No signal is routed above Metal5.
    * - ``tbl_valid``, ``tbl_ready``, ``tbl_kind[1:0]``, ``tbl_data[63]`` to
        ``tbl_data[0]``
      - East, north to south, below the record pins, down to 10 um above the
-       lower page buffer, beside the page corridor's mouth
+       south band, so that no table wire passes the page buffers
    * - ``reg_clk``, ``rst_reg_n``, the ``reg_`` ports, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - South, between the descriptor and the page buffers, 20 um clear of each
@@ -279,6 +283,24 @@ put them::
     clock report: FAIL macro pin u_table_writer.u_page1.u_macro/A_CLK is +0.331 ns from its capture registers
     clock report: FAIL skew 0.760 ns over 0.6
 
+Reset distribution
+------------------
+
+The synchronized core reset leaves ``u_core_reset`` through its test bypass
+multiplexer and reaches 2,569 reset pins. At detailed placement the flow takes
+out the buffers that synthesis put on it and builds a tree of its own
+(``flow/reset_tree.tcl``). It cuts the pins into groups of equal count across
+the longer side of their spread, down to groups of eight (the cells' fanout
+limit), and puts a buffer on the member nearest each group's centre. Every pin
+sees four levels: ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` above them
+and ``sg13g2_buf_16`` at the top, 385 buffers in all. The tree's cells and
+nets are kept from repair, and only the net from the multiplexer to the top
+buffer is left to it. ``make reset_report`` reads the final layout one corner
+at a time and fails if the pins see different numbers of buffers or if
+recovery or removal is missed. On the release layout the release edge reaches
+the pins 0.87 to 1.94 ns after the multiplexer at the slow corner, with
++3.94 ns of recovery and +1.38 ns of removal slack (run record 17).
+
 Spare cells
 -----------
 
@@ -390,7 +412,7 @@ and Metal5's for the detailed router's pin access. The track use below is
 counted from the routing guides across each corridor mouth, 10 um east of the
 reorder block, and across the south channel halfway along the reorder block.
 The global-route script finds the mouths and the channel from the macros'
-places. Figures are from the final layout of run record 14.
+places. Figures are from the final layout of run record 17.
 
 .. list-table::
    :header-rows: 1
@@ -401,26 +423,27 @@ places. Figures are from the final layout of run record 14.
      - Metal3
      - Metal5
    * - North corridor mouth, 337 tracks
-     - 97
-     - 161 (48%)
-     - 185 (55%)
+     - 96
+     - 183 (54%)
+     - 186 (55%)
    * - Middle corridor mouth, 337 tracks
-     - 58
-     - 203 (60%)
-     - 221 (66%)
-   * - South channel, 621 tracks
-     - 141
-     - 333 (54%)
-     - 328 (53%)
+     - 74
+     - 190 (56%)
+     - 184 (55%)
+   * - South channel, 549 tracks
+     - 164
+     - 288 (52%)
+     - 256 (47%)
 
-Global routing still ends with overflow on about 1,650 gcell edges (3,120
-tracks), most of it on Metal2 and Metal3 in the channel and beside the lane
-gap, where the lanes' logic in the channel and the middle corridor meets. The
-lane logic is placed across the channel and both corridors, and the SRAMs leave
-only the lane gap for wires that run north and south. ``route_allow_overflow``
-lets the flow go on to detailed routing all the same, and the detailed router
-closes it with no violation left. This misses the plan's aim of a global route
-without overflow, and stays open.
+Global routing still ends with overflow on 617 gcell edges (1,648 with the
+60.48 um lane gap), most of it on Metal2 and Metal4 in two places. The table
+writer's registers in the page corridor reach the spine through the strip east
+of the page buffers, and the prefetch FIFO of lane 2, which the placer puts
+partly into the north corridor, reaches its capture registers along the west
+die edge. ``route_allow_overflow`` lets the flow go on to detailed routing all
+the same, and the detailed router closes it with no violation left. This misses
+the plan's aim of a global route without overflow, and stays open. Run record
+16 lists the attempts that left more.
 
 The cost of the overflow is in the detours. Global routing clears most of it
 by taking nets round the crowded mouths, and the detailed router follows, so

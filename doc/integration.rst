@@ -99,27 +99,43 @@ change touches.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 40 34
 
    * - File
      - Contents
+     - Checked by
    * - ``asolo_ptb.gds``
      - The layout, with the kit's cell and SRAM layouts merged in (names
        below are stepping A's; stepping B's begin ``asolo_ptb_b``)
+     - A copy of the file that sign-off's DRC, LVS and IR items read, and
+       for stepping B the base-layer comparison with stepping A's (run
+       record 17)
    * - ``asolo_ptb.lef``
      - Abstract: pins on their layers, Metal1 to TopMetal1 blocked over the
        die where used
+     - Not checked. The pins come from the same database as the GDS.
    * - ``asolo_ptb.v``
      - Netlist without fill cells
+     - Not checked as a file. The scan flush and the four-state check run
+       on a netlist written from the same database, and sign-off's
+       equivalence item compares the layout's netlist with the RTL.
    * - ``asolo_ptb_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing models of the functional mode, one corner each, without the
-       port drivers, which your own constraints give
+     - Timing models of the functional mode, one corner each, each written
+       in a session with only that corner loaded, without the port drivers,
+       which your own constraints give
+     - Not compared with flat timing. The clock-to-output of ``tbl_valid``
+       at the least load reads 3.05 ns slow, 1.91 ns typical and 1.27 ns
+       fast in stepping A's files (run record 17), so each file holds its own
+       corner's delays.
    * - ``asolo_ptb_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Parasitics: the extraction's nominal capacitance at the typical corner,
        times 1.12 at the slow and 0.88 at the fast one, as sign-off takes them
+     - The flow's final timing on these files came within 8 ps of sign-off's
+       own extraction (run record 13)
    * - ``asolo_ptb_func.sdc``, ``asolo_ptb_shift.sdc``
      - Constraints of each mode as written by the timer on the built clock
        tree
+     - Not checked. Sign-off reads the project's own constraint files.
 
 Scan
 ----

@@ -71,6 +71,69 @@ synthesis gave 61,687 cells at six lanes, 53,528 at five and 45,126 at four,
 so the block has four lanes and 11 SRAMs. The commit rate of one field a cycle
 does not depend on the lane count. The run records give the counts by unit.
 
+Planned size
+------------
+
+The requirements estimate about 31,000 cells at six lanes, from unit estimates
+that come to 24,600 at four. The planned size of the block is the frozen RTL's
+synthesis at four lanes, 43,318 cells (715,276 um2). The table compares them by
+unit. Neither figure counts the port, repair, clock, reset and hold buffers or
+the spare cells that the layout adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Unit
+     - Estimate, four lanes
+     - Frozen RTL
+     - Where the difference lies
+   * - Lanes (four)
+     - 10,800
+     - 17,693
+     - The cached frame layout, 256 registers a lane, and the decode state
+       that is saved and restored
+   * - Reorder buffers (four)
+     - 2,000
+     - 1,095
+     - Capture registers only, with the storage in the macros
+   * - Commit unit
+     - 3,300
+     - 10,474
+     - The prefetch FIFOs (2,048 registers) and their read multiplexers, which
+       the estimate left out
+   * - Record input
+     - 2,300
+     - 3,797
+     - The skid buffer and the channel selection for each lane
+   * - Register port
+     - 1,600
+     - 4,466
+     - The predicate, lane and page registers held on ``clk``
+   * - Table writer
+     - 1,400
+     - 3,391
+     - The four-word output skid buffer of 66 bits, and the header and index
+       words
+   * - Filter
+     - 2,800
+     - 1,406
+     - The eight predicates, each a 21-bit masked compare or range check,
+       came out smaller than estimated
+   * - Descriptor
+     - 400
+     - 984
+     - The save, restore and flush sequencer, its 64-bit data registers and the
+       write multiplexer over the lanes
+   * - Top and reset synchronizers
+     - 0
+     - 12
+     -
+   * - Total
+     - 24,600
+     - 43,318
+     -
+
 Lanes
 -----
 

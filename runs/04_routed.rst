@@ -98,6 +98,7 @@ reached the timer. Run 05 times this layout again on its extracted wires.
 Unfinished: the hold misses at the SRAM inputs need delay cells put in by
 ``insert_buffer -load_pins`` on each failing pin in the ECO stage, checked on
 extracted wires; setup leaves 0.94 ns for them at the slow corner. The global
-overflow is not closed at global route. The SRAMs' pins have no antenna values
-in their LEF, so antennas into the macros are unchecked, and no KLayout DRC
-was run on the GDS.
+overflow is not closed at global route. No KLayout DRC was run on the GDS.
+(Corrected in run record 16: this record first said that the SRAMs' pins
+carry no antenna values, which is wrong. Their LEF gives a gate area on every
+input, and ``check_antennas`` reads it.)

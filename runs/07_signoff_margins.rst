@@ -126,5 +126,7 @@ repairs and the spares::
 
     fpcheck: FAIL utilization: 55.9% of 1750150 um2 (cells 977737 um2, plan 52%)
 
-Unchecked: no KLayout DRC was run on the GDS, and antennas into the SRAMs stay
-unchecked, because their LEF pins have no antenna values.
+Unchecked: no KLayout DRC was run on the GDS. (Corrected in run record 16:
+this record first said that antennas into the SRAMs stay unchecked for want of
+antenna values in their LEF. The LEF gives them, and ``check_antennas`` judged
+the nets into the SRAMs in this run too.)

@@ -155,3 +155,21 @@ layout as sign-off reads it.
      - (stepping A's)
      - 0
      - 979,714
+   * - 16 review findings: lane gap, reset tree, data edges
+     - 6343ffb
+     - global route (four floorplans), final
+     - +0.359 at global route (kept floorplan)
+     - 0
+     - (see record)
+     - 336 to 57,203 tracks by attempt
+     -
+     -
+   * - 17 release 1.0, both steppings SIGNOFF PASS
+     - 6343ffb
+     - final, GDS, sign-off, hand-off
+     - +0.302 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 617
+     - 0
+     - 1,006,029
