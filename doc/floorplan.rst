@@ -499,7 +499,8 @@ Floorplan check
 ---------------
 
 ``make fpcheck`` reads a DEF (``FPCHECK_DEF``, by default the placed one) and
-prints one line for each check: outline and utilization, macro count,
+prints one line for each check: the outline against the frozen core size,
+aspect and utilization, macro count,
 legality, positions and orientations, the south band and the channel, halos
 and blockages, pin edges and order, the clock pin corner, layers, scan chains
 and the scan enable tree. It exits non-zero if any check fails.
@@ -509,3 +510,9 @@ macro was turned from N to S::
 
     fpcheck: FAIL reorder_block: lane 3 low word is R180, not R0
     fpcheck: FAILED, 1 checks
+
+The reorder block may reach two macro widths plus the lane gap from the west
+core edge. The outline check failed on the final DEF of the outline before the
+freeze (run record 17)::
+
+    fpcheck: FAIL outline: core 2040.48 x 1372.14 um, frozen at 2089.44 x 1402.38

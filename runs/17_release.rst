@@ -39,7 +39,7 @@ it is thin.
      - no unknown control output
    * - Clock report
      - slow 2.351 to 2.617 ns, skew 0.265 ns; typical skew 0.188 ns; fast
-       skew 0.130 ns; macros within 0.06 ns of their registers
+       skew 0.130 ns; macros within 0.087 ns (slow) of their registers
    * - Spare check
      - 2.16%, every kind within 94.2 um of every row point
    * - Floorplan check
@@ -131,6 +131,37 @@ Liberty files.
    * - IR drop, VDD (%)
      - 0.12
      - 0.13
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone of commit ``68d140d``, with an empty
+build folder and 8 threads. It rebuilt both steppings from the RTL to GDS, ran
+every project check and the sign-off command on both levels, and took
+1,435 s.
+
+.. code-block:: text
+
+    scan: every chain shifts its pattern through
+    xcheck: no unknown control output after reset
+    clock report: slow, 8251 sinks, insertion 2.351 to 2.617 ns, skew 0.266 ns, macros within 0.087 ns
+    spare check: all checks passed
+    fpcheck: all checks passed
+    reserve report: every path keeps the reserve
+    reset report: the tree is balanced and meets recovery and removal
+    ir sources: signoff/asolo_ptb.sources.toml matches the final layout
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS asolo_ptb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    base layers: every one of 10 layers below Metal1 matches
+    SIGNOFF PASS asolo_ptb_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The record check compared each level's figures with those recorded above and
+found all 18 equal within their tolerance: the same setup (+0.30201 ns) and
+hold (+0.019686 ns) slack for stepping A, and the same for stepping B. The lock
+check had no lock to compare against outside the working tree. It passed in the
+runs above (2 of 2 items), with the limits in ``signoff/`` equal to the locked
+ones. The own clock report read 0.266 ns of slow skew here and 0.265 ns in the
+working tree.
 
 Not run
 -------
