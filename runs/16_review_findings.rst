@@ -105,6 +105,13 @@ router's final congestion total, in tracks.
      - +0.071
      - no: the placement moved and the gap filled again
 
+After the release run one more idea was judged at global route on the release
+placement: giving the cell-free strips (the gaps, the strip east of the page
+buffers and the die margins) every track, with a region adjustment of 0 on
+each layer. The router's total capacity fell from 2,138,886 to 2,057,009
+tracks instead, and overflow rose to a congestion total of 6,189 tracks, so it
+was dropped and is not in the flow.
+
 The kept gap comes from the crossing count: Metal2 and Metal4 have 3.33 free
 vertical tracks a micron with the global router's adjustments, and 272 nets at
 80% of them need 102 um. The floorplan document gives the derivation. With the
