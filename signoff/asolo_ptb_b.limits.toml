@@ -68,3 +68,9 @@ min = 100.0
 [[goal]]
 figure = "die_area_um2"
 max = 3006400
+
+# Power recovery for release 1.1: the workload run's power, at least 20% below
+# release 1.0's 65.6 mW, with the bench held as it was at release 1.0
+[[goal]]
+figure = "power_mw"
+max = 52.5
