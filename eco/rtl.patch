@@ -1,7 +1,7 @@
 diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 --- a/rtl/asolo_ptb.sv
 +++ b/rtl/asolo_ptb.sv
-@@ -1,369 +0,0 @@
+@@ -1,372 +0,0 @@
 -// Asolo-PTB top
 -
 -module asolo_ptb #(
@@ -216,6 +216,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    ) u_rob (
 -      .clk        (clk),
 -      .rst_n      (core_rst_n),
+-      .scan_en    (scan_en),
 -      .field_valid(field_valid[i]),
 -      .field_data (field_data[i*64 +: 64]),
 -      .room       (rob_room[i]),
@@ -232,6 +233,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -  ) u_commit (
 -    .clk           (clk),
 -    .rst_n         (core_rst_n),
+-    .scan_en       (scan_en),
 -    .push_valid    (head_valid),
 -    .push_data     (head_data),
 -    .pop           (rob_pop),
@@ -342,6 +344,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .reg_rdata     (reg_rdata),
 -    .clk           (clk),
 -    .rst_n         (core_rst_n),
+-    .scan_en       (scan_en),
 -    .ctrl_enable   (ctrl_enable),
 -    .lane_cfg      (lane_cfg),
 -    .lane_bit      (lane_bit),
@@ -374,7 +377,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 --- a/rtl/asolo_ptb_b.sv
 +++ b/rtl/asolo_ptb_b.sv
-@@ -0,0 +1,368 @@
+@@ -0,0 +1,371 @@
 +// Asolo-PTB top, stepping B
 +
 +module asolo_ptb_b #(
@@ -587,6 +590,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +    ) u_rob (
 +      .clk        (clk),
 +      .rst_n      (core_rst_n),
++      .scan_en    (scan_en),
 +      .field_valid(field_valid[i]),
 +      .field_data (field_data[i*64 +: 64]),
 +      .room       (rob_room[i]),
@@ -603,6 +607,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +  ) u_commit (
 +    .clk           (clk),
 +    .rst_n         (core_rst_n),
++    .scan_en       (scan_en),
 +    .push_valid    (head_valid),
 +    .push_data     (head_data),
 +    .pop           (rob_pop),
@@ -713,6 +718,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +    .reg_rdata     (reg_rdata),
 +    .clk           (clk),
 +    .rst_n         (core_rst_n),
++    .scan_en       (scan_en),
 +    .ctrl_enable   (ctrl_enable),
 +    .lane_cfg      (lane_cfg),
 +    .lane_bit      (lane_bit),
@@ -780,7 +786,7 @@ diff -ruN a/rtl/ptb_filter.sv b/rtl/ptb_filter.sv
 diff -ruN a/rtl/ptb_reg_port.sv b/rtl/ptb_reg_port.sv
 --- a/rtl/ptb_reg_port.sv
 +++ b/rtl/ptb_reg_port.sv
-@@ -42,6 +42,7 @@
+@@ -43,6 +43,7 @@
    input  logic                segment_active,
    input  logic                busy,
    input  logic                tbl_pending,
@@ -788,15 +794,15 @@ diff -ruN a/rtl/ptb_reg_port.sv b/rtl/ptb_reg_port.sv
  
    // Descriptor access
    output logic                sw_req,
-@@ -107,6 +108,7 @@
+@@ -108,6 +109,7 @@
    logic [31:0] desc_wlo_q;
    logic [31:0] desc_whi_q;
    logic [63:0] desc_rdata_q;
 +  logic        stall_seen;
  
-   // See the core reset and the acknowledge on reg_clk
-   ptb_sync u_core_reset_sync (
-@@ -223,7 +225,7 @@
+   // Register file clocks
+   logic        desc_read_done;
+@@ -232,7 +234,7 @@
      case (access_addr)
        ADDR_ID:        read_value = ID_VALUE;
        ADDR_CTRL:      read_value = {30'd0, flush_busy, ctrl_enable};
@@ -805,7 +811,7 @@ diff -ruN a/rtl/ptb_reg_port.sv b/rtl/ptb_reg_port.sv
        ADDR_STAMP:     read_value = stamp_next;
        ADDR_SPLITS:    read_value = splits_q;
        ADDR_ROWS:      read_value = rows;
-@@ -346,6 +348,18 @@
+@@ -391,6 +393,18 @@
      end
    end
  
@@ -822,5 +828,5 @@ diff -ruN a/rtl/ptb_reg_port.sv b/rtl/ptb_reg_port.sv
 +  end
 +
    // Keep descriptor read data
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge control_clk or negedge rst_n) begin
      if (!rst_n) begin

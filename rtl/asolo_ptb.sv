@@ -212,6 +212,7 @@ module asolo_ptb #(
     ) u_rob (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .field_valid(field_valid[i]),
       .field_data (field_data[i*64 +: 64]),
       .room       (rob_room[i]),
@@ -228,6 +229,7 @@ module asolo_ptb #(
   ) u_commit (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .push_valid    (head_valid),
     .push_data     (head_data),
     .pop           (rob_pop),
@@ -338,6 +340,7 @@ module asolo_ptb #(
     .reg_rdata     (reg_rdata),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ctrl_enable   (ctrl_enable),
     .lane_cfg      (lane_cfg),
     .lane_bit      (lane_bit),

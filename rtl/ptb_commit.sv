@@ -5,6 +5,7 @@ module ptb_commit #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [LANES-1:0]    push_valid,
   input  logic [LANES*64-1:0] push_data,
   output logic [LANES-1:0]    pop,
@@ -68,7 +69,7 @@ module ptb_commit #(
   // The head register of each lane holds the key: the head stamp, or the
   // bound while the FIFO is empty. The decision then starts at flip-flops.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_fifo
-    logic [63:0] slot [SLOTS];
+    logic [SLOTS-1:0][63:0] slot;
     logic [SLOTS-1:0] slot_read;
     logic [SLOTS-1:0] slot_write;
     logic [2:0]  count;
@@ -105,12 +106,20 @@ module ptb_commit #(
 
     // Write every push into the storage
     // The slot at the write pointer is always free, and a push that goes
-    // straight to the head leaves the pointer where it is.
-    always_ff @(posedge clk) begin
-      for (int index = 0; index < SLOTS; index++) begin
-        if (push && slot_write[index]) begin
-          slot[index] <= incoming;
-        end
+    // straight to the head leaves the pointer where it is. Each slot's clock
+    // runs only in the cycle of its write, so the slot has no load enable.
+    for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+      logic slot_clk;
+
+      ptb_clock_gate u_slot_gate (
+        .clk        (clk),
+        .enable     (push && slot_write[index]),
+        .test_enable(scan_en),
+        .gated_clk  (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot[index] <= incoming;
       end
     end
 

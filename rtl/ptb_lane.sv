@@ -195,11 +195,19 @@ module ptb_lane #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    for (int word = 0; word < 4; word++) begin
-      if (restore_hit && (restore_word == 3'(word))) begin
-        layout[word*64 +: 64] <= restore_data;
-      end
+  // Clock each layout word only in the cycle that restores it
+  for (genvar word = 0; word < 4; word++) begin : g_layout
+    logic layout_clk;
+
+    ptb_clock_gate u_layout_gate (
+      .clk        (clk),
+      .enable     (restore_hit && (restore_word == 3'(word))),
+      .test_enable(scan_en),
+      .gated_clk  (layout_clk)
+    );
+
+    always_ff @(posedge layout_clk) begin
+      layout[word*64 +: 64] <= restore_data;
     end
   end
 

@@ -21,6 +21,7 @@ module ptb_reg_port #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic                rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                scan_en,
 
   // Configuration
   output logic                ctrl_enable,
@@ -107,6 +108,14 @@ module ptb_reg_port #(
   logic [31:0] desc_wlo_q;
   logic [31:0] desc_whi_q;
   logic [63:0] desc_rdata_q;
+
+  // Register file clocks
+  logic        desc_read_done;
+  logic        lane_config_write;
+  logic        predicate_write;
+  logic        control_clk;
+  logic        lane_config_clk;
+  logic        predicate_clk;
 
   // See the core reset and the acknowledge on reg_clk
   ptb_sync u_core_reset_sync (
@@ -263,34 +272,70 @@ module ptb_reg_port #(
     end
   end
 
-  // Write control and status registers
+  // Gate the register file's clocks
+  // Each group of registers is clocked only in the cycle of a write to its
+  // addresses, and the control group also when descriptor read data arrives.
+  // The load enables inside stay as they are. The gates stay open while the
+  // core is in reset, so the reset value is also taken on a clock edge and a
+  // simulation that starts in reset, with no reset edge, still sees it.
+  assign desc_read_done = (core_state == CORE_DESC) && sw_ack && !sw_we;
+  assign lane_config_write = write_strobe && (access_addr[9:5] == 5'd0) && (access_addr[4:3] != 2'd0);
+  assign predicate_write = write_strobe && (access_addr[9:5] == 5'd1);
+
+  ptb_clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (write_strobe || desc_read_done || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  ptb_clock_gate u_lane_config_gate (
+    .clk        (clk),
+    .enable     (lane_config_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (lane_config_clk)
+  );
+
+  ptb_clock_gate u_predicate_gate (
+    .clk        (clk),
+    .enable     (predicate_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (predicate_clk)
+  );
+
+  // Raise the command pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_enable <= 1'b0;
-      default_keep <= 1'b1;
       flush_start <= 1'b0;
       stamp_load <= 1'b0;
-      desc_addr_q <= '0;
-      desc_wlo_q <= '0;
-      desc_whi_q <= '0;
     end else begin
       flush_start <= write_strobe && (access_addr == ADDR_CTRL) && access_wdata[1];
       stamp_load <= write_strobe && (access_addr == ADDR_STAMP);
-      if (write_strobe) begin
-        case (access_addr)
-          ADDR_CTRL:      ctrl_enable <= access_wdata[0];
-          ADDR_FILTER:    default_keep <= access_wdata[0];
-          ADDR_DESC_ADDR: desc_addr_q <= access_wdata[7:0];
-          ADDR_DESC_WLO:  desc_wlo_q <= access_wdata;
-          ADDR_DESC_WHI:  desc_whi_q <= access_wdata;
-          default: ;
-        endcase
-      end
+    end
+  end
+
+  // Write control registers
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_enable <= 1'b0;
+      default_keep <= 1'b1;
+      desc_addr_q <= '0;
+      desc_wlo_q <= '0;
+      desc_whi_q <= '0;
+    end else if (write_strobe) begin
+      case (access_addr)
+        ADDR_CTRL:      ctrl_enable <= access_wdata[0];
+        ADDR_FILTER:    default_keep <= access_wdata[0];
+        ADDR_DESC_ADDR: desc_addr_q <= access_wdata[7:0];
+        ADDR_DESC_WLO:  desc_wlo_q <= access_wdata;
+        ADDR_DESC_WHI:  desc_whi_q <= access_wdata;
+        default: ;
+      endcase
     end
   end
 
   // Write lane configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_config_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         lane_cfg_q[lane] <= '0;
@@ -309,7 +354,7 @@ module ptb_reg_port #(
   end
 
   // Write predicates
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge predicate_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int pred = 0; pred < 8; pred++) begin
         pred_flags_q[pred] <= '0;
@@ -347,10 +392,10 @@ module ptb_reg_port #(
   end
 
   // Keep descriptor read data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_rdata_q <= '0;
-    end else if ((core_state == CORE_DESC) && sw_ack && !sw_we) begin
+    end else if (desc_read_done) begin
       desc_rdata_q <= sw_rdata;
     end
   end

@@ -5,6 +5,7 @@ module ptb_rob #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        field_valid,
   input  logic [63:0] field_data,
   output logic        room,
@@ -28,6 +29,8 @@ module ptb_rob #(
   logic [63:0] read_data;
   logic        capture_valid;
   logic [63:0] capture_data;
+  logic        capture_clk;
+  logic        head_clk;
 
   // Issue a read on a credit
   // The entry at the write pointer is never read, so an entry is read at the
@@ -99,12 +102,27 @@ module ptb_rob #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the capture register only in the cycle that the macro drives a word
+  ptb_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (reading),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data <= read_data;
   end
 
   // Transport to the commit unit
-  always_ff @(posedge clk) begin
+  ptb_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (capture_valid),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head_data <= capture_data;
   end
 

@@ -376,9 +376,19 @@ module ptb_table_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      skid[write_pointer[1:0]] <= {word_kind, word_data};
+  // Clock each buffer entry only in the cycle of its write
+  for (genvar entry = 0; entry < 4; entry++) begin : g_skid
+    logic skid_clk;
+
+    ptb_clock_gate u_skid_gate (
+      .clk        (clk),
+      .enable     (word_valid && (write_pointer[1:0] == 2'(entry))),
+      .test_enable(scan_en),
+      .gated_clk  (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid[entry] <= {word_kind, word_data};
     end
   end
 

@@ -99,6 +99,46 @@ module xcheck_tb;
   always @(negedge reg_clk) if (reg_checking && reading && reg_ack === 1'b1 && $isunknown(reg_rdata))
     finding($sformatf("reg_rdata is %h while reg_ack is 1 after a read", reg_rdata));
 
+  // Judge every clock gate's enable at each falling clk edge, where its latch takes it, from the
+  // first rising edge after the core reset is released. The gates are named as the RTL names them.
+  bit      gate_checking;
+  longint  gate_samples;
+
+  task automatic check_gate(string name, logic enable);
+    gate_samples++;
+    if ($isunknown(enable)) finding($sformatf("clock gate %s has enable %b", name, enable));
+  endtask
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_gates
+    for (genvar slot = 0; slot < 7; slot++) begin : g_slot
+      always @(negedge clk) if (gate_checking)
+        check_gate($sformatf("u_commit.g_fifo[%0d].g_slot[%0d]", lane, slot),
+                   dut.u_commit.g_fifo[lane].g_slot[slot].u_slot_gate.enable);
+    end
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      always @(negedge clk) if (gate_checking)
+        check_gate($sformatf("g_lane[%0d].u_lane.g_layout[%0d]", lane, word),
+                   dut.g_lane[lane].u_lane.g_layout[word].u_layout_gate.enable);
+    end
+    always @(negedge clk) if (gate_checking) begin
+      check_gate($sformatf("g_lane[%0d].u_lane.u_clock_gate", lane), dut.g_lane[lane].u_lane.u_clock_gate.enable);
+      check_gate($sformatf("g_lane[%0d].u_rob.u_capture_gate", lane), dut.g_lane[lane].u_rob.u_capture_gate.enable);
+      check_gate($sformatf("g_lane[%0d].u_rob.u_head_gate", lane), dut.g_lane[lane].u_rob.u_head_gate.enable);
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_skid_gates
+    always @(negedge clk) if (gate_checking)
+      check_gate($sformatf("u_table_writer.g_skid[%0d]", entry), dut.u_table_writer.g_skid[entry].u_skid_gate.enable);
+  end
+
+  always @(negedge clk) if (gate_checking) begin
+    check_gate("u_table_writer.u_page_gate", dut.u_table_writer.u_page_gate.enable);
+    check_gate("u_reg_port.u_control_gate", dut.u_reg_port.u_control_gate.enable);
+    check_gate("u_reg_port.u_lane_config_gate", dut.u_reg_port.u_lane_config_gate.enable);
+    check_gate("u_reg_port.u_predicate_gate", dut.u_reg_port.u_predicate_gate.enable);
+  end
+
   // register access, four-phase
   task automatic access(input bit write, input bit [9:0] address, input bit [31:0] value,
                         output logic [31:0] read_value);
@@ -196,6 +236,8 @@ module xcheck_tb;
     rst_reg_n = 1'b1;
     rst_n = 1'b1;
     $display("xcheck: %t resets released", $realtime);
+    @(posedge clk);
+    gate_checking = 1'b1;
 
     // idle
     repeat (400) @(negedge clk);
@@ -240,6 +282,8 @@ module xcheck_tb;
 
     $display("xcheck: %0d clk and %0d reg_clk edges checked, %0d table words (kinds %0d %0d %0d %0d)",
              core_edges, reg_edges, table_words, kinds[0], kinds[1], kinds[2], kinds[3]);
+    $display("xcheck: %0d samples of 65 clock gate enables checked", gate_samples);
+    if (gate_samples == 0) finding("no clock gate enable was sampled");
     if (kinds[3] != 1) finding($sformatf("%0d record end words, expected 1", kinds[3]));
     if (findings != 0) $fatal(1, "xcheck: %0d unknown or wrong values", findings);
     $display("xcheck: no unknown control output after reset");
