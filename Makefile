@@ -56,7 +56,7 @@ export EXTRACTION_RULES
 -include model/model.mk
 
 .PHONY: all ci signoff synth floorplan place timing early fpcheck equivalence ci-flow picture clean FORCE \
-  spares cts route final gds spare_check clock_report reserve_report reset_report ir_sources ir_sources_check
+  spares cts route final gds spare_check clock_report reserve_report reset_report scan_enable_report ir_sources ir_sources_check
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -100,7 +100,7 @@ $(eval $(call layout_stage,2_scan_swap,$(BUILD)/1_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,3_pdn,$(BUILD)/2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/reset_tree.tcl))
+$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/reset_tree.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/scan_enable_settings.tcl))
 
 # after placement: spares, clock tree, routing and fill, at every corner
 LATE_COMMON := flow/corners.tcl flow/spef_scale.py $(LAYOUT_HOOKS)
@@ -181,6 +181,7 @@ signoff-a: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/final.def
 	$(MAKE) --no-print-directory reserve_report
 	$(MAKE) --no-print-directory reset_report
+	$(MAKE) --no-print-directory scan_enable_report
 	$(MAKE) --no-print-directory ir_sources_check
 	signoff run signoff/$(DESIGN).toml
 signoff-b: stepping_b
@@ -281,6 +282,19 @@ reset_report: $(if $(filter $(BUILD)/%,$(RESET_LAYOUT)),$(RESET_LAYOUT))
 	  grep -E "^reset report:|Error" $(BUILD)/reset_$$corner.log; \
 	done; exit $$status
 
+# scan enable tree: levels, cells, edges and shift-mode timing at every corner, on the layout given by
+# SCAN_ENABLE_LAYOUT; a placed layout takes SCAN_ENABLE_SPEF=estimate
+SCAN_ENABLE_LAYOUT ?= $(BUILD)/final.odb
+SCAN_ENABLE_SPEF ?=
+scan_enable_report: $(if $(filter $(BUILD)/%,$(SCAN_ENABLE_LAYOUT)),$(SCAN_ENABLE_LAYOUT))
+	@status=0; for corner in slow typ fast; do \
+	  spef=$(or $(SCAN_ENABLE_SPEF),$(basename $(SCAN_ENABLE_LAYOUT))$$(test $$corner = typ || echo _$$corner).spef); \
+	  SCAN_ENABLE_LAYOUT=$(SCAN_ENABLE_LAYOUT) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SPEF=$$spef \
+	  SCAN_ENABLE_REPORT=$(REPORTS)/scan_enable_$$corner.rpt \
+	    $(RUN_LAYOUT) scripts/scan_enable_report.tcl > $(BUILD)/scan_enable_$$corner.log 2>&1 || status=1; \
+	  grep -E "^scan enable report:|Error" $(BUILD)/scan_enable_$$corner.log; \
+	done; exit $$status
+
 # supply feed points for the sign-off IR analysis, where the chip's straps cross the block's pins
 IR_SOURCES := signoff/$(DESIGN).sources.toml
 $(BUILD)/sources.toml: $(BUILD)/final.odb scripts/ir_sources.py
@@ -362,6 +376,15 @@ stepping_b: $(B_BUILD)/final.gds $(B_BUILD)/synth.v $(B_BUILD)/start.def
 base_layers: $(B_BUILD)/final.gds $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final.gds $(B_BUILD)/final.gds > $(B_BUILD)/base_layers.log 2>&1; \
 	  status=$$?; cat $(B_BUILD)/base_layers.log; exit $$status
+
+# register load share on the workload run, and power by group, unit and register bank from a
+# sign-off run's power item
+.PHONY: load_share power_breakdown
+load_share:
+	$(PYTHON_EXE) tests/power/load_share.py --out build/power
+POWER_TSV ?= build/signoff/$(DESIGN)/power/instances.tsv
+power_breakdown:
+	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_TSV)
 
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/final.def

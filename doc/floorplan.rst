@@ -211,6 +211,109 @@ to the register nearest the mean clock arrival. The trunk from the clock pin
 runs east along the north corridor, which has rows, to the register mass in
 the spine; no buffer can sit over a macro.
 
+Clock gates
+-----------
+
+Most registers load in few cycles. Release 1.0 gated only the four lanes and the
+page buffers, so 89% of the block's power on the workload went to registers
+clocked in cycles in which they held their value, and to the clock tree that
+drove them. Every register bank below that loads in a small share of the
+workload's cycles has its own ``ptb_clock_gate``. Where the gate is the only
+condition for a load, the register has no load enable behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Bank
+     - Registers
+     - Gate
+     - Enable
+   * - Prefetch FIFO entry, one a slot (``u_commit.g_fifo[L].slot``)
+     - 28 x 64
+     - ``u_commit.g_fifo[L].g_slot[S].u_slot_gate``
+     - a push that lands on the slot
+   * - Cached frame layout, one a word (``g_lane[L].u_lane.layout``)
+     - 16 x 64
+     - ``g_lane[L].u_lane.g_layout[W].u_layout_gate``
+     - the restore of that word to that lane
+   * - Reorder buffer capture register (``capture_data``)
+     - 4 x 64
+     - ``g_lane[L].u_rob.u_capture_gate``
+     - the cycle in which the macros drive a word (``reading``)
+   * - Reorder buffer head register (``head_data``)
+     - 4 x 64
+     - ``g_lane[L].u_rob.u_head_gate``
+     - a captured word (``capture_valid``)
+   * - Table writer skid entry (``skid``)
+     - 4 x 66
+     - ``u_table_writer.g_skid[E].u_skid_gate``
+     - a word written to that entry
+   * - Lane configuration and bit periods
+     - 156
+     - ``u_reg_port.u_lane_config_gate``
+     - a write to 0x008 to 0x01F, or core reset
+   * - Predicates
+     - 536
+     - ``u_reg_port.u_predicate_gate``
+     - a write to 0x020 to 0x03F, or core reset
+   * - Control, filter default and descriptor access words
+     - 138
+     - ``u_reg_port.u_control_gate``
+     - any register write, descriptor read data, or core reset
+
+The register file keeps its load enables behind the gates. Its gates are also
+open while the core is in reset, so each reset value is taken on a clock edge
+as well, and a simulation that starts in reset sees it. The command pulses
+``flush_start`` and ``stamp_load`` and the split counter stay on ``clk``.
+
+A gate whose registers lie apart would need a tree of its own behind it, and
+that tree, added to the path to the gate, made the gated registers 1.0 to
+1.8 ns later than the rest. The detailed placement stage therefore splits
+every gate (``flow/clock_gates.tcl``). It cuts the gate's registers into
+groups of at most 8 (the cells' fanout limit) that span at most 150 um in x
+and y together and whose box crosses no SRAM, halving along the wider
+spread. A copy of the gate, with the same enable and test enable, goes to
+the middle of each group, with an ``sg13g2_buf_4`` beside it that drives the
+group. The gate itself serves the first group. Every gated register thus
+sits exactly one gate and one buffer below a leaf of the root tree. Each
+rule has a reason that a run showed:
+
+* Registers that the placer put far from the rest of their bank get a copy
+  of their own, because a group that spanned 1,000 um had a clock slew of
+  2 ns.
+* The gate cell drives like the smallest buffer, and 3,003 register clock
+  pins behind copies that drove their groups directly had edges over
+  sign-off's 150 ps at the typical corner. The buffer keeps them under it.
+* A group with registers above and below an SRAM got a wire round the
+  macro and a 161 ps edge, so no group's box may cross one.
+
+On the layout of run record 19 that gives 1,057 copies, and 1,121 gates with
+their buffers in all. The copies are made before the reset and scan-enable
+trees are built, so those trees reach every copy's enable and test enable.
+Every new gate takes the ungated ``clk``, and no gate sits below another.
+The split stops if a gate takes its clock from another gate. It was seen to
+stop on a copy of the stitched layout with the first layout gate of lane 0
+moved behind the lane's gate::
+
+  clock gates: g_lane\[0\].u_lane.g_layout\[0\].u_layout_gate.u_cell takes its clock from gate g_lane\[0\].u_lane.u_clock_gate.u_cell
+
+Each gate's test enable is ``scan_en``. In shift mode every gate and copy is
+open, so every register shifts, and the scan flush runs through every chain.
+The stitching traces each clock pin through the gates to its port, so gated
+registers join the ``clk`` chains. The enables of the FIFO, layout, reorder
+buffer and skid gates come from registers that the core reset sets (write
+pointers, valid flags, the restore sequencer), and the register file's gates
+are forced open in reset, so no gate enable is unknown once the reset has
+acted. The four-state check fails if one is. Spare flops are connected to
+``clk`` before the tree is built, so they hang on leaves of the root tree,
+whose clock runs in every cycle. None sits behind a gate.
+
+The enable of every gate is timed at the gate's clock pin by sign-off's
+clock-gating checks at every corner. Every enable leaves a register through
+at most a compare and an AND, and a copy's clock pin sits one stage above the
+leaves, so the enable has most of the period.
+
 Clock tree
 ----------
 
@@ -218,24 +321,31 @@ Clock tree
 ``sg13g2_buf_16`` cells placed by the script: the first 15 um inside the clock
 pin, then one every 400 um along the north corridor at the pin's height, down
 the spine 15 um east of the reorder block's halo, and west to the root buffer
-``clk_root_buffer``. The root stands at the middle of the ``clk`` sinks
-(1428, 783 um), in the middle corridor. The trunk's cells and nets are
-``dont_touch``, so later repairs leave them alone.
+``clk_root_buffer`` at the middle of the ``clk`` sinks. Each trunk cell goes
+to the legal spot nearest its point, in its row beside a blockage or a spare
+cell where one covers the point. Release 1.0 looked only at the point's own
+x in each row, so the cell at the gap between the north tile row's macros
+went 690 um south into the middle corridor and back, which cost about
+0.5 ns of insertion. The trunk's cells and nets are ``dont_touch``, so later
+repairs leave them alone.
 
-Every sink of ``clk`` then hangs on ``clk_root``, and the tree builder makes
-balanced trees under it, under the outputs of the five clock gates and on
+Every sink of ``clk`` then hangs on ``clk_root``, the gate copies among
+them, and the tree builder makes one balanced tree under it and one on
 ``reg_clk``. A leaf drives 8 sinks at most, because the cells' fanout limit
-of 8 also binds clock nets. The tree is built with ``-no_insertion_delay``, so
-the SRAM clock pins are balanced at the pin, which is where their Liberty arcs
-start, and with ``-no_tree_balance``, because the builder otherwise delayed the
-gated trees by up to 0.48 ns to spare hold cells.
+of 8 also binds clock nets. The builder counts the time through each gate
+copy and its buffer, about 0.3 ns at the slow corner, and gives the copies
+an earlier place in the tree by that much. The SRAMs' views give no
+insertion delay, so their clock pins are balanced at the pin, which is where
+their Liberty arcs start. The tree is built with ``-no_tree_balance``,
+because the builder otherwise delayed the gated registers by up to 0.48 ns
+to spare hold cells.
 
-A gate's own tree comes on top of the path to the gate, so the registers behind
-the four lane gates arrived 0.4 to 0.9 ns after the rest. After the tree is
-built, each gate's clock pin is moved up the tree to the earlier net whose
-arrival is closest to that gap and which drives fewer than 8 pins. The lane
-gates then hang on the trunk, and the page-buffer gate two levels up from its
-leaf.
+The builder counted too much time through the page buffers' gate, whose
+sinks are the two SRAM clock pins, so those pins came 0.16 ns before their
+capture registers after the tree and 0.21 ns once routed. After the tree,
+each SRAM clock pin behind a gate that comes more than 0.05 ns before the
+mean of its capture registers gets ``sg13g2_buf_2`` delay cells in front of
+it, one at a time, at most three. Both page buffers took two.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, and
 the design is repaired at the slow, typical and fast corners: design rules,
@@ -395,12 +505,146 @@ an asynchronous port, as the first stage of a synchronizer does, gets the
 chain's last plain register moved to its end. A reset port reaches its reset
 synchronizer through the port's buffer, so the search follows buffers and
 inverters back from each reset pin, but not the test bypass multiplexer, which
-every register's reset passes. ``scan_en`` reaches every scan
-enable and the clock gates' test enables through a buffer tree of fanout 8 at
-most. The spare stage then puts 16 or 17 spare flops into each ``clk`` chain,
-which makes chains 0 to 6 1175 or 1176 registers long. ``make scan-shift``
-takes the lengths from the stitching log for databases up to detailed
-placement, and from the spare stage's log for later ones.
+every register's reset passes. The spare stage then puts 16 or 17 spare flops
+into each ``clk`` chain, which makes chains 0 to 6 1175 or 1176 registers
+long. ``make scan-shift`` takes the lengths from the stitching log for
+databases up to detailed placement, and from the spare stage's log for later
+ones.
+
+``scan_en`` drives the scan enable (``SCE``) of every scan flop and of the
+five clock gates, 8,156 pins at detailed placement and 8,276 once the spare
+flops are in. At detailed placement, right after the reset tree, the flow
+takes out whatever repair has put on the net and builds a tree of its own
+(``flow/scan_enable_tree.tcl``, settings in ``flow/scan_enable_settings.tcl``).
+It cuts the pins into leaves of six neighbours across the longer side of their
+spread, the leaves into groups of eight, and those into groups of eight again.
+Above that each buffer drives two, until one buffer is left. A chain then runs
+from that top buffer to the port, with a buffer at the port inside the core and
+one every 500 um or less. Every other buffer is placed at the centre of what
+it drives, and all are legalized with the rest of the design. A leaf whose pins
+spread over more than 200 um (half-perimeter) takes ``sg13g2_buf_8``. On
+release 1.0's placement every pin sees ten buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 35 25
+
+   * - Level
+     - Fanout
+     - Cell
+     - Buffers
+   * - 1 (leaves)
+     - 6
+     - ``sg13g2_buf_4``, 24 wide ones ``sg13g2_buf_8``
+     - 1,360
+   * - 2
+     - 8
+     - ``sg13g2_buf_8``
+     - 170
+   * - 3
+     - 8
+     - ``sg13g2_buf_16``
+     - 22
+   * - 4 to 8
+     - 2
+     - ``sg13g2_buf_16``
+     - 23
+   * - 9 and 10, the chain to the port
+     - 1
+     - ``sg13g2_buf_16``
+     - 2
+
+The buffers are named ``scan_enable_tree_LEVEL_N``. They and the nets between
+them are ``dont_touch``, so repair keeps off the tree. The leaf nets stay free,
+because the spare stage hangs each spare flop on the leaf of its chain
+neighbour and the layout tool refuses a connection to a ``dont_touch`` net. A
+leaf takes six pins so that it stays within the cells' fanout limit of 8 after
+the spares, because with leaves of seven two spare flops landed on one leaf.
+The branches above the third level drive two buffers each. A first tree with
+fanout 8 throughout, placed the same way, ran its top branches 1.4 to 2 mm and
+gave 0.9 ns edges, over the flow's 0.75 ns, which repair can't mend on a
+``dont_touch`` net. Functional mode holds ``scan_en`` at 0, so only the
+shift-mode repair on the routed database times the tree, and with the hold the
+tree gives, it should find nothing to add there.
+
+Release 1.0 had no such tree. Its timing-driven global placement had already
+buffered ``scan_en`` with 1,459 buffers and inverters when the scan chains were
+stitched, so the stitching's own tree found four loads on the port and built
+nothing. Later repairs added fanout, slew and hold cells, and in the final
+layout the pins sat 1 to 24 cells from the port. Eleven register-port
+registers beside the port hung one cell from it, and they set the thinnest
+hold of the release, +0.020 ns in shift mode at the fast corner at sign-off
+(+0.043 ns in the layout tool's timer on the release's fast extraction).
+The port's minimum input delay refers to the mean clock arrival, and their
+clock arrives 0.13 ns later, which one cell barely covers. The table gives
+the detailed placement of release 1.0's stitched layout, run with the flow of
+the release and with the tree, each timed in shift mode on ideal clocks and
+estimated wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At placement, shift mode
+     - Release 1.0 flow
+     - With the tree
+   * - Hold from ``scan_en``, fast corner
+     - +0.072 ns
+     - +0.911 ns
+   * - Setup from ``scan_en``, slow corner
+     - +4.499 ns
+     - +7.571 ns
+   * - Arrival after the port, fast corner
+     - 0.02 to 2.54 ns
+     - 0.86 to 2.19 ns
+   * - Cells from the port to a pin
+     - 0 to 22
+     - 10
+   * - Slowest edge in the tree, slow corner
+     - 0.528 ns
+     - 0.469 ns
+   * - Cell area of the design
+     - 919,023 um2
+     - 935,320 um2
+
+The clock tree adds the spread of clock arrival to this. In the release's
+final layout the latest ``clk`` register took its clock 0.195 ns after the
+reference of the input delays at the fast corner. Taken pin by pin with the
+release's clock arrivals, hold from ``scan_en`` would be about +0.75 ns. That
+is an estimate, since the tree has not yet been through the clock tree,
+routing and the shift-mode repair.
+
+``make scan_enable_report`` runs ``scripts/scan_enable_report.tcl`` once for
+each corner on ``SCAN_ENABLE_LAYOUT``, by default the final database, in shift
+mode, with one corner's libraries and that corner's extracted wires. For a
+placed layout you give ``SCAN_ENABLE_SPEF=estimate``, and the layout is then
+timed on ideal clocks and estimated wires. The script follows ``scan_en``
+through every buffer, inverter and delay cell to the pins, and reports the
+cells by type and origin, the levels, the arrival after the port, the slowest
+edge in the tree, and the shift-mode hold and setup from ``scan_en`` with the
+cells on the hold path. It fails if any of the following holds:
+
+* a scan enable pin is not on ``scan_en``, or ``scan_en`` reaches a pin that
+  is no scan enable,
+* pins see different numbers of buffers from the port,
+* there is no ``scan_enable_tree_*`` buffer, or another cell stands below the
+  tree's top,
+* a pin sees ``scan_en`` inverted,
+* a net of the tree drives more than 8 pins,
+* an edge in the tree is slower than the flow's data edge limit (0.75 ns),
+* hold or setup from ``scan_en`` is missed or not found.
+
+It was seen to fail on a copy of the placed layout in which one leaf buffer
+was taken out and its six pins put on the level-2 net::
+
+    scan enable report: fast pins 8156 of 8156 scan enables, cells 1576, levels 9 to 10, tree levels 9 to 10, widest net 13
+    scan enable report: FAIL pins see different numbers of buffers, a net drives 13 pins, over 8
+
+and on release 1.0's final layout::
+
+    scan enable report: fast cells by origin rebuffer 1398 hold 4 fanout 93 load_slew 2
+    scan enable report: fast shift hold slack 0.043 ns at u_reg_port.pred_fields_q[2][14]$_DFFE_PP0P_/SCE through hold28536
+    scan enable report: FAIL pins see different numbers of buffers, no cell of the scan enable tree
 
 Routing
 -------

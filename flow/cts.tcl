@@ -16,11 +16,16 @@ proc centre {inst} {
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# rows without hard blockages, for the trunk's cells
+# rows without hard blockages or fixed cells (the spares), for the trunk's cells
 set blockages {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
+  lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
   lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 set rows {}
@@ -29,22 +34,34 @@ foreach row [$block getRows] {
   lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [$row getOrient]]
 }
 
-# nearest legal spot for a cell of this width, on the site grid
+# nearest legal spot for a cell of this width, on the site grid: in each row the spot nearest to x,
+# or else the nearest one beside a blockage that covers it
 proc legal_spot {x y width} {
   set best ""
   set best_distance 1e9
   foreach row $::rows {
     lassign $row x1 y1 x2 orient
-    set spot_x [expr {$x1 + round((min(max($x, $x1), $x2 - $width) - $x1) / 0.48) * 0.48}]
-    if {$spot_x < $x1 || $spot_x + $width > $x2} continue
-    set blocked 0
-    foreach blockage $::blockages {
+    set in_row [lmap blockage $::blockages {
       lassign $blockage bx1 by1 bx2 by2
-      if {$spot_x < $bx2 && $spot_x + $width > $bx1 && $y1 < $by2 && $y1 + 3.78 > $by1} { set blocked 1 }
+      expr {$y1 < $by2 && $y1 + 3.78 > $by1 && $bx1 < $x2 && $bx2 > $x1 ? $blockage : [continue]}
+    }]
+    set candidates [list $x]
+    foreach blockage $in_row {
+      lassign $blockage bx1 by1 bx2 by2
+      lappend candidates [expr {$bx2 + 0.48}] [expr {$bx1 - $width - 0.48}]
     }
-    if {$blocked} continue
-    set distance [expr {hypot($spot_x + $width / 2 - $x, $y1 + 1.89 - $y)}]
-    if {$distance < $best_distance} { set best [list $spot_x $y1 $orient]; set best_distance $distance }
+    foreach candidate $candidates {
+      set spot_x [expr {$x1 + round((min(max($candidate, $x1), $x2 - $width) - $x1) / 0.48) * 0.48}]
+      if {$spot_x < $x1 || $spot_x + $width > $x2} continue
+      set blocked 0
+      foreach blockage $in_row {
+        lassign $blockage bx1 by1 bx2 by2
+        if {$spot_x < $bx2 && $spot_x + $width > $bx1} { set blocked 1; break }
+      }
+      if {$blocked} continue
+      set distance [expr {hypot($spot_x + $width / 2 - $x, $y1 + 1.89 - $y)}]
+      if {$distance < $best_distance} { set best [list $spot_x $y1 $orient]; set best_distance $distance }
+    }
   }
   return $best
 }
@@ -117,36 +134,15 @@ foreach spot $spots {
 }
 set root_net $driver
 
-# Every sink of clk goes onto the root, but the clock gates of large groups take the net ahead of the
-# root buffer, so their own trees start one stage early and end level with the rest.
-proc gated_sinks {gate} {
-  set count 0
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr count [llength [[$iterm getNet] getITerms]] }
-  }
-  return $count
-}
-set gate_net [[[lindex $trunk end] findITerm A] getNet]
-set gates {}
+# Every sink of clk goes onto the root, the clock gates too. Each gate drives its few registers
+# directly, and the tree builder balances the time through the gate against the rest.
 foreach sink $sinks {
-  set inst [$sink getInst]
   $sink disconnect
-  if {[regexp {lgcp} [[$inst getMaster] getName]]} { lappend gates $inst }
-  if {[regexp {lgcp} [[$inst getMaster] getName]] && [gated_sinks $inst] > $clock_tree_cluster ** 2} {
-    $sink connect $gate_net
-  } else {
-    $sink connect $root_net
-  }
+  $sink connect $root_net
 }
 
-# trees below the root, below the clock gates and on the register clock
-set tree_nets [list [$root_net getName]]
-foreach inst $gates {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tree_nets [[$iterm getNet] getName] }
-  }
-}
-lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+# trees below the root and on the register clock
+set tree_nets [list [$root_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
 puts "clock tree: trees on [join $tree_nets {, }]"
 
 global_connect
@@ -160,76 +156,65 @@ foreach inst $trunk {
 [$block findNet clk] setDoNotTouch 1
 
 estimate_parasitics -placement
-# The tree balances the arrival at the macros' clock pins, not inside them, and no tree waits for
-# another to spare hold cells, because that waiting pushed the gated trees 0.5 ns late.
+# The tree counts the time through each clock gate. No tree waits for another to spare hold cells,
+# because that waiting pushed the gated registers 0.5 ns late. The SRAMs' views give no insertion
+# delay, so their clock pins are balanced at the pin.
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_tree_cluster -max_skew $clock_max_skew \
-  -buf_list $clock_tree_cells -apply_ndr none -no_insertion_delay -no_tree_balance
+  -buf_list $clock_tree_cells -apply_ndr none -no_tree_balance
 set_propagated_clock [all_clocks]
 repair_clock_tree -max_skew $clock_max_skew
 estimate_parasitics -placement
 
-# clock sinks behind a net, through the tree's buffers
-proc tree_sinks {net} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend queue [$out getNet] } }
-      } else {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-proc arrival {iterm} {
+# Delay each SRAM clock pin behind a clock gate that comes early against the registers that capture
+# its read data. The tree builder counted too much time through the page buffers' gate, so their
+# clock pins came 0.16 ns early at this stage and 0.21 ns early once routed.
+proc pin_arrival {iterm} {
   get_property [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] arrival_max_rise
 }
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-
-# Move each clock gate up or down the tree until its registers meet the rest: the gate's clock pin
-# goes to the net ahead of it in the tree that is earlier by the gap, and has room for one more load.
-set plain [lmap sink [tree_sinks $root_net] {
-  expr {[regexp {lgcp} [[[$sink getInst] getMaster] getName]] ? [continue] : [arrival $sink]}
-}]
-set target [mean $plain]
-puts [format "clock tree: registers off the gates arrive at %.3f ns on average" $target]
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  set gated_net ""
-  foreach iterm [$gate getITerms] { if {[$iterm isOutputSignal]} { set gated_net [$iterm getNet] } }
-  set gap [expr {[mean [lmap sink [tree_sinks $gated_net] { arrival $sink }]] - $target}]
-  set here [arrival $clock_pin]
-  set best [$clock_pin getNet]
-  set best_error [expr {abs($gap)}]
-  set net [$clock_pin getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
-    set input [$driver findITerm A]
-    set net [$input getNet]
-    set error [expr {abs($gap - ($here - [arrival $input]))}]
-    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-    if {$error < $best_error && $loads < $clock_tree_cluster} { set best $net; set best_error $error }
+proc capture_arrival {macro} {
+  set arrivals {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock ne "NULL"} { lappend arrivals [pin_arrival $clock] }
+    }
   }
-  set old [$clock_pin getNet]
-  if {$best ne $old} {
-    set held [list $old [$old isDoNotTouch] $best [$best isDoNotTouch]]
-    $old setDoNotTouch 0
-    $best setDoNotTouch 0
-    $clock_pin disconnect
-    $clock_pin connect $best
-    foreach {net state} $held { $net setDoNotTouch $state }
-  }
-  puts [format "clock tree: gate %s, registers %+.3f ns off, clock pin now on %s" [$gate getName] $gap [$best getName]]
+  if {![llength $arrivals]} { return "" }
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
-estimate_parasitics -placement
+set delay_master [$db findMaster $clock_macro_delay_cell]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set clock_pin [$macro findITerm A_CLK]
+  if {[$macro findITerm B_CLK] ne "NULL"} continue
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  if {$driver eq "" || ![string match *_drive [$driver getName]]} continue
+  set target [capture_arrival $macro]
+  if {$target eq ""} { error "clock tree: no capture register found for [$macro getName]" }
+  set gap [expr {[pin_arrival $clock_pin] - $target}]
+  set added 0
+  while {$gap < -$clock_macro_align && $added < 3} {
+    set box [$clock_pin getBBox]
+    set delay [odb::dbInst_create $block $delay_master "[$macro getName]_clock_delay_$added"]
+    set net [odb::dbNet_create $block "[$delay getName]_net"]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$delay findITerm X] connect $net
+    $delay setLocation [$box xMin] [expr {[$box yMin] - 2 * [[$delay getMaster] getHeight]}]
+    $delay setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+    set gap [expr {[pin_arrival $clock_pin] - $target}]
+  }
+  puts [format "clock tree: %s clock pin %+.3f ns from its capture registers, %d delay cells" [$macro getName] $gap $added]
+}
 detailed_placement
+estimate_parasitics -placement
 
 # Port budgets follow the mean clock arrival once the tree stands, so read the constraints again.
 set ::clock_tree_built 1

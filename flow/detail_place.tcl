@@ -5,9 +5,18 @@ load_stage 5_scan_stitch
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# put a copy of each clock gate beside each small group of its registers, ahead of the trees that
+# reach the gates' enables and test enables
+source [file join [file dirname [info script]] clock_gates.tcl]
+split_clock_gates $clock_tree_cluster $clock_gate_span $clock_gate_buffer
+
 # distribute the core reset
 source [file join [file dirname [info script]] reset_tree.tcl]
 build_reset_tree $reset_register
+
+# distribute the scan enable
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+build_scan_enable_tree scan_en
 
 # Buffer the ports, which sign-off wants apart from the logic. The buffers match the ports' given
 # driver, because the smallest ones could not drive the wires from the east edge.

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 4_global_place
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set scan_masters [dict values $scan_twins]
@@ -188,45 +187,6 @@ foreach chain $chains {
     [dict get $domain [lindex $chain 0]] [llength $chain] [[lindex $chain end] getName]]
   incr index
 }
-
-# scan enable through a buffer tree, groups of neighbours at each level
-set enable_net [port_net scan_en]
-set sinks [lmap iterm [$enable_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-set level 0
-set buffer_count 0
-while {[llength $sinks] > $scan_fanout} {
-  set by_place {}
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
-    lappend by_place [list [expr {int($y / 40000)}] [expr {int($y / 40000) % 2 ? -$x : $x}] $sink]
-  }
-  set sinks [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $by_place]] { lindex $item 2 }]
-  set drivers {}
-  for {set first 0} {$first < [llength $sinks]} {incr first $scan_fanout} {
-    set group [lrange $sinks $first [expr {$first + $scan_fanout - 1}]]
-    set name "scan_en_buffer_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] $name]
-    set net [odb::dbNet_create $block "${name}_out"]
-    [$buffer findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign [[$sink getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      $sink disconnect
-      $sink connect $net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $enable_net
-    lappend drivers [$buffer findITerm A]
-    incr buffer_count
-  }
-  set sinks $drivers
-  incr level
-}
-puts "scan stitch: scan_en drives $buffer_count buffers in $level levels"
 
 global_connect
 save_stage 5_scan_stitch

@@ -75,7 +75,6 @@ set scan_twins {
 }
 set scan_chain_count 8
 set scan_core_chains 7
-set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 
 # spares
@@ -111,6 +110,14 @@ set clock_trunk_inset 15.0
 set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_tree_cluster 8
 set clock_max_skew 0.15
+# Registers behind one copy of a clock gate span at most this much in x and y together, in um, and
+# take their clock from a buffer of this cell beside the copy.
+set clock_gate_span 150.0
+set clock_gate_buffer sg13g2_buf_4
+# An SRAM clock pin behind a gate that comes earlier than its capture registers by more than this
+# gets delay cells of this kind.
+set clock_macro_align 0.05
+set clock_macro_delay_cell sg13g2_buf_2
 
 # repair after the tree
 set setup_margin 0.05

@@ -22,8 +22,8 @@ report_corners shift "before the repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > [file join $reports shift_before.setup_paths.rpt]
 
-# Repair the shift paths and the scan enable tree's loads, then route what changed. Functional
-# mode holds that tree constant, so its loads are judged only here, with the routed repair's margins.
+# Repair the shift paths, then route what changed. The scan enable tree is kept from repair, apart
+# from its leaf nets, and functional mode holds it constant, so those leaves are judged only here.
 set shift_cap_margin 15
 if {[worst_slack -max] < $shift_setup_margin || [worst_slack -min] < 0} {
   global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]

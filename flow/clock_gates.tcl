@@ -1,0 +1,116 @@
+# Asolo-PTB clock gates beside their registers
+
+# Does a box cross an SRAM? A net between its corners would then have to go round the macro.
+proc crosses_macro {x1 y1 x2 y2} {
+  foreach box $::clock_gate_macros {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { return 1 }
+  }
+  return 0
+}
+
+# Split a list of {item x y} into groups of at most $limit that span at most $span in x and y
+# together and cross no SRAM, by halving along the wider spread. A group that is too wide is halved
+# even when it is small, because registers that the placer put far from the rest would otherwise
+# share a slow net.
+proc split_by_location {points limit span} {
+  set count [llength $points]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set x1 [tcl::mathfunc::min {*}$xs]
+  set y1 [tcl::mathfunc::min {*}$ys]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - $x1}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - $y1}]
+  if {$count <= $limit && ($count == 1 || ($spread_x + $spread_y <= $span
+      && ![crosses_macro $x1 $y1 [expr {$x1 + $spread_x}] [expr {$y1 + $spread_y}]]))} {
+    return [list $points]
+  }
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set left [expr {(($groups + 1) / 2) * $count / $groups}]
+  concat [split_by_location [lrange $sorted 0 [expr {$left - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $left end] $limit $span]
+}
+
+# where a clock pin lies: the pin itself, since an SRAM's clock pin is far from its middle
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Give every clock gate one copy for each group of at most $limit registers behind it, placed at
+# the group's middle with a buffer that drives the group, so that no gate needs a tree of its own and
+# all gated registers sit one gate and one buffer below the clock tree's leaves. A copy takes the
+# enable and test enable of its gate. The buffer keeps the clock edges at the registers sharp, which
+# the gate cell, with the drive of the smallest buffer, cannot.
+proc split_clock_gates {limit span buffer} {
+  set buffer_master [[ord::get_db] findMaster $buffer]
+  set ::clock_gate_macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::clock_gate_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set gates [lmap inst [$block getInsts] { expr {[regexp {lgcp} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+  set copies 0
+  foreach gate $gates {
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {lgcp} [[[$iterm getInst] getMaster] getName]]} {
+        error "clock gates: [$gate getName] takes its clock from gate [[$iterm getInst] getName]"
+      }
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend points [list $iterm {*}[pin_location $iterm]]
+    }
+    set groups [split_by_location $points $limit [expr {$span * $dbu}]]
+    set index 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      set x [expr {round($sum_x / [llength $group])}]
+      set y [expr {round($sum_y / [llength $group])}]
+
+      # keep the gate itself for the first group
+      if {$index == 0} {
+        set copy $gate
+        set net $gated_net
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+        foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        incr copies
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+
+      # drive the group through a buffer beside the gate
+      set drive [odb::dbInst_create $block $buffer_master "[$copy getName]_drive"]
+      set group_net [odb::dbNet_create $block "[$net getName]_drive"]
+      $group_net setSigType CLOCK
+      [$drive findITerm A] connect $net
+      [$drive findITerm X] connect $group_net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      $drive setLocation $x $y
+      $drive setPlacementStatus PLACED
+      incr index
+    }
+    puts [format "clock gates: %-52s %4d registers, %2d groups" [$gate getName] [llength $points] [llength $groups]]
+  }
+  puts "clock gates: $copies copies added beside their registers, each gate with a buffer to its group"
+}
