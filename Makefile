@@ -54,6 +54,7 @@ export EXTRACTION_RULES
 # tool commands: RUN_SYNTH, RUN_LAYOUT, RUN_EQUIVALENCE, RUN_SIM and the rest
 -include tools/flow.mk
 -include model/model.mk
+-include handoff_check.mk
 
 .PHONY: all ci signoff synth floorplan place timing early fpcheck equivalence ci-flow picture clean FORCE \
   spares cts route final gds spare_check clock_report reserve_report reset_report scan_enable_report ir_sources ir_sources_check

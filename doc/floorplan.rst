@@ -271,26 +271,28 @@ A gate whose registers lie apart would need a tree of its own behind it, and
 that tree, added to the path to the gate, made the gated registers 1.0 to
 1.8 ns later than the rest. The detailed placement stage therefore splits
 every gate (``flow/clock_gates.tcl``). It cuts the gate's registers into
-groups of at most 8 (the cells' fanout limit) that span at most 150 um in x
-and y together and whose box crosses no SRAM, halving along the wider
-spread. A copy of the gate, with the same enable and test enable, goes to
-the middle of each group, with an ``sg13g2_buf_4`` beside it that drives the
-group. The gate itself serves the first group. Every gated register thus
-sits exactly one gate and one buffer below a leaf of the root tree. Each
-rule has a reason that a run showed:
+groups of at most 32 that span at most 300 um in x and y together, and each
+group into parts of at most 8 (the cells' fanout limit) that span at most
+150 um, halving along the wider spread, and no group or part may have a box
+that crosses an SRAM. Each part gets an ``sg13g2_buf_4`` at its middle that
+drives it, and each group a copy of the gate, with the same enable and test
+enable, at the middle of its buffers. The gate itself serves the first
+group. Every gated register thus sits exactly one gate and one buffer below
+a leaf of the root tree. Each rule has a reason that a run showed
+(run record 19):
 
 * Registers that the placer put far from the rest of their bank get a copy
   of their own, because a group that spanned 1,000 um had a clock slew of
   2 ns.
 * The gate cell drives like the smallest buffer, and 3,003 register clock
-  pins behind copies that drove their groups directly had edges over
-  sign-off's 150 ps at the typical corner. The buffer keeps them under it.
-* A group with registers above and below an SRAM got a wire round the
-  macro and a 161 ps edge, so no group's box may cross one.
+  pins behind copies that drove their registers directly had edges over
+  sign-off's 150 ps at the typical corner. The buffers keep them under it.
+* A part with registers above and below an SRAM got a wire round the macro
+  and a 161 ps edge.
+* A copy for every part (1,057 copies) drew 44.1 mW on the workload, and a
+  copy for up to four parts (486 copies, 1,139 buffers) 41.2 mW, with the
+  same overflow at global route.
 
-On the layout of run record 19 that gives 1,057 copies, and 1,121 gates with
-their buffers in all. The copies are made before the reset and scan-enable
-trees are built, so those trees reach every copy's enable and test enable.
 Every new gate takes the ungated ``clk``, and no gate sits below another.
 The split stops if a gate takes its clock from another gate. It was seen to
 stop on a copy of the stitched layout with the first layout gate of lane 0
@@ -332,8 +334,10 @@ repairs leave them alone.
 Every sink of ``clk`` then hangs on ``clk_root``, the gate copies among
 them, and the tree builder makes one balanced tree under it and one on
 ``reg_clk``. A leaf drives 8 sinks at most, because the cells' fanout limit
-of 8 also binds clock nets. The builder counts the time through each gate
-copy and its buffer, about 0.3 ns at the slow corner, and gives the copies
+of 8 also binds clock nets, and its sinks span at most 100 um, under the
+height of an SRAM, because a leaf with sinks above and below a page buffer
+was routed round the macro and had a 290 ps edge. The builder counts the time through each gate
+copy and its buffer, 0.3 to 0.4 ns at the slow corner, and gives the copies
 an earlier place in the tree by that much. The SRAMs' views give no
 insertion delay, so their clock pins are balanced at the pin, which is where
 their Liberty arcs start. The tree is built with ``-no_tree_balance``,
@@ -407,7 +411,12 @@ and ``sg13g2_buf_16`` at the top, 385 buffers in all. The tree's cells and
 nets are kept from repair, and only the net from the multiplexer to the top
 buffer is left to it. ``make reset_report`` reads the final layout one corner
 at a time and fails if the pins see different numbers of buffers or if
-recovery or removal is missed. On the release layout the release edge reaches
+recovery or removal is missed. It follows a chain of single loads from the
+multiplexer to the top buffer, where repair once put an inverter pair and a
+buffer, and fails on an odd number of inverters there. It was seen to fail on
+a copy of a final layout with the first of those inverters taken out::
+
+  reset report: FAIL the reset reaches its tree through 1 inverters On the release layout the release edge reaches
 the pins 0.87 to 1.94 ns after the multiplexer at the slow corner, with
 +3.94 ns of recovery and +1.38 ns of removal slack (run record 17).
 
@@ -511,9 +520,9 @@ long. ``make scan-shift`` takes the lengths from the stitching log for
 databases up to detailed placement, and from the spare stage's log for later
 ones.
 
-``scan_en`` drives the scan enable (``SCE``) of every scan flop and of the
-five clock gates, 8,156 pins at detailed placement and 8,276 once the spare
-flops are in. At detailed placement, right after the reset tree, the flow
+``scan_en`` drives the scan enable (``SCE``) of every scan flop and of every
+clock gate and gate copy, 8,156 pins on release 1.0's placement, before the
+gates were added. At detailed placement, right after the reset tree, the flow
 takes out whatever repair has put on the net and builds a tree of its own
 (``flow/scan_enable_tree.tcl``, settings in ``flow/scan_enable_settings.tcl``).
 It cuts the pins into leaves of six neighbours across the longer side of their
@@ -555,9 +564,14 @@ release 1.0's placement every pin sees ten buffers:
      - 2
 
 The buffers are named ``scan_enable_tree_LEVEL_N``. They and the nets between
-them are ``dont_touch``, so repair keeps off the tree. The leaf nets stay free,
-because the spare stage hangs each spare flop on the leaf of its chain
-neighbour and the layout tool refuses a connection to a ``dont_touch`` net. A
+them are ``dont_touch``, so repair keeps off the tree. The leaf nets stay free
+until the spare stage has hung each spare flop on the leaf of its chain
+neighbour, because the layout tool refuses a connection to a ``dont_touch``
+net, and the spare stage then makes them ``dont_touch`` as well: repair at
+global route had split nine leaves, which left their pins a level deeper. A
+leaf whose pins lie above and below an SRAM is halved until no leaf's box
+crosses one, because such a leaf in the page buffer corridor was routed round
+the macro and had a 0.9 ns edge. A
 leaf takes six pins so that it stays within the cells' fanout limit of 8 after
 the spares, because with leaves of seven two spare flops landed on one leaf.
 The branches above the third level drive two buffers each. A first tree with

@@ -39,12 +39,13 @@ proc pin_location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Give every clock gate one copy for each group of at most $limit registers behind it, placed at
-# the group's middle with a buffer that drives the group, so that no gate needs a tree of its own and
-# all gated registers sit one gate and one buffer below the clock tree's leaves. A copy takes the
-# enable and test enable of its gate. The buffer keeps the clock edges at the registers sharp, which
+# Give every clock gate one copy for each group of registers behind it that lies together, and
+# each copy a buffer for every group of at most $limit of those registers, placed at the groups'
+# middles, so that no gate needs a tree of its own and all gated registers sit one gate and one
+# buffer below the clock tree's leaves. A copy takes the enable and test enable of its gate, and
+# drives at most $buffers buffers. The buffers keep the clock edges at the registers sharp, which
 # the gate cell, with the drive of the smallest buffer, cannot.
-proc split_clock_gates {limit span buffer} {
+proc split_clock_gates {limit buffers span buffer} {
   set buffer_master [[ord::get_db] findMaster $buffer]
   set ::clock_gate_macros {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -56,6 +57,7 @@ proc split_clock_gates {limit span buffer} {
   set block [ord::get_db_block]
   set gates [lmap inst [$block getInsts] { expr {[regexp {lgcp} [[$inst getMaster] getName]] ? $inst : [continue]} }]
   set copies 0
+  set drives 0
   foreach gate $gates {
     foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal] && [regexp {lgcp} [[[$iterm getInst] getMaster] getName]]} {
@@ -68,18 +70,10 @@ proc split_clock_gates {limit span buffer} {
       if {![$iterm isInputSignal]} continue
       lappend points [list $iterm {*}[pin_location $iterm]]
     }
-    set groups [split_by_location $points $limit [expr {$span * $dbu}]]
+
+    set groups [split_by_location $points [expr {$limit * $buffers}] [expr {2 * $span * $dbu}]]
     set index 0
     foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach point $group {
-        set sum_x [expr {$sum_x + [lindex $point 1]}]
-        set sum_y [expr {$sum_y + [lindex $point 2]}]
-      }
-      set x [expr {round($sum_x / [llength $group])}]
-      set y [expr {round($sum_y / [llength $group])}]
-
       # keep the gate itself for the first group
       if {$index == 0} {
         set copy $gate
@@ -92,25 +86,37 @@ proc split_clock_gates {limit span buffer} {
         [$copy findITerm GCLK] connect $net
         incr copies
       }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
 
-      # drive the group through a buffer beside the gate
-      set drive [odb::dbInst_create $block $buffer_master "[$copy getName]_drive"]
-      set group_net [odb::dbNet_create $block "[$net getName]_drive"]
-      $group_net setSigType CLOCK
-      [$drive findITerm A] connect $net
-      [$drive findITerm X] connect $group_net
-      foreach point $group {
-        set iterm [lindex $point 0]
-        $iterm disconnect
-        $iterm connect $group_net
+      # drive each part of the group through a buffer at its middle, the copy among them
+      set part_index 0
+      set sum_x 0
+      set sum_y 0
+      set parts [split_by_location $group $limit [expr {$span * $dbu}]]
+      foreach part $parts {
+        set part_x [expr {round([tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / double([llength $part]))}]
+        set part_y [expr {round([tcl::mathop::+ {*}[lmap point $part { lindex $point 2 }]] / double([llength $part]))}]
+        set drive [odb::dbInst_create $block $buffer_master "[$copy getName]_drive_$part_index"]
+        set part_net [odb::dbNet_create $block "[$net getName]_drive_$part_index"]
+        $part_net setSigType CLOCK
+        [$drive findITerm A] connect $net
+        [$drive findITerm X] connect $part_net
+        foreach point $part {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $part_net
+        }
+        $drive setLocation $part_x $part_y
+        $drive setPlacementStatus PLACED
+        incr sum_x $part_x
+        incr sum_y $part_y
+        incr part_index
+        incr drives
       }
-      $drive setLocation $x $y
-      $drive setPlacementStatus PLACED
+      $copy setLocation [expr {$sum_x / $part_index}] [expr {$sum_y / $part_index}]
+      $copy setPlacementStatus PLACED
       incr index
     }
-    puts [format "clock gates: %-52s %4d registers, %2d groups" [$gate getName] [llength $points] [llength $groups]]
+    puts [format "clock gates: %-52s %4d registers, %2d copies" [$gate getName] [llength $points] [llength $groups]]
   }
-  puts "clock gates: $copies copies added beside their registers, each gate with a buffer to its group"
+  puts "clock gates: $copies copies added beside their registers, with $drives buffers"
 }

@@ -160,7 +160,7 @@ estimate_parasitics -placement
 # because that waiting pushed the gated registers 0.5 ns late. The SRAMs' views give no insertion
 # delay, so their clock pins are balanced at the pin.
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_tree_cluster -max_skew $clock_max_skew \
-  -buf_list $clock_tree_cells -apply_ndr none -no_tree_balance
+  -sink_clustering_max_diameter $clock_tree_diameter -buf_list $clock_tree_cells -apply_ndr none -no_tree_balance
 set_propagated_clock [all_clocks]
 repair_clock_tree -max_skew $clock_max_skew
 estimate_parasitics -placement
@@ -191,7 +191,7 @@ foreach macro [$block getInsts] {
   if {[$macro findITerm B_CLK] ne "NULL"} continue
   set driver ""
   foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-  if {$driver eq "" || ![string match *_drive [$driver getName]]} continue
+  if {$driver eq "" || ![string match *_drive_* [$driver getName]]} continue
   set target [capture_arrival $macro]
   if {$target eq ""} { error "clock tree: no capture register found for [$macro getName]" }
   set gap [expr {[pin_arrival $clock_pin] - $target}]

@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers
 # put a copy of each clock gate beside each small group of its registers, ahead of the trees that
 # reach the gates' enables and test enables
 source [file join [file dirname [info script]] clock_gates.tcl]
-split_clock_gates $clock_tree_cluster $clock_gate_span $clock_gate_buffer
+split_clock_gates $clock_tree_cluster $clock_gate_buffers $clock_gate_span $clock_gate_buffer
 
 # distribute the core reset
 source [file join [file dirname [info script]] reset_tree.tcl]

@@ -109,10 +109,14 @@ set clock_trunk_step 400.0
 set clock_trunk_inset 15.0
 set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_tree_cluster 8
+# A leaf's sinks span at most this much, under the height of an SRAM (119 um), because a leaf with
+# sinks above and below a page buffer was routed round the macro and had a 290 ps clock edge.
+set clock_tree_diameter 100
 set clock_max_skew 0.15
-# Registers behind one copy of a clock gate span at most this much in x and y together, in um, and
-# take their clock from a buffer of this cell beside the copy.
+# Registers behind one buffer of a clock gate's copy span at most this much in x and y together, in
+# um, and those behind one copy twice as much, with at most this many buffers to a copy.
 set clock_gate_span 150.0
+set clock_gate_buffers 4
 set clock_gate_buffer sg13g2_buf_4
 # An SRAM clock pin behind a gate that comes earlier than its capture registers by more than this
 # gets delay cells of this kind.
@@ -140,7 +144,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # repair on the routed database
 # Routed timing reads the slow and fast corners on capacitance scaled as sign-off scales it, so the
 # margins cover only the two extractions' own difference.
-set eco_rounds 2
+set eco_rounds 3
 set eco_setup_margin 0.1
 set shift_setup_margin 0.2
 # Routing the repair's own buffers took up to 0.085 ns off the hold that it had reached, so a round

@@ -546,6 +546,12 @@ foreach net [$block getNets] {
   if {[string match spare_*_tied_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 
+# Keep repairs off the scan enable tree's leaf nets too, now that the spare flops hang on them.
+# Repair at global route had split nine of them, which left their pins a level deeper.
+foreach net [$block getNets] {
+  if {[string match scan_enable_tree_1_*_net [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -196,18 +196,21 @@ def main():
         polarity = "true" if values[frontier[0]] == passing else "inverted"
         loads = [(inst, pin) for inst, pin in netlist.loads[frontier[0]] if inst not in gates]
     else:
-        consumers = {inst for net in frontier for inst, _ in netlist.loads[net] if inst not in gates}
-        if len(consumers) != 1:
-            fail(f"the decision's nets leave through {len(consumers)} gates")
-        consumer = consumers.pop()
+        # Synthesis may copy the gate that takes the decision's nets, so each gate outside the cone
+        # must take all of them. One input of each, on the same net, then takes the bypass.
+        consumers = sorted({inst for net in frontier for inst, _ in netlist.loads[net] if inst not in gates})
+        for consumer in consumers:
+            taken = {netlist.pin_net.get((consumer, pin)) for pin in netlist.inputs(consumer)}
+            if not set(frontier) <= taken:
+                fail(f"the decision's nets leave through {len(consumers)} gates, and {consumer} takes only some of them")
         product = full
         for net in frontier:
             product &= values[net]
         if product != full & ~passing:
-            fail(f"the decision's nets into {consumer} do not AND to the inverted decision")
+            fail(f"the decision's nets into {' '.join(consumers)} do not AND to the inverted decision")
         polarity = "inverted"
-        pin = sorted(pin for pin in netlist.inputs(consumer) if netlist.pin_net.get((consumer, pin)) in frontier)[0]
-        loads = [(consumer, pin)]
+        loads = [(consumer, sorted(pin for pin in netlist.inputs(consumer)
+                                   if netlist.pin_net.get((consumer, pin)) == frontier[0])[0]) for consumer in consumers]
     # One input of an AND of the inverted decision, or a net that carries it, takes the error bypass.
     cut_net = netlist.pin_net[loads[0]]
     print(f"stepping B points: decision {polarity} on {cut_net}, into {' '.join(inst + '/' + pin for inst, pin in loads)}")

@@ -23,7 +23,49 @@ read_spef $spef
 puts "reset report: $layout at the $corner corner, wires from $spef"
 
 # the tree behind the synchronizer
-set root [find_reset_root {u_core_reset.stage2_q*}]
+# Repair may put an inverter pair on the one net it may touch, from the bypass multiplexer to the
+# top of the tree. From each load of the synchronizer, follow such a chain of single loads, and take
+# the one that reaches the most reset pins as the tree. Fail on an odd count of inverters.
+proc follow_chain {net} {
+  set inverters 0
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} break
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { incr inverters }
+    set net [[output_iterm $inst] getNet]
+  }
+  list $net $inverters
+}
+set block [ord::get_db_block]
+set stage [lmap inst [$block getInsts] { expr {[string match {u_core_reset.stage2_q*} [$inst getName]] ? $inst : [continue]} }]
+if {[llength $stage] != 1} {
+  puts "reset report: FAIL the core reset synchronizer's second stage matches [llength $stage] cells"
+  exit 1
+}
+set root NULL
+set most 0
+foreach iterm [[[output_iterm [lindex $stage 0]] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set out [output_iterm [$iterm getInst]]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+  lassign [follow_chain [$out getNet]] net count
+  set reached [llength [lindex [reset_loads $net] 0]]
+  if {$reached > $most} {
+    set most $reached
+    set root $net
+    set inverters $count
+  }
+}
+if {$root eq "NULL"} {
+  puts "reset report: FAIL nothing follows the core reset synchronizer"
+  exit 1
+}
+if {$inverters % 2} {
+  puts "reset report: FAIL the reset reaches its tree through $inverters inverters"
+  exit 1
+}
 lassign [reset_loads $root] sinks buffers
 if {[llength $sinks] == 0} {
   puts "reset report: FAIL no pin behind [$root getName]"

@@ -97,6 +97,7 @@ set late_start [tcl::mathfunc::max [get_property $port_pin arrival_max_rise] [ge
 set early {}
 set late {}
 set edge 0.0
+set edge_pin ""
 foreach pin $pins {
   set iterm [lindex $pin 0]
   set sta_pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
@@ -104,7 +105,7 @@ foreach pin $pins {
   if {"" in $values} { fail "no arrival at [get_full_name $sta_pin]" }
   lappend early [expr {min([lindex $values 0], [lindex $values 1]) - $early_start}]
   lappend late [expr {max([lindex $values 2], [lindex $values 3]) - $late_start}]
-  set edge [expr {max($edge, [lindex $values 4])}]
+  if {[lindex $values 4] > $edge} { set edge [lindex $values 4]; set edge_pin [get_full_name $sta_pin] }
 }
 foreach inst $cells {
   foreach iterm [$inst getITerms] {
@@ -112,7 +113,7 @@ foreach inst $cells {
     set sta_pin [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
     set slew [get_property $sta_pin slew_max]
     if {$slew eq ""} { fail "no edge at [get_full_name $sta_pin]" }
-    set edge [expr {max($edge, $slew)}]
+    if {$slew > $edge} { set edge $slew; set edge_pin [get_full_name $sta_pin] }
   }
 }
 
@@ -165,7 +166,7 @@ if {[dict size $foreign]} {
 }
 if {$odd} { lappend problems "$odd pins see scan_en inverted" }
 if {$widest > $scan_fanout} { lappend problems "a net drives $widest pins, over $scan_fanout" }
-if {$edge > $max_data_transition} { lappend problems [format "edges up to %.3f ns, over %.2f" $edge $max_data_transition] }
+if {$edge > $max_data_transition} { lappend problems [format "edges up to %.3f ns, over %.2f, at %s" $edge $max_data_transition $edge_pin] }
 if {[get_property $hold slack] < 0} { lappend problems "hold missed" }
 if {[get_property $setup slack] < 0} { lappend problems "setup missed" }
 if {[llength $problems]} { fail [join $problems {, }] }
