@@ -282,7 +282,7 @@ module xcheck_tb;
 
     $display("xcheck: %0d clk and %0d reg_clk edges checked, %0d table words (kinds %0d %0d %0d %0d)",
              core_edges, reg_edges, table_words, kinds[0], kinds[1], kinds[2], kinds[3]);
-    $display("xcheck: %0d samples of 65 clock gate enables checked", gate_samples);
+    $display("xcheck: %0d samples of 64 clock gate enables checked", gate_samples);
     if (gate_samples == 0) finding("no clock gate enable was sampled");
     if (kinds[3] != 1) finding($sformatf("%0d record end words, expected 1", kinds[3]));
     if (findings != 0) $fatal(1, "xcheck: %0d unknown or wrong values", findings);
