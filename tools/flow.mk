@@ -27,6 +27,10 @@ RUN_LAYOUT = laypnr -exit
 EQCHECK_DIR = $(realpath $(dir $(BUILD)))/$(DESIGN)/eqcheck
 RUN_EQUIVALENCE = tools/eqcheck/run.sh $(EQCHECK_DIR) $(DESIGN) $(RTL_LIST) "$(SLOW_LIBS)" $(BUILD)/5_scan_stitch.odb $(BUILD)/stages
 
+# equivalence of a delivered netlist: $(call RUN_HANDOFF_EQUIVALENCE,WORK_DIR,TOP,FILE_LIST,NETLIST,STAGES_DIR)
+HANDOFF_CHECK_THREADS ?= 4
+RUN_HANDOFF_EQUIVALENCE = tools/eqcheck/handoff.sh $(1) $(2) $(3) "$(SLOW_LIBS)" $(4) $(5) $(HANDOFF_CHECK_THREADS)
+
 # simulation: four states, the SRAM models in their functional form, no timing
 RUN_SIM = poppy sim +define+FUNCTIONAL -nospecify --seed 1 $(CELL_MODELS) $(SRAM_MODELS)
 RUN_SCAN_SHIFT = $(RUN_SIM) --top scan_shift_tb $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(SCAN_COUNTS) +flops=$(SCAN_FLOPS)
