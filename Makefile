@@ -306,23 +306,39 @@ ir_sources_check: $(BUILD)/sources.toml
 	@cmp -s $< $(IR_SOURCES) || { echo "ir sources: $(IR_SOURCES) differs from the final layout's, run make ir_sources"; exit 1; }
 	@echo "ir sources: $(IR_SOURCES) matches the final layout"
 
-# hand-off views of a stepping: GDS, LEF, netlist, SPEF, Liberty at each corner, and the
-# constraints of each mode
+# hand-off views of a stepping: GDS, LEF, netlist, sign-off's SPEF and a timing model at each
+# corner, and the constraints of each mode at each corner
+HANDOFF_SIGNOFF ?= build/signoff
 define handoff_views
+	@report=$(HANDOFF_SIGNOFF)/$(2)/report.json; \
+	  test -f $$report || { echo "handoff: $$report is missing, so there are no sign-off parasitics to deliver"; exit 1; }; \
+	  digest=$$(sha256sum $(1)/final.def | cut -c1-64); \
+	  grep -q "/final.def\": \"$$digest\"" $$report \
+	    || { echo "handoff: $$report was not made on $(1)/final.def, run sign-off on this layout first"; exit 1; }; \
+	  for corner in slow typ fast; do \
+	    set -- $(HANDOFF_SIGNOFF)/$(2)/parasitics/$${corner}_*.spef; \
+	    test $$# -eq 1 -a -f "$$1" || { echo "handoff: no single $$corner extraction in $(HANDOFF_SIGNOFF)/$(2)/parasitics"; exit 1; }; \
+	  done; \
+	  echo "handoff: sign-off's run in $(HANDOFF_SIGNOFF)/$(2) was made on $(1)/final.def"
+	@rm -rf $(1)/handoff
 	@mkdir -p $(1)/handoff
 	cp $(1)/final.gds $(1)/handoff/$(2).gds
-	cp $(1)/final_slow.spef $(1)/handoff/$(2)_slow.spef
-	cp $(1)/final.spef $(1)/handoff/$(2)_typ.spef
-	cp $(1)/final_fast.spef $(1)/handoff/$(2)_fast.spef
-	@for mode in func shift; do \
-	  RESULTS_DIR=$(1) HANDOFF_DESIGN=$(2) HANDOFF_MODE=$$mode $(RUN_LAYOUT) flow/handoff.tcl > $(1)/handoff/handoff_$$mode.log 2>&1 \
-	    || { tail -20 $(1)/handoff/handoff_$$mode.log; exit 1; }; \
-	  grep "^handoff:" $(1)/handoff/handoff_$$mode.log; \
-	done
 	@for corner in slow typ fast; do \
-	  RESULTS_DIR=$(1) HANDOFF_DESIGN=$(2) HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff_model.tcl > $(1)/handoff/model_$$corner.log 2>&1 \
-	    || { tail -20 $(1)/handoff/model_$$corner.log; exit 1; }; \
-	  grep "^handoff:" $(1)/handoff/model_$$corner.log; \
+	  set -- $(HANDOFF_SIGNOFF)/$(2)/parasitics/$${corner}_*.spef; \
+	  cp $$1 $(1)/handoff/$(2)_$$corner.spef; \
+	  echo "handoff: $(2)_$$corner.spef from $$1"; \
+	done
+	@for mode in func shift; do for corner in slow typ fast; do \
+	  log=$(1)/handoff/handoff_$${mode}_$$corner.log; \
+	  RESULTS_DIR=$(1) HANDOFF_DESIGN=$(2) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep "^handoff:" $$log; \
+	done; done
+	@for corner in slow typ fast; do \
+	  log=$(1)/handoff/model_$$corner.log; \
+	  RESULTS_DIR=$(1) HANDOFF_DESIGN=$(2) HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff_model.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep "^handoff:" $$log; \
 	done
 endef
 .PHONY: handoff handoff-a handoff-b

@@ -92,10 +92,18 @@ Hand-off views
 
 ``make handoff`` writes each stepping's views from its final layout, stepping
 A's into ``build/asolo_ptb/handoff/`` and stepping B's, named ``asolo_ptb_b``,
-into ``build/asolo_ptb_b/handoff/``. The two steppings have the same outline,
-pins and supply straps, and the same layers below Metal1, so either fits the
-same place in the chip. Their timing models differ on the paths that the
-change touches.
+into ``build/asolo_ptb_b/handoff/``. It empties the folder first. The two
+steppings have the same outline, pins and supply straps, and the same layers
+below Metal1, so either fits the same place in the chip. Their timing models
+differ on the paths that the change touches.
+
+Run sign-off on the final layout before ``make handoff``. The target delivers
+the parasitics that sign-off extracted and timed, and it stops if
+``build/signoff/asolo_ptb/report.json`` (``asolo_ptb_b`` for stepping B) is
+missing or was made on another ``final.def`` than the stepping's, or if the
+run left no single extraction for a corner. ``make handoff-a`` writes stepping
+A's views alone. You can point the target at another sign-off folder with
+``HANDOFF_SIGNOFF`` (default ``build/signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -113,29 +121,328 @@ change touches.
    * - ``asolo_ptb.lef``
      - Abstract: pins on their layers, Metal1 to TopMetal1 blocked over the
        die where used
-     - Not checked. The pins come from the same database as the GDS.
+     - The LEF check against the final DEF
    * - ``asolo_ptb.v``
      - Netlist without fill cells
-     - Not checked as a file. The scan flush and the four-state check run
-       on a netlist written from the same database, and sign-off's
-       equivalence item compares the layout's netlist with the RTL.
+     - The netlist check, an equivalence proof against the RTL
    * - ``asolo_ptb_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models of the functional mode, one corner each, each written
-       in a session with only that corner loaded, without the port drivers,
-       which your own constraints give
-     - Not compared with flat timing. The clock-to-output of ``tbl_valid``
-       at the least load reads 3.05 ns slow, 1.91 ns typical and 1.27 ns
-       fast in stepping A's files (run record 17), so each file holds its own
-       corner's delays.
+       in a session with only that corner and its delivered SPEF loaded,
+       without the port drivers, which your own constraints give. Every
+       arc carries the constraints' 5% derates.
+     - The Liberty check against flat timing
    * - ``asolo_ptb_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - Parasitics: the extraction's nominal capacitance at the typical corner,
-       times 1.12 at the slow and 0.88 at the fast one, as sign-off takes them
-     - The flow's final timing on these files came within 8 ps of sign-off's
-       own extraction (run record 13)
-   * - ``asolo_ptb_func.sdc``, ``asolo_ptb_shift.sdc``
-     - Constraints of each mode as written by the timer on the built clock
-       tree
-     - Not checked. Sign-off reads the project's own constraint files.
+     - Sign-off's extraction of the layout, the files that sign-off timed.
+       The three files hold the same wires. Their ``*C_UNIT`` is 1.12 pF at
+       the slow corner, 1 pF at the typical and 0.88 pF at the fast one,
+       which is how sign-off scales capacitance, so your reader must honour
+       the unit.
+     - Timed with the constraints by the SDC check
+   * - ``asolo_ptb_func_slow.sdc``, ``_func_typ.sdc``, ``_func_fast.sdc``,
+       ``_shift_slow.sdc``, ``_shift_typ.sdc``, ``_shift_fast.sdc``
+     - Constraints of each mode at each corner, as written by the timer on
+       the built clock tree and that corner's delivered SPEF
+     - The SDC check
+
+Each port budget counts from the mean clock arrival at the block's
+registers, and the SDC gives it as a ``-reference_pin`` on the register
+whose clock arrives nearest that mean. That register differs from corner to
+corner, so each corner has its own SDC, written in a session with only that
+corner's libraries and SPEF, as sign-off reads the constraints. Use the SDC
+of the corner that you time. On release 1.0 the best single register for all
+three corners was 5.1 ps off the mean at the slow corner and 4.3 ps at the
+fast one, and a session with all three corners wrote driving cells that name
+the slow library, which the other corners cannot read. Each script prints the
+reference registers and their distance from the mean.
+
+The layout flow's own extraction is not delivered. The flow extracts after it
+has read the platform's RC settings, which give every via 2 ohms, a tenth of
+the kit's 20 ohms that sign-off sets. On release 1.0's final database the same
+extraction gave 1.99 MOhm over all nets with the platform's via values and
+11.52 MOhm with the kit's, against 11.57 MOhm in sign-off's file. Delivering
+sign-off's files gives you the wires that the block was signed off on, and
+needs no change to the flow. Extracting in the flow with the kit's via values
+would also change the flow's own routed timing and repairs, so it waits for a
+new layout.
+
+The layout tool writes the clock-to-output arcs of a timing model without the
+constraints' derates, although its setup and hold arcs include them.
+``flow/handoff_model.tcl`` therefore scales the clock-to-output delay tables
+by the late derate, 1.05, and the early ones, in the groups with an
+``sdf_cond``, by the early derate, 0.95. The constraints derate every cell and
+wire alike, so one factor on the whole arc is what flat timing gives. The
+script reads the factors from the constraints and stops if any derate applies
+to only some delays. Output transitions and the clock tree path groups, which
+give the tree's insertion for your clock tree builder, stay as written.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff_check`` runs four checks on the views of both steppings, and
+``make handoff_check-a`` or ``make handoff_check-b`` on one of them. Each
+check prints its progress and a last line with PASS or FAIL. All four run to
+their end, and the target fails if any of them failed. The single checks are
+``handoff_lef-a``, ``handoff_netlist-a``, ``handoff_sdc-a`` and
+``handoff_liberty-a``, and the same with ``-b``. The checks read only the
+repository, the installed tools and the stepping's build folder
+(``final.def``, ``stages/`` and ``handoff/``), together with sign-off's
+report of the same layout. You can point them at another build, such as a
+copy of a release, with these variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Variable
+     - Default
+   * - ``HANDOFF_A_BUILD``, ``HANDOFF_B_BUILD``
+     - ``build/asolo_ptb``, ``build/asolo_ptb_b``
+   * - ``HANDOFF_A_LIST``, ``HANDOFF_B_LIST``
+     - ``rtl/files.f``, and ``build/asolo_ptb_b/files.f``, which make builds
+       from the RTL and the patches in ``eco/``
+   * - ``HANDOFF_A_REPORT``, ``HANDOFF_B_REPORT``
+     - ``build/signoff/asolo_ptb/report.json``,
+       ``build/signoff/asolo_ptb_b/report.json``
+   * - ``HANDOFF_A_WORK``, ``HANDOFF_B_WORK``
+     - ``handoff_check/`` in the build folder, for the logs
+   * - ``HANDOFF_CHECK_THREADS``
+     - 4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Check
+     - What it compares
+     - Fails on
+   * - LEF (``scripts/lef_check.py``)
+     - The macro's name and size against the DEF's design and die. Every
+       pin's name, direction, use, layers, shapes and die edge against the
+       DEF's pins. An obstruction over the whole die on each layer from
+       Metal1 to TopMetal1 that the layout draws on, counting wires, vias,
+       pins and the layers of the placed cells. Nothing on TopVia2 or
+       TopMetal2.
+     - Any difference, an open area on a used layer, any shape on TopVia2
+       or TopMetal2, a statement that it cannot read
+   * - Netlist (``tools/``, see ``tools/README.rst``)
+     - The delivered netlist against the RTL, by the equivalence tool, with
+       ``scan_en`` held at 0 and ``scan_out`` left out of both. The copy
+       that the tool reads turns the ``scan_out`` port into a wire and
+       changes nothing else.
+     - Anything but a proof
+   * - SDC (``scripts/sdc_check.py``)
+     - Each mode's SDC for one corner read on the delivered netlist with
+       that corner's SPEF and libraries in a session of its own, clocks
+       propagated, as sign-off times. The worst setup and hold slack
+       against sign-off's figures for the same mode and corner.
+     - A name that matches nothing (``STA-036x``, ``STA-0471``, ``not
+       found``), a difference over 5 ps, a missing figure, or a report
+       whose checksum of ``final.def`` is not the layout's
+   * - Liberty (``scripts/liberty_check.py``)
+     - Every arc of the ``rec_*``, ``tbl_*``, ``reg_*`` and scan ports in
+       each corner's model against flat timing of the delivered netlist
+       and SPEF at that corner, under that corner's delivered functional
+       constraints without drivers, input delays or uncertainty.
+       Clock-to-output, late and early, is taken at the 10 fF load that the
+       constraints set.
+       Setup and hold are taken at zero input slew, with each input
+       launched on the clock that captures it.
+     - An arc missing on either side, or a difference over 10 ps
+
+The SDC and Liberty checks run OpenROAD's timer, the one that sign-off uses.
+``tools/README.rst`` gives the reason the layout tool's timer is not used.
+The Liberty check reads the model as a timer does: every ``rising_edge``
+group counts for both the late and the early time, and an output's own pin
+capacitance is added to the load.
+
+The SDC check allows 5 ps. The delivered views reproduce every figure of
+sign-off's to 0.2 ps (see the results), so a larger difference comes from the
+views. The Liberty check allows 10 ps. Input arcs are read at zero slew, the
+first point of every table, so they need no interpolation. The models were
+written by the layout tool, whose delay calculation differs from the timer's
+by up to 8.2 ps on the register port's slow input edges at the slow corner.
+Output arcs are interpolated between load points, which misses flat timing by
+at most 2.9 ps.
+
+Results on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off check ran twice on release 1.0's stepping A layout, each time
+with the RTL of the release commit and sign-off's report of the release
+layout. The first run checked the views as the release delivered them, and
+failed the SDC and Liberty checks. The second run checked views written by
+the current ``make handoff`` scripts from a copy of the release layout and
+sign-off's extraction of it, and passed all four checks in 290 s on 4
+threads. Stepping B's views were checked only in the first run, with every
+figure within 1 ps of stepping A's.
+
+The LEF matches the final DEF. Its 301 pins are 200 on the east edge and 2 on
+the west edge on Metal3, 97 on the south edge on Metal2, and ``VDD`` and
+``VSS`` on TopMetal1 inside the die. The size is 2109.6 x 1425.06 um. Each of
+Metal1 to TopMetal1 is used by the layout and blocked by one obstruction over
+the whole die, and nothing lies on TopVia2 or TopMetal2. The netlist was
+proved equal to the RTL, with the 11 SRAMs compared at their pins and the 5
+antenna diodes, which only load their nets, let off.
+
+Every name in every SDC file matched an object of the netlist. The worst
+slacks differ from sign-off's as follows (in ns, difference in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 16 16 14 16 16
+
+   * - Mode
+     - Corner
+     - Setup, sign-off
+     - Release views
+     - Current views
+     - Hold, sign-off
+     - Release views
+     - Current views
+   * - func
+     - slow
+     - +0.3020
+     - +0.2569 (-45.1)
+     - +0.3020 (+0.0)
+     - +0.3837
+     - +0.3877 (+3.9)
+     - +0.3837 (+0.0)
+   * - func
+     - typ
+     - +2.1260
+     - +2.0587 (-67.3)
+     - +2.1262 (+0.2)
+     - +0.2299
+     - +0.2360 (+6.1)
+     - +0.2299 (+0.0)
+   * - func
+     - fast
+     - +2.7210
+     - +2.6873 (-33.6)
+     - +2.7208 (-0.2)
+     - +0.1081
+     - +0.1372 (+29.0)
+     - +0.1081 (+0.0)
+   * - shift
+     - slow
+     - +2.8259
+     - +2.7944 (-31.6)
+     - +2.8261 (+0.2)
+     - +0.2063
+     - +0.2934 (+87.1)
+     - +0.2061 (-0.2)
+   * - shift
+     - typ
+     - +6.2269
+     - +6.2465 (+19.7)
+     - +6.2271 (+0.2)
+     - +0.0878
+     - +0.1587 (+71.0)
+     - +0.0876 (-0.2)
+   * - shift
+     - fast
+     - +8.2388
+     - +8.2863 (+47.5)
+     - +8.2386 (-0.2)
+     - +0.0197
+     - +0.0805 (+60.8)
+     - +0.0199 (+0.2)
+
+The release's SDC had two faults. Its core port delays counted from
+``spare_8_flop/CLK``, which the script had picked in a session without
+parasitics, where that register's clock arrived at the mean. On sign-off's
+extraction it arrives 74.5, 57.5 and 48.4 ps after the mean at the slow,
+typical and fast corners. Its SPEF was the layout flow's extraction, with
+about a quarter of sign-off's resistance (2.9 against 11.6 MOhm over the
+61,099 nets, 5.7 times less on the median net) and capacitance within 2%, so
+the clock reached the registers 132 ps earlier on the mean at the slow corner.
+The current views refer each corner's ports to a register within 0.1 ps of
+that corner's mean, and carry sign-off's extraction.
+
+The models' worst differences from flat timing (in ps) are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Corner
+     - Setup and hold, release
+     - Setup and hold, current
+     - Clock to output late, release
+     - Clock to output late, current
+     - Clock to output early, release
+     - Clock to output early, current
+   * - slow
+     - +9.6
+     - +8.2 (``reg_wdata[23]`` hold)
+     - -213.9 (``scan_out[5]``)
+     - +2.9 (``scan_out[4]``)
+     - +217.9 (``scan_out[5]``)
+     - +2.0 (``scan_out[4]``)
+   * - typ
+     - +3.9
+     - +4.4 (``reg_wdata[23]`` hold)
+     - -131.6
+     - +2.3 (``scan_out[3]``)
+     - +132.4
+     - -1.1 (``scan_out[6]``)
+   * - fast
+     - +2.1
+     - +2.0 (``reg_wdata[22]`` hold)
+     - -84.5
+     - +1.4 (``scan_out[6]``)
+     - +85.3
+     - +0.8 (``scan_out[3]``)
+
+The release's clock-to-output arcs were the block's delays without the 5%
+derates, in the late and the early groups alike, so they were up to 214 ps
+optimistic for setup and 218 ps for hold at the slow corner. The current
+models carry the derates on every arc.
+
+In the passing run the LEF check took 2 s, the netlist check about 10 s, the
+SDC check 17 to 18 s for each of its six sessions, and the Liberty check 57 to
+64 s for each corner. ``make handoff`` took 25 s on 4 threads for stepping A,
+with its six constraint sessions and three model sessions.
+
+Each check was seen to fail on a damaged copy of a view, made outside the
+repository. The LEF check ran on a copy of the release LEF with ``rec_ready``
+moved down by one pin width, the Metal4 obstruction removed and an
+obstruction added on TopMetal2::
+
+    lef check: FAIL pin rec_ready: 1 shapes only in the LEF and 1 only in the layout, for example Metal3 [2108.6, 1370.58, 2109.6, 1370.78]
+    lef check: FAIL obstruction on TopMetal2, which the chip's straps need
+    lef check: FAIL Metal4 is used by the layout but 3006306.576 um2 of the die is open on it
+    lef check: FAILED, 3 problems
+
+The netlist check ran on a copy of the release netlist in which the
+``nand2`` cell ``_35956_`` was made a ``nor2``. The difference showed at a
+page buffer's enable::
+
+    netlist check: differs at u_table_writer.u_page0.u_macro.A_MEN
+    netlist check: FAIL no proof, status 1 after 33 s, log .../damaged/netlist/proof.log
+
+The SDC check ran on a copy of the current functional SDC of the slow corner
+whose load on ``tbl_valid`` names ``tbl_valid_q``, and once on the release
+views with a report path that did not exist::
+
+    sdc check: [WARNING STA-0366] port 'tbl_valid_q' not found.
+    sdc check: FAIL asolo_ptb_func_slow.sdc names 1 objects that the netlist lacks
+    sdc check: FAIL cannot read sign-off's figures from missing_report.json: [Errno 2] No such file or directory: 'missing_report.json'
+
+The Liberty check failed on the release models' clock-to-output arcs (above),
+and on a copy of the release's slow model whose setup of ``rec_valid`` at
+zero slew was raised by 50 ps::
+
+    liberty check: slow rec inputs    setup                  clk      262 arcs, worst rec_valid rise: flat -0.9812, model -0.9323, +48.9 ps OFF
+    liberty check: FAIL 437 arcs missing or off by more than 10 ps
+
+``make handoff`` was seen to stop before it touched the views folder when
+the sign-off report was missing, when it was stepping B's report, and when
+the sign-off folder held no extraction::
+
+    handoff: .../asolo_ptb/report.json is missing, so there are no sign-off parasitics to deliver
+    handoff: .../asolo_ptb/report.json was not made on .../final.def, run sign-off on this layout first
+    handoff: no single slow extraction in .../asolo_ptb/parasitics
 
 Scan
 ----
