@@ -170,8 +170,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
 
-# both steppings built to GDS, the project's own checks on each final layout,
-# and the whole sign-off run of each
+# both steppings built to GDS, the project's own checks on each final layout, the whole sign-off
+# run of each (SIGNOFF_FLAGS=--release for the release bars), and the hand-off views with their checks
 signoff: signoff-a signoff-b
 .PHONY: signoff-a signoff-b
 signoff-a: $(BUILD)/final.gds
@@ -184,13 +184,17 @@ signoff-a: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory reset_report
 	$(MAKE) --no-print-directory scan_enable_report
 	$(MAKE) --no-print-directory ir_sources_check
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory handoff-a
+	$(MAKE) --no-print-directory handoff_check-a
 signoff-b: stepping_b
 	$(MAKE) --no-print-directory base_layers
 	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(B_BUILD)/files.f XCHECK_DEFINES=+define+DUT_MODULE=$(B_DESIGN)
 	$(MAKE) --no-print-directory clock_report CLOCK_LAYOUT=$(B_BUILD)/final.odb
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(B_BUILD)/final.def
-	signoff run signoff/$(B_DESIGN).toml
+	signoff run signoff/$(B_DESIGN).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory handoff-b
+	$(MAKE) --no-print-directory handoff_check-b
 
 # scan flush on the netlist of a stitched layout, against the chain lengths that stitching reported
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \

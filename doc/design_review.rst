@@ -300,3 +300,126 @@ the points below. Run record 16 gives the figures before and after.
      - Planned size by unit in the specification, and both figures in the
        README's size row.
      - Specification, Planned size; closed
+
+Review of the clock-gating plan
+-------------------------------
+
+The clock gates of release 1.1 change the clock structure, so the plan in
+the specification (sections Clock gates and Clock tree) was reviewed by one
+reviewer who had no part in it and was given only the requirements and the
+plan. Run record 19 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - C1
+     - The first tree reached 2.993 ns, so a register one gate (about
+       0.3 ns) below a leaf would break the 3.0 ns insertion limit, and
+       skew of 0.516 ns left 84 ps for the gate. The plan's first trees
+       had gated registers 1.0 to 1.8 ns late.
+     - Serious
+     - The trunk's cells find legal spots beside blockages, which took
+       0.5 ns off the trunk. The tree builder counts the time through each
+       gate copy, and SRAM clock pins behind a gate are aligned with their
+       capture registers by delay cells.
+     - ``make clock_report`` on the final layout at every corner
+       (run record 19)
+   * - C2
+     - If a new gate took the lane's gated clock, its registers would sit
+       two gates below a leaf, and the builder's advance would not reach
+       them.
+     - Serious
+     - Every new gate takes the ungated ``clk``, so no gate sits below
+       another. The gate split stops on a gate whose clock comes from
+       another gate.
+     - ``flow/clock_gates.tcl`` in every run; seen to stop on a layout
+       with one gate moved behind another (run record 19)
+   * - C3
+     - Stepping B's sticky bit needs the core reset from a leaf of the
+       reset tree with room for one more pin. Without one, the spare flop
+       cannot be reset within the tree's four levels.
+     - Serious
+     - No change: stepping B's script takes the nearest reset leaf with
+       fewer than eight pins and stops if none has room.
+     - Stepping B rebuilt on the new layout, its equivalence and reset
+       report (run record 21)
+   * - C4
+     - With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), a gate
+       whose enable is 0 gives its registers no capture clock.
+     - Minor
+     - No change. The gates take ``scan_en`` on their test enable, as the
+       plan's scan mode says, so every gate is open in shift, where the
+       scan flush runs through every chain. In capture the enables come
+       from scan flops, so a pattern can open any gate.
+     - ``make scan-shift`` on the final netlist (run record 19)
+   * - C5
+     - Some new enables leave mutants that change no output: the head
+       gate stuck at 1 (the head copies the capture register, which holds
+       its value), and the register file's gates stuck at 1 (their load
+       enables stay behind the gates).
+     - Minor
+     - No change to the design. Sign-off's mutation check replaces a
+       mutant that a proof shows changes no output, and counts one it
+       cannot decide as a survivor, which then gets a better test or a
+       proof of its own.
+     - Sign-off's mutants item on the release run (run record 21)
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0 for chip integration found the points below. Run
+record 20 gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - H1
+     - The LEF, netlist, SDC and Liberty views that chip integration reads
+       were not checked. Checked afterwards, the SDC put every port delay
+       on a register 48 to 75 ps from the mean clock arrival, the SPEF had a
+       quarter of sign-off's resistance (the flow's vias at 2 ohms), and the
+       Liberty clock-to-output arcs left out the 5% derates, up to 0.21 ns.
+     - Serious
+     - A check for each view (``make handoff_check``). The constraints are
+       written for each mode and corner with that corner's parasitics read,
+       the SPEF delivered is sign-off's, and the models' clock-to-output
+       tables carry the derates.
+     - ``make handoff_check`` on both steppings' views; passed on release
+       1.0's views rewritten, and on release 1.1's (run record 21)
+   * - H2
+     - The release was signed off by an ordinary sign-off run, so its
+       release bars were never applied.
+     - Minor
+     - ``make signoff SIGNOFF_FLAGS=--release`` runs each level with the
+       release bars.
+     - Release run, run record 21
+   * - H3
+     - The thinnest hold, +0.020 ns in shift mode at the fast corner, was
+       ``scan_en`` reaching eleven register port pins through one repair
+       cell. The net had been buffered by timing-driven placement and
+       repair, 1 to 24 cells deep.
+     - Minor
+     - A balanced tree of ten levels built at detailed placement and kept
+       from repair, as the reset tree is. ``scan_en`` hold +0.588 ns at the
+       fast corner; the layout's worst shift hold +0.085 ns, on other paths.
+     - ``make scan_enable_report``; run record 20
+   * - H4
+     - Global-route overflow (617 gcell edges) must not grow on the gated
+       layout.
+     - Minor
+     - Not met: 1,060 edges on the release 1.1 layout, about 200 of them
+       from the scan-enable tree and most of the rest from the enable nets
+       of the gate copies. The detailed router clears every one.
+     - Run records 19 and 20; open in ``signoff/pending``

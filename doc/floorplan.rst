@@ -289,9 +289,10 @@ a leaf of the root tree. Each rule has a reason that a run showed
   sign-off's 150 ps at the typical corner. The buffers keep them under it.
 * A part with registers above and below an SRAM got a wire round the macro
   and a 161 ps edge.
-* A copy for every part (1,057 copies) drew 44.1 mW on the workload, and a
-  copy for up to four parts (486 copies, 1,139 buffers) 41.2 mW, with the
-  same overflow at global route.
+* A copy for every part (1,057 copies) drew 42.8 and 44.1 mW on the
+  workload on two layouts, and a copy for up to four parts (486 copies,
+  1,139 buffers) 41.2 mW, with overflow at global route within the spread
+  between runs.
 
 Every new gate takes the ungated ``clk``, and no gate sits below another.
 The split stops if a gate takes its clock from another gate. It was seen to

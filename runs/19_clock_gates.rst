@@ -66,8 +66,8 @@ fixed at its cause:
      - delay cells ahead of an SRAM clock pin behind a gate, until within
        0.05 ns
    * - Delay cells added
-     - clock report met (skew 0.302 ns); sign-off: one pin at 290 ps, a
-       tree leaf with sinks above and below page buffer 1
+     - clock report met (skew 0.302 ns), 42.8 mW; sign-off: one pin at
+       290 ps, a tree leaf with sinks above and below page buffer 1
      - leaves span at most 100 um
    * - Leaves of 100 um
      - a capacitance miss after the second routed repair round, on a chain

@@ -173,3 +173,48 @@ layout as sign-off reads it.
      - 617
      - 0
      - 1,006,029
+   * - 18 power baseline of release 1.0
+     - 68d140d
+     - sign-off's power item, load-share probe
+     - +0.302 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 617
+     - 0
+     - 1,006,029
+   * - 19 gate copies driving their registers directly
+     - 3f73a04, flow under way
+     - final, sign-off items
+     - +0.111 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - not recorded
+     - 0
+     - 989,450
+   * - 19 a buffer behind each copy, SRAM pins aligned
+     - 1d3cff1
+     - final, GDS, sign-off
+     - +0.594 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 1,058
+     - 0
+     - 1,004,677
+   * - 19 a copy for up to four buffers
+     - bee4107 but the scan-enable leaf split
+     - final, GDS, sign-off, stepping B
+     - +0.160 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 939
+     - 0
+     - 997,338
+   * - 20 review findings: hand-off views, scan enable
+     - bee4107
+     - final, GDS, sign-off, hand-off checks
+     - +0.640 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 1,060
+     - 0
+     - 997,800
