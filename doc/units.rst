@@ -22,23 +22,25 @@ Hierarchy
      - Port registers and skid buffer, sample count, channel selection, beat
        issue, stall count
    * - ``ptb_lane`` (one a lane)
-     - Bit recovery, framing, CRC, field emission, bound, lane clock gate
+     - Bit recovery, framing, CRC, field emission, bound, lane clock gate,
+       one clock gate for each layout word
    * - ``ptb_rob`` (one a lane)
      - Two ``ptb_sram_2p_256x32``, write pointer, read controller on credits,
-       capture and transport registers
+       capture and transport registers, each behind its own clock gate
    * - ``ptb_commit``
-     - Prefetch FIFOs, decision, output register
+     - Prefetch FIFOs with one clock gate a slot, decision, output register
    * - ``ptb_filter``
      - Eight predicates in two stages
    * - ``ptb_table_writer``
      - Two ``ptb_sram_1p_256x64`` page buffers behind one ``ptb_clock_gate``,
-       drain sequencer, output skid buffer and port registers
+       drain sequencer, output skid buffer with one clock gate an entry, and
+       port registers
    * - ``ptb_descriptor``
      - One ``ptb_sram_1p_256x64``, arbiter, restore, save and flush sequencer,
        saved-state marks
    * - ``ptb_reg_port``
      - Register port front-end on ``reg_clk``, handshake crossing, register
-       file on ``clk``
+       file on ``clk`` behind three clock gates
    * - ``ptb_sram_2p_256x32``, ``ptb_sram_1p_256x64``
      - SRAM wrappers; BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1,
        bit masks all ones
@@ -53,6 +55,8 @@ Hierarchy
 
 Resets inside the units are asynchronous, active low, and come from the top's
 reset synchronizers (``core_rst_n`` on ``clk``, ``reg_rst_n`` on ``reg_clk``).
+Every unit with a clock gate takes ``scan_en`` for the gate's test enable.
+The specification, section Clock gates, lists the gates and their enables.
 Registers on data paths that need no reset (SRAM capture, transport, FIFO
 storage) have none.
 
