@@ -36,6 +36,11 @@ cp -r "$stages" "$work/in/stages"
 liberty=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$liberty|" -e "s|^threads: .*|threads: $threads|" "$here/job.yaml" > "$work/job.yaml"
 
+# The layout copies each clock gate, and a copy's latch may power up unlike its gate's, so the
+# netlist equals the RTL from the end of a reset of two rounds of both clocks, when every latch has
+# followed its enable, and not from every power-up.
+printf 'reset: {rst_n: 0, rst_reg_n: 0}\nreset_cycles: 2\nsettle_on: each_clock\n' >> "$work/job.yaml"
+
 echo "netlist check: proving, scan_en held at 0, $threads threads"
 cd "$work"
 start=$(date +%s)
