@@ -228,7 +228,10 @@ copy of a release, with these variables:
      - The delivered netlist against the RTL, by the equivalence tool, with
        ``scan_en`` held at 0 and ``scan_out`` left out of both. The copy
        that the tool reads turns the ``scan_out`` port into a wire and
-       changes nothing else.
+       changes nothing else. The proof starts from both resets held for two
+       rounds of both clocks, because the layout copies each clock gate and
+       a copy's latch can power up unlike its gate's until the clock has
+       run once. What happens within those rounds is not compared.
      - Anything but a proof
    * - SDC (``scripts/sdc_check.py``)
      - Each mode's SDC for one corner read on the delivered netlist with
