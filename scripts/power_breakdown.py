@@ -6,10 +6,11 @@ import csv
 import re
 import sys
 
-if len(sys.argv) != 2:
-    sys.exit("usage: power_breakdown.py POWER/instances.tsv (from a sign-off run's power folder)")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: power_breakdown.py POWER/instances.tsv [LEAST_MW] (from a sign-off run's power folder)")
 
 path = sys.argv[1]
+least = float(sys.argv[2]) if len(sys.argv) == 3 else 0.1
 columns = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 
 # read the table, failing on any line that does not parse
@@ -87,8 +88,8 @@ for name, power in units.most_common():
     print(f"{name:20s} {unit_counts[name]:7d} {power:7.2f}")
 print(f"{'spare flops':20s} {len(spares):7d} {sum(row['total'] for row in spares):7.2f}")
 
-print("\nregister banks over 0.1 mW                                 count      mW  uW each")
+print(f"\nregister banks of {least} mW or more                             count      mW  uW each")
 for name, power in banks.most_common():
-    if power < 0.1:
+    if power < least:
         break
     print(f"{name:56s} {bank_counts[name]:5d} {power:7.3f} {power / bank_counts[name] * 1e3:6.2f}")
