@@ -417,9 +417,11 @@ multiplexer to the top buffer, where repair once put an inverter pair and a
 buffer, and fails on an odd number of inverters there. It was seen to fail on
 a copy of a final layout with the first of those inverters taken out::
 
-  reset report: FAIL the reset reaches its tree through 1 inverters On the release layout the release edge reaches
-the pins 0.87 to 1.94 ns after the multiplexer at the slow corner, with
-+3.94 ns of recovery and +1.38 ns of removal slack (run record 17).
+  reset report: FAIL the reset reaches its tree through 1 inverters
+
+On the layout of release 1.1 the release edge reaches the pins 0.95 to
+1.91 ns after the inverter pair at the slow corner, with +3.69 ns of
+recovery and +1.71 ns of removal slack (run record 21).
 
 Spare cells
 -----------

@@ -267,6 +267,16 @@ by up to 8.2 ps on the register port's slow input edges at the slow corner.
 Output arcs are interpolated between load points, which misses flat timing by
 at most 2.9 ps.
 
+Results on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of run record 21 ran ``make handoff`` and
+``make handoff_check`` on both steppings' views of release 1.1, each after
+that stepping's sign-off run. Every check passed on both: stepping A's LEF
+with 301 pins, its netlist proved in 43 s, every SDC figure within 5 ps of
+sign-off and every Liberty arc within 10 ps of flat timing, in 281 s on 4
+threads.
+
 Results on release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -218,3 +218,12 @@ layout as sign-off reads it.
      - 1,060
      - 0
      - 997,800
+   * - 21 release 1.1, both steppings SIGNOFF PASS with the release bars
+     - 5dca972
+     - final, GDS, sign-off, hand-off, clean checkout
+     - +0.640 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 1,060
+     - 0
+     - 997,800
