@@ -1,11 +1,13 @@
 diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 --- a/rtl/asolo_ptb.sv
 +++ b/rtl/asolo_ptb.sv
-@@ -1,372 +0,0 @@
+@@ -1,376 +0,0 @@
 -// Asolo-PTB top
 -
 -module asolo_ptb #(
--  parameter int LANES = 4
+-  parameter int LANES = 4,
+-  parameter bit ERROR_PASS = 1'b0,
+-  parameter bit STALL_FLAG = 1'b0
 -) (
 -  input  logic         clk,
 -  input  logic         rst_n,
@@ -73,6 +75,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -  logic                seg_start_ack;
 -  logic                  config_capture;
 -  logic                issued_last;
+-  logic                stall_full;
 -  logic                stall_16;
 -  logic                record_idle;
 -
@@ -141,8 +144,6 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -  );
 -
 -  // Record input
--  // The stall flag is kept for the sticky status bit of the next stepping
--  /* verilator lint_off PINCONNECTEMPTY */
 -  ptb_record_in #(
 -    .LANES(LANES)
 -  ) u_record_in (
@@ -166,7 +167,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .seg_start_req (seg_start_req),
 -    .seg_start_ack (seg_start_ack),
 -    .config_capture (config_capture),
--    .stall_full    (),
+-    .stall_full    (stall_full),
 -    .stall_16      (stall_16),
 -    .issued_last   (issued_last),
 -    .idle          (record_idle),
@@ -176,7 +177,6 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .beat_stamp    (beat_stamp),
 -    .lane_bits     (lane_bits)
 -  );
--  /* verilator lint_on PINCONNECTEMPTY */
 -
 -  // Lanes, each with its reorder buffer
 -  for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -250,7 +250,9 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -  );
 -
 -  // Filter
--  ptb_filter u_filter (
+-  ptb_filter #(
+-    .ERROR_PASS(ERROR_PASS)
+-  ) u_filter (
 -    .clk         (clk),
 -    .rst_n       (core_rst_n),
 -    .in_valid    (commit_valid),
@@ -332,7 +334,8 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -
 -  // Register port and register file
 -  ptb_reg_port #(
--    .LANES(LANES)
+-    .LANES     (LANES),
+-    .STALL_FLAG(STALL_FLAG)
 -  ) u_reg_port (
 -    .reg_clk       (reg_clk),
 -    .reg_rst_n     (reg_rst_n),
@@ -362,6 +365,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .segment_active(segment_active),
 -    .busy          (busy),
 -    .tbl_pending   (tbl_pending),
+-    .stall_full    (stall_full),
 -    .sw_req        (sw_req),
 -    .sw_we         (sw_we),
 -    .sw_addr       (sw_addr),
@@ -377,11 +381,13 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 --- a/rtl/asolo_ptb_b.sv
 +++ b/rtl/asolo_ptb_b.sv
-@@ -0,0 +1,371 @@
+@@ -0,0 +1,376 @@
 +// Asolo-PTB top, stepping B
 +
 +module asolo_ptb_b #(
-+  parameter int LANES = 4
++  parameter int LANES = 4,
++  parameter bit ERROR_PASS = 1'b1,
++  parameter bit STALL_FLAG = 1'b1
 +) (
 +  input  logic         clk,
 +  input  logic         rst_n,
@@ -624,7 +630,9 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +  );
 +
 +  // Filter
-+  ptb_filter u_filter (
++  ptb_filter #(
++    .ERROR_PASS(ERROR_PASS)
++  ) u_filter (
 +    .clk         (clk),
 +    .rst_n       (core_rst_n),
 +    .in_valid    (commit_valid),
@@ -706,7 +714,8 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +
 +  // Register port and register file
 +  ptb_reg_port #(
-+    .LANES(LANES)
++    .LANES     (LANES),
++    .STALL_FLAG(STALL_FLAG)
 +  ) u_reg_port (
 +    .reg_clk       (reg_clk),
 +    .reg_rst_n     (reg_rst_n),
@@ -758,75 +767,3 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/ptb_reg_port.sv
 -rtl/asolo_ptb.sv
 +rtl/asolo_ptb_b.sv
-diff -ruN a/rtl/ptb_filter.sv b/rtl/ptb_filter.sv
---- a/rtl/ptb_filter.sv
-+++ b/rtl/ptb_filter.sv
-@@ -87,9 +87,10 @@
-   end
- 
-   // Stage 2: lowest-numbered match decides
--  // Resolve the priority as a tree of pairs to keep this cone short. The pass
--  // decision needs 0.5 ns of setup slack for a later OR term on the error
--  // flags of row_data.
-+  // Resolve the priority as a tree of pairs to keep this cone short. A field
-+  // with its framing error flag (bit 23) or CRC error flag (bit 22) set is
-+  // kept whatever the predicates decide. That OR term spends part of the
-+  // setup slack that stepping A kept on the pass decision.
-   for (genvar k = 0; k < 4; k++) begin : g_pair
-     assign pair_any[k] = match_q[2*k] || match_q[2*k+1];
-     assign pair_keep[k] = match_q[2*k] ? keep_q[2*k] : keep_q[2*k+1];
-@@ -102,6 +103,6 @@
- 
-   assign all_any = quad_any[0] || quad_any[1];
-   assign all_keep = quad_any[0] ? quad_keep[0] : quad_keep[1];
--  assign pass = all_any ? all_keep : default_keep_q;
-+  assign pass = (all_any ? all_keep : default_keep_q) || row_data[23] || row_data[22];
- 
- endmodule
-diff -ruN a/rtl/ptb_reg_port.sv b/rtl/ptb_reg_port.sv
---- a/rtl/ptb_reg_port.sv
-+++ b/rtl/ptb_reg_port.sv
-@@ -43,6 +43,7 @@
-   input  logic                segment_active,
-   input  logic                busy,
-   input  logic                tbl_pending,
-+  input  logic                stall_full,
- 
-   // Descriptor access
-   output logic                sw_req,
-@@ -108,6 +109,7 @@
-   logic [31:0] desc_wlo_q;
-   logic [31:0] desc_whi_q;
-   logic [63:0] desc_rdata_q;
-+  logic        stall_seen;
- 
-   // Register file clocks
-   logic        desc_read_done;
-@@ -232,7 +234,7 @@
-     case (access_addr)
-       ADDR_ID:        read_value = ID_VALUE;
-       ADDR_CTRL:      read_value = {30'd0, flush_busy, ctrl_enable};
--      ADDR_STATUS:    read_value = {27'd0, tbl_pending, busy, 1'b0, segment_active, flush_busy};
-+      ADDR_STATUS:    read_value = {27'd0, tbl_pending, busy, stall_seen, segment_active, flush_busy};
-       ADDR_STAMP:     read_value = stamp_next;
-       ADDR_SPLITS:    read_value = splits_q;
-       ADDR_ROWS:      read_value = rows;
-@@ -391,6 +393,18 @@
-     end
-   end
- 
-+  // Keep the stall flag until software writes 1 to STATUS bit 2. A stall in
-+  // the same cycle wins over the clearing write, so no stall goes unseen.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      stall_seen <= 1'b0;
-+    end else if (stall_full) begin
-+      stall_seen <= 1'b1;
-+    end else if (write_strobe && (access_addr == ADDR_STATUS) && access_wdata[2]) begin
-+      stall_seen <= 1'b0;
-+    end
-+  end
-+
-   // Keep descriptor read data
-   always_ff @(posedge control_clk or negedge rst_n) begin
-     if (!rst_n) begin

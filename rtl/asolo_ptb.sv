@@ -1,7 +1,9 @@
 // Asolo-PTB top
 
 module asolo_ptb #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit ERROR_PASS = 1'b0,
+  parameter bit STALL_FLAG = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -69,6 +71,7 @@ module asolo_ptb #(
   logic                seg_start_ack;
   logic                  config_capture;
   logic                issued_last;
+  logic                stall_full;
   logic                stall_16;
   logic                record_idle;
 
@@ -137,8 +140,6 @@ module asolo_ptb #(
   );
 
   // Record input
-  // The stall flag is kept for the sticky status bit of the next stepping
-  /* verilator lint_off PINCONNECTEMPTY */
   ptb_record_in #(
     .LANES(LANES)
   ) u_record_in (
@@ -162,7 +163,7 @@ module asolo_ptb #(
     .seg_start_req (seg_start_req),
     .seg_start_ack (seg_start_ack),
     .config_capture (config_capture),
-    .stall_full    (),
+    .stall_full    (stall_full),
     .stall_16      (stall_16),
     .issued_last   (issued_last),
     .idle          (record_idle),
@@ -172,7 +173,6 @@ module asolo_ptb #(
     .beat_stamp    (beat_stamp),
     .lane_bits     (lane_bits)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Lanes, each with its reorder buffer
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -246,7 +246,9 @@ module asolo_ptb #(
   );
 
   // Filter
-  ptb_filter u_filter (
+  ptb_filter #(
+    .ERROR_PASS(ERROR_PASS)
+  ) u_filter (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .in_valid    (commit_valid),
@@ -328,7 +330,8 @@ module asolo_ptb #(
 
   // Register port and register file
   ptb_reg_port #(
-    .LANES(LANES)
+    .LANES     (LANES),
+    .STALL_FLAG(STALL_FLAG)
   ) u_reg_port (
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_n),
@@ -358,6 +361,7 @@ module asolo_ptb #(
     .segment_active(segment_active),
     .busy          (busy),
     .tbl_pending   (tbl_pending),
+    .stall_full    (stall_full),
     .sw_req        (sw_req),
     .sw_we         (sw_we),
     .sw_addr       (sw_addr),

@@ -1,6 +1,8 @@
 // Field filter
 
-module ptb_filter (
+module ptb_filter #(
+  parameter bit ERROR_PASS = 1'b0
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            in_valid,
@@ -34,6 +36,7 @@ module ptb_filter (
   logic [1:0]  quad_keep;
   logic        all_any;
   logic        all_keep;
+  logic        rule_pass;
 
   assign value = in_data[20:0];
   assign continuation = in_data[21];
@@ -87,9 +90,9 @@ module ptb_filter (
   end
 
   // Stage 2: lowest-numbered match decides
-  // Resolve the priority as a tree of pairs to keep this cone short. The pass
-  // decision needs 0.5 ns of setup slack for a later OR term on the error
-  // flags of row_data.
+  // Resolve the priority as a tree of pairs to keep this cone short. Without
+  // ERROR_PASS the pass decision keeps 0.5 ns of setup slack for a later OR
+  // term on the error flags of row_data.
   for (genvar k = 0; k < 4; k++) begin : g_pair
     assign pair_any[k] = match_q[2*k] || match_q[2*k+1];
     assign pair_keep[k] = match_q[2*k] ? keep_q[2*k] : keep_q[2*k+1];
@@ -102,6 +105,14 @@ module ptb_filter (
 
   assign all_any = quad_any[0] || quad_any[1];
   assign all_keep = quad_any[0] ? quad_keep[0] : quad_keep[1];
-  assign pass = all_any ? all_keep : default_keep_q;
+  assign rule_pass = all_any ? all_keep : default_keep_q;
+
+  // Keep a field with its framing error flag (bit 23) or CRC error flag
+  // (bit 22) set, whatever the predicates decide
+  if (ERROR_PASS) begin : g_error_pass
+    assign pass = rule_pass || row_data[23] || row_data[22];
+  end else begin : g_rule_pass
+    assign pass = rule_pass;
+  end
 
 endmodule

@@ -1,7 +1,8 @@
 // Register port and register file
 
 module ptb_reg_port #(
-  parameter int LANES = 6
+  parameter int LANES = 6,
+  parameter bit STALL_FLAG = 1'b0
 ) (
   // Register port on reg_clk
   input  logic                reg_clk,
@@ -43,6 +44,10 @@ module ptb_reg_port #(
   input  logic                segment_active,
   input  logic                busy,
   input  logic                tbl_pending,
+  // Without STALL_FLAG the stall input has no load
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                stall_full,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Descriptor access
   output logic                sw_req,
@@ -108,6 +113,7 @@ module ptb_reg_port #(
   logic [31:0] desc_wlo_q;
   logic [31:0] desc_whi_q;
   logic [63:0] desc_rdata_q;
+  logic        stall_seen;
 
   // Register file clocks
   logic        desc_read_done;
@@ -232,7 +238,7 @@ module ptb_reg_port #(
     case (access_addr)
       ADDR_ID:        read_value = ID_VALUE;
       ADDR_CTRL:      read_value = {30'd0, flush_busy, ctrl_enable};
-      ADDR_STATUS:    read_value = {27'd0, tbl_pending, busy, 1'b0, segment_active, flush_busy};
+      ADDR_STATUS:    read_value = {27'd0, tbl_pending, busy, stall_seen, segment_active, flush_busy};
       ADDR_STAMP:     read_value = stamp_next;
       ADDR_SPLITS:    read_value = splits_q;
       ADDR_ROWS:      read_value = rows;
@@ -389,6 +395,22 @@ module ptb_reg_port #(
     end else if (split != '0) begin
       splits_q <= splits_q + 1'b1;
     end
+  end
+
+  // Keep the stall flag until software writes 1 to STATUS bit 2. A stall in
+  // the same cycle wins over the clearing write, so no stall goes unseen.
+  if (STALL_FLAG) begin : g_stall_flag
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stall_seen <= 1'b0;
+      end else if (stall_full) begin
+        stall_seen <= 1'b1;
+      end else if (write_strobe && (access_addr == ADDR_STATUS) && access_wdata[2]) begin
+        stall_seen <= 1'b0;
+      end
+    end
+  end else begin : g_no_stall_flag
+    assign stall_seen = 1'b0;
   end
 
   // Keep descriptor read data

@@ -1,0 +1,13 @@
+include = [
+  "signoff/asolo_ptb6.limits.toml",
+  "signoff/asolo_ptb_common.toml",
+]
+design = "designs/asolo_ptb6.json"
+
+[vars]
+layout = "build/asolo_ptb6"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
