@@ -1,6 +1,7 @@
 # Asolo-PTB build
 
-DESIGN  := asolo_ptb
+# DESIGN=asolo_ptb6 builds the six-lane derivative in its own folder
+DESIGN  ?= asolo_ptb
 BUILD   := build/$(DESIGN)
 B_DESIGN := $(DESIGN)_b
 B_BUILD  := build/$(B_DESIGN)
@@ -31,15 +32,15 @@ GDS_FILES    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # design sources
-RTL_LIST  := rtl/files.f
+RTL_LIST  := $(if $(filter asolo_ptb6,$(DESIGN)),rtl/files6.f,rtl/files.f)
 RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
-FLOW_COMMON := flow/settings.tcl
+FLOW_COMMON := flow/settings.tcl $(wildcard flow/settings_$(DESIGN).tcl)
 
 # settings for the layout scripts
-export PLATFORM_DIR TECH_LEF SC_LEF THREADS PYTHON_EXE
+export DESIGN PLATFORM_DIR TECH_LEF SC_LEF THREADS PYTHON_EXE
 export MACRO_LEFS := $(MACRO_LEFS)
 export LIB_FILES  := $(SLOW_LIBS)
 export SDC_FILE   := $(FUNC_SDC)

@@ -92,9 +92,32 @@ foreach inst [$block getInsts] {
   }
 }
 set turn_x [expr {$reorder_east + $halo + $clock_trunk_inset}]
+
+# Where clock_root_row names a tile row, the root stands at the west edge of the spine in the mouth
+# of that row's corridor, so the westmost sinks are not reached out and back across the reorder
+# block from a root in the spine's middle.
+if {$clock_root_row ne ""} {
+  set low_bottom 1e9
+  set high_top 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_rob} continue
+    if {![regexp $rob_lane_pattern [string map {\\ {}} [$inst getName]] -> lane] || $lane / 2 != $clock_root_row} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set low_bottom [expr {min($low_bottom, [um [$box yMin]])}]
+    } else {
+      set high_top [expr {max($high_top, [um [$box yMax]])}]
+    }
+  }
+  if {$low_bottom > 1e8 || $high_top == 0.0} { error "clock tree: no corridor found in tile row $clock_root_row" }
+  set root_x $turn_x
+  set root_y [expr {($low_bottom + $high_top) / 2}]
+  puts [format "clock tree: root in the mouth of tile row %d's corridor at %.1f %.1f" $clock_root_row $root_x $root_y]
+}
 set root [legal_spot $root_x $root_y 0]
 set root_y [expr {[lindex $root 1] + 1.89}]
-set path [list [list [expr {$pin_x + $clock_trunk_inset}] $pin_y] [list $turn_x $pin_y] [list $turn_x $root_y] [list $root_x $root_y]]
+set path [list [list [expr {$pin_x + $clock_trunk_inset}] $pin_y] [list $turn_x $pin_y] [list $turn_x $root_y]]
+if {abs($root_x - $turn_x) > 1.0} { lappend path [list $root_x $root_y] }
 
 # trunk buffers every step along the path, the last one at the root
 set spots [list [lindex $path 0]]

@@ -89,6 +89,13 @@ proc put_macro {inst x y orientation} {
   puts [format "floorplan: %-40s %-3s at %8.2f %8.2f" [plain_name $inst] $orientation $x $y]
 }
 
+# Each tile row's lane gap also carries the southbound nets of the rows above it, so lane_gap may
+# list one width a tile row, north first.
+proc row_gap {tile_row} {
+  set gaps $::lane_gap
+  lindex $gaps [expr {min($tile_row, [llength $gaps] - 1)}]
+}
+
 # reorder block: lanes 0,1 north, 2,3 middle, 4,5 south, west to east
 foreach lane $lanes {
   set mine [lmap inst $rob_macros {
@@ -98,12 +105,16 @@ foreach lane $lanes {
   set high [pick $mine $rob_high_pattern "lane $lane high word"]
   set tile_row [expr {$lane / 2}]
   set column [expr {$lane % 2}]
-  set x [expr {$column * [snap [expr {$rob_width + $lane_gap}] $site_width]}]
+  set x [expr {$column * [snap [expr {$rob_width + [row_gap $tile_row]}] $site_width]}]
   set y [expr {$reorder_base + ($tile_rows - 1 - $tile_row) * ($tile_height + $tile_gap)}]
   put_macro $high $x $y MX
   put_macro $low $x [expr {$y + $tile_height - $rob_height}] R0
 }
-set reorder_width [expr {[snap [expr {$rob_width + $lane_gap}] $site_width] + $rob_width}]
+set reorder_width 0.0
+for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+  set width [expr {[snap [expr {$rob_width + [row_gap $tile_row]}] $site_width] + $rob_width}]
+  set reorder_width [expr {max($reorder_width, $width)}]
+}
 
 # south band: descriptor southwest, page buffers southeast around their corridor
 set descriptor [pick $page_macros $desc_pattern descriptor]
@@ -128,8 +139,16 @@ proc block_area {x1 y1 x2 y2} {
   puts [format "floorplan: placement blockage %.2f %.2f %.2f %.2f" $x1 $y1 $x2 $y2]
   return $blockage
 }
-# between the two lanes of each tile row
-block_area $rob_width $reorder_base [expr {$reorder_width - $rob_width}] $core_height
+# between the two lanes of each tile row, one blockage where every row has the same gap
+if {[llength $lane_gap] == 1} {
+  block_area $rob_width $reorder_base [expr {$reorder_width - $rob_width}] $core_height
+} else {
+  for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+    set bottom [expr {$reorder_base + ($tile_rows - 1 - $tile_row) * ($tile_height + $tile_gap)}]
+    set top [expr {$tile_row == 0 ? $core_height : $bottom + $tile_height + $tile_gap}]
+    block_area $rob_width $bottom [snap [expr {$rob_width + [row_gap $tile_row]}] $site_width] $top
+  }
+}
 # between tile rows, where the macros stand back to back
 for {set tile_row 0} {$tile_row < $tile_rows - 1} {incr tile_row} {
   set top [expr {$reorder_base + ($tile_rows - 1 - $tile_row) * ($tile_height + $tile_gap)}]

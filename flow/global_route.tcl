@@ -20,57 +20,89 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file [file join $reports congestion.rpt] -verbose \
   {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
 
-# track use across each corridor mouth and the south channel, from the routing guides
-proc track_use {name x y1 y2} {
+# track use across a cut through the routing guides: a vertical cut at x counts the horizontal
+# layers between y1 and y2, a horizontal cut at y the vertical layers between x1 and x2
+proc track_use {name direction at from to} {
   set block [ord::get_db_block]
   set dbu $::dbu
-  set cut [expr {round($x * $dbu)}]
-  set low [expr {round($y1 * $dbu)}]
-  set high [expr {round($y2 * $dbu)}]
+  set cut [expr {round($at * $dbu)}]
+  set low [expr {round($from * $dbu)}]
+  set high [expr {round($to * $dbu)}]
   set used {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set seen {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      if {[$box xMin] >= $cut || [$box xMax] <= $cut} continue
-      if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+      if {$direction eq "vertical"} {
+        if {[$box xMin] >= $cut || [$box xMax] <= $cut} continue
+        if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+      } else {
+        if {[$box yMin] >= $cut || [$box yMax] <= $cut} continue
+        if {[$box xMax] <= $low || [$box xMin] >= $high} continue
+      }
       set layer [[$guide getLayer] getName]
       if {[dict exists $seen $layer]} continue
       dict set seen $layer 1
       dict incr used $layer
     }
   }
-  foreach layer {Metal1 Metal3 Metal5} {
-    set tracks [expr {int(($y2 - $y1) / 0.42)}]
+  set layers [expr {$direction eq "vertical" ? {Metal3 Metal5} : {Metal2 Metal4}}]
+  set pitch [expr {$direction eq "vertical" ? 0.42 : 0.48}]
+  foreach layer $layers {
+    set tracks [expr {int(($to - $from) / $pitch)}]
     set count [expr {[dict exists $used $layer] ? [dict get $used $layer] : 0}]
     puts [format "route: %-16s %-6s %4d of %4d tracks, %3.0f%%" $name $layer $count $tracks [expr {100.0 * $count / $tracks}]]
   }
 }
-# mouths between each tile row's macro pair in the east column, and the channel above the south band
-set reorder_east 0.0
+
+# Measure each tile row's corridor mouth east of its east lane, and its lane gap across the row's
+# middle, which carries the southbound nets of the rows above too; then the channel above the south
+# band.
 set south_top 0.0
 set reorder_bottom 1e9
-set east_column {}
+set reorder_east 0.0
+set rows {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [[$inst getMaster] getName]
   if {$master eq $sram_rob} {
-    set reorder_east [expr {max($reorder_east, [$box xMax] / double($dbu))}]
     set reorder_bottom [expr {min($reorder_bottom, [$box yMin] / double($dbu))}]
-    lappend east_column [list [$box xMax] [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set reorder_east [expr {max($reorder_east, [$box xMax] / double($dbu))}]
+    if {![regexp $rob_lane_pattern [string map {\\ {}} [$inst getName]] -> lane]} continue
+    dict lappend rows [expr {$lane / 2}] [list [expr {$lane % 2}] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   } elseif {$master eq $sram_page} {
     set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
   }
 }
-set east_x [tcl::mathfunc::max {*}[lmap item $east_column { lindex $item 0 }]]
-set east_column [lsort -real -decreasing -index 1 [lmap item $east_column { expr {[lindex $item 0] == $east_x ? $item : [continue]} }]]
-set tile_row 0
-foreach {low high} $east_column {
-  track_use tile_row_${tile_row}_mouth [expr {$reorder_east + 2 * $halo}] [lindex $high 2] [lindex $low 1]
-  incr tile_row
+foreach tile_row [lsort -integer [dict keys $rows]] {
+  set west_east 0.0
+  set east_west 1e12
+  set east_east 0.0
+  set bottom 1e12
+  set top 0.0
+  set corridor_low 1e12
+  set corridor_high 0.0
+  foreach macro [dict get $rows $tile_row] {
+    lassign $macro column x1 x2 y1 y2
+    if {$column == 0} { set west_east [expr {max($west_east, $x2)}] }
+    if {$column == 1} { set east_west [expr {min($east_west, $x1)}]; set east_east [expr {max($east_east, $x2)}] }
+    set bottom [expr {min($bottom, $y1)}]
+    set top [expr {max($top, $y2)}]
+  }
+  foreach macro [dict get $rows $tile_row] {
+    lassign $macro column x1 x2 y1 y2
+    if {$y1 > ($bottom + $top) / 2} { set corridor_high [expr {max($corridor_high, $y1)}] } else { set corridor_low [expr {min($corridor_low, $y2)}] }
+  }
+  set corridor_low [expr {$corridor_low > 1e11 ? $bottom : $corridor_low}]
+  if {$east_east > 0} {
+    track_use tile_row_${tile_row}_mouth vertical [expr {$east_east / double($dbu) + 2 * $halo}] \
+      [expr {$corridor_low / double($dbu)}] [expr {$corridor_high / double($dbu)}]
+    track_use tile_row_${tile_row}_gap horizontal [expr {($bottom + $top) / 2.0 / $dbu}] \
+      [expr {$west_east / double($dbu)}] [expr {$east_west / double($dbu)}]
+  }
 }
-track_use south_channel [expr {$reorder_east / 2}] $south_top $reorder_bottom
+track_use south_channel vertical [expr {$reorder_east / 2}] $south_top $reorder_bottom
 
 # Repair design rules, setup and hold on the global routes, then the antennas. Detours round the
 # crowded mouths cost up to 3 ns of setup, which the estimates on these routes show as extraction

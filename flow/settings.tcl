@@ -5,7 +5,7 @@ proc setting {name} {
   return $::env($name)
 }
 
-set design asolo_ptb
+set design [setting DESIGN]
 set results [setting RESULTS_DIR]
 set reports [file join $results reports]
 file mkdir $reports
@@ -46,6 +46,7 @@ set page1_pattern {u_table_writer\.u_page1\.}
 # placement and routing
 set signal_layers Metal1-Metal5
 set placement_density 0.62
+set placement_routability 0
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
 
@@ -107,6 +108,8 @@ set spare_units {u_filter u_table_writer u_record_in u_reg_port}
 set clock_trunk_cell sg13g2_buf_16
 set clock_trunk_step 400.0
 set clock_trunk_inset 15.0
+# tile row whose corridor mouth holds the root; empty for the middle of the register mass
+set clock_root_row ""
 set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_tree_cluster 8
 # A leaf's sinks span at most this much, under the height of an SRAM (119 um), because a leaf with
@@ -180,5 +183,9 @@ proc save_stage {name} {
   write_db [file join $results $name.odb]
   write_def [file join $results $name.def]
 }
+
+# the six-lane derivative's own outline, floorplan and clock figures
+set design_settings [file join [file dirname [info script]] settings_$design.tcl]
+if {[file exists $design_settings]} { source $design_settings }
 
 set_thread_count [setting THREADS]

@@ -149,7 +149,7 @@ foreach {north south} {0 2 2 4} {
 # The reorder block is two macros wide plus the lane gap, which carries the only north-south routes
 # through it and is sized from their count.
 set rob_width [expr {[[[ord::get_db] findMaster $sram_rob] getWidth] / $dbu}]
-set reorder_most [expr {2 * $rob_width + $lane_gap + 1.0}]
+set reorder_most [expr {2 * $rob_width + [tcl::mathfunc::max {*}$lane_gap] + 1.0}]
 if {$reorder_east > $reorder_most} { lappend problems [format "reorder block reaches %.1f um east, past %.1f" $reorder_east $reorder_most] }
 check reorder_block [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : \
   [format "%d lanes in %d tile rows, west %.1f um, corridors R0 over MX" $lane_count [expr {($lane_count + 1) / 2}] $reorder_east]}]

@@ -1,0 +1,31 @@
+# Asolo-PTB six-lane derivative settings
+
+# outline
+# Before the derivative's RTL freeze the core is sized from its first synthesis: 899,818 um2 of
+# cells grown by the four-lane block's ratio of final to synthesized area (1.515), 1,363,000 um2,
+# at 52% of the core less the 15 macros. The macro stack sets the height (three tile rows, the
+# channel and the south band), so the width follows from the area.
+set cell_area_frozen 1363391.0
+set aspect_ratio 1.41
+set core_width 2390.40
+set core_height 1697.22
+
+# floorplan
+# The lane gap of each tile row, north first, carries that row's southbound nets and those of the
+# rows above it.
+set lane_gap {105.6 131.52 158.4}
+# The channel carries the register port, the descriptor's save and restore and the lanes' spill
+# into the south band, and a 53 um channel overflowed where it meets the spine.
+set channel_height 95.0
+# The strip east of the page buffers carries the table writer's nets round the north page buffer.
+set east_strip 40.32
+
+# placement
+set placement_routability 1
+
+# clock tree
+# The root stands at the west edge of the spine in the middle corridor's mouth.
+set clock_root_row 1
+
+# stepping B's change is in the RTL, so no setup is kept back for a metal change
+set reserve_margin 0.0
