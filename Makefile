@@ -171,23 +171,28 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
 
-# both steppings built to GDS, the project's own checks on each final layout, the whole sign-off
-# run of each (SIGNOFF_FLAGS=--release for the release bars), and the hand-off views with their checks
-signoff: signoff-a signoff-b
-.PHONY: signoff-a signoff-b
-signoff-a: $(BUILD)/final.gds
+# both steppings and the six-lane derivative built to GDS, the project's own checks on each final
+# layout, the whole sign-off run of each (SIGNOFF_FLAGS=--release for the release bars), and the
+# steppings' hand-off views with their checks
+signoff: signoff-a signoff-b signoff-6
+.PHONY: signoff-a signoff-b signoff-6 layout_checks
+layout_checks: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory clock_report
 	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/final.def
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/final.def
-	$(MAKE) --no-print-directory reserve_report
 	$(MAKE) --no-print-directory reset_report
 	$(MAKE) --no-print-directory scan_enable_report
 	$(MAKE) --no-print-directory ir_sources_check
+signoff-a: layout_checks
+	$(MAKE) --no-print-directory reserve_report
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff-a
 	$(MAKE) --no-print-directory handoff_check-a
+signoff-6:
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 layout_checks
+	signoff run signoff/asolo_ptb6.toml $(SIGNOFF_FLAGS)
 signoff-b: stepping_b
 	$(MAKE) --no-print-directory base_layers
 	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(B_BUILD)/files.f XCHECK_DEFINES=+define+DUT_MODULE=$(B_DESIGN)

@@ -47,6 +47,12 @@ set page1_pattern {u_table_writer\.u_page1\.}
 set signal_layers Metal1-Metal5
 set placement_density 0.62
 set placement_routability 0
+# most that global placement may fill of the channel and the south band between the SRAMs; empty for
+# no limit
+set south_max_density ""
+# fence for each lane's frame layout registers in its corridor, width and distance from the macros
+set layout_fence_width 0
+set layout_fence_margin 30.0
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
 

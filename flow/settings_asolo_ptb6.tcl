@@ -12,7 +12,8 @@ set core_height 1697.22
 
 # floorplan
 # The lane gap of each tile row, north first, carries that row's southbound nets and those of the
-# rows above it.
+# rows above it. At the first global route 64, 132 and 225 nets crossed them on Metal2 and Metal4;
+# with every gap at 105.6 um the south row's gap overflowed.
 set lane_gap {105.6 131.52 158.4}
 # The channel carries the register port, the descriptor's save and restore and the lanes' spill
 # into the south band, and a 53 um channel overflowed where it meets the spine.
@@ -22,6 +23,9 @@ set east_strip 40.32
 
 # placement
 set placement_routability 1
+# Left free, every lane's registers were drawn south towards the descriptor and the register port,
+# and the channel and the south band overflowed while the north tile rows had room to spare.
+set layout_fence_width 240.0
 
 # clock tree
 # The root stands at the west edge of the spine in the middle corridor's mouth.
