@@ -5,7 +5,6 @@ load_stage 3_pdn
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
-# The target density sits a little above the utilization, so the lanes spread along their corridors.
 # Fence each lane's frame layout registers into its own corridor, beside the east end of its macros.
 # They load only from the descriptor's restore bus, which reaches every lane, and left free they sat
 # on the descriptor in the south band and drew each lane's framing logic after them.
@@ -40,47 +39,11 @@ if {$layout_fence_width > 0} {
   }
 }
 
-# Keep global placement from packing the channel and the south band between the SRAMs, which carry
-# the nets between the south band and the rest of the block. The blockages serve this stage only,
-# because the legalizer counts any blockage as closed to the spare cells placed later.
-set density_blockages {}
-if {$south_max_density ne ""} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set band_top 0
-  set page_west [$core xMax]
-  set descriptor_east [$core xMin]
-  set reorder_bottom [$core yMax]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set box [$inst getBBox]
-    if {$master eq $sram_rob} { set reorder_bottom [expr {min($reorder_bottom, [$box yMin])}] }
-    if {$master ne $sram_page} continue
-    set band_top [expr {max($band_top, [$box yMax])}]
-    if {[regexp $desc_pattern [string map {\\ {}} [$inst getName]]]} {
-      set descriptor_east [$box xMax]
-    } else {
-      set page_west [expr {min($page_west, [$box xMin])}]
-    }
-  }
-  set halo_dbu [expr {round($halo * $dbu)}]
-  foreach box [list [list [$core xMin] $band_top [$core xMax] $reorder_bottom] \
-                    [list [expr {$descriptor_east + $halo_dbu}] [$core yMin] [expr {$page_west - $halo_dbu}] $band_top]] {
-    set blockage [odb::dbBlockage_create $block {*}$box]
-    $blockage setMaxDensity $south_max_density
-    lappend density_blockages $blockage
-    puts [format "placement: at most %d%% filled in %.1f %.1f %.1f %.1f" $south_max_density \
-      {*}[lmap value $box { expr {$value / double($dbu)} }]]
-  }
-}
-
+# The target density sits a little above the utilization, so the lanes spread along their corridors.
 # Where placement_routability is set, the placer also spreads cells out of regions that its own
 # route estimate finds crowded.
 global_placement -timing_driven {*}[expr {$placement_routability ? "-routability_driven" : ""}] \
   -density $placement_density -pad_left 1 -pad_right 1
-
-foreach blockage $density_blockages { odb::dbBlockage_destroy $blockage }
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -47,9 +47,6 @@ set page1_pattern {u_table_writer\.u_page1\.}
 set signal_layers Metal1-Metal5
 set placement_density 0.62
 set placement_routability 0
-# most that global placement may fill of the channel and the south band between the SRAMs; empty for
-# no limit
-set south_max_density ""
 # fence for each lane's frame layout registers in its corridor, width and distance from the macros
 set layout_fence_width 0
 set layout_fence_margin 30.0
