@@ -36,7 +36,7 @@ RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
-FLOW_COMMON := flow/settings.tcl
+FLOW_COMMON := flow/settings.tcl flow/rc.tcl
 
 # settings for the layout scripts
 export PLATFORM_DIR TECH_LEF SC_LEF THREADS PYTHON_EXE

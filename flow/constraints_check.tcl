@@ -7,7 +7,7 @@ read_views
 read_db [file join $results 5_scan_stitch.odb]
 puts "check: $mode: reading $sdc"
 read_sdc $sdc
-source [file join [setting PLATFORM_DIR] setRC.tcl]
+set_wire_estimates
 estimate_parasitics -placement
 
 # no unconstrained endpoint, no missing delay, no unclocked register, no loop cut by the timer

@@ -4,7 +4,7 @@ set corners {slow typ fast}
 
 # read the technology, cells, macros and the timing views of every corner
 proc read_corner_views {} {
-  read_lef [setting TECH_LEF]
+  read_technology
   read_lef [setting SC_LEF]
   foreach lef [setting MACRO_LEFS] { read_lef $lef }
   define_corners {*}$::corners
@@ -19,7 +19,7 @@ proc load_corner_stage {name} {
   read_corner_views
   read_db [file join $results $name.odb]
   read_sdc [setting SDC_FILE]
-  source [file join [setting PLATFORM_DIR] setRC.tcl]
+  set_wire_estimates $::rc_scale
 }
 
 # Run a tool hook by name if the tool set gives one.

@@ -5,7 +5,7 @@ read_views
 read_verilog [setting NETLIST]
 link_design $design
 read_sdc [setting SDC_FILE]
-source [file join [setting PLATFORM_DIR] setRC.tcl]
+set_wire_estimates
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -158,9 +158,11 @@ set hold_pad_cells {
   sg13g2_dlygate4sd3_1 0.27 0.85
 }
 
+source [file join [file dirname [info script]] rc.tcl]
+
 # read the technology, cells, macros and timing views
 proc read_views {} {
-  read_lef [setting TECH_LEF]
+  read_technology
   read_lef [setting SC_LEF]
   foreach lef [setting MACRO_LEFS] { read_lef $lef }
   foreach lib [setting LIB_FILES] { read_liberty $lib }
@@ -172,7 +174,7 @@ proc load_stage {name} {
   read_views
   read_db [file join $results $name.odb]
   read_sdc [setting SDC_FILE]
-  source [file join [setting PLATFORM_DIR] setRC.tcl]
+  set_wire_estimates
 }
 
 proc save_stage {name} {

@@ -9,7 +9,7 @@ read_db [file join $results 11_eco.odb]
 set ::clock_tree_built 1
 read_sdc [setting SHIFT_SDC_FILE]
 set_propagated_clock [all_clocks]
-source [file join [setting PLATFORM_DIR] setRC.tcl]
+set_wire_estimates $rc_scale
 set_dont_use $dont_use
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustments {

@@ -12,7 +12,7 @@ source [setting CHANGE_POINTS]
 # stepping A's timing, to choose among nets that carry the same signal
 set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]
-source [file join [setting PLATFORM_DIR] setRC.tcl]
+set_wire_estimates $rc_scale
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   set base_spef [file rootname [setting BASE_LAYOUT]][expr {$corner eq "typ" ? "" : "_$corner"}].spef
