@@ -12,14 +12,16 @@ set corner [setting CLOCK_CORNER]
 set report [setting CLOCK_REPORT]
 
 # read one corner, so no arrival mixes corners
-read_lef [setting TECH_LEF]
+source [file join [file dirname [info script]] .. flow rc.tcl]
+read_technology
 read_lef [setting SC_LEF]
 foreach lef [setting MACRO_LEFS] { read_lef $lef }
 foreach lib [setting [string toupper $corner]_LIB_FILES] { read_liberty $lib }
 if {[file extension $layout] eq ".odb"} { read_db $layout } else { read_def $layout }
 set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]
-source [file join [setting PLATFORM_DIR] setRC.tcl]
+set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set_wire_estimates [list {} $factor]
 if {[llength [get_nets -quiet clk_root]] == 0} {
   puts "clock report: FAIL $layout has no clock tree"
   exit 1
@@ -31,7 +33,6 @@ if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) ne ""} {
   set spef [file rootname $report].spef
   extract_parasitics -ext_model_file [setting CLOCK_EXTRACT]
   write_spef $spef
-  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   if {$factor != 1.0} {
     set scaled [file rootname $report]_scaled.spef
     puts [exec [setting PYTHON_EXE] flow/spef_scale.py $spef $scaled $factor]

@@ -10,14 +10,15 @@ set layout [setting RESERVE_LAYOUT]
 set report [setting RESERVE_REPORT]
 
 # read the slow corner alone, with the tree built
-read_lef [setting TECH_LEF]
+source [file join [file dirname [info script]] .. flow rc.tcl]
+read_technology
 read_lef [setting SC_LEF]
 foreach lef [setting MACRO_LEFS] { read_lef $lef }
 foreach lib [setting SLOW_LIB_FILES] { read_liberty $lib }
 if {[file extension $layout] eq ".odb"} { read_db $layout } else { read_def $layout }
 set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]
-source [file join [setting PLATFORM_DIR] setRC.tcl]
+set_wire_estimates
 set_propagated_clock [all_clocks]
 
 # extract the routed wires

@@ -12,7 +12,7 @@ proc fail {message} {
 }
 
 # read one corner in shift mode
-read_lef [setting TECH_LEF]
+read_technology
 read_lef [setting SC_LEF]
 foreach lef [setting MACRO_LEFS] { read_lef $lef }
 foreach lib [setting [string toupper $corner]_LIB_FILES] { read_liberty $lib }
@@ -22,7 +22,7 @@ if {[file extension $layout] eq ".odb"} { read_db $layout } else { read_def $lay
 # A placed layout has no clock tree yet, so it is timed on ideal clocks and estimated wires.
 if {$wires eq "estimate"} {
   read_sdc [setting SHIFT_SDC_FILE]
-  source [file join [setting PLATFORM_DIR] setRC.tcl]
+  set_wire_estimates
   estimate_parasitics -placement
   puts "scan enable report: $layout at the $corner corner, ideal clocks, wires estimated from placement"
 } else {
