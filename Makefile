@@ -300,6 +300,13 @@ scan_enable_report: $(if $(filter $(BUILD)/%,$(SCAN_ENABLE_LAYOUT)),$(SCAN_ENABL
 	  grep -E "^scan enable report:|Error" $(BUILD)/scan_enable_$$corner.log; \
 	done; exit $$status
 
+# routed wires per um against the technology LEF's figures, which the flow's estimates scale
+WIRE_FIT_DEF ?= $(BUILD)/final.def
+WIRE_FIT_SPEF ?= build/signoff/a_slack/parasitics/typ_1p20V_25C.spef
+.PHONY: wire_fit
+wire_fit:
+	openroad -python -no_splash -exit scripts/wire_rc_fit.py $(TECH_LEF) $(WIRE_FIT_DEF) $(WIRE_FIT_SPEF)
+
 # supply feed points for the sign-off IR analysis, where the chip's straps cross the block's pins
 IR_SOURCES := signoff/$(DESIGN).sources.toml
 $(BUILD)/sources.toml: $(BUILD)/final.odb scripts/ir_sources.py
