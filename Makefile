@@ -300,6 +300,25 @@ scan_enable_report: $(if $(filter $(BUILD)/%,$(SCAN_ENABLE_LAYOUT)),$(SCAN_ENABL
 	  grep -E "^scan enable report:|Error" $(BUILD)/scan_enable_$$corner.log; \
 	done; exit $$status
 
+# the flow's routed timing against sign-off's at every mode and corner, on the layout given by
+# CORRELATION_LAYOUT with its own extraction and sign-off's slack run in CORRELATION_SIGNOFF
+CORRELATION_LAYOUT ?= $(BUILD)/final.odb
+CORRELATION_SIGNOFF ?= build/signoff/a_slack
+CORRELATION_OUT ?= $(REPORTS)/correlation
+.PHONY: correlation
+correlation: $(if $(filter $(BUILD)/%,$(CORRELATION_LAYOUT)),$(CORRELATION_LAYOUT))
+	@rm -rf $(CORRELATION_OUT)
+	@mkdir -p $(CORRELATION_OUT)
+	@for mode in func shift; do for corner in slow typ fast; do \
+	  spef=$(basename $(CORRELATION_LAYOUT))$$(test $$corner = typ || echo _$$corner).spef; \
+	  report=$(CORRELATION_OUT)/$${mode}_$$corner.tsv; \
+	  CORRELATION_LAYOUT=$(CORRELATION_LAYOUT) CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF) CORRELATION_MODE=$$mode \
+	  CORRELATION_CORNER=$$corner CORRELATION_SPEF=$$spef CORRELATION_REPORT=$$report CORRELATION_ENDPOINTS=200 \
+	    $(RUN_LAYOUT) scripts/correlation.tcl > $(CORRELATION_OUT)/$${mode}_$$corner.log 2>&1 || rm -f $$report; \
+	  grep -E "^correlation:|Error" $(CORRELATION_OUT)/$${mode}_$$corner.log; \
+	done; done
+	$(PYTHON_EXE) scripts/correlation.py $(CORRELATION_OUT)
+
 # routed wires per um against the technology LEF's figures, which the flow's estimates scale
 WIRE_FIT_DEF ?= $(BUILD)/final.def
 WIRE_FIT_SPEF ?= build/signoff/a_slack/parasitics/typ_1p20V_25C.spef
