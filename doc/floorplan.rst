@@ -746,6 +746,47 @@ That is mostly the ``scan_en`` tree, which functional mode holds constant. It
 writes ``11_shift_eco``. Filling uses ``sg13g2_fill_8`` to ``sg13g2_fill_1``
 only, because decap cells break rule M1.b on this kit.
 
+Every stage and report takes the wires' and vias' resistance and capacitance
+from the kit's technology LEF through ``flow/rc.tcl``, which reads them as the
+LEF is read, before any database. The layout tool keeps the values that a
+session sets in the database's layers, and its extraction takes the vias'
+resistance from there, so both the flow's extraction and sign-off's read 20
+ohms on Via1 to Via4, 4 ohms on TopVia1 and 2.2 ohms on TopVia2. The wires
+themselves are extracted by the kit's rules, so the LEF's wire figures serve
+only the estimates before routing. Those take each layer's figures times the
+ratio that sign-off's extraction gave on the routed wires of release 1.1's
+layout (``make wire_fit``, run record 22):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - Metal2 to Metal5, per um
+     - Technology LEF
+     - Sign-off's extraction
+     - Factor
+   * - Resistance
+     - 0.515 ohm
+     - 0.451 to 0.465 ohm
+     - 0.89
+   * - Capacitance, signal wires
+     - 0.089 to 0.093 fF
+     - 0.169 fF (710.4 pF on 4,210 mm)
+     - 1.85
+   * - Capacitance, clock wires
+     - 0.089 to 0.093 fF
+     - 0.126 fF (33.6 pF on 266 mm)
+     - 1.39
+
+The LEF's capacitance is that of a lone wire, and routed signal wires run
+between neighbours on their own layer and cross others above and below. Clock
+wires have fewer neighbours. The resistance comes from a fit over all 55,100
+nets with each via layer's count, which returned 19.0 to 23.2 ohms a via.
+Placement estimates take the mean of the four layers, and a session with
+corners scales the slow and fast corners' capacitance by 1.12 and 0.88, as
+their extractions are scaled. On the corrected flow's own layout the same fit
+gave 0.857, 1.843 and 1.406.
+
 ``flow/final.tcl`` writes ``build/asolo_ptb/final.odb`` and ``final.def``, then
 extracts the wires, reads them back through a SPEF file and reports each
 corner in ``reports/final.summary.rpt``, with the slew, fanout and load

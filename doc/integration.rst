@@ -155,15 +155,14 @@ fast one, and a session with all three corners wrote driving cells that name
 the slow library, which the other corners cannot read. Each script prints the
 reference registers and their distance from the mean.
 
-The layout flow's own extraction is not delivered. The flow extracts after it
-has read the platform's RC settings, which give every via 2 ohms, a tenth of
-the kit's 20 ohms that sign-off sets. On release 1.0's final database the same
-extraction gave 1.99 MOhm over all nets with the platform's via values and
-11.52 MOhm with the kit's, against 11.57 MOhm in sign-off's file. Delivering
-sign-off's files gives you the wires that the block was signed off on, and
-needs no change to the flow. Extracting in the flow with the kit's via values
-would also change the flow's own routed timing and repairs, so it waits for a
-new layout.
+The layout flow's own extraction is not delivered. Up to release 1.1 it read
+the platform's via resistance of 2 ohms, a tenth of the kit's 20 ohms that
+sign-off sets, and on release 1.0's final database it gave 1.99 MOhm over all
+nets against 11.57 MOhm in sign-off's file. The flow now reads the kit's
+figures (run record 22), and its extraction of that run's layout came within
+0.4% of sign-off's resistance, but it still reads 2.1% more capacitance on the
+same wires. Sign-off's files give you the wires that the block was signed off
+on.
 
 The layout tool writes the clock-to-output arcs of a timing model without the
 constraints' derates, although its setup and hold arcs include them.
@@ -456,6 +455,97 @@ the sign-off folder held no extraction::
     handoff: .../asolo_ptb/report.json is missing, so there are no sign-off parasitics to deliver
     handoff: .../asolo_ptb/report.json was not made on .../final.def, run sign-off on this layout first
     handoff: no single slow extraction in .../asolo_ptb/parasitics
+
+Timing correlation
+------------------
+
+The layout flow repairs setup and hold, and keeps stepping B's setup reserve,
+on its own extraction and timer, while the block is signed off on sign-off's.
+``make correlation`` compares the two on one routed layout. Run sign-off's
+slack check on the layout first, into a folder of its own, and then the
+target with the ``THREADS`` that built the layout, because the stages' stamps
+hold it and another value makes the flow rebuild the layout::
+
+   signoff run signoff/asolo_ptb.toml --only slack --out build/signoff/a_slack -j 4
+   make correlation THREADS=4
+
+For each mode and corner, ``scripts/correlation.tcl`` loads the layout in the
+layout tool with that corner's libraries and the flow's own extraction of the
+corner (``final.spef``, ``final_slow.spef`` or ``final_fast.spef``), and then
+the mode's constraints. It takes sign-off's worst setup and hold slack and its
+slack at every endpoint from ``timing/MODE/CORNER/sta.tsv`` in sign-off's
+folder, and the flow's slack at sign-off's 200 worst endpoints of each side.
+``scripts/correlation.py`` then prints one line for each mode, corner and
+check, with the flow's worst slack, sign-off's, their difference, and the
+largest and mean difference over the 200 endpoints. A difference is the
+flow's slack less sign-off's. The target fails if any figure is outside these
+tolerances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Setup
+     - Hold
+   * - Worst slack
+     - 25 ps
+     - 25 ps
+   * - Largest difference on the 200 worst endpoints
+     - 100 ps
+     - 30 ps
+   * - Mean difference on the 200 worst endpoints
+     - 20 ps
+     - 10 ps
+
+The routed repair aims for 0.1 ns of setup and of hold slack, and it ends its
+rounds once hold reaches 0.03 ns. An endpoint that the flow reads more than
+that far from sign-off can therefore pass the flow and fail sign-off, so no
+endpoint may differ by more than 100 ps on setup or 30 ps on hold. The worst
+slack, which the reports and the reserve guard read, is held under the
+smallest of those margins. A wrong layer or via figure moves all paths the
+same way and shows in the mean: the platform's via values gave a mean of
+33 ps on functional setup at the slow corner and about 0.5 ns in shift mode,
+and the kit's values leave it under 13 ps everywhere.
+
+The target also fails if the sign-off folder holds no finished run, if that
+run read another DEF than the one beside the layout or is older than it, if a
+figure is missing or a line can't be read, or if the flow times no path to
+one of the endpoints. You can point it at another layout and run with these
+variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``CORRELATION_LAYOUT``
+     - ``build/asolo_ptb/final.odb``, with the flow's SPEF files beside it
+   * - ``CORRELATION_SIGNOFF``
+     - ``build/signoff/a_slack``
+   * - ``CORRELATION_OUT``
+     - ``build/asolo_ptb/reports/correlation``, one report and log for each
+       mode and corner
+
+Three differences are known. The check leaves out the first, and the other
+two stay inside the tolerances. The constraints refer the port budgets to the
+register whose clock arrives nearest the mean, which they find when they are
+read. The check reads them after the parasitics, as sign-off does, but the
+flow's own stages read them before the extraction. Read in the flow's order,
+the layout of run record 22 was off by up to 51 ps on the worst setup at the
+typical corner and 42 ps at the fast one, with means up to 44 ps, and within
+8.1 ps at the slow corner, where setup binds. The layout tool's timer reads up
+to 94 ps less setup than sign-off's on outputs whose budget counts from a
+register's clock (``scan_out``), which the two timers take differently
+(the tools' notes, section Hand-off timing). Its extraction reads 2.1%
+more capacitance than sign-off's, so the longest paths at the slow corner
+read up to 75 ps less setup in the flow, and hold up to 16 ps more.
+
+On the layout of run record 22 every figure was within the tolerances. On
+release 1.1's layout, extracted with the platform's via values, the target
+failed in both modes. It was also seen to fail on a sign-off folder that did
+not exist and on one made on another layout. Run record 22 gives the tables.
 
 Scan
 ----

@@ -227,3 +227,12 @@ layout as sign-off reads it.
      - 1,060
      - 0
      - 997,800
+   * - 22 the kit's wire and via figures, timing correlation
+     - 7187a01
+     - final, GDS, sign-off slack, clocks and electrical, stepping B
+     - +0.583 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 843
+     - 0
+     - 1,008,171
