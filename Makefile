@@ -163,13 +163,18 @@ ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/7_spares.def
 
-# the README's test command: bench and design checks, the flow through global
-# placement with its checks, and early sign-off of the stitched layout
+# the README's test command: bench and design checks of both lane counts, the four-lane flow
+# through global placement with its checks, early sign-off of the stitched layout, and early
+# sign-off of the six-lane derivative's synthesized netlist
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_CI_CHECKS_6 ?= lock,design,bench
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run signoff/asolo_ptb6.toml --only $(SIGNOFF_CI_CHECKS_6) --out build/signoff/asolo_ptb6.bench
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 synth
+	signoff run signoff/asolo_ptb6.toml --early build/asolo_ptb6/synth.v
 
 # both steppings and the six-lane derivative built to GDS, the project's own checks on each final
 # layout, the whole sign-off run of each (SIGNOFF_FLAGS=--release for the release bars), and the
