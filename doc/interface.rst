@@ -6,7 +6,10 @@ table output (``tbl_``) run on the core clock ``clk``. The register port
 (``reg_``) runs on its own clock ``reg_clk``, which is asynchronous to ``clk``.
 This page gives every port and register, and what you see at them, so that you
 can build a model or a testbench from it alone. The behaviour of the units
-behind the ports is in the specification.
+behind the ports is in the specification. It covers the four-lane steppings
+``asolo_ptb`` and ``asolo_ptb_b`` and the six-lane derivative ``asolo_ptb6``,
+which has the same ports. ``LANES`` below is 4 in the steppings and 6 in the
+derivative.
 
 Ports
 -----
@@ -270,10 +273,11 @@ holds none. Fields not listed read as 0.
        ``FLUSH`` has no effect
    * - 0x002
      - ``STATUS``
-     - RO (bit 2 W1C in stepping B)
+     - RO (bit 2 W1C in stepping B and ``asolo_ptb6``)
      - ``[0]`` flush in progress, ``[1]`` segment active (restored and not yet
-       saved), ``[2]`` ``STALL_SEEN``: reads 0 in stepping A; in stepping B
-       set by a full reorder buffer and cleared by writing 1 (see Stepping B),
+       saved), ``[2]`` ``STALL_SEEN``: reads 0 in stepping A. In stepping B
+       and ``asolo_ptb6`` it is set by a full reorder buffer and cleared by
+       writing 1 (see Stepping B),
        ``[3]`` restore or save in progress, ``[4]`` table output holds words
        not yet taken
    * - 0x003
@@ -297,8 +301,8 @@ holds none. Fields not listed read as 0.
    * - 0x008 + i
      - ``LANE_CFG[i]``
      - RW
-     - Lane ``i`` (0 to 3): ``[1:0] MODE`` (0 off, 1 UART, 2 SPI, 3 I2C),
-       ``[5:2] DATA_CH``, ``[9:6] CLOCK_CH``, ``[13:10] SELECT_CH``, ``[14]
+     - Lane ``i`` (0 to ``LANES`` - 1): ``[1:0] MODE`` (0 off, 1 UART,
+       2 SPI, 3 I2C), ``[5:2] DATA_CH``, ``[9:6] CLOCK_CH``, ``[13:10] SELECT_CH``, ``[14]
        DATA_INV``, ``[15] CLOCK_INV``, ``[16] SELECT_INV``, ``[20:17]
        CHAR_BITS`` (UART character length less one, 4 to 15), ``[22:21]
        PARITY`` (0 none, 1 even, 2 odd, 3 none)
@@ -311,8 +315,8 @@ holds none. Fields not listed read as 0.
      - RW
      - Predicate ``p`` (0 to 7): ``[0] ENABLE``, ``[1] KEEP`` (action when it
        matches: 1 keep, 0 drop), ``[2] RANGE`` (0 masked value, 1 range),
-       ``[8:3] LANES`` (bit ``i`` selects lane ``i``; bits 4 and 5 select
-       nothing), ``[31:16] FIELDS`` (bit
+       ``[8:3] LANES`` (bit ``i`` selects lane ``i``, so bits 4 and 5
+       select nothing at four lanes), ``[31:16] FIELDS`` (bit
        ``f`` selects field index ``f``)
    * - 0x021 + 4p
      - ``PRED_A[p]``
@@ -352,9 +356,10 @@ holds none. Fields not listed read as 0.
 Lane configuration takes effect at the start of the next segment: the lanes and
 the channel selection copy ``LANE_CFG`` and ``LANE_BIT`` when the restore for a
 beat with ``rec_first`` set begins. That is within four cycles of the beat's
-acceptance, or up to 16 cycles later when the save of the segment before is
-still running. A write that is acknowledged later than that does not change the
-segment's decoding. Write lane configuration between segments.
+acceptance, or later by up to four cycles a lane (16 at four lanes, 24 at six)
+when the save of the segment before is still running. A write that is
+acknowledged later than that does not change the segment's decoding. Write lane
+configuration between segments.
 
 Predicates and ``FILTER`` are used as they stand at the cycle in which a field
 is judged. Write them while no field is flowing; a write during traffic applies
@@ -366,8 +371,10 @@ Descriptor SRAM
 The descriptor SRAM holds 256 words of 64 bits. Lane ``i`` owns words ``8i`` to
 ``8i+7``: words ``8i`` to ``8i+3`` hold its frame layout (descriptor ``4w+k`` in
 bits ``[16k+15:16k]`` of word ``8i+w``), words ``8i+4`` and ``8i+5`` its saved
-decode state, and words ``8i+6`` and ``8i+7`` are free. Words 32 to 255 are free
-for software. The saved state has no format that software may rely on.
+decode state, and words ``8i+6`` and ``8i+7`` are free. The lanes use words 0
+to 31 at four lanes and 0 to 47 at six, and the words above them, up to 255,
+are free for software. The saved state has no format that software may rely
+on.
 
 Software and the lanes' save and restore meet on the SRAM's one port:
 
@@ -426,7 +433,7 @@ Stepping B
 ----------
 
 Stepping B changes two things that software sees. Everything else is as in
-stepping A.
+stepping A. The six-lane derivative has both changes as well.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +456,28 @@ stepping A.
        written to the table, whatever the predicates and
        ``FILTER.DEFAULT_KEEP`` decide. It counts in ``ROWS`` like any kept
        field.
+
+Six-lane derivative
+-------------------
+
+``asolo_ptb6`` has the ports, pins, clocks, resets, modes and scan ports of the
+four-lane block, and ``ID`` reads 0x5054_4201 as there. Software sees these
+differences from the four-lane steppings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``asolo_ptb6``
+   * - ``LANE_CFG[i]``, ``LANE_BIT[i]``
+     - Lanes 0 to 5, at 0x008 to 0x00D and 0x010 to 0x015
+   * - ``PRED_CTRL[p].LANES``
+     - Bits 4 and 5 select lanes 4 and 5
+   * - Descriptor SRAM
+     - Lanes 4 and 5 own words 32 to 39 and 40 to 47, and words 48 to 255 are
+       free for software
+   * - Row lane number, ``[30:28]``
+     - 0 to 5
+   * - ``STATUS[2]``, ``STALL_SEEN``, and error-flagged fields
+     - As in stepping B (section Stepping B)

@@ -3,18 +3,20 @@ Asolo-PTB specification
 
 Asolo-PTB decodes serial buses from oscilloscope records that have already been
 captured, and writes a table of the decoded fields. The memory controller
-streams a record in as 128-bit beats of eight samples of 16 logic channels. Four
-decoder lanes see every beat. Each lane frames the fields of one bus and writes
-them, stamped with their start sample, into its own reorder buffer. The commit
-unit merges the four buffers into start-stamp order, the filter keeps or drops
+streams a record in as 128-bit beats of eight samples of 16 logic channels.
+Every decoder lane sees every beat. Each lane frames the fields of one bus and
+writes them, stamped with their start sample, into its own reorder buffer. The
+commit unit merges the buffers into start-stamp order, the filter keeps or drops
 each field, and the table writer drains rows, page headers and index entries to
 the memory controller. Software configures the block through a 32-bit register
 port on its own clock.
 
-The block is one flat level, ``asolo_ptb``, in IHP SG13G2. It runs at 137.5 MHz
-and holds 11 SRAM macros. The ports and registers are in the interface
-description; this page gives the behaviour behind them, the pipeline, the
-floorplan and the clocking.
+The block is one flat level in IHP SG13G2 and runs at 137.5 MHz. The two
+released steppings, ``asolo_ptb`` (stepping A) and ``asolo_ptb_b`` (stepping
+B), have four lanes and 11 SRAM macros. The derivative ``asolo_ptb6`` has six
+lanes and 15 macros (section Six-lane derivative). The ports and registers are
+in the interface description; this page gives the behaviour behind them, the
+pipeline, the floorplan and the clocking.
 
 Normal operation
 ----------------
@@ -46,7 +48,7 @@ Sizes and parameters
    * - Item
      - Value
    * - Lanes (``LANES``)
-     - 4 (the RTL allows 4 to 6; see Lane count)
+     - 4 in both steppings, 6 in ``asolo_ptb6`` (see Lane count)
    * - Samples a beat, channels
      - 8, 16
    * - Reorder buffer
@@ -65,20 +67,24 @@ Sizes and parameters
 Lane count
 ----------
 
-The RTL takes ``LANES`` from 4 to 6 and was first synthesized at six lanes. The
-rule for the lane count is to come nearest the planned 31,000 cells. The trial
-synthesis gave 61,687 cells at six lanes, 53,528 at five and 45,126 at four,
-so the block has four lanes and 11 SRAMs. The commit rate of one field a cycle
-does not depend on the lane count. The run records give the counts by unit.
+The RTL takes ``LANES`` from 4 to 6 and was first synthesized at six lanes. For
+the released steppings the rule was to come nearest the planned 31,000 cells.
+The trial synthesis of release 1.0 gave 61,687 cells at six lanes, 53,528 at
+five and 45,126 at four, so both steppings have four lanes and 11 SRAMs. The
+derivative ``asolo_ptb6`` is built at six lanes, with 15 SRAMs, and its size is
+set on its own (section Six-lane derivative). The commit rate of one field a
+cycle does not depend on the lane count. The run records give the counts by
+unit.
 
 Planned size
 ------------
 
 The requirements estimate about 31,000 cells at six lanes, from unit estimates
-that come to 24,600 at four. The planned size of the block is the frozen RTL's
-synthesis at four lanes, 43,318 cells (715,276 um2). The table compares them by
-unit. Neither figure counts the port, repair, clock, reset and hold buffers or
-the spare cells that the layout adds.
+that come to 24,600 at four. The planned size of the four-lane steppings is the
+frozen RTL's synthesis at four lanes, 43,318 cells (715,276 um2). The table
+compares them by unit. Neither figure counts the port, repair, clock, reset and
+hold buffers or the spare cells that the layout adds. The six-lane derivative
+has a size setting of its own, 62,000 cells (section Six-lane derivative).
 
 .. list-table::
    :header-rows: 1
@@ -320,11 +326,12 @@ Stepping A keeps at least 0.5 ns of setup slack on that path, for stepping B.
 registers to the page buffers' inputs, to the row count and to anything else
 at the slow corner on the extracted wires, and fails under 0.5 ns.
 
-In stepping B a field whose framing error flag or CRC error flag is set is
-kept whatever the predicates decide: the pass decision is the stepping A
-decision OR either error flag of the same field. The bypass term sits on the
-decision itself, so it drives the page write, the row count and the page
-buffer's clock gate in the same cycle, as the decision does.
+In stepping B and in ``asolo_ptb6`` a field whose framing error flag or CRC
+error flag is set is kept whatever the predicates decide: the pass decision is
+the stepping A decision OR either error flag of the same field. The bypass term
+sits on the decision itself, so it drives the page write, the row count and the
+page buffer's clock gate in the same cycle, as the decision does. The
+derivative has the term in its RTL and needs no setup reserve for it.
 
 Table writer
 ------------
@@ -342,15 +349,16 @@ Each lane has a saved-state mark, cleared by ``rst_n`` and by a flush, and set
 when a save of that lane completes. When the record input accepts a beat with
 ``rec_first`` set, it holds the beat and restores every lane: it reads the
 lane's four layout words and, if the mark is set, its two state words. A lane
-whose mark is clear starts the segment idle. The restore reads at most 24 words
-and holds the record input for at most 48 cycles. The restore is never held back by
-a full reorder buffer.
+whose mark is clear starts the segment idle. The restore reads one word a
+cycle, at most six a lane, which is 24 words at four lanes and 36 at six. It
+holds the record input for at most 48 cycles at four lanes and 72 at six. The
+restore is never held back by a full reorder buffer.
 
 After the lanes have processed a beat with ``rec_last`` set, every lane writes
 its two state words, and its mark is set. A lane keeps its decode state and
 its bound after the save, until the next restore or flush, so its bound never
-falls between segments. The save takes 8 writes, and the
-record input accepts no beat until it is complete.
+falls between segments. The save takes two writes a lane (8 at four lanes, 12
+at six), and the record input accepts no beat until it is complete.
 
 Flush and record start
 ----------------------
@@ -423,6 +431,21 @@ fixed.
    * - Aspect ratio of the die
      - 1.48:1, long east-west
 
+The six-lane derivative has an RTL freeze of its own, which it has not reached.
+Until then its outline is sized from an estimate of its final cell area, and
+the floorplan and clocking document, section Six-lane derivative, gives the
+arithmetic. At the freeze the outline is derived again and stays fixed from
+then on:
+
+* The cell area is the final standard-cell area of the frozen RTL, spares
+  included and fill left out, at 52% utilization.
+* The core height stays 1697.22 um, because the tile rows, the channel and the
+  south band that make it up are designed figures.
+* The width follows from the area, and the core must lie between 1.4:1 and
+  1.6:1.
+
+The die-area goal enters the derivative's sign-off limits at the freeze.
+
 Stepping B
 ----------
 
@@ -438,7 +461,131 @@ two changes, which the interface description gives as software sees them:
 
 Each change is made by a script on stepping A's routed database that
 reconnects placed spare cells only. No instance is added or moved, and every
-layer below Metal1, contacts included, is the same as in stepping A's GDS. The
-stepping B RTL is stepping A's with the patch in ``eco/``, and its top module
-is ``asolo_ptb_b``. The change is proved equivalent to that RTL and signed off
-at the same limits as stepping A.
+layer below Metal1, contacts included, is the same as in stepping A's GDS.
+
+The RTL holds both changes behind parameters: ``ERROR_PASS`` of ``ptb_filter``
+and ``STALL_FLAG`` of ``ptb_reg_port``. The four-lane top ``asolo_ptb`` has both
+off. The stepping B RTL is the same RTL with the patch in ``eco/``, which renames
+the top ``asolo_ptb_b`` and turns both on. The change is proved equivalent to
+that RTL and signed off at the same limits as stepping A.
+
+Six-lane derivative
+-------------------
+
+``asolo_ptb6`` is the four-lane top with ``LANES`` = 6 and both of stepping B's
+changes on (``ERROR_PASS`` = 1, ``STALL_FLAG`` = 1). It has one stepping and no
+metal change. Its ports, pin order and edges, clocks, resets, modes and scan
+ports are those of the four-lane block, and ``ID`` reads the same value. The
+interface description, section Six-lane derivative, lists what software sees
+differently: the registers of lanes 4 and 5, the ``LANES`` bits of the
+predicates, the descriptor words of lanes 4 and 5, and stepping B's two
+changes.
+
+The commit rate is one field a cycle, as at four lanes (section Commit). On the
+derivative's first placement the worst paths were a reorder macro's read data into its capture
+registers and a lane's emission register, at +0.380 ns at the slow corner, and
+the commit decision had more slack than these (run record 25). The throughput
+goals are the four-lane block's.
+
+Size
+~~~~
+
+The size setting is 62,000 cells, twice the requirements' six-lane estimate of
+31,000. Sign-off holds the layout to 1.5 times the setting, 93,000 cells. The
+first synthesis at six lanes gave 50,305 cells and 899,819 um2, with 10,962
+registers (run record 24). The trial synthesis of release 1.0 had given 61,687
+cells at six lanes, before release 1.1's clock gates removed the load
+multiplexers of the gated banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Six lanes, cells
+     - Six lanes, um2
+     - Four lanes, cells
+   * - Lanes (all)
+     - 23,627
+     - 359,999
+     - 15,652
+   * - Reorder buffers (all)
+     - 1,682
+     - 52,990
+     - 1,093
+   * - Commit unit
+     - 10,100
+     - 232,729
+     - 6,282
+   * - Record input
+     - 4,713
+     - 72,984
+     - 3,781
+   * - Register port
+     - 4,852
+     - 85,710
+     - 4,448
+   * - Table writer
+     - 2,740
+     - 58,832
+     - 2,759
+   * - Filter
+     - 1,392
+     - 16,852
+     - 1,421
+   * - Descriptor
+     - 1,187
+     - 19,471
+     - 981
+   * - Top and reset synchronizers
+     - 12
+     - 254
+     - 12
+   * - Total
+     - 50,305
+     - 899,819
+     - 36,429
+
+The four-lane column is release 1.1's RTL synthesized the same way. From four
+to six lanes the lanes grow by 1.50 and the commit unit by 1.61, because its
+prefetch FIFOs grow with the lane count and its decision compares every pair
+of heads.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the four-lane plan, with the reorder macros along the west
+edge, the south band of the descriptor and page buffers, and the logic in the
+corridors, the channel and the spine. A third tile row holds lanes 4 and 5,
+and the channel above the south band is narrower. The floorplan and clocking
+document, section Six-lane derivative, gives the figures and their derivation.
+
+The plan put the commit unit at the corridor mouths, between the reorder
+buffers' heads. The placer puts it in the channel and the south band instead,
+about 700 um from the middle corridor's mouth (run record 25). This departs
+from the plan and is under review (design review, section Review of the
+derivative's floorplan).
+
+Files and build
+~~~~~~~~~~~~~~~
+
+The derivative is built from ``rtl/files6.f``. Its design description is
+``designs/asolo_ptb6.json``, and its sign-off configuration
+``signoff/asolo_ptb6.toml`` reads ``signoff/asolo_ptb6.limits.toml``. Together
+they give the four-lane levels' clocks, modes, port budgets, layers, IR limit
+and throughput goals, and no power goal. The layout flow reads
+``flow/settings_asolo_ptb6.tcl`` after the common settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make DESIGN=asolo_ptb6 gds``
+     - The derivative's layout to GDS, in ``build/asolo_ptb6/``
+   * - ``make signoff-6``
+     - The project's layout checks on the derivative's final layout, then the
+       sign-off command with ``signoff/asolo_ptb6.toml``
+   * - ``make signoff``
+     - Both steppings and the derivative

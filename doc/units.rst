@@ -4,8 +4,8 @@ Asolo-PTB units
 This page gives the units of the RTL, the signals between them and their cycle
 timing. Every unit runs on ``clk`` unless stated, and every unit output listed
 here comes from a register unless it is marked *comb*. Vectors that carry one
-entry a lane are packed with lane 0 in the low bits. ``LANES`` is 4 (the RTL
-takes 4 to 6).
+entry a lane are packed with lane 0 in the low bits. ``LANES`` is 4 in the
+steppings and 6 in the derivative ``asolo_ptb6`` (the RTL takes 4 to 6).
 
 Hierarchy
 ---------
@@ -16,8 +16,11 @@ Hierarchy
 
    * - Module
      - Contents
-   * - ``asolo_ptb``
-     - Top: reset synchronizers, the units, scan ports
+   * - ``asolo_ptb``, ``asolo_ptb6``
+     - Top: reset synchronizers, the units, scan ports. The two tops differ
+       only in their parameters (``LANES``, ``ERROR_PASS``, ``STALL_FLAG``),
+       which they pass down, and stepping B's top ``asolo_ptb_b`` is
+       ``asolo_ptb`` renamed with both flags on
    * - ``ptb_record_in``
      - Port registers and skid buffer, sample count, channel selection, beat
        issue, stall count
@@ -30,7 +33,8 @@ Hierarchy
    * - ``ptb_commit``
      - Prefetch FIFOs with one clock gate a slot, decision, output register
    * - ``ptb_filter``
-     - Eight predicates in two stages
+     - Eight predicates in two stages, and with ``ERROR_PASS`` the bypass for
+       error-flagged fields
    * - ``ptb_table_writer``
      - Two ``ptb_sram_1p_256x64`` page buffers behind one ``ptb_clock_gate``,
        drain sequencer, output skid buffer with one clock gate an entry, and
@@ -40,7 +44,8 @@ Hierarchy
        saved-state marks
    * - ``ptb_reg_port``
      - Register port front-end on ``reg_clk``, handshake crossing, register
-       file on ``clk`` behind three clock gates
+       file on ``clk`` behind three clock gates, and with ``STALL_FLAG`` the
+       ``STALL_SEEN`` flag
    * - ``ptb_sram_2p_256x32``, ``ptb_sram_1p_256x64``
      - SRAM wrappers; BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1,
        bit masks all ones
@@ -241,9 +246,10 @@ Filter and table writer
 ``ptb_filter`` takes ``in_valid`` and ``in_data`` from the commit unit and the
 predicate registers, computes the eight matches into a register (stage 1),
 and in stage 2 gives ``row_valid``, ``row_data[63:0]`` from registers and
-``pass`` (*comb*, the priority decision). ``pass`` drives the page write and
-the row count of ``ptb_table_writer`` in the same cycle. The filter never
-stalls.
+``pass`` (*comb*, the priority decision). With ``ERROR_PASS`` set, ``pass`` is
+the decision OR ``row_data[23]`` (framing error) OR ``row_data[22]`` (CRC
+error). ``pass`` drives the page write and the row count of
+``ptb_table_writer`` in the same cycle. The filter never stalls.
 
 ``ptb_table_writer`` raises ``accept`` while it can take every field that may
 still arrive: the field in the filter's register, the one in the commit
@@ -332,4 +338,7 @@ Register file
 ``pred_b[8*21]``, ``default_keep``, ``flush_start`` (pulse), ``stamp_load``
 and ``stamp_value``. It counts ``split`` pulses into ``SPLITS`` and reads
 ``stamp_next``, ``rows``, ``flush_busy``, ``segment_active``, ``busy`` and
-``tbl_pending`` for its read-only registers.
+``tbl_pending`` for its read-only registers. With ``STALL_FLAG`` set it also
+reads ``stall_full`` from ``ptb_record_in``, which sets ``STALL_SEEN``. A write
+of 1 to ``STATUS[2]`` clears the flag, and a stall in the same cycle wins.
+Without ``STALL_FLAG`` the flag reads 0 and ``stall_full`` has no load.

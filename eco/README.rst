@@ -18,9 +18,10 @@ Files
    * - File
      - Contents
    * - ``rtl.patch``
-     - Stepping B's RTL against ``rtl/``: the bypass on the filter's pass
-       decision, the ``stall_seen`` register in the register port and its read
-       at ``STATUS[2]``, and the top renamed ``asolo_ptb_b``
+     - Stepping B's RTL against ``rtl/``: the top renamed ``asolo_ptb_b``
+       with ``ERROR_PASS`` and ``STALL_FLAG`` set, which turn on the bypass
+       on the filter's pass decision and the ``stall_seen`` register at
+       ``STATUS[2]``, both held in ``rtl/`` behind those parameters
    * - ``bench.patch``
      - Stepping B's testbench and reference model against ``tb/`` and
        ``model/``: the model keeps error-flagged fields, and two runs,
