@@ -6,7 +6,9 @@ its 11 SRAMs along the west and south edges and the logic in corridors between
 them and in a spine to the east. Record and table ports come in on the east
 edge, the register port and test pins on the south edge, and the core clock on
 the west edge near the northwest corner. The numbers below are the ones that
-``flow/settings.tcl`` holds and ``scripts/fpcheck.tcl`` checks.
+``flow/settings.tcl`` holds and ``scripts/fpcheck.tcl`` checks, for the
+four-lane steppings. The six-lane derivative has three tile rows and figures
+of its own (section Six-lane derivative).
 
 Outline
 -------
@@ -226,7 +228,7 @@ condition for a load, the register has no load enable behind it.
    :widths: 30 12 30 28
 
    * - Bank
-     - Registers
+     - Registers at four lanes
      - Gate
      - Enable
    * - Prefetch FIFO entry, one a slot (``u_commit.g_fifo[L].slot``)
@@ -818,3 +820,211 @@ core edge. The outline check failed on the final DEF of the outline before the
 freeze (run record 17)::
 
     fpcheck: FAIL outline: core 2040.48 x 1372.14 um, frozen at 2089.44 x 1402.38
+
+Six-lane derivative
+-------------------
+
+``asolo_ptb6`` is laid out by the same flow, with ``flow/settings_asolo_ptb6.tcl``
+read over the common settings. Pins, halos, power grid, clock gates, reset and
+scan-enable trees, spares and scan follow the four-lane rules, and this section
+gives what differs. Stepping B's changes are in the derivative's RTL, so the
+flow keeps no setup reserve for a metal change (``reserve_margin`` is 0). Runs A to G below are those of run record 25, which chose the figures.
+
+Tile rows
+~~~~~~~~~
+
+The 12 reorder macros stand in three tile rows of two lanes at the top of the
+core, west to east: lanes 0 and 1 in the north row, 2 and 3 in the middle row,
+4 and 5 in the south row. Each tile row is built as at four lanes, a low-word
+macro (R0) and a high-word macro (MX) of 136.97 um around a 141.86 um
+corridor. The south band is also as at four lanes, with the descriptor at the
+southwest corner (MX) and the two page buffers at the southeast corner facing
+each other around their 91.3 um corridor. The channel is what is left between
+the south band and the south tile row, and the floorplan stops if it comes out
+under 95 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Tile row, 2 x 136.97 + 141.86 on the 3.78 um row grid
+     - 415.80 um
+   * - Gap between tile rows
+     - 11.34 um
+   * - Reorder block, 3 x 415.80 + 2 x 11.34
+     - 1270.08 um high
+   * - Channel
+     - 98.28 um
+   * - South band, 2 x 118.78 + 90 snapped
+     - 328.86 um
+   * - East lane's macros from the west core edge, north to south
+     - 808.80, 834.72 and 861.60 um
+   * - East edge of the reorder block, south tile row
+     - 1564.43 um, so the spine is 826 um wide there
+   * - Strip east of the page buffers
+     - 40.32 um
+
+Lane gaps
+~~~~~~~~~
+
+Below Metal5 the lane gaps are the only way north and south through the
+reorder block, because the SRAMs block Metal1 to Metal4. A net from the north
+or middle corridor to the channel crosses the gap of every tile row below its
+own, so each gap carries the southbound nets of its own row and of every row
+above it (finding D1). The gaps therefore widen to the south. Each has a hard
+placement blockage of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Tile row
+     - Lane gap
+     - Nets across it, first global route
+   * - North, lanes 0 and 1
+     - 105.6 um
+     - 64
+   * - Middle, lanes 2 and 3
+     - 131.52 um
+     - 132
+   * - South, lanes 4 and 5
+     - 158.4 um
+     - 225
+
+The north gap keeps the four-lane width. Finding D1 scaled the nets that
+crossed release 1.1's lane gap to about 158 um for the south gap, and the
+middle one lies between the two. Each gap is then checked against the nets
+that cross it at the first global route. The route stage prints the track use of every lane
+gap (Metal2 and Metal4) and every corridor mouth (Metal3 and Metal5), and
+``scripts/congestion_regions.py`` sums the global router's overflow markers by
+region. With the gaps above, no gap used more than 39% of its tracks (run B).
+With every gap at 105.6 um the south row's gap overflowed with 316 markers,
+and the overflow of the whole block went from 2,788 to 3,742 gcell edges
+(run C), so the gaps stay graded.
+
+Channel and east strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The channel carries the register port, the descriptor's save and restore and
+whatever the lanes place south of the reorder block. The strip east of the page
+buffers carries the table writer's nets round the north page buffer. On the
+plan's figures, with a 52.9 um channel, a 20.2 um strip and a core of
+2456.16 x 1651.86 um, global route overflowed on 4,105 gcell edges, up to 201%
+of the routable tracks where the channel meets the spine and the south tile
+row, and the detailed router diverged (run A). The core was then made taller
+at the same area, for a 98.28 um channel, the strip was widened to 40.32 um,
+and global placement was made routability-driven (``placement_routability``),
+so the placer also spreads cells out of regions that its own route estimate
+finds crowded. That left 2,788 edges (run B).
+
+Lane fences
+~~~~~~~~~~~
+
+Each lane's frame layout registers (``g_lane[i].u_lane.layout``) are fenced
+into a box in the lane's own corridor, 240 um long, ending at the east end of
+the lane's macros and 30 um clear of the macro edges above and below it, where
+their pins are. The fence is exclusive, so no other cell is placed in it.
+
+Left free, every lane's layout registers sat on the descriptor in the south
+band, lane 0's about 1,300 um south of its corridor. They load only from the
+descriptor's 64-bit restore bus, which reaches all six lanes, so the placer put
+them beside its source, and each lane's framing logic followed them. Every
+lane then crossed the channel, and the channel and the south band carried most
+of the block's wires. The four-lane block has the same pull, but its 230 um
+channel absorbs it. With the fences the lanes' registers have their middle at
+the height of their own corridors, and overflow fell from 2,788 to 1,658 gcell
+edges with setup met at global route, +0.078 ns at the slow corner (run G).
+What is left lies in the south row's gap, its corridor and the channel. A band
+for each tile row, every lane register held north of the channel, and a
+density limit over the channel and the south band each did worse or did not
+place (runs D to F).
+
+The plan put the commit unit at the corridor mouths. The placer puts it in the
+channel and the south band, in the room that the fenced lanes leave there,
+about 700 um from the middle corridor's mouth, because its prefetch FIFOs take
+the reorder buffers' heads from all three corridors (run record 25). The
+specification, section Floorplan of the derivative, records this departure.
+
+Clock root and trunk
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the west edge in the north corridor, 15 um below the north
+row's low-word macros and 163 um from the northwest die corner, as at four
+lanes. The root buffer stands at the west edge of the spine in the middle
+corridor's mouth (``clock_root_row`` 1), 15 um east of the reorder block's halo
+and halfway up the corridor. The trunk is placed by the script as at four
+lanes, ``sg13g2_buf_16`` cells every 400 um from 15 um inside the pin, east
+along the north corridor to the spine's west edge and south down it to the
+root. The tree builder makes the tree below the root with its skew bounded at
+0.15 ns.
+
+At four lanes the root stands at the middle of the ``clk`` sinks. At six lanes
+that point lies in the middle of the spine, and a tree from there would reach
+the westmost sinks out and back across the reorder block, about 5.2 mm, which
+finding D2 puts at 2.8 to 3.0 ns of insertion against the limit of 3.0 ns.
+From the middle corridor's mouth the tree runs west along the corridors
+instead. The first tree aims at 2.7 ns of insertion at the slow corner, and
+``make clock_report`` measures it on every derivative layout against the
+limits of section Clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk`` tree, slow corner
+     - Aim
+     - Limit
+     - First tree, run record 26
+   * - Insertion
+     - 2.7 ns
+     - 3.0 ns
+     -
+   * - Skew
+     - 0.15 ns, the builder's bound
+     - 0.6 ns
+     -
+
+Outline before the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the derivative's RTL freeze its outline is sized from an estimate of the
+final cell area, with utilization defined as in section Outline. The estimate
+is the first synthesis's cell area times the four-lane layout's ratio of final
+to synthesized cell area (997,800 / 658,534 um2 = 1.515, run records 21 and
+24). The macro stack sets the height, and the width follows from the area at
+52%. At the freeze the frozen RTL's final cell area replaces the estimate, by
+the rule in the specification, section RTL freeze and outline, and the frozen
+figures fill the right column. The floorplan check compares a derivative DEF
+with these settings when ``DESIGN=asolo_ptb6`` is given, and ``make signoff-6``
+runs it on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Quantity
+     - Estimate
+     - Frozen RTL
+   * - Cells after synthesis, six lanes
+     - 899,819 um2, 50,305 cells (run record 24)
+     -
+   * - Final standard-cell area (``cell_area_frozen``)
+     - 1,363,391 um2, 899,819 x 1.515
+     -
+   * - Macro footprints, 12 x 702.83 x 136.97 and 3 x 784.48 x 118.78
+     - 1,434,741 um2
+     - 1,434,741 um2
+   * - Core area, cells / 0.52 + macros
+     - 4.057 mm2
+     -
+   * - Core height, 1270.08 + 98.28 + 328.86
+     - 1697.22 um
+     - 1697.22 um
+   * - Core width, core area over height on the site grid
+     - 2390.40 um, 1.41:1
+     -
+   * - Die, core plus 10.08 um east and west and 11.34 um north and south
+     - 2410.56 x 1719.90 um, 4.146 mm2
+     -
