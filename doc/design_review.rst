@@ -423,3 +423,103 @@ record 20 gives the figures before and after.
        from the scan-enable tree and most of the rest from the enable nets
        of the gate copies. The detailed router clears every one.
      - Run records 19 and 20; open in ``signoff/pending``
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1 found the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - E1
+     - The flow's extraction did not match sign-off's. Every stage read the
+       platform's RC settings, with 2 ohm vias where the kit gives 20, and
+       the flow's routed worst setup differed from sign-off's by up to
+       0.5 ns, in either direction. On release 1.1 the flow read +0.13 ns
+       where sign-off read +0.64 ns.
+     - Serious
+     - ``flow/rc.tcl`` gives every stage and report the kit's layer and via
+       figures from the technology LEF, and the estimates before routing
+       scale them to what sign-off's extraction gives.
+     - ``make correlation``: every mode and corner within its tolerances on
+       the layout of run record 22. The flow's stages still read the
+       constraints before their extraction, which moves their setup by up to
+       51 ps (open, run record 22).
+   * - E2
+     - Global-route overflow grew to 1,060 gcell edges, from 617 at release
+       1.0, from the enable nets of the gate copies and the scan-enable tree.
+     - Minor
+     - See run record 23.
+     - See run record 23.
+
+Review of the six-lane plan
+---------------------------
+
+The plan for the six-lane derivative was reviewed by a reviewer given only the
+requirements and the plan. The floorplan and clocking document, section
+Six-lane derivative, gives the fixes in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - D1
+     - Below Metal5 a net from the north or middle corridor reaches the
+       channel only through the lane gap of every tile row below its own, so
+       a lower gap carries the southbound nets of the rows above as well. At
+       release 1.1's rate of crossing nets the south gap needs about 158 um.
+     - Serious
+     - Each lane gap is sized from the nets that cross it at the first global
+       route: 105.6, 131.52 and 158.4 um, north to south.
+     - The route stage's net count and track use for every gap and mouth,
+       and the overflow by region (``scripts/congestion_regions.py``), run
+       record 25: no gap above 39% of its tracks, and a uniform 105.6 um
+       overflowed the south gap. The south gap still holds 274 overflow
+       markers after the fences (open). The floorplan check on the
+       derivative's final layout: open.
+   * - D2
+     - A clock root in the middle of the spine reaches the westmost sinks out
+       and back across the reorder block, about 5.2 mm, for 2.8 to 3.0 ns of
+       insertion against the 3.0 ns limit.
+     - Medium
+     - The root stands at the west edge of the spine in the middle
+       corridor's mouth, fed by a designed trunk, and the first tree aims at
+       2.7 ns at the slow corner.
+     - ``make clock_report`` on every derivative layout, run record 26.
+   * - D3
+     - The size setting of 62,000 cells leaves little room over release
+       1.0's trial synthesis at six lanes, 61,687 cells.
+     - Not a fault
+     - No change. Release 1.1's clock gates removed the gated banks' load
+       multiplexers, and the first six-lane synthesis gave 50,305 cells.
+     - Sign-off's size check on the derivative's layout: open. Synthesis
+       gave 50,305 cells (run record 24).
+   * - D4
+     - With the height fixed by the macro stack, 52% utilization gives a core
+       of about 1.39:1.
+     - Low
+     - 52% holds, spares included. The corridor and channel heights are
+       designed figures and stay, and the ratio may lie between 1.4:1 and
+       1.6:1 (specification, section RTL freeze and outline).
+     - The floorplan check at the derivative's RTL freeze: open. The estimate
+       before the freeze gives 1.41:1.
+
+Review of the derivative's floorplan
+------------------------------------
+
+The placer puts the derivative's commit unit in the channel and the south
+band, not at the corridor mouths where the plan has it (specification, section
+Floorplan of the derivative). A reviewer given only the requirements and the
+plan is examining this departure. The review's findings follow.
