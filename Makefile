@@ -57,7 +57,8 @@ export EXTRACTION_RULES
 -include handoff_check.mk
 
 .PHONY: all ci signoff synth floorplan place timing early fpcheck equivalence ci-flow picture clean FORCE \
-  spares cts route final gds spare_check clock_report reserve_report reset_report scan_enable_report ir_sources ir_sources_check
+  spares cts route final gds spare_check clock_report reserve_report reset_report scan_enable_report ir_sources ir_sources_check \
+  congestion
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -299,6 +300,14 @@ scan_enable_report: $(if $(filter $(BUILD)/%,$(SCAN_ENABLE_LAYOUT)),$(SCAN_ENABL
 	    $(RUN_LAYOUT) scripts/scan_enable_report.tcl > $(BUILD)/scan_enable_$$corner.log 2>&1 || status=1; \
 	  grep -E "^scan enable report:|Error" $(BUILD)/scan_enable_$$corner.log; \
 	done; exit $$status
+
+# global-route congestion by region and net class, with a picture, on the stage given by CONGESTION_STAGE
+CONGESTION_STAGE ?= 9_global_route
+congestion: $(BUILD)/$(CONGESTION_STAGE).odb
+	openroad -python -no_splash -exit scripts/congestion.py $(BUILD)/$(CONGESTION_STAGE).def $(REPORTS)/congestion.rpt \
+	  $(BUILD)/$(CONGESTION_STAGE).log $(REPORTS)/congestion.png > $(BUILD)/congestion.log 2>&1 \
+	  || { tail -20 $(BUILD)/congestion.log; exit 1; }
+	@grep "^congestion:" $(BUILD)/congestion.log
 
 # supply feed points for the sign-off IR analysis, where the chip's straps cross the block's pins
 IR_SOURCES := signoff/$(DESIGN).sources.toml
