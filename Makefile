@@ -102,11 +102,11 @@ $(eval $(call layout_stage,2_scan_swap,$(BUILD)/1_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,3_pdn,$(BUILD)/2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/reset_tree.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/scan_enable_settings.tcl))
+$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/tree_groups.tcl flow/reset_tree.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/scan_enable_settings.tcl))
 
 # after placement: spares, clock tree, routing and fill, at every corner
 LATE_COMMON := flow/corners.tcl flow/spef_scale.py $(LAYOUT_HOOKS)
-$(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares))
+$(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares,flow/tree_groups.tcl flow/reset_tree.tcl))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,$(LATE_COMMON)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb,detail_route,$(LATE_COMMON)))

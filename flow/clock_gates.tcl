@@ -1,4 +1,5 @@
 # Asolo-PTB clock gates beside their registers
+source [file join [file dirname [info script]] tree_groups.tcl]
 
 # Does a box cross an SRAM? A net between its corners would then have to go round the macro.
 proc crosses_macro {x1 y1 x2 y2} {
@@ -39,6 +40,40 @@ proc pin_location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Feed a gate and its copies through a tree of buffers whose nets each stay on one side of the
+# SRAMs, and return the number of buffers. The copies of one gate lie across its whole bank, and
+# the tree that repair built on their shared enable net crossed the lane gap with many of its nets.
+proc build_enable_tree {gate pins} {
+  global clock_gate_enable_fanout clock_gate_enable_cells
+  if {[llength $pins] <= $clock_gate_enable_fanout} { return 0 }
+  set block [ord::get_db_block]
+  set root [[lindex $pins 0] getNet]
+  set points [lmap iterm $pins { list {*}[pin_location $iterm] $iterm }]
+  set level 0
+  set count 0
+  while {[llength $points] > $clock_gate_enable_fanout} {
+    incr level
+    set master [[ord::get_db] findMaster [lindex $clock_gate_enable_cells [expr {min($level, [llength $clock_gate_enable_cells]) - 1}]]]
+    set points [lmap group [group_points $points $clock_gate_enable_fanout] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master "[$gate getName]_enable_$count"]
+      set net [odb::dbNet_create $block "[$buffer getName]_net"]
+      [$buffer findITerm X] connect $net
+      foreach point $group {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+      }
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      incr count
+      list $x $y [$buffer findITerm A]
+    }]
+  }
+  foreach point $points { [lindex $point 2] connect $root }
+  return $count
+}
+
 # Give every clock gate one copy for each group of registers behind it that lies together, and
 # each copy a buffer for every group of at most $limit of those registers, placed at the groups'
 # middles, so that no gate needs a tree of its own and all gated registers sit one gate and one
@@ -58,6 +93,7 @@ proc split_clock_gates {limit buffers span buffer} {
   set gates [lmap inst [$block getInsts] { expr {[regexp {lgcp} [[$inst getMaster] getName]] ? $inst : [continue]} }]
   set copies 0
   set drives 0
+  set enable_buffers 0
   foreach gate $gates {
     foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal] && [regexp {lgcp} [[[$iterm getInst] getMaster] getName]]} {
@@ -73,6 +109,7 @@ proc split_clock_gates {limit buffers span buffer} {
 
     set groups [split_by_location $points [expr {$limit * $buffers}] [expr {2 * $span * $dbu}]]
     set index 0
+    set made {}
     foreach group $groups {
       # keep the gate itself for the first group
       if {$index == 0} {
@@ -84,6 +121,7 @@ proc split_clock_gates {limit buffers span buffer} {
         set net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
+        lappend made $copy
         incr copies
       }
 
@@ -116,7 +154,12 @@ proc split_clock_gates {limit buffers span buffer} {
       $copy setPlacementStatus PLACED
       incr index
     }
-    puts [format "clock gates: %-52s %4d registers, %2d copies" [$gate getName] [llength $points] [llength $groups]]
+
+    # the enable to the gate and its copies
+    set enables [lmap inst [concat [list $gate] $made] { $inst findITerm GATE }]
+    set added [build_enable_tree $gate $enables]
+    incr enable_buffers $added
+    puts [format "clock gates: %-52s %4d registers, %2d copies, %2d enable buffers" [$gate getName] [llength $points] [llength $groups] $added]
   }
-  puts "clock gates: $copies copies added beside their registers, with $drives buffers"
+  puts "clock gates: $copies copies added beside their registers, with $drives buffers and $enable_buffers enable buffers"
 }

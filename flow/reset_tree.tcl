@@ -1,4 +1,5 @@
 # Asolo-PTB reset distribution
+source [file join [file dirname [info script]] tree_groups.tcl]
 
 # Is this cell a plain buffer?
 proc is_buffer {inst} {
@@ -62,20 +63,6 @@ proc iterm_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split points {x y item} into a number of groups of equal count, each cut across the longer side.
-proc split_points {points parts} {
-  if {$parts <= 1} { return [list $points] }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set first_parts [expr {$parts / 2}]
-  set cut [expr {int(round(double([llength $points]) * $first_parts / $parts))}]
-  return [concat [split_points [lrange $sorted 0 $cut-1] $first_parts] \
-    [split_points [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
-}
-
 # Build one level of the tree over the points, and return the new buffer's input as a point.
 # Every branch has the same number of levels, so every pin sees the same number of buffers.
 proc build_reset_node {points levels} {
@@ -83,8 +70,7 @@ proc build_reset_node {points levels} {
   set block [ord::get_db_block]
   if {$levels > 1} {
     set reach [expr {pow($reset_tree_fanout, $levels - 1)}]
-    set parts [expr {int(ceil([llength $points] / $reach))}]
-    set points [lmap group [split_points $points $parts] { build_reset_node $group [expr {$levels - 1}] }]
+    set points [lmap group [group_points $points $reach $reset_tree_fanout] { build_reset_node $group [expr {$levels - 1}] }]
   }
 
   # place the buffer on the point nearest the group's centre, which lies on a row

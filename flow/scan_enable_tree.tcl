@@ -80,23 +80,6 @@ proc enable_buffer {points level {place {}}} {
   return [list {*}[iterm_location $input] $input]
 }
 
-# Halve a leaf whose pins lie on both sides of an SRAM, because its net would go round the macro.
-# One such leaf in the page buffer corridor had a 0.9 ns edge.
-proc split_across_macros {points} {
-  if {[llength $points] < 2} { return [list $points] }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] x1 y1 x2 y2
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
-      return [concat {*}[lmap half [split_points $points 2] { split_across_macros $half }]]
-    }
-  }
-  return [list $points]
-}
-
 # Replace whatever repair built between the port and the scan enable pins with a balanced tree.
 proc build_scan_enable_tree {port} {
   global scan_enable_count
@@ -132,8 +115,10 @@ proc build_scan_enable_tree {port} {
     }
   }
 
-  # Group the pins into leaves and the buffers of each level into the next, neighbours together,
-  # until one buffer is left. Every pin then sees the same number of buffers.
+  # Group the pins into leaves and the buffers of each level into the next, neighbours on one side
+  # of the SRAMs together, until one buffer is left. Every pin then sees the same number of buffers.
+  # A leaf with pins above and below page buffer 1 had a 0.9 ns edge, and nets that joined the
+  # channel to a corridor crowded the lane gap.
   set scan_enable_count 0
   set ::scan_enable_parts {}
   set points [lmap iterm $sinks { list {*}[iterm_location $iterm] $iterm }]
@@ -141,9 +126,7 @@ proc build_scan_enable_tree {port} {
   while {$levels == 0 || [llength $points] > 1} {
     incr levels
     set fanout [lindex [enable_level $levels] 0]
-    set groups [split_points $points [expr {int(ceil([llength $points] / double($fanout)))}]]
-    if {$levels == 1} { set groups [concat {*}[lmap group $groups { split_across_macros $group }]] }
-    set points [lmap group $groups { enable_buffer $group $levels }]
+    set points [lmap group [group_points $points $fanout] { enable_buffer $group $levels }]
   }
 
   # Run a chain of buffers from the port to the top, one at the port inside the core and one every

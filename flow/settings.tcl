@@ -118,6 +118,9 @@ set clock_max_skew 0.15
 set clock_gate_span 150.0
 set clock_gate_buffers 4
 set clock_gate_buffer sg13g2_buf_4
+# A gate whose copies take more enable pins than a cell may drive feeds them through a tree of its own.
+set clock_gate_enable_fanout 8
+set clock_gate_enable_cells {sg13g2_buf_4 sg13g2_buf_8}
 # An SRAM clock pin behind a gate that comes earlier than its capture registers by more than this
 # gets delay cells of this kind.
 set clock_macro_align 0.05

@@ -1,5 +1,6 @@
 # Asolo-PTB spare cells
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
 
 load_stage 6_detail_place
 set block [ord::get_db_block]
@@ -513,6 +514,49 @@ foreach flop $flop_insts {
     lappend pairs [list $best_distance $flop $chain $best]
   }
 }
+
+# Scan enable leaves, each with its buffer's place and its count of loads. A spare flop takes the
+# enable from the nearest leaf with room on its own side of the SRAMs, not from its chain neighbour's
+# leaf, which may lie across a macro: such leaves ran through the lane gap to a flop in the channel.
+set leaf_places {}
+set leaf_loads {}
+foreach net [$block getNets] {
+  if {![string match scan_enable_tree_1_*_net [$net getName]]} continue
+  dict set leaf_loads $net 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaf_places $net [iterm_location $iterm]
+    } else {
+      dict incr leaf_loads $net
+    }
+  }
+}
+proc enable_leaf {flop fallback} {
+  lassign [iterm_location [$flop findITerm SCE]] x y
+  set best $fallback
+  set best_distance 1e18
+  dict for {net place} $::leaf_places {
+    if {[dict get $::leaf_loads $net] >= $::scan_fanout} continue
+    lassign $place leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance >= $best_distance} continue
+    set across [macro_across [expr {min($x, $leaf_x)}] [expr {min($y, $leaf_y)}] \
+      [expr {max($x, $leaf_x)}] [expr {max($y, $leaf_y)}]]
+    if {[llength $across]} continue
+    set best $net
+    set best_distance $distance
+  }
+  if {[dict exists $::leaf_loads $best]} { dict incr ::leaf_loads $best }
+  if {$best_distance < 1e18} {
+    set ::leaf_reach [expr {max($::leaf_reach, $best_distance)}]
+  } else {
+    incr ::leaf_fallbacks
+  }
+  return $best
+}
+set leaf_reach 0
+set leaf_fallbacks 0
+
 set links 0
 set placed {}
 foreach pair [lsort -real -index 0 $pairs] {
@@ -527,7 +571,7 @@ foreach pair [lsort -real -index 0 $pairs] {
   set out [odb::dbNet_create $block "[$flop getName]_scan_q"]
   [$flop findITerm Q] connect $out
   $scan_input connect $out
-  [$flop findITerm SCE] connect [[$member findITerm SCE] getNet]
+  [$flop findITerm SCE] connect [enable_leaf $flop [[$member findITerm SCE] getNet]]
   [$flop findITerm CLK] connect $clock_net
   set links [expr {max($links, $distance)}]
 }
@@ -535,6 +579,8 @@ if {[dict size $placed] != [llength $flop_insts]} { error "spares: [llength $flo
 set chains [lmap chain [lsort -integer [dict keys $quota]] { chain_members $chain }]
 puts [format "spares: core chains after, lengths %s, longest new link %.0f um" \
   [lmap members $chains { llength $members }] [um $links]]
+puts [format "spares: scan enable from a leaf on the flop's side of the SRAMs within %.0f um, %d from the chain neighbour's" \
+  [um $leaf_reach] $leaf_fallbacks]
 
 # Keep repairs off the spare gates and their ties. The flops stay free, because the tree builder
 # can't take a sink under dont_touch.
