@@ -5,6 +5,11 @@ load_stage 5_scan_stitch
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# Legalize first, so that the copies and trees below group the cells where they will stay. Global
+# placement leaves some registers over the SRAMs and in the gap between the tile rows, and
+# legalizing them after the trees had put them on either side of a macro, with their tree nets.
+detailed_placement
+
 # put a copy of each clock gate beside each small group of its registers, ahead of the trees that
 # reach the gates' enables and test enables
 source [file join [file dirname [info script]] clock_gates.tcl]
