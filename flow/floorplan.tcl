@@ -117,7 +117,35 @@ put_macro $page1 $page_x [expr {$south_band - $page_height}] R0
 # rows around the macros, with the halo
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# blockages where no cells belong
+# Cut the rows under a box in database units down to the whole sites outside it. Rows under a
+# blockage carry no cell but get rails, and the power grid drops a via stack from every TopMetal1
+# strap to each rail: in the lane gap two such columns took about 25 of the 370 vertical tracks
+# between the macros.
+proc cut_rows_under {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 ? $row : [continue]}
+  }]
+  foreach row $rows {
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set step [$row getSpacing]
+    set count [$row getSiteCount]
+    lassign [$row getOrigin] x y
+    odb::dbRow_destroy $row
+    set west [expr {($x1 - $x) / $step}]
+    if {$west > 0} { odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $step }
+    set east [expr {($x2 - $x + $step - 1) / $step}]
+    if {$east < $count} {
+      odb::dbRow_create $block ${name}_east $site [expr {$x + $east * $step}] $y $orient HORIZONTAL [expr {$count - $east}] $step
+    }
+  }
+  return [llength $rows]
+}
+
+# blockages where no cells belong, without rows under them
 proc block_area {x1 y1 x2 y2} {
   global margin_x margin_y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -125,7 +153,8 @@ proc block_area {x1 y1 x2 y2} {
     expr {round(($margin + $value) * $dbu)}
   }]
   set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
-  puts [format "floorplan: placement blockage %.2f %.2f %.2f %.2f" $x1 $y1 $x2 $y2]
+  set cut [cut_rows_under {*}$box]
+  puts [format "floorplan: placement blockage %.2f %.2f %.2f %.2f, %d rows cut" $x1 $y1 $x2 $y2 $cut]
   return $blockage
 }
 # between the two lanes of each tile row
