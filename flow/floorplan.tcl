@@ -119,8 +119,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Cut the rows under a box in database units down to the whole sites outside it. Rows under a
 # blockage carry no cell but get rails, and the power grid drops a via stack from every TopMetal1
-# strap to each rail: in the lane gap two such columns took about 25 of the 370 vertical tracks
-# between the macros.
+# strap to each rail: in the lane gap two such columns took 19 of the 370 vertical tracks between
+# the high-word macros.
 proc cut_rows_under {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set rows [lmap row [$block getRows] {
