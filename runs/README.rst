@@ -4,9 +4,12 @@ Runs
 Each run that decided something has a record here. Timing is at the slow
 corner unless a record says otherwise. Hold is the worst over the corners.
 Overflow counts global-route gcell edges, and DRC counts the detailed router's
-violations. Routed timing from run 05 on is read on the extracted wires. Run
-04's own row was read with no wires at all, and the row after it gives the same
-layout as sign-off reads it.
+violations. The global router counts its overflow after its first full route and
+again after the incremental route that follows the repairs at global route, and
+rows that give both name them. Release 1.0's 617 is a first route and release
+1.1's 1,060 a final route (run record 23). Routed timing from run 05 on is read
+on the extracted wires. Run 04's own row was read with no wires at all, and the
+row after it gives the same layout as sign-off reads it.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +230,48 @@ layout as sign-off reads it.
      - 1,060
      - 0
      - 997,800
+   * - 23 release 1.0 rebuilt, first and final route
+     - 68d140d
+     - 9_global_route
+     - 
+     - 
+     - 
+     - 600 first, 307 final (976, 491 tracks)
+     - 
+     - 
+   * - 23 before: release 1.1 flow on 4 threads
+     - 2624f95
+     - 9_global_route
+     - +0.629 (global route)
+     - 0
+     - +0.100 (global route)
+     - 1,037 first, 1,060 final
+     - 
+     - 
+   * - 23 trees on one side of the SRAMs
+     - d79e6e0
+     - 9_global_route
+     - +0.535 (global route)
+     - 0
+     - +0.100 (global route)
+     - 830 first, 707 final
+     - 
+     - 
+   * - 23 legalized before the trees
+     - 237b424
+     - 9_global_route
+     - +0.597 (global route)
+     - 0
+     - +0.095 (global route)
+     - 733 first, 707 final
+     - 
+     - 
+   * - 23 no rows under the blockages
+     - 8526b27
+     - final, GDS, sign-off items
+     - +0.170 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 489 first, 534 final
+     - 0
+     - 989,871
