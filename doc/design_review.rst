@@ -419,7 +419,9 @@ record 20 gives the figures before and after.
      - Global-route overflow (617 gcell edges) must not grow on the gated
        layout.
      - Minor
-     - Not met: 1,060 edges on the release 1.1 layout, about 200 of them
-       from the scan-enable tree and most of the rest from the enable nets
-       of the gate copies. The detailed router clears every one.
-     - Run records 19 and 20; open in ``signoff/pending``
+     - Not met at release 1.1: 1,060 edges after the final route. Met
+       after it: the flow's own trees keep their nets on one side of the
+       SRAMs and no rows lie under the blockages, and global routing ends
+       with 534 edges (489 after the first route). Setup margin at
+       sign-off fell to +0.170 ns with the new placement.
+     - Run records 19, 20 and 23

@@ -121,7 +121,10 @@ Keep-outs
 Rows are cut 5 um around every macro, which is the halo. Hard placement
 blockages cover the gap between the lanes of each tile row, the gaps between
 tile rows and the east strip beside the page buffers, where no cell can be
-reached from a corridor.
+reached from a corridor. No row lies under a blockage either, so the power
+grid puts no rails and no via stacks there. Two columns of stacks had taken
+19 of the 370 vertical tracks of the lane gap between the high-word macros
+(run record 23).
 
 Pins
 ----
@@ -278,8 +281,12 @@ that crosses an SRAM. Each part gets an ``sg13g2_buf_4`` at its middle that
 drives it, and each group a copy of the gate, with the same enable and test
 enable, at the middle of its buffers. The gate itself serves the first
 group. Every gated register thus sits exactly one gate and one buffer below
-a leaf of the root tree. Each rule has a reason that a run showed
-(run record 19):
+a leaf of the root tree. A gate whose copies and itself take more than eight
+enable pins feeds them through a tree of ``sg13g2_buf_4`` and then
+``sg13g2_buf_8`` buffers, grouped as the other trees are (section Scan), so
+that the enable crosses a tile row once and not with every branch. Repair
+may still take buffers out of it, because setup repair must reach the
+enables. Each rule has a reason that a run showed (run record 19):
 
 * Registers that the placer put far from the rest of their bank get a copy
   of their own, because a group that spanned 1,000 um had a clock slew of
@@ -404,10 +411,10 @@ Reset distribution
 The synchronized core reset leaves ``u_core_reset`` through its test bypass
 multiplexer and reaches 2,569 reset pins. At detailed placement the flow takes
 out the buffers that synthesis put on it and builds a tree of its own
-(``flow/reset_tree.tcl``). It cuts the pins into groups of equal count across
-the longer side of their spread, down to groups of eight (the cells' fanout
-limit), and puts a buffer on the member nearest each group's centre. Every pin
-sees four levels: ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` above them
+(``flow/reset_tree.tcl``). It cuts the pins first by the sides of the SRAMs
+and then into groups of equal count across the longer side of their spread,
+down to groups of eight (the cells' fanout limit), and puts a buffer on the
+member nearest each group's centre. Every pin sees four levels: ``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` above them
 and ``sg13g2_buf_16`` at the top, 385 buffers in all. The tree's cells and
 nets are kept from repair, and only the net from the multiplexer to the top
 buffer is left to it. ``make reset_report`` reads the final layout one corner
@@ -530,10 +537,16 @@ takes out whatever repair has put on the net and builds a tree of its own
 (``flow/scan_enable_tree.tcl``, settings in ``flow/scan_enable_settings.tcl``).
 It cuts the pins into leaves of six neighbours across the longer side of their
 spread, the leaves into groups of eight, and those into groups of eight again.
-Above that each buffer drives two, until one buffer is left. A chain then runs
-from that top buffer to the port, with a buffer at the port inside the core and
-one every 500 um or less. Every other buffer is placed at the centre of what
-it drives, and all are legalized with the rest of the design. A leaf whose pins
+Above that each buffer drives two, until one buffer is left. At every level
+the points are first split by the sides of each SRAM that their box crosses
+(``flow/tree_groups.tcl``), so that no net joins the channel to a corridor
+through the lane gap. Where the sides would need more than a quarter more
+groups than a cut by count alone, the smallest side joins its nearest
+neighbour, so only the few nets near the top of the tree cross a macro. A
+chain then runs from that top buffer to the port, with a buffer at the port
+inside the core and one every 500 um or less. Every other buffer is placed at
+the centre of what it drives, and all are legalized with the rest of the
+design. A leaf whose pins
 spread over more than 200 um (half-perimeter) takes ``sg13g2_buf_8``. On
 release 1.0's placement every pin sees ten buffers:
 
@@ -568,15 +581,15 @@ release 1.0's placement every pin sees ten buffers:
 
 The buffers are named ``scan_enable_tree_LEVEL_N``. They and the nets between
 them are ``dont_touch``, so repair keeps off the tree. The leaf nets stay free
-until the spare stage has hung each spare flop on the leaf of its chain
-neighbour, because the layout tool refuses a connection to a ``dont_touch``
-net, and the spare stage then makes them ``dont_touch`` as well: repair at
-global route had split nine leaves, which left their pins a level deeper. A
-leaf whose pins lie above and below an SRAM is halved until no leaf's box
-crosses one, because such a leaf in the page buffer corridor was routed round
-the macro and had a 0.9 ns edge. A
-leaf takes six pins so that it stays within the cells' fanout limit of 8 after
-the spares, because with leaves of seven two spare flops landed on one leaf.
+until the spare stage has hung each spare flop on the nearest leaf with room
+on the flop's side of the SRAMs, because the layout tool refuses a connection
+to a ``dont_touch`` net, and the spare stage then makes them ``dont_touch`` as
+well: repair at global route had split nine leaves, which left their pins a
+level deeper. A leaf with pins above and below page buffer 1 was routed round
+the macro and had a 0.9 ns edge, and a spare flop on its chain neighbour's
+leaf once pulled a leaf net across the south tile row. A leaf takes six pins
+so that it stays within the cells' fanout limit of 8 after the spares, because
+with leaves of seven two spare flops landed on one leaf.
 The branches above the third level drive two buffers each. A first tree with
 fanout 8 throughout, placed the same way, ran its top branches 1.4 to 2 mm and
 gave 0.9 ns edges, over the flow's 0.75 ns, which repair can't mend on a
@@ -696,15 +709,16 @@ places. Figures are from the final layout of run record 17.
      - 288 (52%)
      - 256 (47%)
 
-Global routing still ends with overflow on 617 gcell edges (1,648 with the
-60.48 um lane gap), most of it on Metal2 and Metal4 in two places. The table
-writer's registers in the page corridor reach the spine through the strip east
-of the page buffers, and the prefetch FIFO of lane 2, which the placer puts
-partly into the north corridor, reaches its capture registers along the west
-die edge. ``route_allow_overflow`` lets the flow go on to detailed routing all
-the same, and the detailed router closes it with no violation left. This misses
-the plan's aim of a global route without overflow, and stays open. Run record
-16 lists the attempts that left more.
+Global routing still ends with overflow, on 534 gcell edges after its final
+route (489 after the first), most of it on Metal2 and Metal4 in three places
+(run record 23). Lane logic in the channel reaches the south corridor through
+the lane gap between the high-word macros and along the west die edge, and
+the table writer's registers in the page corridor reach the spine through the
+strip east of the page buffers. ``make congestion`` gives the overflow by
+region and the nets that cross the fullest gcells. ``route_allow_overflow``
+lets the flow go on to detailed routing all the same, and the detailed router
+closes it with no violation left. This misses the plan's aim of a global route
+without overflow. Run records 16 and 23 list the attempts.
 
 The cost of the overflow is in the detours. Global routing clears most of it
 by taking nets round the crowded mouths, and the detailed router follows, so
