@@ -297,9 +297,12 @@ and their buffers drew the same as before and the enable buffers that repair
 left draw 0.01 mW. Why the clock tree draws more was not found. Keeping the
 enable trees from repair was not tried either.
 
-Not run on this layout: the whole sign-off, stepping B and its checks, the
-hand-off views, the scan flush, the four-state check and the equivalence
-check. The scan chains were stitched anew on the new placement. The IR feed
+``make ci-flow THREADS=4`` passed on the new placement: the constraint
+checks, the floorplan check of the stitched layout, the equivalence of the
+stitched netlist with the RTL (exit 0) and the spare check. Not run on this
+layout: the whole sign-off, stepping B and its checks, the hand-off views, the
+scan flush and the four-state check. The six-lane top was not built with the
+changed flow. The IR feed
 points changed, because the grid no longer draws the two TopMetal1 strap
 pieces over the east strip. ``make ir_sources`` wrote the file again, and
 sign-off's IR item read a drop of 0.098% on VDD (0.10% before).
