@@ -58,7 +58,8 @@ export EXTRACTION_RULES
 -include handoff_check.mk
 
 .PHONY: all ci signoff synth floorplan place timing early fpcheck equivalence ci-flow picture clean FORCE \
-  spares cts route final gds spare_check clock_report reserve_report reset_report scan_enable_report ir_sources ir_sources_check
+  spares cts route final gds spare_check clock_report reserve_report reset_report scan_enable_report ir_sources ir_sources_check \
+  congestion
 all: place
 
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when
@@ -102,11 +103,11 @@ $(eval $(call layout_stage,2_scan_swap,$(BUILD)/1_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,3_pdn,$(BUILD)/2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/reset_tree.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/scan_enable_settings.tcl))
+$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/tree_groups.tcl flow/reset_tree.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/scan_enable_settings.tcl))
 
 # after placement: spares, clock tree, routing and fill, at every corner
 LATE_COMMON := flow/corners.tcl flow/spef_scale.py $(LAYOUT_HOOKS)
-$(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares))
+$(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares,flow/tree_groups.tcl flow/reset_tree.tcl))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,$(LATE_COMMON)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb,detail_route,$(LATE_COMMON)))
@@ -336,6 +337,14 @@ WIRE_FIT_SPEF ?= build/signoff/a_slack/parasitics/typ_1p20V_25C.spef
 .PHONY: wire_fit
 wire_fit:
 	openroad -python -no_splash -exit scripts/wire_rc_fit.py $(TECH_LEF) $(WIRE_FIT_DEF) $(WIRE_FIT_SPEF)
+
+# global-route congestion by region and net class, with a picture, on the stage given by CONGESTION_STAGE
+CONGESTION_STAGE ?= 9_global_route
+congestion: $(BUILD)/$(CONGESTION_STAGE).odb
+	openroad -python -no_splash -exit scripts/congestion.py $(BUILD)/$(CONGESTION_STAGE).def $(REPORTS)/congestion.rpt \
+	  $(BUILD)/$(CONGESTION_STAGE).log $(REPORTS)/congestion.png > $(BUILD)/congestion.log 2>&1 \
+	  || { tail -20 $(BUILD)/congestion.log; exit 1; }
+	@grep "^congestion:" $(BUILD)/congestion.log
 
 # supply feed points for the sign-off IR analysis, where the chip's straps cross the block's pins
 IR_SOURCES := signoff/$(DESIGN).sources.toml

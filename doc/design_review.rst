@@ -419,10 +419,12 @@ record 20 gives the figures before and after.
      - Global-route overflow (617 gcell edges) must not grow on the gated
        layout.
      - Minor
-     - Not met: 1,060 edges on the release 1.1 layout, about 200 of them
-       from the scan-enable tree and most of the rest from the enable nets
-       of the gate copies. The detailed router clears every one.
-     - Run records 19 and 20; open in ``signoff/pending``
+     - Not met at release 1.1: 1,060 edges after the final route. Met
+       after it: the flow's own trees keep their nets on one side of the
+       SRAMs and no rows lie under the blockages, and global routing ends
+       with 534 edges (489 after the first route). Setup margin at
+       sign-off fell to +0.170 ns with the new placement.
+     - Run records 19, 20 and 23
 
 Review of release 1.1
 ---------------------
@@ -456,8 +458,13 @@ A review of release 1.1 found the points below.
      - Global-route overflow grew to 1,060 gcell edges, from 617 at release
        1.0, from the enable nets of the gate copies and the scan-enable tree.
      - Minor
-     - See run record 23.
-     - See run record 23.
+     - The flow's own trees (reset, scan enable, gate enables) group their
+       pins by the side of the SRAMs they lie on, the placement is legalized
+       before they are built, and no rows lie under the hard blockages.
+       Overflow fell to 534 gcell edges (489 after the first route), and the
+       detailed router ends clean. Sign-off setup fell from +0.640 to
+       +0.170 ns with the new placement, still met.
+     - Run record 23, on the four-lane layout
 
 Review of the six-lane plan
 ---------------------------
