@@ -27,6 +27,21 @@ build_scan_enable_tree scan_en
 # driver, because the smallest ones could not drive the wires from the east edge.
 buffer_ports -buffer_cell $port_buffer
 
+# Keep each port's buffer from later repairs. On the six-lane layout setup repair took the buffer
+# of rst_reg_n into its own rebuffering and the tree's repair then removed it, which left the port
+# on its synchronizer's pins.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $port_buffer} continue
+    [$iterm getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "placement: $kept port buffers kept from repair"
+
 # repair slew, load and fanout on the stitched netlist, then setup, then legalize
 estimate_parasitics -placement
 limit_data_transition

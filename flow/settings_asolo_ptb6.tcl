@@ -1,13 +1,12 @@
 # Asolo-PTB six-lane derivative settings
 
 # outline
-# Before the derivative's RTL freeze the core is sized from its first synthesis: 899,818 um2 of
-# cells grown by the four-lane block's ratio of final to synthesized area (1.515), 1,363,000 um2,
-# at 52% of the core less the 15 macros. The macro stack sets the height (three tile rows, the
-# channel and the south band), so the width follows from the area.
-set cell_area_frozen 1363391.0
+# The core was fixed at the derivative's RTL freeze from the final cell area of its first full pass
+# (run record 26) at 52% of the core less the 15 macros. The macro stack sets the height (three tile
+# rows, the channel and the south band), so the width follows from the area.
+set cell_area_frozen 1372666.0
 set aspect_ratio 1.41
-set core_width 2390.40
+set core_width 2400.96
 set core_height 1697.22
 
 # floorplan
