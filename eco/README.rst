@@ -5,8 +5,12 @@ Stepping B is a metal-only respin of stepping A with two changes: error-flagged
 fields pass the filter whatever the predicates say, and ``STATUS[2]``
 (``STALL_SEEN``) records that a full reorder buffer held the record input back.
 The specification and the interface description give both as software sees
-them. Stepping A's RTL, testbench and layout scripts stay as they are, so make
-rebuilds stepping A's database first and changes a copy of it.
+them. Stepping A's RTL and layout scripts stay as they are, so make rebuilds
+stepping A's database first and changes a copy of it. The RTL carries both
+changes behind the parameters ``ERROR_PASS`` of ``ptb_filter`` and
+``STALL_FLAG`` of ``ptb_reg_port``, and the testbench and model carry their
+checks behind the define ``DUT_STEPPING_B``, so one testbench serves both
+steppings and the six-lane top ``asolo_ptb6``.
 
 Files
 -----
@@ -18,19 +22,23 @@ Files
    * - File
      - Contents
    * - ``rtl.patch``
-     - Stepping B's RTL against ``rtl/``: the bypass on the filter's pass
-       decision, the ``stall_seen`` register in the register port and its read
-       at ``STATUS[2]``, and the top renamed ``asolo_ptb_b``
-   * - ``bench.patch``
-     - Stepping B's testbench and reference model against ``tb/`` and
-       ``model/``: the model keeps error-flagged fields, and two runs,
-       ``errorpass`` and ``stallflag``, check the changes
+     - Stepping B's RTL against ``rtl/``: the top renamed ``asolo_ptb_b``,
+       with ``ERROR_PASS`` and ``STALL_FLAG`` set, which turn on the bypass
+       on the filter's pass decision and the ``stall_seen`` register in the
+       register port with its read at ``STATUS[2]``
    * - ``design_b.json``
      - The design description that the sign-off configuration
-       ``signoff/asolo_ptb_b.toml`` reads, naming the patched copies
+       ``signoff/asolo_ptb_b.toml`` reads, naming the patched copies. Its
+       bench ``defines`` give the testbench and model ``DUT_MODULE`` =
+       ``asolo_ptb_b`` and ``DUT_STEPPING_B`` = 1: the model keeps
+       error-flagged fields, the ``split`` run goes on with ``stallflag`` and
+       the ``filtersplit`` run with ``errorpass`` (see ``tb/README.rst``)
 
 ``make b-src`` copies ``rtl/``, ``tb/`` and ``model/`` into
-``build/asolo_ptb_b/src/`` and applies both patches there.
+``build/asolo_ptb_b/src/`` and applies every patch in ``eco/`` there, which is
+``rtl.patch`` alone: the testbench and model copies are the sources as they
+stand. Stepping B's bench was a patch, ``bench.patch``, until the six-lane
+bench took its checks behind ``DUT_STEPPING_B``.
 
 Building stepping B
 -------------------

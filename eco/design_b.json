@@ -48,6 +48,10 @@
       "build/asolo_ptb_b/src/tb/ptb_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "DUT_MODULE": "asolo_ptb_b",
+      "DUT_STEPPING_B": "1"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -2,9 +2,25 @@
 
 `timescale 1ns/1ps
 
+// The design under test, from the bench's defines (the design description's bench "defines"):
+//   DUT_MODULE      top module: asolo_ptb (the default), asolo_ptb_b or asolo_ptb6
+//   DUT_LANES       lane count, 4 (the default) to 6
+//   DUT_STEPPING_B  1 for stepping B's function, 0 (the default) for stepping A's: in stepping B
+//                   error-flagged fields pass the filter and STATUS[2] is STALL_SEEN
+`ifndef DUT_MODULE
+`define DUT_MODULE asolo_ptb
+`endif
+`ifndef DUT_LANES
+`define DUT_LANES 4
+`endif
+`ifndef DUT_STEPPING_B
+`define DUT_STEPPING_B 0
+`endif
+
 package ptb_model_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = `DUT_LANES;
+  localparam bit STEPPING_B = `DUT_STEPPING_B;
   localparam int PREDICATES = 8;
   localparam int PAGE_ROWS = 256;
   localparam int GROUP_ROWS = 64;
@@ -166,6 +182,7 @@ package ptb_model_pkg;
     bit        ghost;
     bit        keep_whole;
     bit        keep_piece;
+    bit        flushed;
     int        beat;
 
     function new(bit [31:0] stamp_value, int lane_number, int desc_index, bit [15:0] desc_word);
@@ -183,6 +200,7 @@ package ptb_model_pkg;
       ghost = 0;
       keep_whole = 0;
       keep_piece = 0;
+      flushed = 0;
       beat = 0;
     endfunction
 
@@ -464,6 +482,7 @@ package ptb_model_pkg;
     // End of record by flush
     function void flush();
       if (open != null) begin
+        open.flushed = 1;
         open.ferr = 1;
         open.cerr = 0;
         check_crc();
@@ -516,11 +535,18 @@ package ptb_model_pkg;
       change_cfg.push_back(lane_cfg);
     endfunction
 
-    function bit judge(ptb_field field, bit piece);
+    // Decision of the predicates and FILTER.DEFAULT_KEEP alone
+    function bit predicate_keep(ptb_field field, bit piece);
       for (int p = 0; p < PREDICATES; p++)
         if (pred[p].hits(field.lane, field.index, field.value(), piece))
           return pred[p].keep;
       return default_keep;
+    endfunction
+
+    // In stepping B either error flag of a whole field or tail passes it. Pieces carry no error
+    // flags, so the predicates alone judge them.
+    function bit judge(ptb_field field, bit piece);
+      return predicate_keep(field, piece) || (STEPPING_B && !piece && (field.ferr || field.cerr));
     endfunction
 
     function void compute();
@@ -593,6 +619,24 @@ package ptb_model_pkg;
       foreach (merged[i])
         if (merged[i].keep_whole) rows.push_back(merged[i].row());
       expected = table_words(rows, committed);
+    endfunction
+
+    // ROWS once the last beat has been processed and before the flush. A field left open holds
+    // back every row after its start, so only the kept rows older than it count.
+    function int rows_before_flush();
+      ptb_field oldest;
+      int count;
+      oldest = null;
+      foreach (lanes[l])
+        foreach (lanes[l].fields[i])
+          if (lanes[l].fields[i].flushed)
+            if (oldest == null || row_before(lanes[l].fields[i].row(), oldest.row()))
+              oldest = lanes[l].fields[i];
+      count = 0;
+      foreach (merged[i])
+        if (merged[i].keep_whole && (oldest == null || row_before(merged[i].row(), oldest.row())))
+          count++;
+      return count;
     endfunction
   endclass
 

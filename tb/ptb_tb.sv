@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+// The design under test comes from the bench's defines, as the model describes them:
+// DUT_MODULE, DUT_LANES and DUT_STEPPING_B.
+`ifndef DUT_MODULE
+`define DUT_MODULE asolo_ptb
+`endif
+
 package ptb_stimulus_pkg;
   import ptb_model_pkg::*;
 
@@ -45,6 +51,53 @@ package ptb_stimulus_pkg;
         endcase
       end
       return idle;
+    endfunction
+
+    // Channels a lane of a mode reads: UART data; SPI select, clock and data; I2C SCL and SDA
+    function int channels_of(int mode);
+      return mode == 1 ? 1 : mode == 3 ? 2 : 3;
+    endfunction
+
+    // First channel of each lane, for lanes that take the given modes. Lane l starts at channel
+    // 3l where every lane fits in three channels (up to five lanes), else the lanes are packed in
+    // lane order.
+    function void lane_bases(int modes [LANES], ref int bases [LANES]);
+      int next;
+      next = 0;
+      for (int l = 0; l < LANES; l++) begin
+        bases[l] = 3 * LANES <= 16 ? 3 * l : next;
+        next += channels_of(modes[l]);
+      end
+      if (next > 16) stimulus_fail($sformatf("the lanes need %0d channels", next));
+    endfunction
+
+    // Channels no lane reads
+    function bit [15:0] unused_channels(ptb_record_model m);
+      bit [15:0] unused;
+      unused = 16'hffff;
+      foreach (m.cfg[l]) begin
+        ptb_lane_cfg c;
+        c = m.cfg[l];
+        case (c.mode)
+          2'd1: unused[c.data_ch] = 0;
+          2'd2: begin
+            unused[c.select_ch] = 0;
+            unused[c.clock_ch] = 0;
+            unused[c.data_ch] = 0;
+          end
+          2'd3: begin
+            unused[c.clock_ch] = 0;
+            unused[c.data_ch] = 0;
+          end
+          default: ;
+        endcase
+      end
+      return unused;
+    endfunction
+
+    // Every lane, as a LANES or PRED_CTRL.LANES mask
+    function bit [5:0] all_lanes();
+      return 6'((1 << LANES) - 1);
     endfunction
 
     // Load the waveform into the model as beats
@@ -325,7 +378,8 @@ package ptb_stimulus_pkg;
       ends.push_back(m.beat_stamp.size() - 1);
     endfunction
 
-    // Mixed traffic on the four lanes
+    // Mixed traffic on every lane: UART, SPI with CRC bytes, I2C, UART with parity, and at five
+    // and six lanes I2C with a two-field layout and UART with odd parity
     function void mixed_lanes(ptb_record_model m);
       set_uart(m, 0, 0, 16);
       set_spi(m, 1, 1, 2, 3, 0, 1);
@@ -334,16 +388,38 @@ package ptb_stimulus_pkg;
       set_uart(m, 3, 6, 24, 6, 1, 1);
       m.cfg[3].desc[0] = descriptor(4, 1);
       m.cfg[3].desc[1] = descriptor(3, 1, 0, 1, 0);
+      if (LANES > 4) begin
+        set_i2c(m, 4, 7, 8);
+        m.cfg[4].desc[0] = descriptor(5, 1);
+        m.cfg[4].desc[1] = descriptor(4);
+        m.cfg[4].desc[2] = descriptor(1, 0, 0, 1, 0);
+      end
+      if (LANES > 5) set_uart(m, 5, 9, 20, 7, 2);
+    endfunction
+
+    // Traffic for a lane of mixed_lanes, by its mode
+    function void mixed_lane_traffic(ptb_lane_cfg c, int from, int to, int gap);
+      case (c.mode)
+        2'd1: void'(uart_traffic(c, from, to, gap, 5, 5));
+        2'd2: void'(spi_traffic(c, from, to, 4, 1, gap, 10));
+        2'd3: void'(i2c_traffic(c, from, to, 6, gap));
+        default: ;
+      endcase
     endfunction
 
     function void mixed_traffic(ptb_record_model m, int samples, int gap, bit noise = 0);
+      bit [15:0] unused;
       wave_reset(samples, idle_levels(m));
       void'(uart_traffic(m.cfg[0], 16, samples, gap, 5, 5));
       void'(spi_traffic(m.cfg[1], 16, samples, 4, 1, gap, 10));
       void'(i2c_traffic(m.cfg[2], 16, samples, 6, gap));
       void'(uart_traffic(m.cfg[3], 16, samples, gap, 0, 5));
+      for (int l = 4; l < LANES; l++) mixed_lane_traffic(m.cfg[l], 16, samples, gap);
+      // noise on the channels that no lane reads
+      unused = unused_channels(m);
       if (noise)
-        for (int i = 0; i < samples; i++) wave[i][15:7] = 9'($urandom);
+        for (int i = 0; i < samples; i++)
+          wave[i] = (wave[i] & ~unused) | ((16'($urandom) << 7) & unused);
     endfunction
 
     // SPI lanes on one select and one clock, one bit field a beat each
@@ -393,6 +469,26 @@ package ptb_stimulus_pkg;
         m.cfg[2].desc[1] = descriptor(4, 1, 0, 1, 0);
       end
       set_i2c(m, 3, 9, 10);
+
+      // lanes 4 and 5: SPI with CRC bytes LSB first and UART with odd parity and two fields, or
+      // I2C with a CRC byte and UART with even parity
+      if (variant == 0) begin
+        if (LANES > 4) begin
+          set_spi(m, 4, 11, 12, 13, 1, 0);
+          set_spi_crc(m, 4, 0);
+        end
+        if (LANES > 5) begin
+          set_uart(m, 5, 14, 14, 9, 2, 1);
+          m.cfg[5].desc[0] = descriptor(6);
+          m.cfg[5].desc[1] = descriptor(4, 1, 0, 1, 0);
+        end
+      end else begin
+        if (LANES > 4) begin
+          set_i2c(m, 4, 11, 12);
+          m.cfg[4].desc[2] = descriptor(8, 1, 1);
+        end
+        if (LANES > 5) set_uart(m, 5, 13, 18, 7, 1);
+      end
     endfunction
 
     function void modes_traffic(ptb_record_model m, int samples);
@@ -438,18 +534,20 @@ package ptb_stimulus_pkg;
       end
     endfunction
 
-    // Splits the ratio rule predicts: a field lasting more than about 270 fast fields
-    function void split_range(ptb_record_model m, output int low, output int high);
+    // Splits the ratio rule predicts: a field of the slow lane lasting more than about 270 fields
+    // of the fast lane
+    function void split_range(ptb_record_model m, output int low, output int high, input int slow = 0,
+                              input int fast = 1);
       low = 0;
       high = 0;
-      for (int i = 0; i < m.lanes[0].fields.size(); i++) begin
+      for (int i = 0; i < m.lanes[slow].fields.size(); i++) begin
         ptb_field f;
         int others;
-        f = m.lanes[0].fields[i];
+        f = m.lanes[slow].fields[i];
         others = 0;
-        for (int j = 0; j < m.lanes[1].fields.size(); j++) begin
+        for (int j = 0; j < m.lanes[fast].fields.size(); j++) begin
           ptb_field g;
-          g = m.lanes[1].fields[j];
+          g = m.lanes[fast].fields[j];
           if (stamp_before(f.stamp, g.end_stamp) && !stamp_before(f.end_stamp, g.end_stamp))
             others++;
         end
@@ -634,9 +732,13 @@ package ptb_stimulus_pkg;
 
     // Each lane in turn: I2C restart chains, cut SPI frames, UART at 8 to 15 samples with glitches
     function void edge_lanes(ptb_record_model m, int turn, int samples);
+      int modes [LANES];
+      int bases [LANES];
+      for (int l = 0; l < LANES; l++) modes[l] = (l + turn) % 3 == 0 ? 3 : (l + turn) % 3 == 1 ? 2 : 1;
+      lane_bases(modes, bases);
       for (int l = 0; l < LANES; l++) begin
         int base;
-        base = 3 * l;
+        base = bases[l];
         case ((l + turn) % 3)
           0: set_i2c(m, l, base + 1, base);
           1: begin
@@ -808,9 +910,13 @@ package ptb_stimulus_pkg;
 
     // Two SPI lanes and two I2C lanes with every bit and frame event order in one beat
     function void pair_lanes(ptb_record_model m, int turn);
+      int modes [LANES];
+      int bases [LANES];
+      for (int l = 0; l < LANES; l++) modes[l] = (l + turn) % 2 == 0 ? 2 : 3;
+      lane_bases(modes, bases);
       for (int l = 0; l < LANES; l++) begin
         int base;
-        base = 3 * l;
+        base = bases[l];
         if ((l + turn) % 2 == 0) begin
           set_spi(m, l, base + 2, base + 1, base, l / 2, turn);
           m.cfg[l].desc[0] = descriptor(1 + l / 2, l % 2);
@@ -874,10 +980,14 @@ package ptb_stimulus_pkg;
     // sixteen one-bit fields or a loop to descriptor 9 with a CRC byte, SPI through descriptors 4
     // to 15 and back to 3, I2C looping to 7 and wrapping after 15
     function void long_layout_lanes(ptb_record_model m, int turn);
+      int modes [LANES];
+      int bases [LANES];
+      for (int l = 0; l < LANES; l++) modes[l] = (l + turn) % 4 == 0 ? 1 : (l + turn) % 4 == 2 ? 3 : 2;
+      lane_bases(modes, bases);
       for (int l = 0; l < LANES; l++) begin
         int base;
         ptb_lane_cfg c;
-        base = 3 * l;
+        base = bases[l];
         case ((l + turn) % 4)
           0: begin
             set_uart(m, l, base, 8 + (3 * l + turn) % 8, 15, (l + turn) % 3, turn % 2);
@@ -967,10 +1077,14 @@ package ptb_stimulus_pkg;
 
     // Every lane takes every mode in turn: UART with a CRC byte, wide SPI, I2C with CRC, SPI 12 bits
     function void rotation_lanes(ptb_record_model m, int turn);
+      int modes [LANES];
+      int bases [LANES];
+      for (int l = 0; l < LANES; l++) modes[l] = (l + turn) % 4 == 0 ? 1 : (l + turn) % 4 == 2 ? 3 : 2;
+      lane_bases(modes, bases);
       for (int l = 0; l < LANES; l++) begin
         int base;
         int kind;
-        base = 3 * l;
+        base = bases[l];
         kind = (l + turn) % 4;
         case (kind)
           0: begin
@@ -1065,7 +1179,7 @@ package ptb_stimulus_pkg;
         m.pred[p].enable = 1;
         m.pred[p].keep = p % 2;
         m.pred[p].range = p == 7;
-        m.pred[p].lanes = 6'h0f & ~6'(1 << ((p + turn) % 4));
+        m.pred[p].lanes = all_lanes() & ~6'(1 << ((p + turn) % LANES));
         m.pred[p].fields = 16'(1 << (4 + (3 * p + turn) % 12)) | 16'(1 << (4 + (5 * p + 2 * turn) % 12));
         m.pred[p].a = 21'(1 << $urandom_range(3)) | 21'(1 << $urandom_range(3));
         m.pred[p].b = 21'($urandom_range(15));
@@ -1105,10 +1219,12 @@ package ptb_stimulus_pkg;
       m.default_keep = 0;
     endfunction
 
-    // One-bit SPI fields on every lane with the same cadence, shifted by a chosen offset a lane
+    // One-bit SPI fields on every lane with the same cadence, shifted by a chosen offset a lane.
+    // Six lanes take a select and a clock each and share four data channels.
     function void offset_lanes(ptb_record_model m, int mode_mask);
       for (int l = 0; l < LANES; l++) begin
-        set_spi(m, l, 3 * l + 2, 3 * l + 1, 3 * l);
+        if (3 * LANES <= 16) set_spi(m, l, 3 * l + 2, 3 * l + 1, 3 * l);
+        else set_spi(m, l, 2 * l, 2 * l + 1, 2 * LANES + l % (16 - 2 * LANES));
         m.cfg[l].desc[0] = descriptor(1, 0, 0, 1, 0);
         if (!mode_mask[l]) m.cfg[l].mode = 0;
       end
@@ -1139,6 +1255,142 @@ package ptb_stimulus_pkg;
         t += span;
       end
     endfunction
+
+    // Framing and CRC errors on every lane
+    function void error_lanes(ptb_record_model m);
+      set_uart(m, 0, 0, 16, 7, 1);
+      m.cfg[0].desc[0] = descriptor(5);
+      m.cfg[0].desc[1] = descriptor(3, 0, 0, 1, 0);
+      set_spi(m, 1, 1, 2, 3);
+      set_spi_crc(m, 1, 1);
+      set_i2c(m, 2, 4, 5);
+      set_uart(m, 3, 6, 12, 15, 2);
+      m.cfg[3].desc[0] = descriptor(8);
+      m.cfg[3].desc[1] = descriptor(8, 1, 1, 1, 0);
+      if (LANES > 4) begin
+        set_spi(m, 4, 7, 8, 9, 1, 0);
+        set_spi_crc(m, 4, 0);
+      end
+      if (LANES > 5) set_i2c(m, 5, 10, 11);
+    endfunction
+
+    function void error_traffic(ptb_record_model m, int samples);
+      wave_reset(samples, idle_levels(m));
+      void'(uart_traffic(m.cfg[0], 16, samples, 40, 10, 25));
+      void'(spi_traffic(m.cfg[1], 16, samples - 80, 4, 1, 30, 30));
+      void'(i2c_traffic(m.cfg[2], 16, samples, 5, 30, 1));
+      void'(uart_layout_traffic(m.cfg[3], 16, samples, 24, 20, 25));
+      if (LANES > 4) void'(spi_traffic(m.cfg[4], 16, samples - 80, 5, 1, 30, 30, 1));
+      if (LANES > 5) void'(i2c_traffic(m.cfg[5], 16, samples - 80, 6, 30, 1));
+
+      // open an SPI frame that only the flush ends
+      put(1, samples - 2, samples, 0);
+    endfunction
+
+    // Odd values kept, the rest dropped on lanes 0 and 1 and left to the default on the others
+    function void error_predicates(ptb_record_model m);
+      m.pred[0].enable = 1;
+      m.pred[0].keep = 1;
+      m.pred[0].lanes = all_lanes();
+      m.pred[0].fields = 16'hffff;
+      m.pred[0].a = 1;
+      m.pred[0].b = 1;
+      m.pred[1].enable = 1;
+      m.pred[1].keep = 0;
+      m.pred[1].lanes = 6'b000011;
+      m.pred[1].fields = 16'hffff;
+      m.pred[1].a = 0;
+      m.pred[1].b = 0;
+      m.default_keep = 0;
+    endfunction
+
+    // Slow UART bytes with parity errors and bad stop bits beside the fast SPI lane
+    function void error_split_bytes(ptb_record_model m);
+      int t;
+      split_lanes(m, 500, 7);
+      m.cfg[0].parity = 1;
+      wave_reset(8 * 3800, idle_levels(m));
+      fast_spi(m, 8 * 3800);
+      t = 300;
+      t = uart_char(m.cfg[0], t, 16'h55) + 400;
+      t = uart_char(m.cfg[0], t, 16'h54) + 400;
+      t = uart_char(m.cfg[0], t, 16'h54, 0, 1) + 400;
+      t = uart_char(m.cfg[0], t, 16'h33, 1, 0) + 400;
+      void'(uart_char(m.cfg[0], t, 16'h0f, 1, 1));
+    endfunction
+
+    // Ones kept on the fast SPI lane, its zeros dropped by default
+    function void keep_spi_ones(ptb_record_model m);
+      m.pred[1].enable = 1;
+      m.pred[1].keep = 1;
+      m.pred[1].lanes = 6'b000010;
+      m.pred[1].fields = 16'hffff;
+      m.pred[1].a = 1;
+      m.pred[1].b = 1;
+      m.default_keep = 0;
+    endfunction
+
+    // One-bit SPI fields on channels 1 to 3, one a beat, in one frame over samples [from, to)
+    function void fast_spi_range(int from, int to);
+      put(1, from, to, 0);
+      for (int t = from; t + 8 <= to; t += 8) begin
+        put(2, t + 4, t + 8, 1);
+        put(3, t, t + 8, $urandom_range(1));
+      end
+    endfunction
+
+    // A full reorder buffer on lane fast: a 500-sample UART character on lane slow (channel 0)
+    // beside one-bit SPI fields a beat on lane fast (channels 1 to 3) up to beat 660, a pause to
+    // beat 1100 in which the fast lane's backlog drains, then fast fields again to beat 2200. The
+    // other lanes carry I2C, UART, SPI and I2C frames about every 300 samples.
+    function void full_lane_record(ptb_record_model m, int slow, int fast);
+      int channel;
+      int other;
+      set_uart(m, slow, 0, 500, 7);
+      set_spi(m, fast, 1, 2, 3);
+      m.cfg[fast].desc[0] = descriptor(1, 0, 0, 1, 0);
+      channel = 4;
+      other = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (l == slow || l == fast) continue;
+        case (other % 3)
+          0: begin
+            set_i2c(m, l, channel, channel + 1);
+            channel += 2;
+          end
+          1: begin
+            set_uart(m, l, channel, 16, 7, 1);
+            channel += 1;
+          end
+          default: begin
+            set_spi(m, l, channel, channel + 1, channel + 2);
+            channel += 3;
+          end
+        endcase
+        other++;
+      end
+      wave_reset(8 * 2200, idle_levels(m));
+      fast_spi_range(8, 8 * 660);
+      fast_spi_range(8 * 1100, 8 * 2200 - 8);
+      void'(uart_char(m.cfg[slow], 200, 16'($urandom_range(255))));
+      for (int l = 0; l < LANES; l++) begin
+        if (l == slow || l == fast) continue;
+        case (m.cfg[l].mode)
+          2'd1: void'(uart_traffic(m.cfg[l], 16, 8 * 2200, 300));
+          2'd2: void'(spi_traffic(m.cfg[l], 16, 8 * 2200, 4, 0, 300));
+          default: void'(i2c_traffic(m.cfg[l], 16, 8 * 2200, 5, 300));
+        endcase
+      end
+    endfunction
+
+    function void drop_lane_0(ptb_record_model m);
+      m.pred[0].enable = 1;
+      m.pred[0].keep = 0;
+      m.pred[0].lanes = 6'b000001;
+      m.pred[0].fields = 16'hffff;
+      m.pred[0].a = 0;
+      m.pred[0].b = 0;
+    endfunction
   endclass
 
 endpackage
@@ -1153,6 +1405,7 @@ module ptb_tb;
   localparam bit [9:0] REG_STATUS = 10'h002;
   localparam bit [9:0] REG_STAMP = 10'h003;
   localparam bit [9:0] REG_SPLITS = 10'h004;
+  localparam bit [9:0] REG_ROWS = 10'h005;
   localparam bit [9:0] REG_FILTER = 10'h006;
   localparam bit [9:0] REG_LANE_CFG = 10'h008;
   localparam bit [9:0] REG_LANE_BIT = 10'h010;
@@ -1206,7 +1459,7 @@ module ptb_tb;
   logic [31:0]   reg_rdata;
   logic [7:0]    scan_out;
 
-  asolo_ptb dut (
+  `DUT_MODULE dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .rec_valid (rec_valid),
@@ -1282,6 +1535,16 @@ module ptb_tb;
     if (judging && $isunknown(rec_ready))
       fail("rec_ready unknown after reset");
     rec_pending = rec_valid && rec_ready === 1'b1;
+  end
+
+  // Cycles in a row that a beat has waited at the record input, and the longest wait
+  int held_cycles = 0;
+  int held_most = 0;
+
+  always @(posedge clk) begin
+    if (rec_valid === 1'b1 && rec_ready === 1'b0) held_cycles <= held_cycles + 1;
+    else held_cycles <= 0;
+    if (held_cycles > held_most) held_most <= held_cycles;
   end
 
   // Table output monitor
@@ -1380,7 +1643,9 @@ module ptb_tb;
     reg_requests.push_back('{write, address, value});
     reg_issued++;
     ticket = reg_issued;
-    wait (reg_served == ticket);
+    // one wait on reg_served that every call shares: a wait on an expression of the call's own
+    // ticket is an event of its own, and the simulator evaluates every such event in every step
+    while (reg_served < ticket) @(reg_served);
     read_value = reg_result;
   endtask
 
@@ -1571,6 +1836,13 @@ module ptb_tb;
       end
   endfunction
 
+  function automatic string fields_by_lane(ptb_record_model m);
+    string text;
+    text = "";
+    foreach (m.lanes[l]) text = {text, l == 0 ? "" : " ", $sformatf("%0d", m.lanes[l].fields.size())};
+    return text;
+  endfunction
+
   function automatic string how_checked(int splits);
     string text;
     text = "word for word";
@@ -1601,9 +1873,9 @@ module ptb_tb;
     end
     total_splits += splits;
     record_count++;
-    $display("%s: %0d beats, %0d fields, %0d rows, %0d splits, %0d words checked %s", label,
-             m.beat_stamp.size(), m.committed, last_check.rows.size(), splits,
-             record_words.size(), how_checked(splits));
+    $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d splits, %0d words checked %s",
+             label, m.beat_stamp.size(), m.committed, fields_by_lane(m), last_check.rows.size(),
+             splits, record_words.size(), how_checked(splits));
   endtask
 
   // Whole records run in one process, for the same reason
@@ -1696,6 +1968,11 @@ module ptb_tb;
   task automatic test_burst();
     longint span [2];
     real pct;
+    int per_lane;
+    // Fields a lane: 328 at four lanes, and at more lanes enough that every lane still holds 32
+    // fields when the third page closes, after 1,152 commits
+    per_lane = (1312 + LANES - 1) / LANES;
+    if (per_lane < 1152 / LANES + 40) per_lane = 1152 / LANES + 40;
     for (int r = 0; r < 2; r++) begin
       ptb_record_model m;
       int ends [$];
@@ -1706,7 +1983,7 @@ module ptb_tb;
       dropped = r == 0 ? 256 : 384;
       // kept fields lead the dropped block, so the commit unit waits for a free page either way
       for (int n = 0; n < 1280; n++) values.push_back(n >= 576 && n < 576 + dropped);
-      stim.common_clock_spi(m, 330, values);
+      stim.common_clock_spi(m, per_lane + 2, values);
       stim.drop_ones(m);
       stim.load_beats(m, stamp_written);
       stim.one_segment(m, ends);
@@ -1731,6 +2008,27 @@ module ptb_tb;
     $display("FIGURE commit_burst_pct %0.2f", pct);
   endtask
 
+  // Rows of one stamp from every lane, which the word-for-word check has found in lane order
+  function automatic void report_ties(ptb_record_model m);
+    int groups;
+    int run;
+    groups = 0;
+    run = 1;
+    for (int i = 1; i < last_check.rows.size(); i++) begin
+      if (last_check.rows[i][63:32] == last_check.rows[i - 1][63:32]) begin
+        if (last_check.rows[i][30:28] <= last_check.rows[i - 1][30:28])
+          fail($sformatf("row %s follows %s of the same stamp", row_text(last_check.rows[i]),
+                         row_text(last_check.rows[i - 1])));
+        run++;
+      end else begin
+        run = 1;
+      end
+      if (run == LANES) groups++;
+    end
+    $display("%0d stamps shared by all %0d lanes, each committed in lane order", groups, LANES);
+    if (groups < 100) fail("stimulus: too few stamps shared by every lane");
+  endfunction
+
   // Sustained commit rate: rows between page headers at the drain bound
   task automatic test_sustained();
     ptb_record_model m;
@@ -1741,11 +2039,13 @@ module ptb_tb;
     real pct;
     m = stim.new_record();
     for (int n = 0; n < 1800; n++) values.push_back($urandom_range(1));
-    stim.common_clock_spi(m, 456, values);
+    // 1,816 fields, a field a beat on every lane
+    stim.common_clock_spi(m, 2 + (1816 + LANES - 1) / LANES, values);
     stim.load_beats(m, stamp_written);
     stim.pick_segments(m, 0, ends);
     ready_pct = 100;
     run_record(m, ends, "sustained record");
+    report_ties(m);
     first = header_cycle(2);
     last = header_cycle(5);
     if (first < 0 || last < 0) fail("pages 2 to 5 missing");
@@ -1754,17 +2054,30 @@ module ptb_tb;
     $display("FIGURE commit_sustained_pct %0.2f", pct);
   endtask
 
+  // Random traffic may end two fields of a lane in one beat, which the spacing rules forbid. Such a
+  // record is drawn again, up to seven times.
+  function automatic bit draw_again(ptb_record_model m, ref int tries);
+    m.compute();
+    if (m.error != "") $display("stimulus drawn again: %s", m.error);
+    tries++;
+    return m.error != "" && tries < 8;
+  endfunction
+
   task automatic test_modes();
     ptb_record_model m;
     int ends [$];
     int samples;
+    int tries;
     samples = 8 * 900;
 
     // all kept
-    m = stim.new_record();
-    stim.modes_lanes(m, 0);
-    stim.modes_traffic(m, samples);
-    stim.load_beats(m, stamp_written);
+    tries = 0;
+    do begin
+      m = stim.new_record();
+      stim.modes_lanes(m, 0);
+      stim.modes_traffic(m, samples);
+      stim.load_beats(m, stamp_written);
+    end while (draw_again(m, tries));
     stim.pick_segments(m, 2, ends);
     run_record(m, ends, "modes, UART and I2C, every field kept");
 
@@ -1795,11 +2108,14 @@ module ptb_tb;
 
     // SPI CRC fields both ways, then random predicates on both lane sets
     for (int r = 0; r < 3; r++) begin
-      m = stim.new_record();
-      stim.modes_lanes(m, r == 1 ? 0 : 1);
-      if (r > 0) stim.random_predicates(m);
-      stim.modes_traffic(m, samples);
-      stim.load_beats(m, stamp_written);
+      tries = 0;
+      do begin
+        m = stim.new_record();
+        stim.modes_lanes(m, r == 1 ? 0 : 1);
+        if (r > 0) stim.random_predicates(m);
+        stim.modes_traffic(m, samples);
+        stim.load_beats(m, stamp_written);
+      end while (draw_again(m, tries));
       stim.pick_segments(m, 1, ends);
       if (r == 0) run_record(m, ends, "modes, SPI, UART and I2C, every field kept");
       else run_record(m, ends, $sformatf("modes, lane set %0d, random predicates", 2 - r));
@@ -1807,10 +2123,13 @@ module ptb_tb;
 
     // every mode on every lane, CRC fields in all three modes, values up to 21 bits
     for (int turn = 0; turn < LANES; turn++) begin
-      m = stim.new_record();
-      stim.rotation_lanes(m, turn);
-      stim.rotation_traffic(m, samples);
-      stim.load_beats(m, stamp_written);
+      tries = 0;
+      do begin
+        m = stim.new_record();
+        stim.rotation_lanes(m, turn);
+        stim.rotation_traffic(m, samples);
+        stim.load_beats(m, stamp_written);
+      end while (draw_again(m, tries));
       stim.pick_segments(m, 2, ends);
       run_record(m, ends, $sformatf("modes rotated by %0d lanes", turn));
       report_crc_fields(m);
@@ -1819,42 +2138,54 @@ module ptb_tb;
     // the first lane sets moved to other lanes, aborted frames included
     for (int turn = 1; turn < LANES; turn++)
       for (int variant = 0; variant < 2; variant++) begin
-        m = stim.new_record();
-        stim.modes_lanes(m, variant);
-        stim.rotate_lanes(m, turn);
-        stim.modes_traffic(m, samples);
-        stim.load_beats(m, stamp_written);
+        tries = 0;
+        do begin
+          m = stim.new_record();
+          stim.modes_lanes(m, variant);
+          stim.rotate_lanes(m, turn);
+          stim.modes_traffic(m, samples);
+          stim.load_beats(m, stamp_written);
+        end while (draw_again(m, tries));
         stim.pick_segments(m, 1, ends);
         run_record(m, ends, $sformatf("modes, lane set %0d moved by %0d lanes", variant, turn));
       end
 
     // repeated STARTs, cut SPI frames and short UART bits at every offset in the beat
     for (int turn = 0; turn < LANES; turn++) begin
-      m = stim.new_record();
-      stim.edge_lanes(m, turn, 8 * 500);
-      stim.load_beats(m, stamp_written);
+      tries = 0;
+      do begin
+        m = stim.new_record();
+        stim.edge_lanes(m, turn, 8 * 500);
+        stim.load_beats(m, stamp_written);
+      end while (draw_again(m, tries));
       stim.pick_segments(m, 1, ends);
       run_record(m, ends, $sformatf("beat edges, lane roles moved by %0d", turn));
     end
 
     // a bit and a frame event in one beat, both orders, every offset, SPI and I2C on every lane
     for (int turn = 0; turn < 2; turn++) begin
-      m = stim.new_record();
-      stim.pair_lanes(m, turn);
-      stim.pair_traffic(m, 8 * 1000);
-      stim.load_beats(m, stamp_written);
+      tries = 0;
+      do begin
+        m = stim.new_record();
+        stim.pair_lanes(m, turn);
+        stim.pair_traffic(m, 8 * 1000);
+        stim.load_beats(m, stamp_written);
+      end while (draw_again(m, tries));
       stim.pick_segments(m, 2, ends);
-      run_record(m, ends, $sformatf("bits and frame events in one beat, SPI on lanes %0d and %0d",
-                                    turn, turn + 2));
+      run_record(m, ends, $sformatf("bits and frame events in one beat, SPI on %s lanes",
+                                    turn == 0 ? "even" : "odd"));
     end
 
     // layouts over all sixteen descriptors, every mode on every lane, predicates on every field
     for (int turn = 0; turn < LANES; turn++) begin
-      m = stim.new_record();
-      stim.long_layout_lanes(m, turn);
-      stim.field_predicates(m, turn);
-      stim.long_layout_traffic(m, samples);
-      stim.load_beats(m, stamp_written);
+      tries = 0;
+      do begin
+        m = stim.new_record();
+        stim.long_layout_lanes(m, turn);
+        stim.field_predicates(m, turn);
+        stim.long_layout_traffic(m, samples);
+        stim.load_beats(m, stamp_written);
+      end while (draw_again(m, tries));
       stim.pick_segments(m, 2, ends);
       run_record(m, ends, $sformatf("descriptors 0 to 15, modes rotated by %0d lanes", turn));
       report_fields(m);
@@ -1965,6 +2296,18 @@ module ptb_tb;
     later[2].desc[3] = descriptor(1, 0, 0, 1, 2);
     later[3].char_bits = 7;
     later[3].parity = 2;
+    if (LANES > 4) begin
+      later[4].desc[0] = descriptor(3, 0);
+      later[4].desc[1] = descriptor(6, 1);
+      later[4].desc[2] = descriptor(1, 0, 0, 1, 1);
+    end
+    if (LANES > 5) begin
+      later[5].bit_period = 13;
+      later[5].char_bits = 9;
+      later[5].parity = 0;
+      later[5].desc[0] = descriptor(5, 1);
+      later[5].desc[1] = descriptor(5, 0, 0, 1, 0);
+    end
     first_cfg = m.cfg[1].copy();
 
     // first set-up, the second from the boundary, lane 1 back to the first for the last segment
@@ -1973,6 +2316,7 @@ module ptb_tb;
     void'(stim.spi_traffic(m.cfg[1], 16, boundary - 40, 4, 1, 12, 10));
     void'(stim.i2c_traffic(m.cfg[2], 16, boundary - 40, 6, 12));
     void'(stim.uart_traffic(m.cfg[3], 16, boundary - 40, 12, 0, 5));
+    for (int l = 4; l < LANES; l++) stim.mixed_lane_traffic(m.cfg[l], 16, boundary - 40, 12);
     stim.put(later[1].clock_ch, boundary, fourth, later[1].clock_inv);
     stim.put(later[1].select_ch, boundary, fourth, !later[1].select_inv);
     void'(stim.uart_traffic(later[0], boundary + 8, samples, 12, 5, 5));
@@ -1981,6 +2325,8 @@ module ptb_tb;
     void'(stim.spi_traffic(first_cfg, fourth + 8, samples, 4, 1, 12, 10));
     void'(stim.i2c_layout_traffic(later[2], boundary + 8, samples, 6, 12, 15));
     void'(stim.uart_traffic(later[3], boundary + 8, samples, 12, 0, 5));
+    if (LANES > 4) void'(stim.i2c_layout_traffic(later[4], boundary + 8, samples, 5, 12, 15));
+    if (LANES > 5) void'(stim.uart_traffic(later[5], boundary + 8, samples, 12, 5, 5));
     stim.load_beats(m, stamp_written);
     foreach (later[l]) m.change_setup(boundary / 8, l, later[l]);
     m.change_setup(fourth / 8, 1, first_cfg);
@@ -2024,6 +2370,7 @@ module ptb_tb;
     void'(stim.spi_traffic(later, 8 * 600 + 8, 8 * 900, 4, 1, 12, 10));
     void'(stim.i2c_traffic(m.cfg[2], 16, 8 * 900, 6, 12));
     void'(stim.uart_traffic(m.cfg[3], 16, 8 * 900, 12, 0, 5));
+    for (int l = 4; l < LANES; l++) stim.mixed_lane_traffic(m.cfg[l], 16, 8 * 900, 12);
     stim.load_beats(m, stamp_written);
     m.change_setup(600, 1, later);
     ends = '{299, 599, 899};
@@ -2065,7 +2412,8 @@ module ptb_tb;
       int steps [11] = '{1, 2, 4, 8, 16, 17, 24, 31, 32, 48, 0};
       string pattern;
       m = stim.new_record();
-      stim.offset_lanes(m, r == 1 ? 4'b1001 : 4'b1111);
+      // lanes 1 and 2 off in the second record
+      stim.offset_lanes(m, r == 1 ? stim.all_lanes() & ~6'b000110 : stim.all_lanes());
       for (int k = 0; k < 6; k++) begin
         int chunk;
         chunk = 6 * r + k;
@@ -2073,6 +2421,9 @@ module ptb_tb;
         offsets.push_back($urandom_range(32) - 16);
         offsets.push_back($urandom_range(32) - 16);
         offsets.push_back(chunk % 2 ? -steps[(chunk / 2) % 11] : steps[(chunk / 2) % 11]);
+        // lanes 4 and 5 take the step the other way and a random offset
+        if (LANES > 4) offsets.push_back(chunk % 2 ? steps[(chunk / 2) % 11] : -steps[(chunk / 2) % 11]);
+        if (LANES > 5) offsets.push_back($urandom_range(96) - 48);
       end
       stim.offset_traffic(m, offsets, 30, ends);
       stim.load_beats(m, stamp_written);
@@ -2273,11 +2624,11 @@ module ptb_tb;
     end
   endtask
 
-  task automatic check_split_count(ptb_record_model m, string label);
+  task automatic check_split_count(ptb_record_model m, string label, int slow = 0, int fast = 1);
     bit [31:0] splits;
     int low;
     int high;
-    stim.split_range(m, low, high);
+    stim.split_range(m, low, high, slow, fast);
     reg_read(REG_SPLITS, splits);
     $display("%s: %0d splits, ratio rule allows %0d to %0d", label, splits, low, high);
     if (splits < low || splits > high)
@@ -2326,6 +2677,80 @@ module ptb_tb;
     if (last_check.ghost_pieces != 1) fail("closing piece of the split candidate missing");
   endtask
 
+  // STALL_SEEN as STATUS[2] reads it: stepping B's flag, and 0 in stepping A whatever happened
+  task automatic expect_stall_seen(bit seen, string what);
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    $display("full buffers: %s: STATUS %08h", what, value);
+    if (value[2] !== (STEPPING_B && seen))
+      fail($sformatf("%s: STALL_SEEN reads %0d, expected %0d", what, value[2], STEPPING_B && seen));
+  endtask
+
+  task automatic wait_accepted(int beats, string what);
+    int waited;
+    waited = 0;
+    while (accept_cycle.size() - record_accept_base < beats) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200000) fail($sformatf("%s: beat %0d never taken", what, beats));
+    end
+  endtask
+
+  // A full reorder buffer on each lane in turn. A slow UART character on the lane below is split
+  // while the fast lane's buffer is full, and only its pieces are split. STALL_SEEN is set by the
+  // stall and cleared by writing 1 once the backlog has drained. Then the table output is held
+  // until the fast lane's buffer stalls the input again, and a clearing write made while that
+  // stall goes on leaves STALL_SEEN set.
+  task automatic test_full_lanes();
+    // earlier splits may have set the flag
+    reg_write(REG_STATUS, 32'h4);
+    for (int fast = 0; fast < LANES; fast++) begin
+      ptb_record_model m;
+      int ends [$];
+      int slow;
+      int slow_tails;
+      string label;
+      slow = (fast + LANES - 1) % LANES;
+      label = $sformatf("full buffer on lane %0d, lane %0d split", fast, slow);
+      m = stim.new_record();
+      stim.full_lane_record(m, slow, fast);
+      stim.load_beats(m, stamp_written);
+      stim.one_segment(m, ends);
+      expect_stall_seen(0, {label, ": before the record"});
+      ready_pct = 100;
+      start_record(m, 1);
+      send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+
+      // the split stalls are over and the fast lane's backlog has drained in its pause
+      wait_accepted(980, label);
+      expect_stall_seen(1, {label, ": after the split"});
+      reg_write(REG_STATUS, 32'h4);
+      expect_stall_seen(0, {label, ": after writing 1 to STALL_SEEN"});
+
+      // hold the table output until the fast lane's buffer stalls the input
+      ready_pct = 0;
+      wait_buffers_full(label);
+      reg_write(REG_STATUS, 32'h4);
+      if (held_cycles < 200) fail({label, ": the stall ended during the clearing write"});
+      expect_stall_seen(1, {label, ": clearing write during a stall"});
+      ready_pct = 100;
+      finish_record(m, label, 1);
+      check_split_count(m, label, slow, fast);
+      slow_tails = 0;
+      foreach (last_check.rows[i]) begin
+        bit [63:0] row;
+        row = last_check.rows[i];
+        if (row[21] && row[30:28] != 3'(slow))
+          fail($sformatf("%s: piece %s on a lane that was not split", label, row_text(row)));
+        if (row[31] && row[30:28] == 3'(slow)) slow_tails++;
+      end
+      if (slow_tails != 1) fail($sformatf("%s: %0d split tails on lane %0d", label, slow_tails, slow));
+      expect_stall_seen(1, {label, ": after the record"});
+      reg_write(REG_STATUS, 32'h4);
+      expect_stall_seen(0, {label, ": cleared after the record"});
+    end
+  endtask
+
   // Start validation beside fast SPI fields
   task automatic test_bound();
     ptb_record_model m;
@@ -2339,9 +2764,16 @@ module ptb_tb;
       stim.set_uart(m, 2, 4, 40, 7, 2);
       stim.set_spi(m, 3, 5, 6, 7);
       m.cfg[3].desc[0] = descriptor(2, 1, 0, 1, 0);
+      // at five and six lanes: UART at 48 samples a bit with odd parity, SPI fields of 3 bits
+      if (LANES > 4) stim.set_uart(m, 4, 8, 48, 7, 2);
+      if (LANES > 5) begin
+        stim.set_spi(m, 5, 9, 10, 11);
+        m.cfg[5].desc[0] = descriptor(3, 0, 0, 1, 0);
+      end
       stim.wave_reset(8 * 900, stim.idle_levels(m));
       stim.fast_spi(m, 8 * 900);
       void'(stim.spi_traffic(m.cfg[3], 16, 8 * 900, 4, 0, 4));
+      if (LANES > 5) void'(stim.spi_traffic(m.cfg[5], 16, 8 * 900, 5, 0, 4));
       // falling edges on the fast lane's bit samples, and between them
       t = 20 + 8 * $urandom_range(4);
       while (t + stim.uart_length(m.cfg[0]) < 8 * 900) begin
@@ -2356,6 +2788,16 @@ module ptb_tb;
       while (t + stim.uart_length(m.cfg[2]) + 8 < 8 * 900) begin
         t = stim.uart_char(m.cfg[2], t, 16'($urandom)) + $urandom_range(16);
         if ($urandom_range(1)) t = t - (t % 8) + 12;
+      end
+      // lane 4's start edges on the fast lane's bit samples and between them, some rejected
+      t = 28 + 8 * $urandom_range(2);
+      while (LANES > 4 && t + stim.uart_length(m.cfg[4]) + 8 < 8 * 900) begin
+        t = stim.uart_char(m.cfg[4], t, 16'($urandom)) + $urandom_range(24);
+        if ($urandom_range(1)) t = t - (t % 8) + 12;
+        if ($urandom_range(99) < 20) begin
+          stim.put(8, t, t + 12, 0);
+          t += 72;
+        end
       end
       stim.load_beats(m, stamp_written);
       stim.pick_segments(m, 2, ends);
@@ -2572,6 +3014,394 @@ module ptb_tb;
     end
   endtask
 
+  // Count error-flagged fields kept against the predicates, and clean fields kept and dropped.
+  // With demand set, the record must hold both error kinds on at least two lanes.
+  function automatic void report_bypass(ptb_record_model m, string label, bit demand,
+                                        output int bypassed, output int dropped, output int kept);
+    int framing [LANES];
+    int crc [LANES];
+    int lanes_seen;
+    int framing_total;
+    int crc_total;
+    string text;
+    bypassed = 0;
+    dropped = 0;
+    kept = 0;
+    foreach (framing[l]) begin
+      framing[l] = 0;
+      crc[l] = 0;
+    end
+    foreach (m.merged[i]) begin
+      ptb_field f;
+      f = m.merged[i];
+      if ((f.ferr || f.cerr) && !m.predicate_keep(f, 0)) begin
+        bypassed++;
+        if (f.ferr) framing[f.lane]++;
+        if (f.cerr) crc[f.lane]++;
+      end else if (!f.ferr && !f.cerr) begin
+        if (f.keep_whole) kept++;
+        else dropped++;
+      end
+    end
+
+    lanes_seen = 0;
+    framing_total = 0;
+    crc_total = 0;
+    text = "";
+    foreach (framing[l]) begin
+      if (framing[l] + crc[l] > 0) lanes_seen++;
+      framing_total += framing[l];
+      crc_total += crc[l];
+      text = {text, $sformatf(", lane %0d %0d framing %0d CRC", l, framing[l], crc[l])};
+    end
+    $display("%s: %0d error-flagged fields kept against the predicates%s", label, bypassed, text);
+    $display("%s: clean fields %0d kept, %0d dropped", label, kept, dropped);
+    if (demand && (framing_total == 0 || crc_total == 0 || lanes_seen < 2 || kept == 0 ||
+                   dropped == 0))
+      fail({label, ": stimulus lacks a kind of field"});
+  endfunction
+
+  // Random traffic may end two fields of a lane in one beat, which the spacing rules forbid. The
+  // record is then drawn again.
+  function automatic void redraw_note(ptb_record_model m);
+    if (m.error != "") $display("stimulus drawn again: %s", m.error);
+  endfunction
+
+  // Stream a record, read ROWS after its last beat, then flush and check it
+  task automatic errorpass_record(ptb_record_model m, int ends [$], string label,
+                                  bit allow_splits = 0);
+    bit [31:0] rows;
+    int expected;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_sent(400000);
+    wait_cycles(300);
+    reg_read(REG_ROWS, rows);
+    finish_record(m, label, allow_splits);
+
+    // Compare with the record end of a split record, which ends with every lane idle
+    expected = m.rows_before_flush();
+    if (allow_splits) begin
+      if (m.lanes_open_at_end != 0) fail({label, ": stimulus: a split record must end idle"});
+      expected = last_check.kept;
+    end
+    $display("%s: ROWS %0d before the flush, expected %0d (record end counts %0d)", label, rows,
+             expected, last_check.kept);
+    if (rows != 32'(expected))
+      fail($sformatf("%s: ROWS reads %0d before the flush, expected %0d", label, rows, expected));
+  endtask
+
+  task automatic test_errorpass();
+    ptb_record_model m;
+    int ends [$];
+    int bypassed;
+    int dropped;
+    int kept;
+    int tails;
+    int tries;
+    string label;
+
+    // drop predicate and DEFAULT_KEEP 0
+    tries = 0;
+    do begin
+      m = stim.new_record();
+      stim.error_lanes(m);
+      stim.error_traffic(m, 8 * 1500);
+      stim.error_predicates(m);
+      stim.load_beats(m, stamp_written);
+      m.compute();
+      redraw_note(m);
+      tries++;
+    end while (m.error != "" && tries < 8);
+    stim.pick_segments(m, 2, ends);
+    label = "errors beside odd values kept and the rest dropped";
+    report_bypass(m, label, 1, bypassed, dropped, kept);
+    errorpass_record(m, ends, label);
+
+    // random predicates, DEFAULT_KEEP 0
+    for (int variant = 0; variant < 2; variant++) begin
+      tries = 0;
+      do begin
+        m = stim.new_record();
+        stim.modes_lanes(m, variant);
+        stim.modes_traffic(m, 8 * 1200);
+        stim.random_predicates(m);
+        m.default_keep = 0;
+        stim.load_beats(m, stamp_written);
+        m.compute();
+        redraw_note(m);
+        tries++;
+      end while (m.error != "" && tries < 8);
+      stim.pick_segments(m, 1, ends);
+      label = $sformatf("errors under random predicates, lane set %0d", variant);
+      report_bypass(m, label, 0, bypassed, dropped, kept);
+      if (bypassed == 0) fail({label, ": stimulus: no error-flagged field the predicates drop"});
+      errorpass_record(m, ends, label);
+    end
+
+    // no predicate, DEFAULT_KEEP 0
+    tries = 0;
+    do begin
+      m = stim.new_record();
+      stim.error_lanes(m);
+      stim.error_traffic(m, 8 * 1000);
+      m.default_keep = 0;
+      stim.load_beats(m, stamp_written);
+      m.compute();
+      redraw_note(m);
+      tries++;
+    end while (m.error != "" && tries < 8);
+    stim.one_segment(m, ends);
+    label = "errors alone with DEFAULT_KEEP 0";
+    report_bypass(m, label, 0, bypassed, dropped, kept);
+    if (bypassed != m.rows.size() || kept != 0)
+      fail({label, ": stimulus: a clean field is kept"});
+    errorpass_record(m, ends, label);
+
+    // split bytes with errors
+    for (int variant = 0; variant < 2; variant++) begin
+      m = stim.new_record();
+      stim.error_split_bytes(m);
+      if (variant == 0) stim.keep_55(m);
+      else stim.drop_lane_0(m);
+      stim.keep_spi_ones(m);
+      stim.load_beats(m, stamp_written);
+      m.compute();
+      stim.pick_segments(m, 1, ends);
+      label = variant == 0 ? "split bytes with errors, keep 0x55" :
+                             "split bytes with errors, lane 0 dropped";
+      report_bypass(m, label, 0, bypassed, dropped, kept);
+      errorpass_record(m, ends, label, 1);
+      tails = variant == 0 ? 4 : 3;
+      $display("%s: %0d pieces, %0d split tails kept, expected %0d", label, last_check.pieces,
+               last_check.tails, tails);
+      if (last_check.tails != tails)
+        fail($sformatf("%s: %0d split tails kept, expected %0d", label, last_check.tails, tails));
+      if ((variant == 0) != (last_check.pieces > 0))
+        fail($sformatf("%s: %0d pieces kept", label, last_check.pieces));
+    end
+
+    // split candidate's closing piece
+    m = stim.new_record();
+    stim.split_lanes(m, 8000, 7);
+    stim.wave_reset(8 * 900, stim.idle_levels(m));
+    stim.fast_spi(m, 8 * 900);
+    stim.put(0, 300, 3500, 0);
+    stim.drop_lane_0(m);
+    stim.keep_spi_ones(m);
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+    label = "split candidate, lane 0 dropped";
+    errorpass_record(m, ends, label, 1);
+    $display("%s: %0d pieces, %0d closing pieces kept", label, last_check.pieces,
+             last_check.ghost_pieces);
+    if (last_check.ghost_pieces != 1 || last_check.pieces != 0)
+      fail($sformatf("%s: %0d closing pieces and %0d pieces kept, expected 1 and 0", label,
+                     last_check.ghost_pieces, last_check.pieces));
+  endtask
+
+  // Read STATUS and compare it whole
+  task automatic expect_status(bit [31:0] value, string what);
+    bit [31:0] read_value;
+    reg_read(REG_STATUS, read_value);
+    $display("stallflag: %s: STATUS %08h, STALL_SEEN %0d", what, read_value, read_value[2]);
+    if (read_value !== value)
+      fail($sformatf("%s: STATUS reads %08h, expected %08h", what, read_value, value));
+  endtask
+
+  // Read STATUS while beats flow. No reorder buffer can be full while fewer beats than the
+  // buffer depth have been taken, so STALL_SEEN must read 0 up to then.
+  task automatic poll_status(bit stall_possible, string what);
+    bit [31:0] value;
+    int reads;
+    int early;
+    int ones;
+    reads = 0;
+    ones = 0;
+    early = 0;
+    while (send_queue.size() > 0) begin
+      int taken;
+      taken = accept_cycle.size() - record_accept_base;
+      reg_read(REG_STATUS, value);
+      reads++;
+      if (value[2]) ones++;
+      if (value[2] && (!stall_possible || taken < 200))
+        fail($sformatf("%s: STALL_SEEN reads 1 with %0d beats taken", what, taken));
+      if (taken < 200) early++;
+    end
+    $display("stallflag: %s: %0d STATUS reads during traffic, %0d before 200 beats, %0d with %s",
+             what, reads, early, ones, "STALL_SEEN 1");
+  endtask
+
+  // Wait until a beat has waited at the record input longer than any restore or save takes
+  task automatic wait_buffers_full(string what);
+    int waited;
+    waited = 0;
+    while (held_cycles < 200) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100000) fail({what, ": the record input never stalls"});
+    end
+  endtask
+
+  // SPI on every lane with a field a beat each, behind a table output that takes nothing
+  task automatic held_output_record(int beats, output ptb_record_model m, output int ends [$]);
+    bit values [$];
+    m = stim.new_record();
+    for (int n = 0; n < LANES * beats; n++) values.push_back($urandom_range(1));
+    stim.common_clock_spi(m, beats, values);
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+    ready_pct = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+  endtask
+
+  task automatic test_stallflag();
+    ptb_record_model m;
+    int ends [$];
+    bit [31:0] value;
+    bit [31:0] splits;
+    int held_before;
+    longint write_start;
+
+    expect_status(32'h0, "after reset");
+
+    // normal traffic
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    stim.mixed_traffic(m, 8 * 900, 16);
+    stim.load_beats(m, stamp_written);
+    m.compute();
+    stim.pick_segments(m, 2, ends);
+    held_most = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    poll_status(0, "normal traffic");
+    finish_record(m, "stallflag normal traffic", 0);
+    $display("stallflag: normal traffic: longest wait at the record input %0d cycles", held_most);
+    expect_status(32'h0, "after normal traffic");
+
+    // table output held alone
+    held_most = 0;
+    held_output_record(152, m, ends);
+    wait_sent(100000);
+    wait_cycles(300);
+    reg_read(REG_STATUS, value);
+    $display("stallflag: table output held with %0d words due: STATUS %08h, STALL_SEEN %0d",
+             m.expected.size(), value, value[2]);
+    $display("stallflag: table output held: longest wait at the record input %0d cycles",
+             held_most);
+    if (tbl_valid !== 1'b1 || !value[4]) fail("table output held: no word waits");
+    if (value[2]) fail("table output held: STALL_SEEN set without a full reorder buffer");
+    ready_pct = 100;
+    finish_record(m, "stallflag table output held", 0);
+    expect_status(32'h0, "after the table output is released");
+
+    // full reorder buffer
+    m = stim.new_record();
+    stim.split_lanes(m, 600, 7);
+    stim.wave_reset(8 * 1600, stim.idle_levels(m));
+    stim.fast_spi(m, 8 * 1600);
+    void'(stim.uart_char(m.cfg[0], 200, 16'h5a));
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+    held_most = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    poll_status(1, "full reorder buffer");
+    finish_record(m, "stallflag full reorder buffer", 1);
+    reg_read(REG_SPLITS, splits);
+    $display("stallflag: full reorder buffer: %0d splits, longest wait at the record input %0d %s",
+             splits, held_most, "cycles");
+    if (splits == 0) fail("stimulus: the reorder buffer never filled");
+    expect_status(32'h4, "after a full reorder buffer");
+
+    // flag stays set
+    wait_cycles(500);
+    expect_status(32'h4, "500 cycles later");
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    stim.mixed_traffic(m, 8 * 300, 16);
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+    run_record(m, ends, "stallflag record after the stall");
+    expect_status(32'h4, "after a record without a stall");
+
+    // writes to STATUS
+    reg_write(REG_STATUS, 32'h0);
+    expect_status(32'h4, "after writing 0");
+    reg_write(REG_STATUS, 32'hffff_fffb);
+    expect_status(32'h4, "after writing ffff_fffb");
+    reg_write(REG_STATUS, 32'h4);
+    expect_status(32'h0, "after writing 4");
+
+    // clearing write during a stall
+    held_output_record(700, m, ends);
+    wait_buffers_full("held table output");
+    reg_read(REG_STATUS, value);
+    $display("stallflag: buffers full behind the held table output: STATUS %08h, STALL_SEEN %0d",
+             value, value[2]);
+    if (!value[2]) fail("STALL_SEEN not set by reorder buffers filled behind the table output");
+    held_before = held_cycles;
+    write_start = cycle;
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    if (held_cycles < held_before + int'(cycle - write_start))
+      fail("the stall ended during the clearing write");
+    reg_read(REG_STATUS, value);
+    $display("stallflag: clearing write while the stall goes on: STATUS %08h, STALL_SEEN %0d",
+             value, value[2]);
+    if (!value[2]) fail("a clearing write during a stall leaves STALL_SEEN 0");
+    $display("stallflag: not checked: a clearing write in the last cycle of a stall, %s",
+             "which the bench cannot align");
+    ready_pct = 100;
+    finish_record(m, "stallflag reorder buffers full behind the table output", 1);
+    expect_status(32'h4, "after the stall behind the table output");
+
+    // core reset, flag set
+    core_reset(5);
+    expect_status(32'h0, "after a core reset");
+
+    // core reset during a stall
+    held_output_record(700, m, ends);
+    wait_buffers_full("held table output before the reset");
+    reg_read(REG_STATUS, value);
+    $display("stallflag: buffers full before the reset: STATUS %08h, STALL_SEEN %0d", value,
+             value[2]);
+    if (!value[2]) fail("STALL_SEEN not set before the reset");
+    #3.3;
+    judging = 0;
+    rst_n = 0;
+    send_queue.delete();
+    raise_request(0, REG_STATUS, 0);
+    repeat (6) @(posedge reg_clk);
+    ready_pct = 100;
+    @(posedge reg_clk);
+    #1.7;
+    rst_n = 1;
+    finish_request(value);
+    $display("stallflag: read requested during a core reset in a stall: STATUS %08h, %s %0d",
+             value, "STALL_SEEN", value[2]);
+    if (value !== 32'h0) fail($sformatf("STATUS read right after a core reset is %08h", value));
+    wait_cycles(2);
+    observed.delete();
+    observed_cycle.delete();
+    stamp_written = 0;
+    judging = 1;
+
+    // traffic after the resets
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    stim.mixed_traffic(m, 8 * 400, 16);
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    poll_status(0, "normal traffic after the resets");
+    finish_record(m, "stallflag record after the resets", 0);
+    expect_status(32'h0, "after the last record");
+  endtask
+
   // Main
   initial begin
     bit [31:0] value;
@@ -2579,7 +3409,8 @@ module ptb_tb;
     total_splits = 0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    $display("test %s, clk period %0.4f ns", test_name, period_ns);
+    $display("test %s, clk period %0.4f ns, %0d lanes, stepping %s", test_name, period_ns, LANES,
+             STEPPING_B ? "B" : "A");
 
     // reset
     repeat (20) @(negedge clk);
@@ -2591,6 +3422,16 @@ module ptb_tb;
     reg_expect(REG_FILTER, 32'h1, "FILTER after reset");
     reg_expect(REG_CTRL, 32'h0, "CTRL after reset");
 
+    // the lane count the defines give: the last lane's registers hold a value, those of the
+    // lanes beyond it are not listed, so they read 0 and ignore writes
+    if (LANES < 4 || LANES > 6) fail($sformatf("DUT_LANES is %0d, the design takes 4 to 6", LANES));
+    reg_read(REG_LANE_BIT + 10'(LANES - 1), value);
+    reg_write(REG_LANE_BIT + 10'(LANES - 1), 32'h0000_1234);
+    reg_expect(REG_LANE_BIT + 10'(LANES - 1), 32'h0000_1234, "LANE_BIT of the last lane");
+    reg_write(REG_LANE_BIT + 10'(LANES - 1), value);
+    reg_write(REG_LANE_BIT + 10'(LANES), 32'h0000_1234);
+    reg_expect(REG_LANE_BIT + 10'(LANES), 32'h0, "LANE_BIT beyond the last lane");
+
     case (test_name)
       "workload": test_workload();
       "burst": test_burst();
@@ -2599,11 +3440,29 @@ module ptb_tb;
       "segments": test_segments();
       "backpressure": test_backpressure();
       "resets": test_resets();
-      "split": test_split();
+      // Sign-off takes twelve runs at most, so the full buffers on every lane and stepping B's two
+      // runs ride on the nearest ones.
+      "split": begin
+        test_split();
+        test_full_lanes();
+        if (STEPPING_B) begin
+          core_reset(5);
+          test_stallflag();
+        end
+      end
       "bound": test_bound();
       "ageout": test_ageout();
       "flushend": test_flushend();
-      "filtersplit": test_filtersplit();
+      "filtersplit": begin
+        test_filtersplit();
+        if (STEPPING_B) test_errorpass();
+      end
+      "fulllanes": test_full_lanes();
+      "errorpass", "stallflag": begin
+        if (!STEPPING_B) fail($sformatf("%s checks stepping B's function (define DUT_STEPPING_B)", test_name));
+        if (test_name == "errorpass") test_errorpass();
+        else test_stallflag();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
