@@ -2268,6 +2268,7 @@ module ptb_tb;
 
     setup_between_segments();
     setup_during_segment();
+    setup_during_segment_every_lane();
   endtask
 
   // Lane set-ups rewritten between segments while the changed buses idle
@@ -2386,6 +2387,51 @@ module ptb_tb;
     $display("lane 1 set-up written %0d cycles after the segment's first beat was taken",
              cycle - accept_cycle[accepted]);
     finish_record(m, "lane 1 set-up written during a segment", 0);
+  endtask
+
+  // Every lane in UART mode, and every lane's LANE_CFG and LANE_BIT written just after the first
+  // beat of the second segment is taken: bit period, character length and parity, which must
+  // apply from the third segment only
+  task automatic setup_during_segment_every_lane();
+    ptb_record_model m;
+    ptb_lane_cfg later [LANES];
+    int ends [$];
+    int accepted;
+    longint written;
+    m = stim.new_record();
+    for (int l = 0; l < LANES; l++) begin
+      stim.set_uart(m, l, 2 * l, 10 + 2 * l, 7, l % 3, l % 2);
+      later[l] = m.cfg[l].copy();
+      later[l].bit_period = 16'(9 + 3 * l);
+      later[l].char_bits = 4'(4 + l % 5);
+      later[l].parity = 2'((l + 1) % 3);
+    end
+    stim.wave_reset(8 * 1200, stim.idle_levels(m));
+    for (int l = 0; l < LANES; l++) begin
+      void'(stim.uart_traffic(m.cfg[l], 16, 8 * 900 - 40, 12, 5, 5));
+      void'(stim.uart_traffic(later[l], 8 * 900 + 8, 8 * 1200, 12, 5, 5));
+    end
+    stim.load_beats(m, stamp_written);
+    foreach (later[l]) m.change_setup(900, l, later[l]);
+    ends = '{299, 899, 1199};
+
+    start_record(m, 1);
+    send_beats(m, 0, 299, ends);
+    wait_sent(100000);
+    wait_cycles(100);
+    accepted = accept_cycle.size();
+    send_beats(m, 300, 1199, ends);
+    wait (accept_cycle.size() > accepted);
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(REG_LANE_CFG + 10'(l), later[l].cfg_word());
+      reg_write(REG_LANE_BIT + 10'(l), {16'd0, later[l].bit_period});
+    end
+    written = cycle;
+    $display("every lane's set-up written within %0d cycles of the segment's first beat", written -
+             accept_cycle[accepted]);
+    if (accept_cycle.size() - accepted >= 600)
+      fail("stimulus: the set-up writes reach into the next segment");
+    finish_record(m, "every lane's set-up written during a segment", 0);
   endtask
 
   // Random tbl_ready and rec_valid gaps
