@@ -48,6 +48,11 @@
       "tb/ptb_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "DUT_MODULE": "asolo_ptb6",
+      "DUT_LANES": "6",
+      "DUT_STEPPING_B": "1"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [
