@@ -2,11 +2,21 @@
 
 `timescale 1ns/1ps
 
+// The top and its lane count come from defines, as in the testbench: DUT_MODULE (asolo_ptb,
+// asolo_ptb_b or asolo_ptb6) and DUT_LANES (4 to 6). The chain lengths come from the flow.
+`ifndef DUT_MODULE
+`define DUT_MODULE asolo_ptb
+`endif
+`ifndef DUT_LANES
+`define DUT_LANES 4
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam realtime PERIOD = 20ns;
   localparam int MOST_ERRORS = 4;
+  localparam int LANES = `DUT_LANES;
 
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
@@ -20,7 +30,7 @@ module scan_shift_tb;
   wire  [31:0]  reg_rdata;
 
   // Hold the block in shift with the resets released and every other input known.
-  asolo_ptb dut (
+  `DUT_MODULE dut (
     .clk       (clk),
     .rst_n     (1'b1),
     .rec_valid (1'b0),
@@ -95,8 +105,8 @@ module scan_shift_tb;
     walk_length = longest + 8;
     payload = walk_length + longest + 8;
     last_sample = 2 * prefill + payload + 8;
-    $display("scan: longest chain %0d from the flow, %0d scan flops, %0d shift cycles at most",
-             longest, flop_count, last_sample + 1);
+    $display("scan: %0d lanes, longest chain %0d from the flow, %0d scan flops, %0d shift cycles at most",
+             LANES, longest, flop_count, last_sample + 1);
 
     foreach (found[chain]) begin
       found[chain] = 0;

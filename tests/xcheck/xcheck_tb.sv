@@ -2,9 +2,13 @@
 
 `timescale 1ns/1ps
 
-// Stepping B names its top asolo_ptb_b.
+// The top and its lane count come from defines, as in the testbench: DUT_MODULE (asolo_ptb,
+// asolo_ptb_b or asolo_ptb6) and DUT_LANES (4 to 6).
 `ifndef DUT_MODULE
 `define DUT_MODULE asolo_ptb
+`endif
+`ifndef DUT_LANES
+`define DUT_LANES 4
 `endif
 
 module xcheck_tb;
@@ -12,6 +16,10 @@ module xcheck_tb;
   localparam realtime CLK_PERIOD = 7.2727ns;
   localparam realtime REG_PERIOD = 20ns;
   localparam int MOST_REPORTS = 10;
+  localparam int LANES = `DUT_LANES;
+  // seven prefetch FIFO slot gates, four layout word gates, and the lane, capture and head gates
+  // a lane; four skid entry gates, the page gate and three register file gates
+  localparam int GATES = LANES * 14 + 8;
 
   // register addresses
   localparam bit [9:0] ID = 10'h000;
@@ -109,7 +117,7 @@ module xcheck_tb;
     if ($isunknown(enable)) finding($sformatf("clock gate %s has enable %b", name, enable));
   endtask
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_gates
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gates
     for (genvar slot = 0; slot < 7; slot++) begin : g_slot
       always @(negedge clk) if (gate_checking)
         check_gate($sformatf("u_commit.g_fifo[%0d].g_slot[%0d]", lane, slot),
@@ -282,7 +290,8 @@ module xcheck_tb;
 
     $display("xcheck: %0d clk and %0d reg_clk edges checked, %0d table words (kinds %0d %0d %0d %0d)",
              core_edges, reg_edges, table_words, kinds[0], kinds[1], kinds[2], kinds[3]);
-    $display("xcheck: %0d samples of 64 clock gate enables checked", gate_samples);
+    $display("xcheck: %0d samples of %0d clock gate enables checked (%0d lanes)", gate_samples, GATES,
+             LANES);
     if (gate_samples == 0) finding("no clock gate enable was sampled");
     if (kinds[3] != 1) finding($sformatf("%0d record end words, expected 1", kinds[3]));
     if (findings != 0) $fatal(1, "xcheck: %0d unknown or wrong values", findings);
