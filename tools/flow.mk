@@ -33,7 +33,7 @@ RUN_HANDOFF_EQUIVALENCE = tools/eqcheck/handoff.sh $(1) $(2) $(3) "$(SLOW_LIBS)"
 
 # simulation: four states, the SRAM models in their functional form, no timing
 RUN_SIM = poppy sim +define+FUNCTIONAL -nospecify --seed 1 $(CELL_MODELS) $(SRAM_MODELS)
-RUN_SCAN_SHIFT = $(RUN_SIM) --top scan_shift_tb $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(SCAN_COUNTS) +flops=$(SCAN_FLOPS)
+RUN_SCAN_SHIFT = $(RUN_SIM) $(SCAN_DEFINES) --top scan_shift_tb $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(SCAN_COUNTS) +flops=$(SCAN_FLOPS)
 RUN_XCHECK = $(RUN_SIM) $(XCHECK_DEFINES) --top xcheck_tb -f $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv
 RUN_XCHECK_NETLIST = $(RUN_SIM) --top xcheck_tb $(SCAN_NETLIST) tests/xcheck/xcheck_tb.sv
 
