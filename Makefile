@@ -33,6 +33,8 @@ EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # design sources
 RTL_LIST  := $(if $(filter asolo_ptb6,$(DESIGN)),rtl/files6.f,rtl/files.f)
+# top and lane count of the four-state check and the scan flush
+TEST_DEFINES := $(if $(filter asolo_ptb6,$(DESIGN)),+define+DUT_MODULE=asolo_ptb6 +define+DUT_LANES=6)
 RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -168,7 +170,7 @@ ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 # through global placement with its checks, early sign-off of the stitched layout, and early
 # sign-off of the six-lane derivative's synthesized netlist
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-SIGNOFF_CI_CHECKS_6 ?= lock,design,bench
+SIGNOFF_CI_CHECKS_6 ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
 	signoff run signoff/asolo_ptb6.toml --only $(SIGNOFF_CI_CHECKS_6) --out build/signoff/asolo_ptb6.bench
@@ -241,6 +243,8 @@ mutant-proof:
 
 # four-state run from unknown state through both resets, on the RTL or on the stitched netlist
 XCHECK_LIST ?= $(RTL_LIST)
+XCHECK_DEFINES ?= $(TEST_DEFINES)
+SCAN_DEFINES ?= $(TEST_DEFINES)
 
 .PHONY: xcheck xcheck-netlist
 xcheck:
