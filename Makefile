@@ -460,7 +460,7 @@ power_breakdown:
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/final.def
 picture: $(PICTURE_DEF)
-	$(PYTHON_EXE) scripts/picture.py $(PICTURE_DEF) doc/asolo_ptb_layout.png
+	$(PYTHON_EXE) scripts/picture.py $(PICTURE_DEF) doc/$(DESIGN)_layout.png
 
 clean:
 	rm -rf $(BUILD)

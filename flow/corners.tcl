@@ -90,3 +90,19 @@ proc report_corners {stage when} {
   puts [format "%s: %d slew, %d capacitance, %d fanout violations %s" $stage \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] $when]
 }
+
+# Route the changed nets, and route again from the wires left while the router's report still lists
+# violations. On the six-lane layout one repair round ended with a single short, which stops the
+# extraction, and the router itself says that a further call goes on from its wires.
+proc route_changes {report {calls 3}} {
+  for {set call 1} {$call <= $calls} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+      -droute_time_limit $::route_time_limit -verbose 1
+    set handle [open $report]
+    set violations [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    puts "route: call $call leaves $violations violations"
+    if {$violations == 0} return
+  }
+  error "route: $violations violations left after $calls calls"
+}

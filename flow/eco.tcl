@@ -117,8 +117,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   check_placement -verbose
   global_route -end_incremental
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-  detailed_route -output_drc [file join $reports eco_drc_$round.rpt] -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 -droute_time_limit $route_time_limit -verbose 1
+  route_changes [file join $reports eco_drc_$round.rpt]
   global_connect
 
   time_extracted 11_eco_$round

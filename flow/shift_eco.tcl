@@ -35,8 +35,7 @@ if {[worst_slack -max] < $shift_setup_margin || [worst_slack -min] < 0} {
   check_placement -verbose
   global_route -end_incremental
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-  detailed_route -output_drc [file join $reports shift_eco_drc.rpt] -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 -droute_time_limit $route_time_limit -verbose 1
+  route_changes [file join $reports shift_eco_drc.rpt]
   global_connect
   time_extracted 11_shift_eco
 }
