@@ -529,4 +529,73 @@ Review of the derivative's floorplan
 The placer puts the derivative's commit unit in the channel and the south
 band, not at the corridor mouths where the plan has it (specification, section
 Floorplan of the derivative). A reviewer given only the requirements and the
-plan is examining this departure. The review's findings follow.
+plan reviewed this departure and the derivative's floorplan figures (lane
+gaps, channel, strip, fences, clock root). Its findings, with the fix or the
+reason for none:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - X1
+     - The commit unit sits about 700 um from the middle corridor's mouth and
+       up to 1,176 um from the north lanes. The plan asks that the decision
+       read only registers beside it and close at placement with margin,
+       and the placer may move the unit with any netlist change.
+     - Serious
+     - The decision already reads only the commit unit's own registers: each
+       FIFO's head and the report registers that take each lane's bound,
+       count and flags a cycle after the lane drives them, which is the
+       registered lag that the pipeline model has. The transport is a whole
+       cycle from register to register. The unit is not held by a region,
+       because the placer closes a region to every other cell and the unit's
+       gates carry no name after synthesis, so a fence would part its
+       registers from its logic.
+     - Decision paths +0.873 ns at placement with ideal clocks (12% of the
+       period) and the bound transport +5.56 ns (run record 26). Open: no
+       project check reads the decision's slack on every layout.
+   * - X2
+     - The gap widths do not follow from the counts: 225 nets use 51% of a
+       105.6 um gap, and the released gap carried 272 nets and routed.
+     - Medium
+     - The widths are kept because a uniform 105.6 um made the south gap's
+       region overflow (run C, 316 markers), where the gap meets the channel
+       and the commit unit below it. On the frozen layout the gaps carry 37,
+       157 and 260 nets on Metal2 and Metal4, north to south.
+     - Route stage's gap counts and overflow by region, run records 25 and
+       27. Open: the south gap's region still overflows at global route.
+   * - X3
+     - The ratio of 1.41:1 rests on the area estimate, the fence needs
+       142 um of a 141.8 um corridor, and the channel doubled without a
+       reason.
+     - Medium
+     - The frozen area of 1,372,666 um2 gives 1.41:1, inside 1.4:1 to 1.6:1
+       (thin). The fence is 81.9 um tall inside the 141.86 um corridor, 30 um
+       clear of each macro. The 52.9 um channel overflowed at up to 201% and
+       the router diverged (run A), which is the channel's reason.
+     - Floorplan check at the freeze; run records 25 and 26
+   * - X4
+     - The fence holds 196 flops where the layout has 256 bits, so its
+       density is understated.
+     - Not a fault
+     - Synthesis keeps 192 of the 256 bits, the 12 that each descriptor
+       uses, and the four clock gates: 62% of the fence.
+     - Run record 25
+   * - X5
+     - A trunk run straight down the spine's staggered west edge crosses
+       lane 3's macro.
+     - Not a fault
+     - The trunk turns south east of the easternmost macro edge (the south
+       row's, plus the halo and 15 um), so it passes no macro.
+     - ``make clock_report``, run record 27
+   * - X6
+     - The page buffers' west edge lies at 1565.60 um, not 1565.3 um.
+     - Not a fault
+     - The floorplan rounds the macro's width up to the site grid (784.80
+       um), so the edge lies at 1565.28 um.
+     - Floorplan check

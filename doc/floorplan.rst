@@ -994,11 +994,11 @@ limits of section Clock tree.
    * - Insertion
      - 2.7 ns
      - 3.0 ns
-     -
+     - 2.580 to 2.917 ns
    * - Skew
      - 0.15 ns, the builder's bound
      - 0.6 ns
-     -
+     - 0.338 ns
 
 Outline before the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1023,22 +1023,22 @@ runs it on the final layout.
      - Frozen RTL
    * - Cells after synthesis, six lanes
      - 899,819 um2, 50,305 cells (run record 24)
-     -
+     - the same RTL
    * - Final standard-cell area (``cell_area_frozen``)
      - 1,363,391 um2, 899,819 x 1.515
-     -
+     - 1,372,666 um2, first full pass on the kit's RC (run record 26)
    * - Macro footprints, 12 x 702.83 x 136.97 and 3 x 784.48 x 118.78
      - 1,434,741 um2
      - 1,434,741 um2
    * - Core area, cells / 0.52 + macros
      - 4.057 mm2
-     -
+     - 4.074 mm2
    * - Core height, 1270.08 + 98.28 + 328.86
      - 1697.22 um
      - 1697.22 um
    * - Core width, core area over height on the site grid
      - 2390.40 um, 1.41:1
-     -
+     - 2400.96 um, 1.41:1
    * - Die, core plus 10.08 um east and west and 11.34 um north and south
      - 2410.56 x 1719.90 um, 4.146 mm2
-     -
+     - 2421.12 x 1719.90 um, 4.164 mm2

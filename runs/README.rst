@@ -284,3 +284,84 @@ row after it gives the same layout as sign-off reads it.
      - 489 first, 534 final
      - 0
      - 989,871
+   * - 24 six-lane first synthesis
+     - 2624f95
+     - synthesis
+     - +0.01 (estimate)
+     - 0
+     -
+     -
+     -
+     - 899,819
+   * - 25 six-lane A, plan's figures
+     - 2624f95, flow edits
+     - detailed route (stopped, diverging)
+     - -0.105 (global route)
+     -
+     - -0.004 (global route)
+     - 4,105
+     - 21,269 at iteration 4
+     -
+   * - 25 six-lane B, 98 um channel, routability
+     - 6b85413
+     - 9_global_route
+     - -0.221 (global route)
+     -
+     - +0.041 (global route)
+     - 2,788
+     -
+     -
+   * - 25 six-lane C, every gap 105.6 um
+     - 6b85413, flow edits
+     - 9_global_route
+     - -0.052 (global route)
+     -
+     - +0.099 (global route)
+     - 3,742
+     -
+     -
+   * - 25 six-lane D and E, lane registers held by regions
+     - flow edits
+     - global placement
+     -
+     -
+     -
+     - D stopped at first routes (277,823 tracks); E did not place
+     -
+     -
+   * - 25 six-lane F, density screen
+     - flow edits
+     - 9_global_route
+     - +0.078 (global route)
+     -
+     -
+     - 4,035
+     -
+     -
+   * - 25 six-lane G, layout registers fenced
+     - 129ab62
+     - 9_global_route
+     - +0.078 (global route)
+     - 0
+     - -0.025 (global route, fast)
+     - 1,658
+     -
+     -
+   * - 26 six-lane first pass, old RC
+     - 129ab62
+     - final, GDS, sign-off without bench
+     - -0.082 (sign-off)
+     - -0.082
+     - not read
+     - 1,658
+     - 0
+     - 1,357,026
+   * - 26 six-lane first pass, kit RC
+     - 42d4fdc
+     - final, GDS, sign-off without bench
+     - +0.144 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 1,242
+     - 0
+     - 1,372,666

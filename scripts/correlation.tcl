@@ -16,18 +16,27 @@ set report [setting CORRELATION_REPORT]
 set endpoint_count [setting CORRELATION_ENDPOINTS]
 set sdc [dict get [list func [setting SDC_FILE] shift [setting SHIFT_SDC_FILE]] $mode]
 
-# Check that sign-off timed this layout. A run with --only records no checksum of the DEF, so the
-# DEF that its export step read is compared by name and date.
+# Check that sign-off timed this layout. A whole run records the checksum of its DEF, which is
+# compared with this layout's. A run with --only records none, so the DEF that its export step read
+# is compared by name and date.
 set signoff [setting CORRELATION_SIGNOFF]
 set def [file rootname $layout].def
 set export [file join $signoff layout export.tcl]
 if {![file exists $export] || ![file exists [file join $signoff report.json]]} { fail "no finished sign-off run in $signoff" }
-set handle [open $export]
-set found [regexp -line {^set ::so::def "(.*)"$} [read $handle] - read_def]
+set handle [open [file join $signoff report.json]]
+set recorded [regexp {"[^"]*final\.def": "([0-9a-f]{64})"} [read $handle] - signed_digest]
 close $handle
-if {!$found} { fail "$export names no DEF" }
-if {[file normalize $read_def] ne [file normalize $def]} { fail "sign-off's run in $signoff read $read_def, not $def" }
-if {[file mtime $def] > [file mtime [file join $signoff report.json]]} { fail "$def is newer than sign-off's run in $signoff" }
+if {$recorded} {
+  set digest [lindex [exec sha256sum $def] 0]
+  if {$digest ne $signed_digest} { fail "sign-off's run in $signoff timed another DEF than $def" }
+} else {
+  set handle [open $export]
+  set found [regexp -line {^set ::so::def "(.*)"$} [read $handle] - read_def]
+  close $handle
+  if {!$found} { fail "$export names no DEF" }
+  if {[file normalize $read_def] ne [file normalize $def]} { fail "sign-off's run in $signoff read $read_def, not $def" }
+  if {[file mtime $def] > [file mtime [file join $signoff report.json]]} { fail "$def is newer than sign-off's run in $signoff" }
+}
 
 # find sign-off's figures of this mode and corner
 set folders [glob -nocomplain -type d [file join $signoff timing $mode ${corner}_*]]

@@ -1,5 +1,6 @@
 include = [
   "signoff/asolo_ptb6.limits.toml",
+  "signoff/asolo_ptb6.sources.toml",
   "signoff/asolo_ptb_common.toml",
 ]
 design = "designs/asolo_ptb6.json"
