@@ -396,10 +396,11 @@ proc first_stage {inst} {
   return 0
 }
 
-# the next scan input or scan output behind a net, through buffers only
+# the next scan input or scan output behind a net, through buffers only (a long link between
+# clusters of spare flops can hold a dozen repair buffers)
 proc next_hop {net} {
   set queue [list $net]
-  for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $queue]} {incr depth} {
     set next {}
     foreach net $queue {
       foreach load [loads $net] {
