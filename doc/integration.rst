@@ -5,6 +5,11 @@ Asolo-PTB is delivered as one hard block, ``asolo_ptb``, with its GDS, LEF,
 Liberty views, netlist, SPEF and SDC for each mode. This page lists what you
 must provide around it and what the block assumes of the chip.
 
+The six-lane derivative ``asolo_ptb6`` has the same ports, pin order and edges,
+clocks, resets, modes and port budgets, on a die of 2421.12 x 1719.90 um fixed
+at its RTL freeze. Its hand-off views are not written yet, so this page
+describes the four-lane block only where it gives figures.
+
 Clocks
 ------
 
@@ -265,6 +270,18 @@ written by the layout tool, whose delay calculation differs from the timer's
 by up to 8.2 ps on the register port's slow input edges at the slow corner.
 Output arcs are interpolated between load points, which misses flat timing by
 at most 2.9 ps.
+
+Results on the corrected flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run record 27 wrote both steppings' views from the layouts of the corrected flow,
+after their sign-off runs, and ran their checks. The LEF, the netlist and the SDC
+passed on both. The Liberty views failed on the ``tbl_ready`` hold arc, where the model
+asks 28.6 ps more hold than flat timing at the slow corner (17.7 ps at
+typical, 13.5 ps at fast) against the check's 10 ps. The model is pessimistic
+there, so a chip timed with it keeps more hold margin on ``tbl_ready`` than it
+needs, but the view is not within the check's tolerance and is listed as open.
+Use release 1.1's views until it is closed.
 
 Results on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
