@@ -13,3 +13,11 @@ proc hook_routed_clock_tree {} {
     -extract_args [list -ext_model_file [setting EXTRACTION_RULES]] \
     -route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_time_limit $::route_time_limit]
 }
+
+# the hand-off timing model: laypnr's set_joint_inputs 1 (its default) times the inputs of a gate
+# that carry one signal as switching together, where sign-off's timer takes them one by one. On
+# tbl_ready, whose earliest path passes an sg13g2_a22oi_1, the model's hold arc read 28.6 ps
+# over flat timing at the slow corner with it, and 0.5 ps with 0 (run record 27).
+proc hook_timing_model {} {
+  set_joint_inputs 0
+}
