@@ -1,5 +1,6 @@
 # Asolo-PTB timing model of one corner
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 set design [setting HANDOFF_DESIGN]
 set handoff [file join $results handoff]
 
@@ -36,6 +37,11 @@ foreach line $lines {
   dict set derates $side $factor
 }
 if {[dict size $derates] != 2} { error "handoff: the constraints give no early and late derate" }
+
+# Time the inputs of a gate that carry one signal one by one, as sign-off's timer does. The layout
+# tool times them as switching together unless its hook says otherwise, and the model then asked
+# 28.6 ps more hold on tbl_ready than flat timing (run record 27).
+layout_hook timing_model
 
 set path [file join $handoff ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner $path
