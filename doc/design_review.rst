@@ -495,7 +495,7 @@ Six-lane derivative, gives the fixes in full.
        record 25: no gap above 39% of its tracks, and a uniform 105.6 um
        overflowed the south gap. The south gap still holds 274 overflow
        markers after the fences (open). The floorplan check on the
-       derivative's final layout: open.
+       derivative's final layout passed (run record 27).
    * - D2
      - A clock root in the middle of the spine reaches the westmost sinks out
        and back across the reorder block, about 5.2 mm, for 2.8 to 3.0 ns of
@@ -504,7 +504,9 @@ Six-lane derivative, gives the fixes in full.
      - The root stands at the west edge of the spine in the middle
        corridor's mouth, fed by a designed trunk, and the first tree aims at
        2.7 ns at the slow corner.
-     - ``make clock_report`` on every derivative layout, run record 26.
+     - ``make clock_report`` on every derivative layout, run records 26 and
+       27. On the frozen outline the insertion is 2.507 to 2.848 ns at the
+       slow corner: under the 3.0 ns limit, over the 2.7 ns aim (open).
    * - D3
      - The size setting of 62,000 cells leaves little room over release
        1.0's trial synthesis at six lanes, 61,687 cells.
@@ -520,8 +522,8 @@ Six-lane derivative, gives the fixes in full.
      - 52% holds, spares included. The corridor and channel heights are
        designed figures and stay, and the ratio may lie between 1.4:1 and
        1.6:1 (specification, section RTL freeze and outline).
-     - The floorplan check at the derivative's RTL freeze: open. The estimate
-       before the freeze gives 1.41:1.
+     - The floorplan check holds the frozen outline, 1.41:1, and passed on the
+       derivative's final layout (run record 27).
 
 Review of the derivative's floorplan
 ------------------------------------
