@@ -274,14 +274,16 @@ at most 2.9 ps.
 Results on the corrected flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run record 27 wrote both steppings' views from the layouts of the corrected flow,
-after their sign-off runs, and ran their checks. The LEF, the netlist and the SDC
-passed on both. The Liberty views failed on the ``tbl_ready`` hold arc, where the model
-asks 28.6 ps more hold than flat timing at the slow corner (17.7 ps at
-typical, 13.5 ps at fast) against the check's 10 ps. The model is pessimistic
-there, so a chip timed with it keeps more hold margin on ``tbl_ready`` than it
-needs, but the view is not within the check's tolerance and is listed as open.
-Use release 1.1's views until it is closed.
+Run record 27 wrote both steppings' views from the layouts of the corrected
+flow, after their sign-off runs, and ran their checks. The LEF, the netlist and
+the SDC passed on both. The Liberty views first failed on the ``tbl_ready``
+hold arc, where the model asked 28.6 ps more hold than flat timing at the slow
+corner. The model writer's timer takes the inputs of a gate that carry one
+signal as switching together, where sign-off's timer takes them one by one, and
+one gate on that path read 29 ps faster for it. The model is now written
+with that turned off, and every arc of both steppings is within 10 ps of flat
+timing at every corner (worst ``tbl_ready`` hold: model 1.5011 ns, flat
+1.5016 ns at the slow corner).
 
 Results on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
