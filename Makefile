@@ -459,8 +459,9 @@ power_breakdown:
 
 # layout picture for the README
 PICTURE_DEF ?= $(BUILD)/final.def
+PICTURE_OUT ?= doc/$(DESIGN)_layout.png
 picture: $(PICTURE_DEF)
-	$(PYTHON_EXE) scripts/picture.py $(PICTURE_DEF) doc/$(DESIGN)_layout.png
+	$(PYTHON_EXE) scripts/picture.py $(PICTURE_DEF) $(PICTURE_OUT)
 
 clean:
 	rm -rf $(BUILD)

@@ -268,5 +268,30 @@ ended with no violation; in the first repair round the changed nets needed a
 second routing call to clear one short (``route_changes``, run record 26).
 The overflow is over release 1.0's 617 edges; it stands open.
 
+``make congestion DESIGN=asolo_ptb6`` reads the same report by net class
+(``runs/27_asolo_ptb6_congestion.png``, overflow in red over the macros in
+grey, north up):
+
+::
+
+   congestion: region          gcells  horizontal  vertical  tracks
+   congestion: lane gap            70          20        56      76
+   congestion: west edge          197           0       436     436
+   congestion: page west end      217         638       167     805
+   congestion: east strip           6           0         7       7
+   congestion: elsewhere           59          15        52      67
+   congestion: tracks over capacity that each class's nets could free, by region
+   congestion: region                data  clock tree gated clock gate enable scan enable  reset tree
+   congestion: west edge              436         212           0          78           0           0
+   congestion: page west end          805          65          17          55          54          35
+
+Two places hold nine tenths of it. At the page buffers' west end, where the
+channel meets the spine beside the south tile row's east macro, data nets
+bound for the south band crowd the gap between the macros' corners. Along the
+west edge, in the thin strip between the core's edge and the west macros below
+the northmost one, the vertical tracks run over, and the clock tree's nets
+share them.
+Neither was changed in this run.
+
 The hand-off views of the derivative were not written: they belong to its
 release. The layout picture is ``doc/asolo_ptb6_layout.png``.
