@@ -453,7 +453,9 @@ A review of release 1.1 found the points below.
      - ``make correlation``: every mode and corner within its tolerances on
        the layout of run record 22. The flow's stages still read the
        constraints before their extraction, which moves their setup by up to
-       51 ps (open, run record 22).
+       51 ps (open, run record 22). On the layout of run record 27 eleven of
+       twelve figures are within; shift setup at the slow corner is 26.2 ps
+       off against 25 ps (open).
    * - E2
      - Global-route overflow grew to 1,060 gcell edges, from 617 at release
        1.0, from the enable nets of the gate copies and the scan-enable tree.
@@ -464,7 +466,8 @@ A review of release 1.1 found the points below.
        Overflow fell to 534 gcell edges (489 after the first route), and the
        detailed router ends clean. Sign-off setup fell from +0.640 to
        +0.170 ns with the new placement, still met.
-     - Run record 23, on the four-lane layout
+     - Run record 23, on the four-lane layout; at HEAD 293 edges after the
+       first route and 183 after the final one (run record 27)
 
 Review of the six-lane plan
 ---------------------------

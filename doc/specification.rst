@@ -431,11 +431,9 @@ fixed.
    * - Aspect ratio of the die
      - 1.48:1, long east-west
 
-The six-lane derivative has an RTL freeze of its own, which it has not reached.
-Until then its outline is sized from an estimate of its final cell area, and
-the floorplan and clocking document, section Six-lane derivative, gives the
-arithmetic. At the freeze the outline is derived again and stays fixed from
-then on:
+The six-lane derivative has an RTL freeze of its own. Its RTL is frozen at
+commit ``2624f95``, the last change to ``rtl/``, and its outline was derived at
+the freeze (commit ``87e20ef``) by the same rule:
 
 * The cell area is the final standard-cell area of the frozen RTL, spares
   included and fill left out, at 52% utilization.
@@ -444,7 +442,36 @@ then on:
 * The width follows from the area, and the core must lie between 1.4:1 and
   1.6:1.
 
-The die-area goal enters the derivative's sign-off limits at the freeze.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Six lanes
+   * - Final standard-cell area of the first full pass, spares included
+       (run record 26)
+     - 1,372,666 um2
+   * - Macro footprints, 12 x 702.83 x 136.97 and 3 x 784.48 x 118.78 um
+     - 1,434,741 um2
+   * - Core area, 1,372,666 / 0.52 + 1,434,741
+     - 4.074 mm2
+   * - Core height, tile rows 1270.08 + channel 98.28 + south band 328.86
+     - 1697.22 um
+   * - Core width, 4.074 mm2 / 1697.22 um, on the site grid
+     - 2400.96 um
+   * - Core aspect ratio
+     - 1.41:1
+   * - Die, core plus 10.08 um east and west and 11.34 um north and south
+     - 2421.12 x 1719.90 um
+   * - Die area, the derivative's die-area goal
+     - 4.164 mm2 (goal at most 4,164,100 um2)
+
+The floorplan check holds the frozen core, and on the final layout of run
+record 27 the cells took 1,377,385 um2, 52.2% of the free core. Its die-area
+goal of at most 4,164,100 um2 stands in its sign-off configuration,
+``signoff/asolo_ptb6.toml``, because the limits file is a copy of the locked
+limits, which say that the goal enters them at the freeze and do not hold it
+yet (listed in ``signoff/pending``). Sign-off read 4,164,084 um2.
 
 Stepping B
 ----------
@@ -563,8 +590,8 @@ document, section Six-lane derivative, gives the figures and their derivation.
 The plan put the commit unit at the corridor mouths, between the reorder
 buffers' heads. The placer puts it in the channel and the south band instead,
 about 700 um from the middle corridor's mouth (run record 25). This departs
-from the plan and is under review (design review, section Review of the
-derivative's floorplan).
+from the plan, and its review is answered in the design review, section Review
+of the derivative's floorplan (X1 to X6).
 
 Files and build
 ~~~~~~~~~~~~~~~

@@ -53,10 +53,21 @@ Four lanes
      - 997,800 um2
      - 1,007,582 um2
      - 1,007,582 um2
-   * - Global-route overflow, final route
-     - 1,060 gcell edges
-     - 387 gcell edges
+   * - Global-route overflow, first and final route
+     - 1,037 and 1,060 gcell edges (run record 23)
+     - 293 and 183 gcell edges
      - (stepping A's)
+
+The overflow figures are those of ``make congestion``: the router's count of
+gcell edges over the adjusted capacity after its first full route and after
+the incremental route that follows the repairs, as in run record 23. An
+earlier draft of this record gave 387 edges, which was the router's progress
+line after its last rip-up pass of the first route, a different count. For
+the derivative the final route ends with a count of edges that hold more wires
+than free tracks and gives no count over the adjusted capacity; ``make
+congestion`` failed to say so until it was taught both endings, and now fails
+where an incremental route ends with neither (seen on a copy of the
+derivative's route log with that line removed).
 
 The project's checks on stepping A's final layout all passed: the scan flush
 through all eight chains, the four-state reset check, the clock report
@@ -217,8 +228,9 @@ this level to compare with.
      - 93.3%, 95.0%
      - sign-off
    * - Global-route overflow
-     - 1,085 gcell edges after the first route
-     - route log
+     - 1,086 gcell edges after the first route; after the final route 120
+       edges with more wires than free tracks
+     - ``make congestion``
    * - Router violations, DRC, LVS, antennas
      - 0, 0, pass, 0
      - route log, sign-off
@@ -246,7 +258,7 @@ Project checks on the final layout (``make signoff-6``), all passed:
   layout (288 VDD and 257 VSS feed points).
 
 Global-route overflow by region (``scripts/congestion_regions.py`` on the
-route stage's report, which lists 549 overflowed edges after the repairs'
+route stage's report, which lists 549 overflowed gcells after the repairs'
 incremental route; tracks over capacity by direction):
 
 ::

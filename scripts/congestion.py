@@ -36,11 +36,25 @@ die = box_um(block.getDieArea())
 # overflow lines of the route log: the first route's layers and each route's total
 log = open(log_file).read()
 layers = re.findall(r"^(Metal\d)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+) /\s*(\d+) /\s*(\d+)$", log, re.M)
-totals = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", log)
-if not totals:
-    sys.exit("congestion: FAIL no overflow total in " + log_file)
-print(f"congestion: first route {totals[0][0]} gcell edges, {totals[0][1]} tracks; "
-      f"final route {totals[-1][0]} gcell edges, {totals[-1][1]} tracks")
+# A route ends with GRT-9010 (edges over the adjusted capacity, with the tracks) or, where some
+# edges have more wires than free tracks, GRT-9014 (those edges only). Every incremental route
+# (GRT-0752) must end with one of them, or the final figure would be an earlier route's.
+totals = []
+for match in re.finditer(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks"
+                         r"|GRT-9014\] (\d+) gcell edges have more wires than free tracks"
+                         r"|GRT-0752\] Incremental routing", log):
+    if match.group(1):
+        totals.append((f"{match.group(1)} gcell edges over the adjusted capacity, {match.group(2)} tracks", match.start()))
+    elif match.group(3):
+        totals.append((f"{match.group(3)} gcell edges with more wires than free tracks", match.start()))
+    else:
+        totals.append((None, match.start()))
+if not totals or totals[0][0] is None:
+    sys.exit("congestion: FAIL no overflow total of the first route in " + log_file)
+if totals[-1][0] is None:
+    sys.exit("congestion: FAIL the last incremental route in " + log_file + " gives no overflow total")
+routes = [text for text, _ in totals if text is not None]
+print(f"congestion: first route {routes[0]}; final route {routes[-1]}")
 for layer, resource, demand, usage, _, _, overflow in layers[:5]:
     if int(resource):
         print(f"congestion: first route {layer:6s} {int(overflow):5d} tracks over, {float(usage):5.1f}% used")
