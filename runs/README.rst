@@ -365,3 +365,21 @@ row after it gives the same layout as sign-off reads it.
      - 1,242
      - 0
      - 1,372,666
+   * - 27 four lanes at HEAD, corrected flow
+     - 899b30f
+     - final, GDS, whole sign-off both steppings
+     - +0.506 (sign-off)
+     - 0
+     - +0.068 (sign-off, shift, fast)
+     - 293 first, 183 final
+     - 0
+     - 1,007,582
+   * - 27 six-lane frozen outline
+     - 899b30f
+     - final, GDS, whole sign-off
+     - +0.251 (sign-off)
+     - 0
+     - +0.082 (sign-off, shift, fast)
+     - 1,086 first
+     - 0
+     - 1,377,385
