@@ -193,6 +193,7 @@ layout_checks: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory reset_report
 	$(MAKE) --no-print-directory scan_enable_report
 	$(MAKE) --no-print-directory ir_sources_check
+	$(MAKE) --no-print-directory decision_report
 signoff-a: layout_checks
 	$(MAKE) --no-print-directory reserve_report
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
@@ -341,6 +342,20 @@ WIRE_FIT_SPEF ?= build/signoff/a_slack/parasitics/typ_1p20V_25C.spef
 .PHONY: wire_fit
 wire_fit:
 	openroad -python -no_splash -exit scripts/wire_rc_fit.py $(TECH_LEF) $(WIRE_FIT_DEF) $(WIRE_FIT_SPEF)
+
+# commit decision slack on the placed and the final layout
+DECISION_PLACED ?= $(BUILD)/6_detail_place.odb
+DECISION_FINAL ?= $(BUILD)/final.odb
+.PHONY: decision_report
+decision_report: $(filter $(BUILD)/%,$(DECISION_PLACED) $(DECISION_FINAL))
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	for run in placed,estimated,$(DECISION_PLACED) final,extracted,$(DECISION_FINAL); do \
+	  set -- $$(echo "$$run" | tr , ' '); name=$$1; \
+	  DECISION_LAYOUT=$$3 DECISION_WIRES=$$2 DECISION_REPORT=$(REPORTS)/decision_$$name.rpt \
+	    $(RUN_LAYOUT) scripts/decision_report.tcl > $(BUILD)/decision_$$name.log 2>&1 || status=1; \
+	  grep "^decision report:" $(BUILD)/decision_$$name.log || { tail -5 $(BUILD)/decision_$$name.log; status=1; }; \
+	done; exit $$status
 
 # global-route congestion by region and net class, with a picture, on the stage given by CONGESTION_STAGE
 CONGESTION_STAGE ?= 9_global_route

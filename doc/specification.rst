@@ -283,6 +283,12 @@ The decision reads only registers beside it: the heads, the bounds with their
 counts, and the table writer's ``accept``. One stamp comparison for each pair of
 lanes (six at four lanes, fifteen at six) runs in parallel.
 
+The decision has no pipeline stage to give, so it must keep a margin: at least
+5% of the period (0.364 ns) of setup slack at the slow corner on its paths
+from the commit unit's registers back into them, both at placement with ideal
+clocks and estimated wires and on the final layout with its clock tree and
+extraction. ``make decision_report`` reads both.
+
 Splits
 ~~~~~~
 
