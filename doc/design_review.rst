@@ -562,8 +562,10 @@ reason for none:
        gates carry no name after synthesis, so a fence would part its
        registers from its logic.
      - Decision paths +0.873 ns at placement with ideal clocks (12% of the
-       period) and the bound transport +5.56 ns (run record 26). Open: no
-       project check reads the decision's slack on every layout.
+       period) and the bound transport +5.56 ns (run record 26).
+       ``make decision_report`` now reads the decision on every layout
+       against a margin of 5% of the period: on the frozen outline +0.815 ns
+       placed and +0.615 ns final (run record 27).
    * - X2
      - The gap widths do not follow from the counts: 225 nets use 51% of a
        105.6 um gap, and the released gap carried 272 nets and routed.

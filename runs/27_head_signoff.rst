@@ -163,6 +163,47 @@ paths with 6.0 ns of slack. It stands open in ``signoff/pending``. The check
 now matches a whole sign-off run by its DEF's checksum. Given stepping B's run
 for stepping A's layout, it failed as it must ("timed another DEF").
 
+A probe then tried the hand-off fix's setting on the flow's side of the
+correlation:
+``scripts/correlation.tcl`` in a scratch copy with the layout tool's joint
+timing of a gate's inputs turned off, on stepping A's final layout. Every one
+of the twelve figures came out as before to 0.1 ps, shift setup at the slow
+corner still 26.2 ps off, so that setting is not the cause of the miss. Its
+worst endpoint is the enable of a clock gate copy in the register port
+(``u_reg_port.u_control_gate.u_cell_copy_2/GATE``); the cause is not found.
+
+Commit decision
+---------------
+
+``make decision_report`` (new) times the paths from the commit unit's
+registers back into them at the slow corner, on the placed layout with ideal
+clocks and estimated wires and on the final layout with the tree and the
+extraction, against a margin of 5% of the period (0.364 ns, specification,
+section Commit). It failed as it must with the margin raised to 2 ns.
+
+::
+
+   asolo_ptb   placed  decision slack 1.106 ns (15.2% of 7.2727 ns) from u_commit.g_fifo[0].stamp[3]$_DFFE_PP0P_/Q to u_commit.g_fifo[0].count[2]$_DFF_PP0_/D
+   asolo_ptb   final   decision slack 1.245 ns (17.1% of 7.2727 ns) from u_commit.g_fifo[0].stamp[5]$_DFFE_PP0P_/Q to u_commit.g_fifo[0].count[2]$_DFF_PP0_/D
+   asolo_ptb6  placed  decision slack 0.815 ns (11.2% of 7.2727 ns) from u_commit.g_fifo[5].stamp[5]$_DFFE_PP0P_/Q to u_commit.out_data[8]$_DFFE_PP_/D
+   asolo_ptb6  final   decision slack 0.615 ns (8.5% of 7.2727 ns) from u_commit.g_fifo[0].stamp[2]$_DFFE_PP0P_/Q to u_commit.g_fifo[2].stamp[21]$_DFFE_PP0P_/D
+
+The derivative's decision loses 0.2 ns from placement to the final layout,
+where the unit spreads over the channel and the south band (design review
+X1), and keeps 8.5% of the period.
+
+Stages redone after the hook change
+-----------------------------------
+
+Commit ``19cb8ff`` added the timing model's hook to ``tools/layout_hooks.tcl``,
+which every late stage reads as an input, so the next make calls redid both
+levels' stages from the clock tree on. No stage calls the new hook. Stepping
+A's final DEF came out line for line as the one sign-off had timed, and the
+derivative's differed only in the order in which the fence groups list their
+members, with every placement and wire the same (the DEF's words, sorted,
+are equal). The flow's final figures repeated (derivative setup +0.2433 ns,
+hold +0.1131 ns at the fast corner).
+
 Six lanes on the frozen outline
 -------------------------------
 
@@ -256,6 +297,8 @@ Project checks on the final layout (``make signoff-6``), all passed:
   pins, +0.083 ns for the whole layout, no repair cell in the tree;
 * IR feed points: ``signoff/asolo_ptb6.sources.toml`` matches the final
   layout (288 VDD and 257 VSS feed points).
+* commit decision (added after the sign-off run, see above): +0.815 ns
+  placed and +0.615 ns final against the 0.364 ns margin.
 
 Global-route overflow by region (``scripts/congestion_regions.py`` on the
 route stage's report, which lists 549 overflowed gcells after the repairs'
