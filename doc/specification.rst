@@ -357,8 +357,9 @@ when a save of that lane completes. When the record input accepts a beat with
 lane's four layout words and, if the mark is set, its two state words. A lane
 whose mark is clear starts the segment idle. The restore reads one word a
 cycle, at most six a lane, which is 24 words at four lanes and 36 at six. It
-holds the record input for at most 48 cycles at four lanes and 72 at six. The
-restore is never held back by a full reorder buffer.
+holds the record input for at most 48 cycles at four lanes and 72 at six, a
+bound that the testbench holds in normal traffic. The restore is never held
+back by a full reorder buffer.
 
 After the lanes have processed a beat with ``rec_last`` set, every lane writes
 its two state words, and its mark is set. A lane keeps its decode state and

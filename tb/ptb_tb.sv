@@ -3326,6 +3326,10 @@ module ptb_tb;
     poll_status(0, "normal traffic");
     finish_record(m, "stallflag normal traffic", 0);
     $display("stallflag: normal traffic: longest wait at the record input %0d cycles", held_most);
+    // Only restores and saves hold the input here, and a restore takes at most 12 cycles a lane
+    if (held_most > 12 * LANES)
+      fail($sformatf("normal traffic: the record input waited %0d cycles, over the restore's %0d",
+                     held_most, 12 * LANES));
     expect_status(32'h0, "after normal traffic");
 
     // table output held alone
