@@ -192,6 +192,24 @@ The derivative's decision loses 0.2 ns from placement to the final layout,
 where the unit spreads over the channel and the south band (design review
 X1), and keeps 8.5% of the period.
 
+Restore bound in the bench
+--------------------------
+
+The specification bounds the record input's wait for a restore at 12 cycles
+a lane, and the bench printed the longest wait in normal traffic without
+judging it. The ``stallflag`` part of ``split`` now fails above the bound.
+``signoff run --only bench`` (own folders) passed at HEAD on stepping B and
+the derivative, whose sign-off runs above used the bench before this check:
+
+::
+
+   stallflag: normal traffic: longest wait at the record input 38 cycles      (stepping B, bound 48)
+   stallflag: normal traffic: longest wait at the record input 54 cycles      (six lanes, bound 72)
+
+With the bound lowered to 8 cycles a lane in a scratch copy, the six-lane
+bench failed: ``BENCH FAIL split: normal traffic: the record input waited 54
+cycles, over the restore's 48``. Stepping A runs no ``stallflag``.
+
 Stages redone after the hook change
 -----------------------------------
 
