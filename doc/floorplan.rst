@@ -985,20 +985,25 @@ limits of section Clock tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 14 20 20
 
    * - ``clk`` tree, slow corner
      - Aim
      - Limit
      - First tree, run record 26
+     - Frozen outline, run record 27
    * - Insertion
      - 2.7 ns
      - 3.0 ns
      - 2.580 to 2.917 ns
+     - 2.507 to 2.848 ns
    * - Skew
      - 0.15 ns, the builder's bound
      - 0.6 ns
      - 0.338 ns
+     - 0.342 ns
+
+Neither tree met the aim of 2.7 ns; both are inside the limit.
 
 Outline before the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
