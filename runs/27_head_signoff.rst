@@ -368,3 +368,39 @@ Neither was changed in this run.
 
 The hand-off views of the derivative were not written: they belong to its
 release. The layout picture is ``doc/asolo_ptb6_layout.png``.
+
+All three levels at one commit
+------------------------------
+
+After the changes above (the model hook, the decision report, the restore
+bound in the bench), ``make signoff-a``, ``make signoff-b`` and ``make
+signoff-6`` ran again at commit ``ea31ac2`` with 8 threads, without
+``--record``, on the layouts already built. Every project check passed on
+each, including the new decision report, both steppings' hand-off checks
+passed all four views, and sign-off's ``record`` item found every recorded
+figure equal. The derivative's run:
+
+::
+
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 52 s
+   PASS  slack        42 of 42 items passed, 219 s
+   PASS  clocks       16 of 16 items passed, 385 s
+   PASS  power        4 of 4 items passed, 421 s
+   PASS  equiv        6 of 6 items passed, 422 s
+   PASS  mutants      2 of 2 items passed, 450 s
+   PASS  ir           2 of 2 items passed, 594 s
+   PASS  lvs          11 of 11 items passed, 692 s
+   PASS  drc          3 of 3 items passed, 713 s
+   PASS  rtl          7 of 7 items passed, 1248 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS asolo_ptb6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   SIGNOFF PASS asolo_ptb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   handoff check: asolo_ptb LEF PASS, netlist PASS, SDC PASS, Liberty PASS in 294 s
+   SIGNOFF PASS asolo_ptb_b: 31 passed; not applicable: rebuilt, levels, faults
+   handoff check: asolo_ptb_b LEF PASS, netlist PASS, SDC PASS, Liberty PASS in 294 s
+
+CI (``.ci/run``) passed in a clean clone of commit ``1ef8c27`` with an empty
+``HOME``.
