@@ -168,9 +168,22 @@ correlation:
 ``scripts/correlation.tcl`` in a scratch copy with the layout tool's joint
 timing of a gate's inputs turned off, on stepping A's final layout. Every one
 of the twelve figures came out as before to 0.1 ps, shift setup at the slow
-corner still 26.2 ps off, so that setting is not the cause of the miss. Its
-worst endpoint is the enable of a clock gate copy in the register port
-(``u_reg_port.u_control_gate.u_cell_copy_2/GATE``); the cause is not found.
+corner still 26.2 ps off, so that setting is not the cause of the miss.
+
+The miss lies on the worst path itself, ``rst_n`` into the first stage of
+the register port's core reset synchronizer, under its 20 ns maximum delay.
+Timed on each side with the same constraints file, the path splits so:
+
+::
+
+   flow      input external delay 10.3958 (reference g_lane[1].u_lane.layout[5]$_DFF_P_/CLK)  arrival 13.6509  slack 6.0070
+   sign-off  input external delay 10.3799 (reference u_reg_port.pred_b_q[2][9]$_DFFE_PP0P_/CLK) arrival 13.6252  slack 6.0332
+
+The constraints refer the port's budget to the register nearest the mean clock
+arrival, found when they are read. The two timers pick different registers,
+and the flow's arrives 15.9 ps later. The rest, 9.8 ps, is the flow's
+extraction on the 3.25 ns path through the reset tree (0.3%). The check is
+left as it is, and the miss stays open with this cause.
 
 Commit decision
 ---------------
