@@ -114,6 +114,30 @@ if {$clock_root_row ne ""} {
   set root_y [expr {($low_bottom + $high_top) / 2}]
   puts [format "clock tree: root in the mouth of tile row %d's corridor at %.1f %.1f" $clock_root_row $root_x $root_y]
 }
+
+# Where clock_trunk_gap is set, the trunk turns south at the middle of the lane gap instead, and the
+# root stands beside the gap in that corridor, next to the middle of the sinks. No cell stands in the
+# gap, so the trunk crosses the macro rows there on its wires alone.
+if {$clock_trunk_gap} {
+  set west_x 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_rob} { set west_x [expr {min($west_x, [um [[$inst getBBox] xMin]])}] }
+  }
+  set gap_x1 0.0
+  set gap_x2 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_rob} continue
+    set box [$inst getBBox]
+    if {[um [$box xMin]] == $west_x} {
+      set gap_x1 [expr {max($gap_x1, [um [$box xMax]])}]
+    } else {
+      set gap_x2 [expr {min($gap_x2, [um [$box xMin]])}]
+    }
+  }
+  set turn_x [expr {($gap_x1 + $gap_x2) / 2}]
+  set root_x $turn_x
+  puts [format "clock tree: trunk down the lane gap at %.1f, root at %.1f %.1f" $turn_x $root_x $root_y]
+}
 set root [legal_spot $root_x $root_y 0]
 set root_y [expr {[lindex $root 1] + 1.89}]
 set path [list [list [expr {$pin_x + $clock_trunk_inset}] $pin_y] [list $turn_x $pin_y] [list $turn_x $root_y]]

@@ -113,6 +113,7 @@ set clock_trunk_step 400.0
 set clock_trunk_inset 15.0
 # tile row whose corridor mouth holds the root; empty for the middle of the register mass
 set clock_root_row ""
+set clock_trunk_gap 0
 set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_tree_cluster 8
 # A leaf's sinks span at most this much, under the height of an SRAM (119 um), because a leaf with

@@ -27,8 +27,11 @@ set placement_routability 1
 set layout_fence_width 240.0
 
 # clock tree
-# The root stands at the west edge of the spine in the middle corridor's mouth.
+# The trunk runs east along the north corridor and down the lane gap to the root, which stands beside
+# the gap in the middle corridor, next to the middle of the sinks. From a root at the west edge of the
+# spine the tree's first level ran back west across the reorder block.
 set clock_root_row 1
+set clock_trunk_gap 1
 
 # stepping B's change is in the RTL, so no setup is kept back for a metal change
 set reserve_margin 0.0
