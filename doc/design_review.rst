@@ -507,9 +507,12 @@ Six-lane derivative, gives the fixes in full.
      - The root stands at the west edge of the spine in the middle
        corridor's mouth, fed by a designed trunk, and the first tree aims at
        2.7 ns at the slow corner.
-     - ``make clock_report`` on every derivative layout, run records 26 and
-       27. On the frozen outline the insertion is 2.507 to 2.848 ns at the
-       slow corner: under the 3.0 ns limit, over the 2.7 ns aim (open).
+     - ``make clock_report`` on every derivative layout, run records 26 to
+       28. With the root in the spine the frozen outline's insertion was
+       2.507 to 2.848 ns at the slow corner, over the aim. The trunk now runs
+       down the lane gap to a root beside it in the middle corridor (section
+       Review of the derivative's clock trunk): 2.228 to 2.588 ns, under the
+       2.7 ns aim.
    * - D3
      - The size setting of 62,000 cells leaves little room over release
        1.0's trial synthesis at six lanes, 61,687 cells.
@@ -606,3 +609,57 @@ reason for none:
      - The floorplan rounds the macro's width up to the site grid (784.80
        um), so the edge lies at 1565.28 um.
      - Floorplan check
+
+Review of the derivative's clock trunk
+--------------------------------------
+
+The derivative's trunk now runs down the lane gap to a root beside it in the
+middle corridor, where finding D2 had put the root at the west edge of the
+spine (floorplan and clocking document, section Clock root and trunk). A
+reviewer given only the requirements, the plan and the change reviewed it
+before the routed figures existed. Its findings, with the fix or the reason
+for none:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - K1
+     - The last trunk cell stands beside the gap in the north corridor, so
+       its net to the root runs about 460 to 566 um, over the 400 um step of
+       the trunk, and about 285 um of it crosses macros where no cell can
+       stand.
+     - Low
+     - No cell added. The routed net is 483 um, and at the slow corner it
+       brings the root a 62 ps edge, 19 ps after the trunk cell's output.
+     - Run record 28
+   * - K2
+     - The plan and finding D2 put the root in the spine, and finding D1 sized
+       the lane gaps for the southbound nets without a clock trunk.
+     - Low
+     - The floorplan and clocking document states the new root and trunk, and
+       D2's entry above names it. The trunk is one net in the north and middle
+       gaps, beside 36 and 122 tracks that other nets use there on Metal2 and
+       Metal4 (route stage, run record 28).
+     - Route stage's track use in the gaps, run record 28
+   * - K3
+     - The clock's run before its first branch shrinks from about 2,860 to
+       1,430 um, worth 0.6 to 0.8 ns at 0.43 to 0.54 ns/mm, but insertion at
+       the tree stage fell by only 0.24 ns.
+     - Not a fault
+     - None. The root's output now comes 0.618 ns after the pin, 0.27 ns
+       earlier than before, and the tree below the root, which the builder
+       balances, is no shorter. The latest sinks are read in the clock report.
+     - ``make clock_report``, run record 28
+
+The reviewer recomputed insertion to the farthest sinks (east ports, page
+buffers, both west corners) at 0.54 to 0.56 ns/mm and found each under
+2.7 ns, the east ports' 3.75 ns budgets, the register port and skew, and found
+no fault. It could not check clock slew, hold at the fast corner or routed
+slack, which were not given to it. Those are in run record 28.
+

@@ -966,44 +966,59 @@ Clock root and trunk
 
 ``clk`` enters on the west edge in the north corridor, 15 um below the north
 row's low-word macros and 163 um from the northwest die corner, as at four
-lanes. The root buffer stands at the west edge of the spine in the middle
-corridor's mouth (``clock_root_row`` 1), 15 um east of the reorder block's halo
-and halfway up the corridor. The trunk is placed by the script as at four
-lanes, ``sg13g2_buf_16`` cells every 400 um from 15 um inside the pin, east
-along the north corridor to the spine's west edge and south down it to the
-root. The tree builder makes the tree below the root with its skew bounded at
-0.15 ns.
+lanes. The trunk runs east along the north corridor to the middle of the lane
+gap and south down the gap to the root buffer, which stands beside the gap in
+the middle corridor (``clock_trunk_gap`` 1, ``clock_root_row`` 1), next to
+the middle of the ``clk`` sinks. The script places ``sg13g2_buf_16`` cells
+every 400 um along that path from 15 um inside the pin. No cell stands in the
+lane gap, so the last trunk cell stands in the north corridor beside the gap,
+and its net runs 483 um, routed, through the gap to the root, across the north
+row's high-word macro and the middle row's low-word macro. At the slow corner
+it reaches the root with a 62 ps edge, 19 ps after the trunk cell's output,
+and the root's output comes 0.618 ns after the pin, against 0.888 ns from the
+root in the spine (run record 28). The tree builder makes
+the tree below the root with its skew bounded at 0.15 ns.
 
-At four lanes the root stands at the middle of the ``clk`` sinks. At six lanes
-that point lies in the middle of the spine, and a tree from there would reach
-the westmost sinks out and back across the reorder block, about 5.2 mm, which
-finding D2 puts at 2.8 to 3.0 ns of insertion against the limit of 3.0 ns.
-From the middle corridor's mouth the tree runs west along the corridors
-instead. The first tree aims at 2.7 ns of insertion at the slow corner, and
-``make clock_report`` measures it on every derivative layout against the
-limits of section Clock tree.
+The first trees had their root at the west edge of the spine in the middle
+corridor's mouth, as finding D2 proposed, with the trunk east along the north
+corridor and south down the spine's west edge. The tree builder then put its
+first level at the middle of the sinks, 728 um back west in the middle
+corridor, so the clock ran about 2,860 um before it first branched, and 0.89 ns
+of the insertion lay ahead of the root. Down the lane gap that run is
+1,430 um. The change was reviewed against the plan (design review, section
+Review of the derivative's clock trunk). ``make clock_report`` measures the
+tree on every derivative layout against the limits of section Clock tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 14 20 20
+   :widths: 28 14 10 16 16 16
 
    * - ``clk`` tree, slow corner
      - Aim
      - Limit
-     - First tree, run record 26
-     - Frozen outline, run record 27
+     - First tree, root in the spine, run record 26
+     - Frozen outline, root in the spine, run record 27
+     - Frozen outline, trunk down the lane gap, run record 28
    * - Insertion
      - 2.7 ns
      - 3.0 ns
      - 2.580 to 2.917 ns
      - 2.507 to 2.848 ns
+     - 2.228 to 2.588 ns
    * - Skew
      - 0.15 ns, the builder's bound
      - 0.6 ns
      - 0.338 ns
      - 0.342 ns
+     - 0.360 ns
+   * - SRAM clock pins against their capture registers
+     - none
+     - 0.2 ns
+     - 0.161 ns
+     - 0.112 ns
+     - 0.144 ns
 
-Neither tree met the aim of 2.7 ns; both are inside the limit.
+The tree with its trunk down the lane gap meets the aim of 2.7 ns.
 
 Outline before the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~

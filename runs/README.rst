@@ -383,3 +383,21 @@ row after it gives the same layout as sign-off reads it.
      - 1,086 first
      - 0
      - 1,377,385
+   * - 28 six-lane, west strip 9.6 um (undone)
+     - 814deae with the strip
+     - 9_global_route
+     - -0.269 (global route)
+     - not read
+     - +0.100 (global route, fast)
+     - 1,038 first
+     -
+     - not read
+   * - 28 six-lane, trunk down the lane gap
+     - 814deae
+     - final, GDS, whole sign-off
+     - +0.079 (sign-off)
+     - 0
+     - +0.099 (sign-off, fast)
+     - 1,115 first, 126 final
+     - 0
+     - 1,377,975
