@@ -105,11 +105,19 @@ capture register ``g_lane[2].u_rob.capture_data[3]``:
 
 The tree builder hung the macro's clock pin and its capture gate on different
 branches from the root's first level down, so the 5% derates act on the whole
-2.1 to 2.5 ns of both clock paths, and the macro's pin comes 0.39 ns after the
-capture clock. The project's clock report, which compares the nominal
-arrivals, puts that macro 0.144 ns from its registers. This was not changed in
-this run. In shift mode the worst path is the one from ``rst_n`` into the
-register port's core reset synchronizer under its 20 ns bound.
+2.1 to 2.5 ns of both clock paths, and with them the macro's pin comes 0.39 ns
+after the capture clock. The project's clock report, which compares the nominal
+arrivals, puts that macro 0.122 ns after the mean of its 32 capture registers.
+Hanging each reorder
+macro's clock pins on the net that clocks its capture gate was tried at the
+tree stage and not finished: one macro's capture registers sit behind gate
+copies on more than one leaf, so no single net is common to them all (lane 0's
+high-word macro came 0.168 ns after its registers on the commonest one), and the
+script's first version stopped on a macro whose read data passes a repair
+buffer. The layout keeps the tree as the builder made it.
+
+In shift mode the worst path is the one from ``rst_n`` into the register
+port's core reset synchronizer under its 20 ns bound.
 
 Global-route overflow
 ---------------------
