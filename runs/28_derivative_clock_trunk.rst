@@ -27,6 +27,11 @@ steppings. The change departs from the plan's fix for D2, so it was reviewed
 Every derivative stage from global placement on was redone with 8 threads, and
 ``make signoff-6`` ran with ``SIGNOFF_FLAGS=--record``: **SIGNOFF PASS**, 29
 checks, and every project check passed on the final layout.
+``make signoff-a`` and ``make signoff-b`` ran at the same commit with
+``--record``: SIGNOFF PASS (29 and 30 checks), every project check and all
+four hand-off view checks passing on both steppings, and ``runs/signoff.csv``
+unchanged for them. ``.ci/run`` passed in a clean clone of ``814deae`` with an
+empty ``HOME``.
 
 .. list-table::
    :header-rows: 1
