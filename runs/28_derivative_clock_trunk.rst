@@ -121,6 +121,14 @@ high-word macro came 0.168 ns after its registers on the commonest one), and the
 script's first version stopped on a macro whose read data passes a repair
 buffer. The layout keeps the tree as the builder made it.
 
+The read path's 0.75 ns of wire comes from the capture register's place, in
+the south tile row's corridor rather than beside lane 2's macro in the middle
+one. Fencing each reorder macro's 32 capture registers into a band of three
+rows along its pin edge was tried at global route and undone: the head
+registers stayed beside the commit FIFOs, the 64 nets from capture to head of
+every lane then crossed the macro rows, and global route overflowed on 3,058
+edges (2,140 tracks in the lane gaps) with setup at -0.718 ns after repair.
+
 In shift mode the worst path is the one from ``rst_n`` into the register
 port's core reset synchronizer under its 20 ns bound.
 

@@ -392,6 +392,15 @@ row after it gives the same layout as sign-off reads it.
      - 1,038 first
      -
      - not read
+   * - 28 six-lane, capture registers fenced by their macros (undone)
+     - 2c894cd with the fence
+     - 9_global_route
+     - -0.718 (global route)
+     - not read
+     - +0.019 (global route, fast)
+     - 3,058 first
+     -
+     - not read
    * - 28 six-lane, trunk down the lane gap
      - 814deae
      - final, GDS, whole sign-off
