@@ -392,15 +392,6 @@ row after it gives the same layout as sign-off reads it.
      - 1,038 first
      -
      - not read
-   * - 28 six-lane, capture registers fenced by their macros (undone)
-     - 2c894cd with the fence
-     - 9_global_route
-     - -0.718 (global route)
-     - not read
-     - +0.019 (global route, fast)
-     - 3,058 first
-     -
-     - not read
    * - 28 six-lane, trunk down the lane gap
      - 814deae
      - final, GDS, whole sign-off
@@ -410,3 +401,12 @@ row after it gives the same layout as sign-off reads it.
      - 1,115 first, 126 final
      - 0
      - 1,377,975
+   * - 28 six-lane, capture registers fenced by their macros (undone)
+     - 2c894cd with the fence
+     - 9_global_route
+     - -0.718 (global route)
+     - not read
+     - +0.019 (global route, fast)
+     - 3,058 first
+     -
+     - not read
