@@ -128,8 +128,8 @@ First review
      - The frozen outline enters the limits as a die-area goal; the
        floorplan check measures the plan's figure.
      - Floorplan check script in CI passes; the frozen outline gives 52.1% on
-       the final layout (run record 14). The die-area goal is not in the
-       limits yet.
+       the final layout (run record 14). The die-area goal stands in each
+       level's limits.
    * - R13
      - Sustained commits cannot stay at one a cycle, because a page drains as
        261 words.

@@ -475,10 +475,8 @@ the freeze (commit ``87e20ef``) by the same rule:
 
 The floorplan check holds the frozen core, and on the final layout of run
 record 27 the cells took 1,377,385 um2, 52.2% of the free core. Its die-area
-goal of at most 4,164,100 um2 stands in its sign-off configuration,
-``signoff/asolo_ptb6.toml``, because the limits file is a copy of the locked
-limits, which say that the goal enters them at the freeze and do not hold it
-yet (listed in ``signoff/pending``). Sign-off read 4,164,084 um2.
+goal of at most 4,164,100 um2 stands in the derivative's limits, and
+sign-off read 4,164,084 um2.
 
 Stepping B
 ----------

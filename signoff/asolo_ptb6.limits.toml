@@ -65,5 +65,8 @@ min = 100.0
 figure = "bench_commit_burst_pct"
 min = 100.0
 
-# The outline is fixed at this level's own RTL freeze and then added here as a
-# goal on die area.
+# Outline fixed at this level's RTL freeze: 2421.12 x 1719.90 um at 52%
+# utilization, spares included
+[[goal]]
+figure = "die_area_um2"
+max = 4164100

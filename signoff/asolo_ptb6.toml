@@ -13,7 +13,3 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Outline fixed at the derivative's RTL freeze: 2421.12 x 1719.90 um at 52% utilization
-[[goal]]
-figure = "die_area_um2"
-max = 4164100
