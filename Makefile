@@ -202,6 +202,8 @@ signoff-a: layout_checks
 signoff-6:
 	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 layout_checks
 	signoff run signoff/asolo_ptb6.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory handoff-6
+	$(MAKE) --no-print-directory handoff_check-6
 signoff-b: stepping_b
 	$(MAKE) --no-print-directory base_layers
 	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(B_BUILD)/files.f XCHECK_DEFINES=+define+DUT_MODULE=$(B_DESIGN)
@@ -375,7 +377,7 @@ ir_sources_check: $(BUILD)/sources.toml
 	@cmp -s $< $(IR_SOURCES) || { echo "ir sources: $(IR_SOURCES) differs from the final layout's, run make ir_sources"; exit 1; }
 	@echo "ir sources: $(IR_SOURCES) matches the final layout"
 
-# hand-off views of a stepping: GDS, LEF, netlist, sign-off's SPEF and a timing model at each
+# hand-off views of a level: GDS, LEF, netlist, sign-off's SPEF and a timing model at each
 # corner, and the constraints of each mode at each corner
 HANDOFF_SIGNOFF ?= build/signoff
 define handoff_views
@@ -410,12 +412,17 @@ define handoff_views
 	  grep "^handoff:" $$log; \
 	done
 endef
-.PHONY: handoff handoff-a handoff-b
+.PHONY: handoff handoff-a handoff-b handoff-6 handoff_check-6
 handoff: handoff-a handoff-b
 handoff-a: $(BUILD)/final.gds
 	$(call handoff_views,$(BUILD),$(DESIGN))
 handoff-b: $(B_BUILD)/final.gds
 	$(call handoff_views,$(B_BUILD),$(B_DESIGN))
+# the derivative's views and their checks, as stepping A's at six lanes
+handoff-6:
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 handoff-a
+handoff_check-6:
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 handoff_check-a
 
 # stepping B sources: copies of the RTL, testbench and model with the patches in eco/
 B_PATCHES := $(wildcard eco/*.patch)
