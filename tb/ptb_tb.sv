@@ -2269,6 +2269,7 @@ module ptb_tb;
     setup_between_segments();
     setup_during_segment();
     setup_during_segment_every_lane();
+    test_outside_beats();
   endtask
 
   // Lane set-ups rewritten between segments while the changed buses idle
@@ -2432,6 +2433,98 @@ module ptb_tb;
     if (accept_cycle.size() - accepted >= 600)
       fail("stimulus: the set-up writes reach into the next segment");
     finish_record(m, "every lane's set-up written during a segment", 0);
+  endtask
+
+  // Beats without rec_first after a segment's last beat continue the record without a restore. A
+  // UART start edge in them opens a candidate on the slow lane (lane 4 at six lanes, the last lane
+  // at four) whose check lies far beyond the record, and SPI on lane 0 ends a field every beat
+  // behind it. The buffer fills just as the next segment's first beat is taken, so its restore
+  // runs while the input stalls. The restore gives the slow lane the state of the first save, with
+  // no open field, while its bound still shows the candidate, and the stall then fires a split
+  // for it. Both the candidate and the split leave no row. The slow lane's bus is idle through the
+  // second segment, so its second save must write the words of the first.
+  localparam int OUTSIDE_FIRST_END = 39;
+  localparam int OUTSIDE_EDGE_BEAT = 44;
+  localparam int OUTSIDE_FAST_FIELDS = 251;
+  localparam int OUTSIDE_SECOND_BEATS = 40;
+
+  task automatic test_outside_beats();
+    ptb_record_model m;
+    int slow;
+    int outside_end;
+    int beats;
+    int last;
+    bit [31:0] splits;
+    bit [31:0] status;
+    bit [63:0] first_save [2];
+    bit [63:0] second_save [2];
+    string label;
+    string message;
+    slow = LANES > 4 ? 4 : LANES - 1;
+    outside_end = OUTSIDE_EDGE_BEAT + OUTSIDE_FAST_FIELDS;
+    beats = outside_end + 1 + OUTSIDE_SECOND_BEATS;
+    label = $sformatf("beats outside a segment, lane %0d restored under its held bound", slow);
+
+    m = stim.new_record();
+    stim.set_uart(m, slow, 0, 65535, 7);
+    stim.set_spi(m, 0, 1, 2, 3);
+    m.cfg[0].desc[0] = descriptor(1, 0, 0, 1, 0);
+    stim.wave_reset(8 * beats, stim.idle_levels(m));
+    stim.put(1, 8, 8 * beats - 8, 0);
+    for (int b = 2; b < beats - 4; b++)
+      if (b <= 30 || (b > OUTSIDE_EDGE_BEAT && b <= outside_end) || b > outside_end + 2) begin
+        stim.put(2, 8 * b + 4, 8 * b + 8, 1);
+        stim.put(3, 8 * b, 8 * b + 8, $urandom_range(1));
+      end
+    stim.put(0, 8 * OUTSIDE_EDGE_BEAT + 3, 8 * OUTSIDE_EDGE_BEAT + 5, 0);
+    stim.load_beats(m, stamp_written);
+    start_record(m, 1);
+
+    // the first segment, then its save
+    for (int b = 0; b < beats; b++) begin
+      beat_t beat;
+      beat.data = m.beat_data[b];
+      beat.first = b == 0 || b == outside_end + 1;
+      beat.last = b == OUTSIDE_FIRST_END || b == beats - 1;
+      send_queue.push_back(beat);
+      if (b == OUTSIDE_FIRST_END) begin
+        wait_sent(10000);
+        wait_cycles(100);
+        reg_read(REG_STATUS, status);
+        if (status[1] || status[3])
+          fail($sformatf("%s: STATUS %08h after the first save", label, status));
+        for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, first_save[w]);
+      end
+    end
+    wait_sent(100000);
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    if (status[1] || status[3])
+      fail($sformatf("%s: STATUS %08h after the second save", label, status));
+    for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, second_save[w]);
+    flush_record(20000);
+    wait_record_end(record_base, 400000, last);
+    reg_read(REG_SPLITS, splits);
+    record_words.delete();
+    for (int i = record_base; i <= last; i++) record_words.push_back(observed[i]);
+    last_check = new();
+    message = last_check.check_exact(m, record_words);
+    if (message != "") begin
+      dump_rows(m);
+      fail({label, ": ", message});
+    end
+    // the held bound is the only open bound while the input stalls, so one split shows the stall
+    if (splits != 1)
+      fail($sformatf("%s: SPLITS reads %0d, so the stall after the restore did not come", label,
+                     splits));
+    for (int w = 0; w < 2; w++)
+      if (second_save[w] !== first_save[w])
+        fail($sformatf("%s: state word %0d saved as %016h after an idle segment, %s %016h", label,
+                       8 * slow + 4 + w, second_save[w], "first saved as", first_save[w]));
+    record_count++;
+    $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, %s%0d", label,
+             beats, m.committed, fields_by_lane(m), last_check.rows.size(), record_words.size(),
+             "word for word", "state words saved twice alike, SPLITS ", splits);
   endtask
 
   // Random tbl_ready and rec_valid gaps
