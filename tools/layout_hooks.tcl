@@ -21,3 +21,15 @@ proc hook_routed_clock_tree {} {
 proc hook_timing_model {} {
   set_joint_inputs 0
 }
+
+# a repair round on the routed database as a trial that the flow keeps or takes back, wires and all
+proc hook_eco_round_begin {} {
+  begin_trial
+}
+proc hook_eco_round_keep {} {
+  end_trial -keep
+}
+proc hook_eco_round_undo {} {
+  end_trial -undo
+  return 1
+}
