@@ -104,6 +104,7 @@ set eco_cap_margin 15
 # the rounds also end when one leaves setup worse.
 set setup_before [worst_slack -max]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$eco_take_back} { layout_hook eco_round_begin }
   global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
   if {$round == 1} { join_sram_clocks }
   limit_data_transition
@@ -124,11 +125,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   report_corners eco "after round $round"
   set clean [expr {[worst_slack -max] >= $eco_setup_margin && [worst_slack -min] >= $eco_hold_least && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0 && [sta::max_fanout_violation_count] == 0}]
-  if {$clean} break
-  if {[worst_slack -max] < min($setup_before, 0) - 0.05} {
-    puts "eco: round $round left setup worse, so the repair ends"
+  if {$clean} {
+    if {$eco_take_back} { layout_hook eco_round_keep }
     break
   }
+  if {[worst_slack -max] < min($setup_before, 0) - 0.05} {
+    # Where the layout tool can take a round back, the layout returns to the round before.
+    if {$eco_take_back && [layout_hook eco_round_undo] ne ""} {
+      report_corners eco "after round $round was taken back"
+      puts "eco: round $round left setup worse and was taken back, so the repair ends"
+    } else {
+      puts "eco: round $round left setup worse, so the repair ends"
+    }
+    break
+  }
+  if {$eco_take_back} { layout_hook eco_round_keep }
   set setup_before [worst_slack -max]
 }
 check_antennas -report_file [file join $reports eco_antenna.rpt]

@@ -155,6 +155,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Routed timing reads the slow and fast corners on capacitance scaled as sign-off scales it, so the
 # margins cover only the two extractions' own difference.
 set eco_rounds 3
+# take back a repair round on the routed database that leaves setup worse, where the layout tool can
+set eco_take_back 0
 set eco_setup_margin 0.1
 set shift_setup_margin 0.2
 # Routing the repair's own buffers took up to 0.085 ns off the hold that it had reached, so a round

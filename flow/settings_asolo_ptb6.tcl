@@ -33,5 +33,10 @@ set layout_fence_width 240.0
 set clock_root_row 1
 set clock_trunk_gap 1
 
+# repair on the routed database
+# One repair round routed new nets round the crowded page buffers' west end and left setup at
+# -0.26 ns from +0.35 ns.
+set eco_take_back 1
+
 # stepping B's change is in the RTL, so no setup is kept back for a metal change
 set reserve_margin 0.0
