@@ -50,6 +50,10 @@ set placement_routability 0
 # fence for each lane's frame layout registers in its corridor, width and distance from the macros
 set layout_fence_width 0
 set layout_fence_margin 30.0
+# loads a tie cell takes once placement is done; 0 keeps synthesis's tie nets through placement
+set tie_group_size 0
+# keep the scan enable net whole through placement
+set hold_scan_enable 0
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
 

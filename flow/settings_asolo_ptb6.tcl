@@ -25,6 +25,11 @@ set placement_routability 1
 # Left free, every lane's registers were drawn south towards the descriptor and the register port,
 # and the channel and the south band overflowed while the north tile rows had room to spare.
 set layout_fence_width 240.0
+# Synthesis ties every constant input to one tie cell of each kind, and timing-driven placement
+# buffered those two nets and the scan enable into trees of some 4,300 cells, which held unrelated
+# registers together through the rest of the placement. The ties are made again after placement.
+set tie_group_size 8
+set hold_scan_enable 1
 
 # clock tree
 # The trunk runs east along the north corridor and down the lane gap to the root, which stands beside
