@@ -263,6 +263,117 @@ foreach macro [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# Delay the capture gates of each reorder macro until the mean clock arrival of its capture
+# registers comes between clock_capture_lead and clock_capture_lead_max after the macro's clock pin.
+# The tree builder hung each macro on a leaf of its own, parted from its capture gates at the root's
+# first level, so with the derates on both whole clock paths a read lost up to 0.39 ns to the clock.
+# The capture registers' outputs have the whole next cycle to reach the head registers. The ceiling
+# keeps each macro inside the 0.2 ns that the clock report allows once routing has moved the arrivals
+# by up to 0.08 ns.
+proc read_registers {macro} {
+  set registers {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
+      } elseif {[regexp {_buf_} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  lsort -unique $registers
+}
+proc clock_gate_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set cell [[$driver getMaster] getName]
+    if {[regexp {lgcp} $cell]} { return $driver }
+    if {![regexp {_buf_} $cell]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc capture_lead {macro} {
+  set arrivals [lmap register [dict get $::capture_registers $macro] { pin_arrival [$register findITerm CLK] }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [pin_arrival [$macro findITerm B_CLK]]}
+}
+if {$clock_capture_lead ne ""} {
+  # capture registers of each reorder macro, and the gate copies that clock them
+  set capture_registers [dict create]
+  set copy_macros [dict create]
+  set copy_share [dict create]
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram_rob} continue
+    set registers [read_registers $macro]
+    dict set capture_registers $macro $registers
+    foreach register $registers {
+      set gate [clock_gate_of $register]
+      if {$gate eq ""} { error "clock tree: no clock gate found for [$register getName]" }
+      dict set copy_macros $gate $macro 1
+      dict incr copy_share "$gate $macro"
+    }
+  }
+
+  # A delay cell moves a macro's mean by its delay times the share of the macro's registers behind
+  # the copy. Add cells round by round where no macro that the copy serves would pass the ceiling.
+  set step $clock_capture_step
+  set added [dict create]
+  for {set round 0} {$round < $clock_capture_cells} {incr round} {
+    set lead [dict map {macro registers} $capture_registers { capture_lead $macro }]
+    set inserted {}
+    foreach gate [dict keys $copy_macros] {
+      set short 0
+      set room 1
+      foreach macro [dict keys [dict get $copy_macros $gate]] {
+        set move [expr {$step * [dict get $copy_share "$gate $macro"] / double([llength [dict get $capture_registers $macro]])}]
+        if {[dict get $lead $macro] < $clock_capture_lead} { set short 1 }
+        if {[dict get $lead $macro] + $move > $clock_capture_lead_max} { set room 0 }
+      }
+      if {!$short || !$room} continue
+      foreach macro [dict keys [dict get $copy_macros $gate]] {
+        dict set lead $macro [expr {[dict get $lead $macro] + $step * [dict get $copy_share "$gate $macro"] / double([llength [dict get $capture_registers $macro]])}]
+      }
+      set clock_pin [$gate findITerm CLK]
+      set box [$clock_pin getBBox]
+      set delay [odb::dbInst_create $block $delay_master "[$gate getName]_capture_delay_$round"]
+      set net [odb::dbNet_create $block "[$delay getName]_net"]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$delay findITerm X] connect $net
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      lappend inserted $delay
+      dict incr added $gate
+    }
+    if {![llength $inserted]} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # keep the delay cells and their nets out of later repairs
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![string match *_capture_delay_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+    incr cells
+  }
+  set leads [lmap macro [dict keys $capture_registers] { capture_lead $macro }]
+  puts [format "clock tree: %d delay cells on %d of %d capture gate copies, capture registers %+.3f to %+.3f ns after their macros" \
+    $cells [dict size $added] [dict size $copy_macros] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
 # Port budgets follow the mean clock arrival once the tree stands, so read the constraints again.
 set ::clock_tree_built 1
 read_sdc [setting SDC_FILE]

@@ -136,6 +136,13 @@ set clock_gate_enable_cells {sg13g2_buf_4 sg13g2_buf_8}
 # gets delay cells of this kind.
 set clock_macro_align 0.05
 set clock_macro_delay_cell sg13g2_buf_2
+# Where set, each reorder macro's capture registers are clocked from clock_capture_lead to
+# clock_capture_lead_max after its clock pin, by up to clock_capture_cells delay cells of the kind
+# above in front of each capture gate copy, each worth about clock_capture_step at the slow corner.
+set clock_capture_lead ""
+set clock_capture_lead_max 0.10
+set clock_capture_cells 3
+set clock_capture_step 0.09
 
 # repair after the tree
 set setup_margin 0.05

@@ -37,6 +37,9 @@ set hold_scan_enable 1
 # spine the tree's first level ran back west across the reorder block.
 set clock_root_row 1
 set clock_trunk_gap 1
+# The tree builder hung each reorder macro on a leaf of its own, parted from its capture gates at the
+# root's first level, and a read lost up to 0.39 ns to the clock with the derates.
+set clock_capture_lead 0.05
 
 # repair on the routed database
 # One repair round routed new nets round the crowded page buffers' west end and left setup at
