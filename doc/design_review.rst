@@ -663,3 +663,147 @@ buffers, both west corners) at 0.54 to 0.56 ns/mm and found each under
 no fault. It could not check clock slew, hold at the fast corner or routed
 slack, which were not given to it. Those are in run record 28.
 
+
+Review of the derivative for hand-off
+-------------------------------------
+
+A reading of the derivative's layout of run record 28 as a hand-off found the
+points below. Run record 29 gives the runs and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - H1
+     - Each lane's commit FIFO sits a tile row or more south of its lane, the
+       head registers follow it, and the capture registers drift towards
+       them. The worst read, lane 2's low-word macro into
+       ``capture_data[3]``, carried 0.75 ns of wire and kept +0.079 ns, and
+       the die's west margin overflowed by 300 tracks.
+     - Serious
+     - Synthesis keeps no module for one lane's FIFO (``tools/README.rst``),
+       so regions found the FIFOs, heads and capture registers by register
+       name and by the gates that drive only them. Held at the corridor
+       mouths, in their own corridors, or with the commit decision at the
+       middle mouth, each left global routing worse (setup -0.59 to -25 ns,
+       or no converged route), because the spine and corridors lack room for
+       the FIFOs beside the lanes' logic. Capture bands with heads in their
+       own corridors sent the FIFOs' 384 nets across the macro rows. Kept:
+       global placement without the tie and scan-enable trees, which had held
+       unrelated registers together, and the capture clock delays of H2.
+     - Run record 29: setup +0.356 ns on the final layout (aim +0.5 ns, not
+       met), first route 1,040 edges. The FIFOs' place stays open
+       (``signoff/pending``).
+   * - H2
+     - A macro's clock pin and its capture gate copies part at the root's
+       first level, so the derates act on both whole clock paths (0.39 ns on
+       the worst read).
+     - Serious
+     - Hanging each macro's clock buffer on its capture copies' leaf took
+       insertion to 3.18 ns, because the copies stand where the capture
+       registers are. The capture gate copies are delayed instead until each
+       macro's capture registers clock 0.05 to 0.10 ns after its pin
+       (floorplan and clocking document, section Capture clock delays),
+       reviewed as Q1 to Q6 below.
+     - Run record 29: all twelve macros before and after; every macro within
+       0.116 ns of its capture registers at the slow corner, setup +0.356 ns.
+   * - H3
+     - The page buffers' west end overflows by 820 tracks, where lanes 4 and 5
+       cross the channel's mouth into the south band.
+     - Medium
+     - No change of its own. With the changes of H1 and H2 it carries 683
+       tracks. Its nets are the FIFOs' traffic from the channel and the south
+       band to the spine, so it shares H1's cause.
+     - Run record 29; open with H1
+   * - H4
+     - The flow's correlation with sign-off was not measured on the
+       derivative.
+     - Medium
+     - ``make correlation`` on the derivative: every mode and corner within
+       the tolerances but the typical and fast corners' setup in functional
+       mode, 70 to 112 ps on output ports, where the flow's timer takes the
+       port reference register's clock with the early derate and credits the
+       common path, and sign-off's takes it with the late derate.
+     - Run record 29, ``signoff/pending``
+   * - H5
+     - The lane-4 split mutant survived, with a monitor's note that a split
+       never reaches a lane without an open field.
+     - Medium
+     - A split does reach a closed field: a lane holds its bound over a
+       restore, and beats outside a segment can leave it showing a field
+       that the restored state no longer has. The last ``segments`` record
+       reaches that case, passes on the RTL and fails with the mutation made
+       by hand. It also shows that such a split emits no piece, and that the
+       input hangs if the buffer fills while a beat outside a segment waits.
+     - Bench ``segments``; mutation check in run record 29. The hang is open
+       (README).
+
+Review of the derivative's capture clock delays
+-----------------------------------------------
+
+The delays of H2 depart from a balanced tree, so a reviewer given only the
+requirements, the plan and the change reviewed a first version that raised
+each gate copy to a floor alone. Its findings, with the fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - Q1
+     - With a floor and no ceiling a copy can end one cell (0.055 to 0.11 ns)
+       past the floor, and routing then takes the macro past the clock
+       report's 0.2 ns. At floors of 0.15 and 0.10 ns the report failed.
+     - Serious
+     - Each macro is held between 0.05 and 0.10 ns: no cell is added that
+       would take a macro that the copy serves past the ceiling.
+     - ``make clock_report`` on the final layout, run record 29
+   * - Q2
+     - The step measured each copy against the later macro that it reads,
+       where the report measures each macro against all its capture
+       registers, so a copy shared by both words could leave one past 0.2 ns.
+     - Serious
+     - The step measures each macro as the report does and moves it by the
+       share of its registers behind each copy.
+     - As Q1
+   * - Q3
+     - Two other settings, the tie groups and the unbuffered scan enable, came
+       with the change, so its figures can't be credited to it alone.
+     - Medium
+     - They are a change of their own, with their own run at global route and
+       to the final layout (run record 29) and their own commit.
+     - Run record 29
+   * - Q4
+     - The delay cells were timed before they were legalized, all at one spot.
+     - Low
+     - Each round legalizes its cells before the arrivals are read again.
+     - Tree stage log, run record 29
+   * - Q5
+     - Later repairs and the routed tree's repair could resize the delay cells
+       and undo the leads.
+     - Low
+     - The cells and their nets are ``dont_touch``. Routing and the routed
+       tree's repair still moved the leads by up to 0.155 ns, all the large
+       moves towards the macro, so no macro neared the 0.2 ns limit.
+     - As Q1
+   * - Q6
+     - The floorplan and clocking document says that every gated register
+       sits one gate and one buffer below a leaf.
+     - Low
+     - The document now gives the capture registers' delay cells.
+     - Floorplan and clocking document
+
+The reviewer found the write port and the SRAM inputs' hold untouched, the
+capture-to-head path's loss (at most three cells, about 0.33 ns of a 7.27 ns
+cycle) and the port reference's shift (about 12 ps) harmless, and power
+negligible. It could not check hold into the capture registers at the fast
+corner or in scan shift, which the repairs and sign-off cover (run record 29).

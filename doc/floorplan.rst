@@ -283,7 +283,8 @@ that crosses an SRAM. Each part gets an ``sg13g2_buf_4`` at its middle that
 drives it, and each group a copy of the gate, with the same enable and test
 enable, at the middle of its buffers. The gate itself serves the first
 group. Every gated register thus sits exactly one gate and one buffer below
-a leaf of the root tree. A gate whose copies and itself take more than eight
+a leaf of the root tree, but for the derivative's capture registers, which
+sit up to three delay cells further down (section Capture clock delays). A gate whose copies and itself take more than eight
 enable pins feeds them through a tree of ``sg13g2_buf_4`` and then
 ``sg13g2_buf_8`` buffers, grouped as the other trees are (section Scan), so
 that the enable crosses a tile row once and not with every branch. Repair
@@ -961,6 +962,33 @@ about 700 um from the middle corridor's mouth, because its prefetch FIFOs take
 the reorder buffers' heads from all three corridors (run record 25). The
 specification, section Floorplan of the derivative, records this departure.
 
+The FIFOs sit a tile row or more south of their lanes: lane 0's in the middle
+corridor, lanes 2 to 5's in the channel and the south band. Each lane's head
+registers follow its FIFO, so the 64 nets from the capture registers to the
+heads cross the macro rows, through the lane gaps and the die's margin west of
+the macros. Run record 29 tried to hold the FIFOs, their heads and the
+capture registers at their own corridors or at the corridor mouths, by
+regions found from the registers' names and the gates that drive only them
+(synthesis keeps no module for one lane's FIFO). Every such attempt left
+global routing worse, because the spine and the corridors have no room for
+the FIFOs (about 42,000 um2 a lane at placement) beside the lanes' own logic
+(about 71,000 um2 a lane), and the placer then moved whole units elsewhere.
+The placement keeps the FIFOs where the placer puts them.
+
+Two nets no longer steer the placement. Synthesis ties every constant input
+to one tie cell of each kind, 8,621 loads on one and 2,679 on the other,
+among them the reset pins of every register without a reset and the SRAMs'
+mask pins. Timing-driven global placement buffered those two nets, and the
+scan enable's 11,054 loads, into trees of about 4,300 cells by where the
+registers stood midway, and the trees then held unrelated registers together.
+Global placement now runs with the tie loads taken off and the scan enable
+left unbuffered (``tie_group_size`` 8, ``hold_scan_enable`` 1). After it the
+loads are tied again in groups of at most eight that lie together on one side
+of the SRAMs, each with its own tie cell placed among them, 1,420 cells in
+all, and the scan enable gets its tree at detailed placement as before. At
+global route that alone took setup from +0.102 to +0.187 ns and the first
+route's overflow from 1,115 to 1,026 gcell edges (run record 29).
+
 Clock root and trunk
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1019,6 +1047,75 @@ tree on every derivative layout against the limits of section Clock tree.
      - 0.144 ns
 
 The tree with its trunk down the lane gap meets the aim of 2.7 ns.
+
+Capture clock delays
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder gives each reorder macro a leaf of its own, and the macro's
+clock pin and its capture gate copies part at the root's first level. The
+early and late derates of 5% then act on both whole clock paths, about 2.1 to
+2.5 ns each at the slow corner, and a read lost up to 0.39 ns of its 1.06 ns
+budget to the clock. The worst read, lane 2's low-word macro into
+``capture_data[3]``, kept +0.079 ns at sign-off (run record 28). Hanging each
+macro's clock buffer on the leaf of its capture gate copies put the macro on
+one branch with them, but those copies stand where the capture registers are,
+up to a tile row away, and the long leaves took insertion to 3.18 ns (run
+record 29).
+
+After the tree, ``flow/cts.tcl`` therefore delays the capture gate copies of
+each reorder macro until the mean clock arrival of the macro's capture
+registers comes 0.05 to 0.10 ns after its clock pin (``clock_capture_lead``
+and ``clock_capture_lead_max``), measured as the clock report measures it.
+Round by round, at most three times, each copy that serves a macro short of
+0.05 ns gets an ``sg13g2_buf_2`` in front of its clock pin, unless the cell,
+worth about 0.09 ns at the slow corner shared over the macro's registers,
+would take a macro that the copy serves past 0.10 ns. The cells are legalized
+each round before the arrivals are read again, and they and their nets are
+``dont_touch`` for the later repairs. The tree stage left the leads at
++0.058 to +0.114 ns. Routing and the routed tree's repair moved them by up to
+0.155 ns, the large moves all towards the macro, and the ceiling keeps every
+macro inside the report's 0.2 ns. The capture
+registers' outputs have a whole cycle to the head registers, so the later
+clock costs them nothing that binds. The four-lane steppings keep their tree.
+The step departs from a balanced tree, so it was reviewed (design review,
+section Review of the derivative's capture clock delays).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Reorder macro, slow corner, clock pin less the mean of its capture
+       registers (``make clock_report``)
+     - Trunk down the lane gap, run record 28
+     - Capture gates delayed, run record 29
+   * - Lane 0, low word; high word
+     - -0.027; +0.011 ns
+     - -0.098; -0.037 ns
+   * - Lane 1, low word; high word
+     - +0.014; +0.023 ns
+     - -0.083; -0.116 ns
+   * - Lane 2, low word; high word
+     - +0.122; +0.023 ns
+     - +0.074; +0.050 ns
+   * - Lane 3, low word; high word
+     - -0.035; -0.004 ns
+     - -0.086; -0.039 ns
+   * - Lane 4, low word; high word
+     - +0.094; +0.144 ns
+     - -0.105; +0.077 ns
+   * - Lane 5, low word; high word
+     - +0.037; +0.045 ns
+     - -0.049; -0.035 ns
+   * - ``clk`` skew over all sinks
+     - 0.360 ns
+     - 0.477 ns
+   * - Setup, slow corner, final layout (flow's extraction)
+     - +0.082 ns
+     - +0.356 ns
+
+With 0.15 ns and 0.10 ns as a floor alone, per copy, setup reached +0.417 and
++0.413 ns, but routing took two and three macros past 0.2 ns, and the clock
+report failed (run record 29).
 
 Outline before the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~

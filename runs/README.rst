@@ -410,3 +410,66 @@ row after it gives the same layout as sign-off reads it.
      - 3,058 first
      -
      - not read
+   * - 29 six-lane, FIFOs and heads fenced at the corridor mouths (undone)
+     - fb40fd9 with the fence
+     - 9_global_route
+     - -0.590 (global route)
+     - not read
+     - not read
+     - not converged
+     - 
+     - not read
+   * - 29 six-lane, heads fenced at the mouths (undone)
+     - fb40fd9 with the fence
+     - 9_global_route
+     - -1.099 (global route)
+     - not read
+     - not read
+     - not converged
+     - 
+     - not read
+   * - 29 six-lane, FIFOs, heads and capture registers in their corridors (undone)
+     - fb40fd9 with the fence
+     - 9_global_route
+     - -25.05 (global route)
+     - not read
+     - not read
+     - not converged
+     - 
+     - not read
+   * - 29 six-lane, macro clocks on their capture leaves (undone)
+     - fb40fd9 with the change
+     - 9_global_route
+     - -0.253 (global route)
+     - not read
+     - +0.100 (global route, fast)
+     - 1,069 first
+     - 
+     - not read
+   * - 29 six-lane, ties again after placement, scan enable unbuffered
+     - 494c7dc
+     - final
+     - +0.201 (flow)
+     - 0
+     - +0.102 (flow, fast)
+     - 1,026 first, 115 final
+     - 0
+     - not read
+   * - 29 six-lane, capture gates delayed 0.15 ns a copy (undone)
+     - 494c7dc with the change
+     - final
+     - +0.417 (flow)
+     - 0
+     - +0.101 (flow, fast)
+     - not read
+     - 0
+     - not read
+   * - 29 six-lane, capture gates delayed 0.05 to 0.10 ns a macro
+     - 9248015
+     - final, GDS, sign-off
+     - +0.357 (sign-off)
+     - 0
+     - +0.102 (sign-off, fast)
+     - 1,040 first, 104 final
+     - 0
+     - 1,372,331
