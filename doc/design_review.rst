@@ -728,7 +728,9 @@ points below. Run record 29 gives the runs and the figures before and after.
        the tolerances but the typical and fast corners' setup in functional
        mode, 70 to 112 ps on output ports, where the flow's timer takes the
        port reference register's clock with the early derate and credits the
-       common path, and sign-off's takes it with the late derate.
+       common path, and sign-off's takes it with the late derate. On the
+       kept layout one slow-corner endpoint of lane 4 also differs by
+       105.2 ps against 100 ps, cause not isolated.
      - Run record 29, ``signoff/pending``
    * - H5
      - The lane-4 split mutant survived, with a monitor's note that a split

@@ -38,6 +38,14 @@ early derate and 0.037 ns of credit for the common path (1.367 ns). The
 difference is 10% of the reference's latency less the credit, which fits the
 misses at both corners. The row stays in ``signoff/pending``.
 
+On the kept layout below, against its own sign-off run, the worst figures of
+every mode and corner but the same two output-port misses (-121.8 and
+-66.7 ps) lie within tolerance, and one more item misses: at the slow corner
+the largest endpoint difference is -105.2 ps, against 100 ps, on
+``g_lane[4].u_lane.state[27]``, with the flow again the more pessimistic. The
+endpoints over 40 ps are all lane 4 and 5 registers whose logic stands at the
+page buffers' west end, where the nets detour. Their cause was not isolated.
+
 Placement of the FIFOs, heads and capture registers (H1, H3)
 -------------------------------------------------------------
 

@@ -18,19 +18,19 @@ asolo_ptb,wire_length_um,4.3038e+06
 asolo_ptb6,bench_beat_rate_pct,100
 asolo_ptb6,bench_commit_burst_pct,100
 asolo_ptb6,bench_commit_sustained_pct,98.08
-asolo_ptb6,cell_area_um2,1.37798e+06
+asolo_ptb6,cell_area_um2,1.37233e+06
 asolo_ptb6,core_area_um2,4.07496e+06
 asolo_ptb6,die_area_um2,4.16408e+06
-asolo_ptb6,excepted_endpoints,24046
+asolo_ptb6,excepted_endpoints,24240
 asolo_ptb6,exceptions,13
-asolo_ptb6,hold_slack_ns,0.099131
+asolo_ptb6,hold_slack_ns,0.101646
 asolo_ptb6,max_delays_ns,27.2727
 asolo_ptb6,period_ns,7.2727
-asolo_ptb6,power_mw,51.138
-asolo_ptb6,setup_slack_ns,0.078674
+asolo_ptb6,power_mw,51.263
+asolo_ptb6,setup_slack_ns,0.357129
 asolo_ptb6,synth_cells,50305
-asolo_ptb6,timed_endpoints,66075
-asolo_ptb6,wire_length_um,6.35502e+06
+asolo_ptb6,timed_endpoints,66366
+asolo_ptb6,wire_length_um,6.31217e+06
 asolo_ptb_b,bench_beat_rate_pct,100
 asolo_ptb_b,bench_commit_burst_pct,100
 asolo_ptb_b,bench_commit_sustained_pct,98.08
