@@ -6,9 +6,9 @@ Liberty views, netlist, SPEF and SDC for each mode. This page lists what you
 must provide around it and what the block assumes of the chip.
 
 The six-lane derivative ``asolo_ptb6`` has the same ports, pin order and edges,
-clocks, resets, modes and port budgets, on a die of 2421.12 x 1719.90 um fixed
-at its RTL freeze. Its hand-off views are not written yet, so this page
-describes the four-lane block only where it gives figures.
+clocks, resets, modes and port budgets, on a larger die. Section Six-lane
+derivative gives what differs. Elsewhere the figures are the four-lane
+block's.
 
 Clocks
 ------
@@ -178,6 +178,60 @@ wire alike, so one factor on the whole arc is what flat timing gives. The
 script reads the factors from the constraints and stops if any derate applies
 to only some delays. Output transitions and the clock tree path groups, which
 give the tree's insertion for your clock tree builder, stay as written.
+
+Six-lane derivative
+-------------------
+
+``asolo_ptb6`` is a hard block of its own with the four-lane block's ports,
+pin order, edges and layers, its clocks, resets, modes, port budgets and
+scan ports, and stepping B's function in its RTL, so it has one stepping.
+``make handoff-6`` writes its views into ``build/asolo_ptb6/handoff/`` as the
+steppings' are written, named ``asolo_ptb6``, after its sign-off run, and
+``make handoff_check-6`` runs the same four checks on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``asolo_ptb``, ``asolo_ptb_b``
+     - ``asolo_ptb6``
+   * - Die
+     - 2109.60 x 1425.06 um
+     - 2421.12 x 1719.90 um
+   * - Pins
+     - 200 on the east edge on Metal3, 97 on the south edge on Metal2,
+       ``clk`` and ``rst_n`` on the west edge on Metal3
+     - the same pins in the same order, on the same edges and layers, at
+       the places that ``asolo_ptb6.lef`` gives
+   * - Supply straps
+     - TopMetal1, 2.2 um, 75.6 um pitch for each net
+     - the same, over the wider die
+   * - ``clk`` latency, mean arrival at the registers, slow corner
+     - 2.267 ns (run record 27)
+     - 2.207 ns
+   * - Power on the workload, typical corner
+     - 42.47 mW (run record 27)
+     - 51.26 mW, 18.63 mW of it in the clock network
+   * - Static IR drop per rail, with the feeds of section Power
+     - 0.10%
+     - 0.09%
+   * - Lanes, registers
+     - ``LANES`` = 4
+     - ``LANES`` = 6, with the lane configuration, predicate lane masks and
+       descriptor words of the interface description, section Six-lane
+       derivative
+   * - Function
+     - stepping A, or stepping B with its two changes
+     - stepping B's: error-flagged fields pass the filter, and ``STATUS``
+       bit 2 is ``STALL_SEEN`` (interface description, section Stepping B)
+
+Balance the memory controller's clock against the latency of the corner you
+time: the derivative's is 1.406 ns at the typical corner and 0.949 ns at the
+fast one. The derivative's figures are from its sign-off run of run record 30.
+Its views passed all four checks on that layout: the LEF with 301 pins, the
+netlist proved equal to the RTL, every SDC figure within 5 ps of sign-off and
+every Liberty arc within 10 ps of flat timing.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~

@@ -596,7 +596,9 @@ The plan put the commit unit at the corridor mouths, between the reorder
 buffers' heads. The placer puts it in the channel and the south band instead,
 about 700 um from the middle corridor's mouth (run record 25). This departs
 from the plan, and its review is answered in the design review, section Review
-of the derivative's floorplan (X1 to X6).
+of the derivative's floorplan (X1 to X6). Holding the FIFOs at their own
+corridors or mouths by region made global routing worse in every form tried,
+so they stay where the placer puts them (design review H1, run record 29).
 
 Files and build
 ~~~~~~~~~~~~~~~
@@ -618,6 +620,11 @@ and throughput goals, and no power goal. The layout flow reads
      - The derivative's layout to GDS, in ``build/asolo_ptb6/``
    * - ``make signoff-6``
      - The project's layout checks on the derivative's final layout, then the
-       sign-off command with ``signoff/asolo_ptb6.toml``
+       sign-off command with ``signoff/asolo_ptb6.toml``, then its hand-off
+       views and their checks
+   * - ``make handoff-6``, ``make handoff_check-6``
+     - The derivative's hand-off views in ``build/asolo_ptb6/handoff/``, after
+       its sign-off run, and their four checks (integration notes, section
+       Six-lane derivative)
    * - ``make signoff``
      - Both steppings and the derivative

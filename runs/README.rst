@@ -473,3 +473,30 @@ row after it gives the same layout as sign-off reads it.
      - 1,040 first, 104 final
      - 0
      - 1,372,331
+   * - 30 release 2.0, stepping A
+     - f096f67
+     - final, GDS, whole sign-off, hand-off views
+     - +0.506 (sign-off)
+     - 0
+     - +0.068 (sign-off, shift, fast)
+     - 293 first, 183 final
+     - 0
+     - 1,007,582
+   * - 30 release 2.0, stepping B
+     - f096f67
+     - metal change, whole sign-off, hand-off views
+     - +0.506 (sign-off)
+     - 0
+     - +0.068 (sign-off, shift, fast)
+     - as stepping A
+     - 0
+     - 1,007,582
+   * - 30 release 2.0, six lanes
+     - f096f67
+     - final, GDS, whole sign-off, hand-off views
+     - +0.357 (sign-off)
+     - 0
+     - +0.102 (sign-off, fast)
+     - 1,040 first, 104 final
+     - 0
+     - 1,372,331
