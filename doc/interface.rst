@@ -135,7 +135,11 @@ Samples are numbered from the start of a record. The first beat of a record
 carries samples 0 to 7, unless software has written ``STAMP``. A segment is a
 run of beats from one with ``rec_first`` set to one with ``rec_last`` set; a
 beat with both flags set is a segment of one beat. A beat without ``rec_first``
-that follows a segment's last beat continues the record without a restore.
+that follows a segment's last beat continues the record without a restore. A
+beat with ``rec_first`` that follows a beat without ``rec_last`` starts a new
+segment without a save. In stepping C and ``asolo_ptb6`` both decode exactly
+as if the beats were one segment. Steppings A and B can hang, repeat a field
+or lose one with such beats (specification, section Record input erratum).
 
 Table output
 ------------
@@ -264,7 +268,11 @@ holds none. Fields not listed read as 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5054_4201
+     - ``[31:8]`` 0x5054_42, the block. ``[7:4]`` lanes: 0 for four, 1 for
+       six. ``[3:0]`` revision: 1 in steppings A and B, 3 where the record
+       input fix is present (stepping C and ``asolo_ptb6``). Steppings A and B
+       both read 0x5054_4201, stepping C 0x5054_4203 and ``asolo_ptb6``
+       0x5054_4213
    * - 0x001
      - ``CTRL``
      - RW
@@ -288,7 +296,10 @@ holds none. Fields not listed read as 0.
    * - 0x004
      - ``SPLITS``
      - RW
-     - Count of field splits since reset (wraps); any write clears it
+     - Count of field splits since reset (wraps); any write clears it. In
+       stepping C and ``asolo_ptb6`` every split emits one piece, so the count
+       equals the pieces committed. Steppings A and B may also count a split
+       that emits no piece (specification, section Record input erratum)
    * - 0x005
      - ``ROWS``
      - RO
@@ -394,8 +405,9 @@ Software and the lanes' save and restore meet on the SRAM's one port:
      - The lane keeps the layout it copied at the segment's start; the new
        layout applies from the next segment.
    * - Software writes a lane's state words
-     - The next save overwrites them. A restore uses them only if the lane's
-       state is marked saved (see Segment save and restore in the
+     - The next save overwrites them. In steppings A and B a restore uses them
+       only if the lane's state is marked saved; stepping C and ``asolo_ptb6``
+       never restore them (see Segment save and restore in the
        specification).
 
 Clocks and resets
@@ -457,12 +469,37 @@ stepping A. The six-lane derivative has both changes as well.
        ``FILTER.DEFAULT_KEEP`` decide. It counts in ``ROWS`` like any kept
        field.
 
+Stepping C
+----------
+
+Stepping C has stepping B's two changes and fixes the record input erratum of
+steppings A and B. Everything else is as in stepping B. The six-lane
+derivative has the fix as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Stepping C
+   * - ``ID``
+     - 0x5054_4203
+   * - Beats outside a segment
+     - Decoded as if they were part of the segment before. A full reorder
+       buffer behind such a beat is relieved by a split, as inside a segment
+   * - Restore
+     - Takes the layout and the lane set-up, and keeps every lane's decode
+       state and open field. The state words that a save wrote are not read
+       back into the lanes
+   * - ``SPLITS``
+     - Equals the pieces committed, because every split emits one
+
 Six-lane derivative
 -------------------
 
 ``asolo_ptb6`` has the ports, pins, clocks, resets, modes and scan ports of the
-four-lane block, and ``ID`` reads 0x5054_4201 as there. Software sees these
-differences from the four-lane steppings:
+four-lane block, and ``ID`` reads 0x5054_4213. Software sees these differences
+from the four-lane steppings:
 
 .. list-table::
    :header-rows: 1
@@ -481,3 +518,5 @@ differences from the four-lane steppings:
      - 0 to 5
    * - ``STATUS[2]``, ``STALL_SEEN``, and error-flagged fields
      - As in stepping B (section Stepping B)
+   * - Beats outside a segment, ``SPLITS``
+     - As in stepping C (section Stepping C)

@@ -28,6 +28,9 @@ first beat of a segment every lane restores its frame layout and its saved
 decode state from the descriptor SRAM. After the last beat of a segment every
 lane saves its decode state. Between segments the lanes keep nothing that the
 next segment needs, so the memory controller may interleave other work.
+Stepping C and ``asolo_ptb6`` keep the decode state in the lanes over the
+restore (section Segment save and restore), which steppings A and B replace
+with the saved words.
 
 At the end of the record you write ``CTRL.FLUSH``. The flush ends every pending
 field, marks every lane's saved state as idle, drains the reorder buffers, the
@@ -294,17 +297,27 @@ Splits
 
 A full reorder buffer stalls the record input. When the input has been stalled
 by a full buffer for 16 consecutive cycles, no restore or save is in progress,
-a segment is active, and the oldest key belongs to a lane whose FIFO is empty
-and whose bound is an open field's start, that lane splits the field. It emits
+and the oldest key belongs to a lane whose FIFO is empty and whose bound is an
+open field's start, that lane splits the field. It emits
 a piece carrying the value received so far, under the field's start stamp,
 with the continuation flag set. The open field keeps its bits, its value and
 its framing state, and its start stamp becomes the stamp of the next sample
 the lane will process. When the field later ends, it is emitted with the split
 tail flag set and with its whole value. Every stored field is older than the
-next sample, so the order holds. Each split counts in ``SPLITS``.
+next sample, so the order holds. Each split counts in ``SPLITS`` and emits
+exactly one piece, so ``SPLITS`` equals the number of committed pieces, kept
+or dropped by the filter.
 
-A split fires only while a segment is active, and never between segments, so
-the state that a save has written is never stale.
+A restore or save is in progress from the cycle in which the sequencer starts
+it, or the lanes take a beat with ``rec_last`` set, until its last word is
+written or presented. A split therefore also fires between segments, while a
+beat outside a segment waits for room. Because a restore never replaces a
+lane's decode state (section Segment save and restore), the state that a
+split has moved on is kept.
+
+Steppings A and B split only while a segment is active, that is from the end
+of its restore to its last beat. There, a full buffer behind a beat outside a
+segment hangs the record input (section Record input erratum).
 
 A lane's open field is split when the other lanes together end more fields
 during it than the reorder buffers and pipelines hold. For one fast lane
@@ -354,8 +367,14 @@ Segment save and restore
 Each lane has a saved-state mark, cleared by ``rst_n`` and by a flush, and set
 when a save of that lane completes. When the record input accepts a beat with
 ``rec_first`` set, it holds the beat and restores every lane: it reads the
-lane's four layout words and, if the mark is set, its two state words. A lane
-whose mark is clear starts the segment idle. The restore reads one word a
+lane's four layout words and, if the mark is set, its two state words. The
+lane takes its layout and its ``LANE_CFG`` and ``LANE_BIT`` set-up. It keeps
+its decode state, its open field and its bound as they are, whatever the mark
+and the state words say, because the lanes' registers already hold the state
+that the last beat and the last split left. A restore therefore never
+replaces state that a lane advanced after its save, and the state words only
+show software what the last save wrote. This holds in stepping C and
+``asolo_ptb6``. The restore reads one word a
 cycle, at most six a lane, which is 24 words at four lanes and 36 at six. It
 holds the record input for at most 48 cycles at four lanes and 72 at six, a
 bound that the testbench holds in normal traffic. The restore is never held
@@ -363,9 +382,57 @@ back by a full reorder buffer.
 
 After the lanes have processed a beat with ``rec_last`` set, every lane writes
 its two state words, and its mark is set. A lane keeps its decode state and
-its bound after the save, until the next restore or flush, so its bound never
-falls between segments. The save takes two writes a lane (8 at four lanes, 12
-at six), and the record input accepts no beat until it is complete.
+its bound after the save, so its bound never falls between segments. The
+save takes two writes a lane (8 at four lanes, 12 at six), and the record
+input accepts no beat until it is complete.
+
+Beats between segments are decoded as any other beat. A beat without
+``rec_first`` that follows a segment's last beat continues the record without
+a restore, and the lanes go on from their state. A beat with ``rec_first``
+that follows a beat without ``rec_last`` starts a segment with no save before
+it: the restore runs as above, and every lane goes on from its state, so no
+field is lost, repeated or reordered. In both cases the rows are those of the
+same samples sent as one segment, apart from pieces of splits and set-up
+written between segments.
+
+Record input erratum
+~~~~~~~~~~~~~~~~~~~~
+
+Steppings A and B restore each lane's decode state as the saved words say: a
+lane whose mark is set takes its two state words, and a lane whose mark is
+clear starts the segment idle. With beats outside a segment, or with a beat
+with ``rec_first`` that follows a beat without ``rec_last``, this goes wrong
+in three ways. The integration notes give the cases to avoid and the
+recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Fault
+     - What happens in steppings A and B
+   * - Hang
+     - A reorder buffer fills while a beat outside a segment waits at the
+       record input, and the oldest key is another lane's open field. No split
+       may fire outside a segment, so the commit unit waits on that field,
+       the buffer never drains and the input never takes the beat. A flush
+       does not end the hang, because it first processes the beats already
+       accepted. Only ``rst_n`` does.
+   * - Stale restore
+     - A field that is open at a save and ends among later beats outside the
+       segment is committed under its start stamp. The next restore gives the
+       lane its saved words again, with the field open, so the field is
+       emitted a second time, with its old stamp and with bits of the new
+       segment in its value, after rows younger than it. A lane whose mark is
+       clear loses the field that it had open, with no row.
+   * - Empty split
+     - A lane holds its bound over the restore, until its first beat. If the
+       restored state has no open field and the stall splits that lane under
+       the held bound, the split counts in ``SPLITS`` and emits no piece.
+
+The fault appears only with such beats. A record whose beats all lie inside
+segments, each segment from a beat with ``rec_first`` to one with
+``rec_last``, decodes as specified in both steppings.
 
 Flush and record start
 ----------------------
@@ -501,17 +568,40 @@ off. The stepping B RTL is the same RTL with the patch in ``eco/``, which rename
 the top ``asolo_ptb_b`` and turns both on. The change is proved equivalent to
 that RTL and signed off at the same limits as stepping A.
 
+Stepping C
+----------
+
+Stepping C, ``asolo_ptb_c``, is a metal-only respin of stepping B that fixes
+the record input erratum. It keeps both of stepping B's changes and adds the
+fix, which software sees as the rules above: a split may fire between
+segments, a restore keeps every lane's decode state, and every split emits
+one piece. ``ID`` reads 0x5054_4203, so software can tell it from steppings
+A and B, which read 0x5054_4201.
+
+The RTL holds the fix behind the parameter ``RECORD_FIX`` of ``ptb_lane``,
+``ptb_descriptor`` and ``ptb_reg_port``, off in ``asolo_ptb`` and
+``asolo_ptb_b``. In ``ptb_descriptor`` it drops the segment term of the split
+rule. In ``ptb_lane`` it drops the branch that writes the decode state from
+the restore words, and in ``ptb_reg_port`` it sets ``ID[1]``. Both fixes
+remove logic, so on stepping B's routed database the change holds the removed
+terms at their constant values through placed spare tie cells, and sets
+``ID[1]`` with one spare gate. The stepping C RTL is stepping B's with the
+patch in ``eco/stepping_c/``, which renames the top ``asolo_ptb_c`` and turns
+``RECORD_FIX`` on. The change is proved equivalent to that RTL and signed off
+at the same limits as stepping B.
+
 Six-lane derivative
 -------------------
 
-``asolo_ptb6`` is the four-lane top with ``LANES`` = 6 and both of stepping B's
-changes on (``ERROR_PASS`` = 1, ``STALL_FLAG`` = 1). It has one stepping and no
-metal change. Its ports, pin order and edges, clocks, resets, modes and scan
-ports are those of the four-lane block, and ``ID`` reads the same value. The
+``asolo_ptb6`` is the four-lane top with ``LANES`` = 6, both of stepping B's
+changes on (``ERROR_PASS`` = 1, ``STALL_FLAG`` = 1) and the record input fix
+(``RECORD_FIX`` = 1, section Stepping C). It has one stepping and no metal
+change. Its ports, pin order and edges, clocks, resets, modes and scan ports
+are those of the four-lane block, and ``ID`` reads 0x5054_4213. The
 interface description, section Six-lane derivative, lists what software sees
 differently: the registers of lanes 4 and 5, the ``LANES`` bits of the
-predicates, the descriptor words of lanes 4 and 5, and stepping B's two
-changes.
+predicates, the descriptor words of lanes 4 and 5, stepping B's two
+changes and the record input fix.
 
 The commit rate is one field a cycle, as at four lanes (section Commit). On the
 derivative's first placement the worst paths were a reorder macro's read data into its capture

@@ -3,7 +3,8 @@
 module asolo_ptb6 #(
   parameter int LANES = 6,
   parameter bit ERROR_PASS = 1'b1,
-  parameter bit STALL_FLAG = 1'b1
+  parameter bit STALL_FLAG = 1'b1,
+  parameter bit RECORD_FIX = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -177,7 +178,8 @@ module asolo_ptb6 #(
   // Lanes, each with its reorder buffer
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     ptb_lane #(
-      .LANE(i)
+      .LANE      (i),
+      .RECORD_FIX(RECORD_FIX)
     ) u_lane (
       .clk           (clk),
       .rst_n         (core_rst_n),
@@ -292,7 +294,8 @@ module asolo_ptb6 #(
                 && (&bound_final);
 
   ptb_descriptor #(
-    .LANES(LANES)
+    .LANES     (LANES),
+    .RECORD_FIX(RECORD_FIX)
   ) u_descriptor (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -331,7 +334,8 @@ module asolo_ptb6 #(
   // Register port and register file
   ptb_reg_port #(
     .LANES     (LANES),
-    .STALL_FLAG(STALL_FLAG)
+    .STALL_FLAG(STALL_FLAG),
+    .RECORD_FIX(RECORD_FIX)
   ) u_reg_port (
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_n),

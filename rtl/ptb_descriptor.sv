@@ -2,7 +2,8 @@
 
 module ptb_descriptor #(
   parameter int LANES      = 6,
-  parameter int LANE_DELAY = 2
+  parameter int LANE_DELAY = 2,
+  parameter bit RECORD_FIX = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -402,8 +403,10 @@ module ptb_descriptor #(
     end
   end
 
-  // Split a blocking open field, then wait out the gap
-  assign split_fire = segment_active
+  // Split a blocking open field, then wait out the gap.
+  // With the record input fix a split may also fire between segments, so a
+  // full buffer behind a beat outside a segment still drains.
+  assign split_fire = (segment_active || RECORD_FIX)
                    && (seq_state == SEQ_IDLE)
                    && !issued_last
                    && stall_16

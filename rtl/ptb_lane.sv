@@ -1,7 +1,8 @@
 // Decoder lane
 
 module ptb_lane #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter bit RECORD_FIX = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -722,7 +723,9 @@ module ptb_lane #(
                             state.desc_index, state.bit_count, state.crc, state.value,
                             current_length, desc_current[6]);
 
-    if (restore_hit) begin
+    // With the record input fix a restore leaves the decode state alone, so
+    // no state that a lane advanced after its save is ever replaced.
+    if (restore_hit && !RECORD_FIX) begin
       if (restore_word == 3'd0) begin
         state_next = STATE_IDLE;
       end else if (restore_word == 3'd4) begin

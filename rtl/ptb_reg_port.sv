@@ -2,7 +2,8 @@
 
 module ptb_reg_port #(
   parameter int LANES = 6,
-  parameter bit STALL_FLAG = 1'b0
+  parameter bit STALL_FLAG = 1'b0,
+  parameter bit RECORD_FIX = 1'b0
 ) (
   // Register port on reg_clk
   input  logic                reg_clk,
@@ -74,7 +75,7 @@ module ptb_reg_port #(
   localparam logic [9:0]  ADDR_DESC_CMD  = 10'h043;
   localparam logic [9:0]  ADDR_DESC_RLO  = 10'h044;
   localparam logic [9:0]  ADDR_DESC_RHI  = 10'h045;
-  localparam logic [31:0] ID_VALUE       = 32'h5054_4201;
+  localparam logic [31:0] ID_VALUE       = {24'h5054_42, 4'(LANES > 4), 2'b00, RECORD_FIX, 1'b1};
 
   typedef enum logic [1:0] {
     CORE_IDLE,
