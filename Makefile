@@ -470,6 +470,22 @@ base_layers: $(B_BUILD)/final.gds $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final.gds $(B_BUILD)/final.gds > $(B_BUILD)/base_layers.log 2>&1; \
 	  status=$$?; cat $(B_BUILD)/base_layers.log; exit $$status
 
+# stepping C sources: stepping B's copies with the patches in eco/stepping_c/ on top
+C_DESIGN  := $(DESIGN)_c
+C_BUILD   := build/$(C_DESIGN)
+C_SRC     := $(C_BUILD)/src
+C_PATCHES := $(wildcard eco/stepping_c/*.patch)
+$(C_BUILD)/stamps/src.md5: FORCE
+	$(call content_stamp,$(B_PATCHES) $(C_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv),)
+$(C_SRC)/rtl/files.f: $(C_BUILD)/stamps/src.md5
+	rm -rf $(C_SRC)
+	mkdir -p $(C_SRC)
+	cp -r rtl tb model $(C_SRC)/
+	for patch in $(B_PATCHES) $(C_PATCHES); do patch -d $(C_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo "stepping C sources: $(C_SRC) with $(notdir $(B_PATCHES) $(C_PATCHES))"
+.PHONY: c-src
+c-src: $(C_SRC)/rtl/files.f
+
 # register load share on the workload run, and power by group, unit and register bank from a
 # sign-off run's power item
 .PHONY: load_share power_breakdown
