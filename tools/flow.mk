@@ -19,6 +19,7 @@ synth_command = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILE_LIST=$(3) \
   gatesyn tools/synth.tcl
 RUN_SYNTH = $(call synth_command,$(DESIGN),$(BUILD),$(RTL_LIST))
 RUN_SYNTH_B = $(call synth_command,$(B_DESIGN),$(B_BUILD),$(B_BUILD)/files.f)
+RUN_SYNTH_C = $(call synth_command,$(C_DESIGN),$(C_BUILD),$(C_BUILD)/files.f)
 
 # layout: OpenROAD scripts in laypnr
 RUN_LAYOUT = laypnr -exit
