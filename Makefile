@@ -166,14 +166,17 @@ ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/7_spares.def
 
-# the README's test command: bench and design checks of both lane counts, the four-lane flow
+# the README's test command: bench and design checks of both lane counts and of stepping C, the four-lane flow
 # through global placement with its checks, early sign-off of the stitched layout, and early
 # sign-off of the six-lane derivative's synthesized netlist
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_CHECKS_6 ?= lock,design,bench,mutants,coverage
+SIGNOFF_CI_CHECKS_C ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
 	signoff run signoff/asolo_ptb6.toml --only $(SIGNOFF_CI_CHECKS_6) --out build/signoff/asolo_ptb6.bench
+	$(MAKE) --no-print-directory c-src
+	signoff run signoff/asolo_ptb_c.toml --only $(SIGNOFF_CI_CHECKS_C) --out build/signoff/asolo_ptb_c.bench
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
 	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 synth
@@ -182,8 +185,18 @@ ci:
 # both steppings and the six-lane derivative built to GDS, the project's own checks on each final
 # layout, the whole sign-off run of each (SIGNOFF_FLAGS=--release for the release bars), and the
 # steppings' hand-off views with their checks
-signoff: signoff-a signoff-b signoff-6
-.PHONY: signoff-a signoff-b signoff-6 layout_checks
+# Each level runs to its own verdict, so a failure at one level leaves the others judged.
+SIGNOFF_LEVELS := a b c 6
+signoff:
+	@rm -f build/signoff_levels.txt
+	@mkdir -p build
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory signoff-$$level; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	  echo "make signoff: level $$level $$verdict in $$(( $$(date +%s) - start )) s" >> build/signoff_levels.txt; \
+	done; \
+	cat build/signoff_levels.txt; exit $$status
+.PHONY: signoff-a signoff-b signoff-c signoff-6 layout_checks
 layout_checks: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) --no-print-directory xcheck
@@ -204,6 +217,14 @@ signoff-6:
 	signoff run signoff/asolo_ptb6.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff-6
 	$(MAKE) --no-print-directory handoff_check-6
+signoff-c: stepping_c
+	$(MAKE) --no-print-directory base_layers-c
+	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(C_BUILD)/files.f XCHECK_DEFINES=+define+DUT_MODULE=$(C_DESIGN)
+	$(MAKE) --no-print-directory clock_report CLOCK_LAYOUT=$(C_BUILD)/final.odb
+	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(C_BUILD)/final.def
+	signoff run signoff/$(C_DESIGN).toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory handoff-c
+	$(MAKE) --no-print-directory handoff_check-c
 signoff-b: stepping_b
 	$(MAKE) --no-print-directory base_layers
 	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(B_BUILD)/files.f XCHECK_DEFINES=+define+DUT_MODULE=$(B_DESIGN)
@@ -412,12 +433,14 @@ define handoff_views
 	  grep "^handoff:" $$log; \
 	done
 endef
-.PHONY: handoff handoff-a handoff-b handoff-6 handoff_check-6
-handoff: handoff-a handoff-b
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-6 handoff_check-6
+handoff: handoff-a handoff-b handoff-c
 handoff-a: $(BUILD)/final.gds
 	$(call handoff_views,$(BUILD),$(DESIGN))
 handoff-b: $(B_BUILD)/final.gds
 	$(call handoff_views,$(B_BUILD),$(B_DESIGN))
+handoff-c: $(C_BUILD)/final.gds
+	$(call handoff_views,$(C_BUILD),$(C_DESIGN))
 # the derivative's views and their checks, as stepping A's at six lanes
 handoff-6:
 	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 handoff-a
@@ -485,6 +508,41 @@ $(C_SRC)/rtl/files.f: $(C_BUILD)/stamps/src.md5
 	@echo "stepping C sources: $(C_SRC) with $(notdir $(B_PATCHES) $(C_PATCHES))"
 .PHONY: c-src
 c-src: $(C_SRC)/rtl/files.f
+
+# stepping C synthesis, for the equivalence of the changed layout
+$(C_BUILD)/files.f: $(C_SRC)/rtl/files.f
+	sed -e 's|^rtl/|$(C_SRC)/rtl/|' $< > $@
+$(C_BUILD)/synth.v: $(C_BUILD)/files.f $(SYNTH_INPUTS) $(SDC_FILES) | $(CELL_AREAS)
+	$(RUN_SYNTH_C) > $(C_BUILD)/synth.log 2>&1 || { tail -20 $(C_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(C_BUILD)/synth.log || true
+
+# stepping C layout: the change points found in stepping B's final layout, then the metal change
+$(C_BUILD)/points.tcl: $(B_BUILD)/final.odb flow/stepping_c_points.py flow/stepping_b_points.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/stepping_c_points.py $(B_BUILD)/final.def $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@
+$(C_BUILD)/stamps/final.md5: FORCE | $(C_BUILD)/points.tcl
+	$(call content_stamp,$(C_BUILD)/points.tcl $(B_BUILD)/final.def flow/stepping_c.tcl $(FLOW_COMMON) $(LATE_COMMON) $(SDC_FILES),$(THREADS))
+$(C_BUILD)/final.odb: RESULTS_DIR = $(C_BUILD)
+$(C_BUILD)/final.odb: $(C_BUILD)/stamps/final.md5
+	BASE_LAYOUT=$(B_BUILD)/final.odb CHANGE_POINTS=$(C_BUILD)/points.tcl \
+	  $(RUN_LAYOUT) flow/stepping_c.tcl > $(C_BUILD)/stepping_c.log 2>&1 || { tail -30 $(C_BUILD)/stepping_c.log; exit 1; }
+	@grep "^stepping C:" $(C_BUILD)/stepping_c.log | grep -vE "um from|^stepping C: tap"
+$(C_BUILD)/final.gds: $(C_BUILD)/final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $(C_BUILD)/final.def $@ $(GDS_FILES) > $(C_BUILD)/gds.log 2>&1 || { tail -20 $(C_BUILD)/gds.log; exit 1; }
+	@tail -1 $(C_BUILD)/gds.log
+# Sign-off compares stepping C with stepping B's final layout under stepping C's top name.
+$(C_BUILD)/start.def: $(B_BUILD)/final.odb
+	@mkdir -p $(@D)
+	sed -e 's/^DESIGN $(B_DESIGN) ;$$/DESIGN $(C_DESIGN) ;/' $(B_BUILD)/final.def > $@
+	@grep -q "^DESIGN $(C_DESIGN) ;" $@ || { echo "stepping C: no DESIGN line in $(B_BUILD)/final.def"; rm -f $@; exit 1; }
+
+.PHONY: stepping_c base_layers-c
+stepping_c: $(C_BUILD)/final.gds $(C_BUILD)/synth.v $(C_BUILD)/start.def
+
+# every layer below Metal1 of stepping C against stepping A
+base_layers-c: $(C_BUILD)/final.gds $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final.gds $(C_BUILD)/final.gds > $(C_BUILD)/base_layers.log 2>&1; \
+	  status=$$?; cat $(C_BUILD)/base_layers.log; exit $$status
 
 # register load share on the workload run, and power by group, unit and register bank from a
 # sign-off run's power item

@@ -13,6 +13,10 @@ HANDOFF_B_BUILD ?= $(B_BUILD)
 HANDOFF_B_LIST ?= $(B_BUILD)/files.f
 HANDOFF_B_REPORT ?= build/signoff/$(B_DESIGN)/report.json
 HANDOFF_B_WORK ?= $(HANDOFF_B_BUILD)/handoff_check
+HANDOFF_C_BUILD ?= $(C_BUILD)
+HANDOFF_C_LIST ?= $(C_BUILD)/files.f
+HANDOFF_C_REPORT ?= build/signoff/$(C_DESIGN)/report.json
+HANDOFF_C_WORK ?= $(HANDOFF_C_BUILD)/handoff_check
 
 # one check of one stepping: build folder, design, work folder, then the file list or the report
 handoff_lef = $(PYTHON_EXE) scripts/lef_check.py $(1)/handoff/$(2).lef $(1)/final.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -35,12 +39,14 @@ define handoff_checks
 	  test "$$lef$$netlist$$sdc$$liberty" = PASSPASSPASSPASS
 endef
 
-.PHONY: handoff_check handoff_check-a handoff_check-b
-handoff_check: handoff_check-a handoff_check-b
+.PHONY: handoff_check handoff_check-a handoff_check-b handoff_check-c
+handoff_check: handoff_check-a handoff_check-b handoff_check-c
 handoff_check-a:
 	$(call handoff_checks,$(HANDOFF_A_BUILD),$(DESIGN),$(HANDOFF_A_WORK),$(HANDOFF_A_LIST),$(HANDOFF_A_REPORT))
 handoff_check-b: $(filter $(B_BUILD)/%,$(HANDOFF_B_LIST))
 	$(call handoff_checks,$(HANDOFF_B_BUILD),$(B_DESIGN),$(HANDOFF_B_WORK),$(HANDOFF_B_LIST),$(HANDOFF_B_REPORT))
+handoff_check-c: $(filter $(C_BUILD)/%,$(HANDOFF_C_LIST))
+	$(call handoff_checks,$(HANDOFF_C_BUILD),$(C_DESIGN),$(HANDOFF_C_WORK),$(HANDOFF_C_LIST),$(HANDOFF_C_REPORT))
 
 # single checks
 .PHONY: handoff_lef-a handoff_lef-b handoff_netlist-a handoff_netlist-b handoff_sdc-a handoff_sdc-b \

@@ -1,0 +1,94 @@
+{
+  "top": "asolo_ptb_c",
+  "files": [
+    "build/asolo_ptb_c/src/rtl/ptb_sync.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_reset_sync.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_clock_gate.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_sram_2p_256x32.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_sram_1p_256x64.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_record_in.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_lane.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_rob.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_commit.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_filter.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_table_writer.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_descriptor.sv",
+    "build/asolo_ptb_c/src/rtl/ptb_reg_port.sv",
+    "build/asolo_ptb_c/src/rtl/asolo_ptb_c.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ptb_tb",
+    "files": [
+      "build/asolo_ptb_c/src/model/ptb_model.sv",
+      "build/asolo_ptb_c/src/tb/ptb_tb.sv"
+    ],
+    "inc": [],
+    "defines": {
+      "DUT_MODULE": "asolo_ptb_c",
+      "DUT_STEPPING_B": "1",
+      "DUT_RECORD_FIX": "1"
+    },
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=sustained",
+      "+test=modes",
+      "+test=segments",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=split",
+      "+test=bound",
+      "+test=ageout",
+      "+test=flushend",
+      "+test=filtersplit"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/asolo_ptb_c/src/model/ptb_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
