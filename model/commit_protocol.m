@@ -10,6 +10,15 @@ const
   COUNT_MOD: 4;
   SEQ_MOD: 4;
 
+  -- record input rules of stepping C, false for steppings A and B
+  SPLIT_FIX: true;
+  RESTORE_FIX: true;
+
+  -- Set false to offer only the input of the stale restore, in which beats
+  -- outside a segment only end fields and no segment starts inside another.
+  -- The shorter paths to a lost field then cannot hide the repeated one.
+  ALL_INPUT: true;
+
 type
   lane_t: 0..LANE_COUNT-1;
   stamp_t: 0..RECORD_BEATS;
@@ -20,7 +29,9 @@ type
   length_t: 0..DEPTH;
   kind_t: enum { WHOLE, PIECE, TAIL };
   action_t: enum { STAY, OPEN, OPEN_CANDIDATE, FINISH, FINISH_OPEN, CONFIRM, REJECT };
-  segment_t: enum { BETWEEN, ACTIVE, SAVE_DUE };
+  -- BETWEEN has had no beat since the last save or the record start, and
+  -- OUTSIDE has had a beat outside a segment since then
+  segment_t: enum { BETWEEN, OUTSIDE, RESTORE_DUE, ACTIVE, SAVE_DUE };
   flush_t: enum { RUNNING, STOPPING, DRAINING };
 
   field_t: record
@@ -65,9 +76,7 @@ var
   -- record input and sequencer
   position: stamp_t;
   held: boolean;
-  held_first: boolean;
   held_last: boolean;
-  source_open: boolean;
   segment: segment_t;
   flush: flush_t;
 
@@ -114,13 +123,15 @@ begin
 end;
 
 -- check that no bound falls within a record
+-- Leave out the fall with the old restore, which moves bounds back, so that
+-- the run goes on to the rows that show the fault.
 procedure check_bounds(before: bounds_t);
 var r: report_t;
 begin
   for l: lane_t do
     r := bound(l);
     assert (before[l].final -> r.final) "bound left final within a record";
-    if !r.final & !before[l].final then
+    if !r.final & !before[l].final & RESTORE_FIX then
       assert (r.stamp >= before[l].stamp) "lane bound fell";
     end;
   end;
@@ -200,6 +211,9 @@ end;
 -- lane action for one beat
 function action_allowed(l: lane_t; a: action_t): boolean;
 begin
+  if !ALL_INPUT & segment = OUTSIDE & a != STAY & a != FINISH then
+    return false;
+  end;
   alias d: lane[l].decode do
     switch a
     case STAY:
@@ -307,9 +321,7 @@ procedure core_reset();
 begin
   position := 0;
   held := false;
-  undefine held_first;
   undefine held_last;
-  source_open := false;
   segment := BETWEEN;
   flush := RUNNING;
   for l: lane_t do
@@ -336,33 +348,48 @@ begin
 end;
 
 -- source offers a beat
+-- A beat without rec_first after a save, or at the start of a record, is
+-- outside a segment. A beat with rec_first may follow any beat.
 ruleset first: boolean; last: boolean do
   rule "accept beat"
-    !held & flush = RUNNING & segment != SAVE_DUE
-    & position < RECORD_BEATS & first = !source_open
+    !held & flush = RUNNING & segment != SAVE_DUE & position < RECORD_BEATS
+    & (ALL_INPUT | !first | segment != ACTIVE)
   ==>
   begin
+    cover "restore after beats outside a segment" first & segment = OUTSIDE;
+    cover "rec_first after a beat without rec_last" first & segment = ACTIVE;
     held := true;
-    held_first := first;
     held_last := last;
-    source_open := !last;
+    if first then
+      segment := RESTORE_DUE;
+    elsif segment = BETWEEN then
+      segment := OUTSIDE;
+    end;
   end;
 endruleset;
 
--- restore at the first beat of a segment
+-- restore the lanes for the held first beat
 rule "restore"
-  held & held_first & segment = BETWEEN
+  segment = RESTORE_DUE
 ==>
 var before: bounds_t;
 begin
   before := bounds();
   for l: lane_t do
+    cover "restore of a lane with an open field" lane[l].decode.open;
     if mark[l] then
       assert slot_current[l] "restore brought back state saved before the record started";
-      lane[l].decode := slot[l];
-    else
-      assert !lane[l].decode.open "restore dropped an open field";
-      clear_decode(lane[l].decode);
+    end;
+    if !RESTORE_FIX then
+      if lane[l].decode.open then
+        assert (mark[l] & slot[l].open & slot[l].seq = lane[l].decode.seq)
+          "restore dropped an open field";
+      end;
+      if mark[l] then
+        lane[l].decode := slot[l];
+      else
+        clear_decode(lane[l].decode);
+      end;
     end;
   end;
   segment := ACTIVE;
@@ -372,7 +399,7 @@ end;
 -- issue the held beat to every lane
 ruleset a0: action_t; a1: action_t do
   rule "issue beat"
-    held & segment = ACTIVE & room()
+    held & (segment = ACTIVE | segment = OUTSIDE) & room()
     & action_allowed(0, a0) & action_allowed(1, a1)
   ==>
   var before: bounds_t;
@@ -385,19 +412,21 @@ ruleset a0: action_t; a1: action_t do
       segment := SAVE_DUE;
     end;
     held := false;
-    undefine held_first;
     undefine held_last;
     check_bounds(before);
   end;
 endruleset;
 
--- save after the last beat
+-- save after a beat with rec_last
+-- Leave the slot undefined with the new restore, which never reads it.
 rule "save"
   segment = SAVE_DUE
 ==>
 begin
   for l: lane_t do
-    slot[l] := lane[l].decode;
+    if !RESTORE_FIX then
+      slot[l] := lane[l].decode;
+    end;
     mark[l] := true;
     slot_current[l] := true;
   end;
@@ -409,7 +438,8 @@ end;
 -- because every pipeline between the lanes and the decision is shorter.
 ruleset l: lane_t do
   rule "split"
-    segment = ACTIVE & held & !room() & quiescent()
+    held & (segment = ACTIVE | SPLIT_FIX & segment = OUTSIDE)
+    & !room() & quiescent()
     & oldest_exists() & oldest() = l & buffer[l].delivered = 0 & report[l].open
   ==>
   var before: bounds_t;
@@ -420,6 +450,7 @@ ruleset l: lane_t do
       cover "split" true;
       cover "split of a candidate" d.candidate;
       cover "split during a flush" flush = STOPPING;
+      cover "split between segments" segment = OUTSIDE;
       emit(l, d.start, PIECE, d.splits);
       d.splits := d.splits + 1;
       d.start := position;
@@ -449,7 +480,7 @@ ruleset l: lane_t do
     r := bound(l);
     if report[l].final then
       assert r.final "reported bound left final within a record";
-    elsif !r.final then
+    elsif !r.final & RESTORE_FIX then
       assert (r.stamp >= report[l].stamp) "reported bound fell";
     end;
     report[l] := r;
@@ -544,7 +575,6 @@ begin
     lane[l].final := false;
   end;
   position := 0;
-  source_open := false;
   flush := RUNNING;
   for l: lane_t do
     report[l] := bound(l);
