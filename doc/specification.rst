@@ -386,7 +386,9 @@ its bound after the save, so its bound never falls between segments. The
 save takes two writes a lane (8 at four lanes, 12 at six), and the record
 input accepts no beat until it is complete.
 
-Beats between segments are decoded as any other beat. A beat without
+Beats between segments are decoded as any other beat, with the set-up that
+the last restore took. Until the first restore after ``rst_n`` every lane is
+off, so beats taken before it are counted but not decoded. A beat without
 ``rec_first`` that follows a segment's last beat continues the record without
 a restore, and the lanes go on from their state. A beat with ``rec_first``
 that follows a beat without ``rec_last`` starts a segment with no save before
@@ -423,8 +425,11 @@ recovery.
        segment is committed under its start stamp. The next restore gives the
        lane its saved words again, with the field open, so the field is
        emitted a second time, with its old stamp and with bits of the new
-       segment in its value, after rows younger than it. A lane whose mark is
-       clear loses the field that it had open, with no row.
+       segment in its value, after rows younger than it. A UART candidate
+       that was rejected after the save comes back the same way, and can
+       commit after another lane's row at its stamp. A field that a lane
+       opened after its save is lost with no row, whether its mark is set
+       (the saved words replace it) or clear (the lane starts idle).
    * - Empty split
      - A lane holds its bound over the restore, until its first beat. If the
        restored state has no open field and the stall splits that lane under
