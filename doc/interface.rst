@@ -132,14 +132,18 @@ asserted, while ``CTRL.ENABLE`` is 0, while a flush is in progress, and while
 the block stalls (segment restore or a full reorder buffer).
 
 Samples are numbered from the start of a record. The first beat of a record
-carries samples 0 to 7, unless software has written ``STAMP``. A segment is a
+carries samples 0 to 7, unless software has written ``STAMP``, and must have
+``rec_first`` set, because the lanes take their set-up at that beat's
+restore. A segment is a
 run of beats from one with ``rec_first`` set to one with ``rec_last`` set; a
 beat with both flags set is a segment of one beat. A beat without ``rec_first``
 that follows a segment's last beat continues the record without a restore. A
 beat with ``rec_first`` that follows a beat without ``rec_last`` starts a new
-segment without a save. In stepping C and ``asolo_ptb6`` both decode exactly
-as if the beats were one segment. Steppings A and B can hang, repeat a field
-or lose one with such beats (specification, section Record input erratum).
+segment without a save. In stepping C and ``asolo_ptb6`` both decode as if
+the beats were one segment, apart from the set-up that a restore takes and
+the splits that its stall can bring. Steppings A and B can hang, repeat a
+field or lose one with such beats (specification, section Record input
+erratum).
 
 Table output
 ------------
@@ -269,7 +273,7 @@ holds none. Fields not listed read as 0.
      - ``ID``
      - RO
      - ``[31:8]`` 0x5054_42, the block. ``[7:4]`` lanes: 0 for four, 1 for
-       six. ``[3:0]`` revision: 1 in steppings A and B, 3 where the record
+       more than four. ``[3:0]`` revision: 1 in steppings A and B, 3 where the record
        input fix is present (stepping C and ``asolo_ptb6``). Steppings A and B
        both read 0x5054_4201, stepping C 0x5054_4203 and ``asolo_ptb6``
        0x5054_4213
@@ -423,8 +427,8 @@ Clocks and resets
      - Resets every register on ``clk``: the record input (``rec_ready`` 0),
        the lanes, reorder buffer pointers, the commit unit, the filter, the
        table writer (``tbl_valid`` 0), the register file and the core side of
-       the register handshake. Clears every lane's saved-state mark, so the
-       first segment after it starts every lane idle. SRAM contents are kept.
+       the register handshake. Clears every lane's saved-state mark, and every
+       lane starts the first segment after it idle. SRAM contents are kept.
        The register port side of the handshake is cleared as the table above
        says.
    * - ``rst_reg_n``

@@ -26,11 +26,11 @@ layout into its descriptor words, set the predicates, and set ``CTRL.ENABLE``.
 The memory controller then streams the record as one or more segments. At the
 first beat of a segment every lane restores its frame layout and its saved
 decode state from the descriptor SRAM. After the last beat of a segment every
-lane saves its decode state. Between segments the lanes keep nothing that the
-next segment needs, so the memory controller may interleave other work.
-Stepping C and ``asolo_ptb6`` keep the decode state in the lanes over the
-restore (section Segment save and restore), which steppings A and B replace
-with the saved words.
+lane saves its decode state. Steppings A and B take the decode state back
+from the saved words at the next restore. Stepping C and ``asolo_ptb6`` keep
+it in the lanes over the restore, and the saved words only show software what
+the save wrote (section Segment save and restore). The memory controller may
+interleave other work between segments.
 
 At the end of the record you write ``CTRL.FLUSH``. The flush ends every pending
 field, marks every lane's saved state as idle, drains the reorder buffers, the
@@ -304,16 +304,23 @@ with the continuation flag set. The open field keeps its bits, its value and
 its framing state, and its start stamp becomes the stamp of the next sample
 the lane will process. When the field later ends, it is emitted with the split
 tail flag set and with its whole value. Every stored field is older than the
-next sample, so the order holds. Each split counts in ``SPLITS`` and emits
-exactly one piece, so ``SPLITS`` equals the number of committed pieces, kept
-or dropped by the filter.
+next sample, so the order holds. Each split counts in ``SPLITS``.
 
-A restore or save is in progress from the cycle in which the sequencer starts
-it, or the lanes take a beat with ``rec_last`` set, until its last word is
-written or presented. A split therefore also fires between segments, while a
-beat outside a segment waits for room. Because a restore never replaces a
-lane's decode state (section Segment save and restore), the state that a
-split has moved on is kept.
+A restore or save is in progress, for this rule, while the sequencer is not
+idle, and from the issue of a beat with ``rec_last`` set until the sequencer
+starts its save. A split decided in the cycle in which a restore starts, or in
+the cycle in which the last restore word is presented, reaches the lane with
+that restore's set-up or after its last word. A split therefore also fires
+between segments, while a beat outside a segment waits for room. Because a
+restore never replaces a lane's decode state (section Segment save and
+restore), the state that a split has moved on is kept.
+
+The stall count lags the issue of a beat by two registers, so a split can be
+decided in the cycle after room appeared and a beat was issued. The split
+then reaches the lane together with that beat, which takes priority, and
+emits nothing. In stepping C and ``asolo_ptb6`` a beat issued in the cycle
+before holds the split back, so every split emits exactly one piece and
+``SPLITS`` equals the pieces committed, kept or dropped by the filter.
 
 Steppings A and B split only while a segment is active, that is from the end
 of its restore to its last beat. There, a full buffer behind a beat outside a
@@ -433,7 +440,10 @@ recovery.
    * - Empty split
      - A lane holds its bound over the restore, until its first beat. If the
        restored state has no open field and the stall splits that lane under
-       the held bound, the split counts in ``SPLITS`` and emits no piece.
+       the held bound, the split counts in ``SPLITS`` and emits no piece. A
+       split that reaches a lane together with a beat, in the cycle after
+       the stall ended, also counts and emits nothing. This one can happen
+       inside a segment too.
 
 The fault appears only with such beats. A record whose beats all lie inside
 segments, each segment from a beat with ``rec_first`` to one with
@@ -584,13 +594,14 @@ one piece. ``ID`` reads 0x5054_4203, so software can tell it from steppings
 A and B, which read 0x5054_4201.
 
 The RTL holds the fix behind the parameter ``RECORD_FIX`` of ``ptb_lane``,
-``ptb_descriptor`` and ``ptb_reg_port``, off in ``asolo_ptb`` and
-``asolo_ptb_b``. In ``ptb_descriptor`` it drops the segment term of the split
-rule. In ``ptb_lane`` it drops the branch that writes the decode state from
-the restore words, and in ``ptb_reg_port`` it sets ``ID[1]``. Both fixes
-remove logic, so on stepping B's routed database the change holds the removed
-terms at their constant values through placed spare tie cells, and sets
-``ID[1]`` with one spare gate. The stepping C RTL is stepping B's with the
+``ptb_descriptor``, ``ptb_record_in`` and ``ptb_reg_port``, off in
+``asolo_ptb`` and ``asolo_ptb_b``. In ``ptb_descriptor`` it drops the segment
+term of the split rule. In ``ptb_lane`` it drops the branch that writes the
+decode state from the restore words. In ``ptb_record_in`` it holds the split
+count back in the cycle after an issue, and in ``ptb_reg_port`` it sets
+``ID[1]``. The first two remove logic, so on stepping B's routed database the
+change holds the removed terms at their constant values through placed spare
+tie cells. The count and ``ID[1]`` take one spare gate each. The stepping C RTL is stepping B's with the
 patch in ``eco/stepping_c/``, which renames the top ``asolo_ptb_c`` and turns
 ``RECORD_FIX`` on. The change is proved equivalent to that RTL and signed off
 at the same limits as stepping B.

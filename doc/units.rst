@@ -111,7 +111,8 @@ issued until the sequencer has restored the lanes: ``ptb_record_in`` raises
 ``seg_start_req`` (held) and waits for the one-cycle ``seg_start_ack``; it
 copies the channel selects of ``lane_cfg`` when ``config_capture`` pulses.
 ``stall_full`` is 1 while a beat is waiting and ``room`` is 0, and
-``stall_16`` is 1 once ``stall_full`` has lasted 16 cycles. ``stamp_next``
+``stall_16`` is 1 once ``stall_full`` has lasted 16 cycles, and with
+``RECORD_FIX`` on not in the cycle after a beat is issued. ``stamp_next``
 is the stamp that the next issued beat will carry; ``stamp_load`` (with
 ``stamp_value``) sets it, and ``record_restart`` loads the value last set by
 ``stamp_load`` (0 after reset). ``issued_last`` pulses when a beat with
@@ -139,8 +140,9 @@ Lane
        ``restore_data[63:0]``
      - in
      - Restore bus: words 0 to 3 are the layout, 4 and 5 the state. State
-       words come only when the saved-state mark is set; word 0 of a lane
-       whose mark is clear puts the lane's state to idle
+       words come only when the saved-state mark is set. With ``RECORD_FIX``
+       off, word 0 puts the lane's state to idle and words 4 and 5 load it;
+       with it on, the bus loads the layout alone
    * - ``save_state[127:0]``
      - out
      - The lane's decode state, stable while no beat is presented; word 4 is
@@ -298,9 +300,9 @@ sequencer for restore, save and flush.
        commit
    * - ``split[LANES-1:0]``
      - out
-     - ``wait_open & {LANES{stall_16}}`` while a segment is active and no
-       restore or save is in progress, one pulse, then at least 16 cycles
-       before the next
+     - ``wait_open & {LANES{stall_16}}`` while no restore or save is in
+       progress, and with ``RECORD_FIX`` off only while a segment is active,
+       one pulse, then at least 16 cycles before the next
    * - ``flush_start``, ``flush_busy``
      - in, out
      - From and to the register file

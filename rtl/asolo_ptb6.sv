@@ -142,7 +142,8 @@ module asolo_ptb6 #(
 
   // Record input
   ptb_record_in #(
-    .LANES(LANES)
+    .LANES     (LANES),
+    .RECORD_FIX(RECORD_FIX)
   ) u_record_in (
     .clk           (clk),
     .rst_n         (core_rst_n),

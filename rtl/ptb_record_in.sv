@@ -1,7 +1,8 @@
 // Record input
 
 module ptb_record_in #(
-  parameter int LANES = 6
+  parameter int LANES = 6,
+  parameter bit RECORD_FIX = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -232,6 +233,9 @@ module ptb_record_in #(
 
   // Count stall cycles.
   // A split restarts the count, so every split waits for 16 further stalled cycles.
+  // The count lags the issue by two registers, so with the record input fix a
+  // beat issued now holds the split back; a split that met the beat at the lane
+  // would emit nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_full <= 1'b0;
@@ -244,7 +248,7 @@ module ptb_record_in #(
       end else if (stall_count != 5'd16) begin
         stall_count <= stall_count + 5'd1;
       end
-      stall_16 <= stall_full && !split_seen && (stall_count >= 5'd15);
+      stall_16 <= stall_full && !split_seen && (stall_count >= 5'd15) && !(RECORD_FIX && issue);
     end
   end
 

@@ -379,7 +379,7 @@
 -endmodule
 --- /dev/null
 +++ b/rtl/asolo_ptb_c.sv
-@@ -0,0 +1,380 @@
+@@ -0,0 +1,381 @@
 +// Asolo-PTB top, stepping C
 +
 +module asolo_ptb_c #(
@@ -524,7 +524,8 @@
 +
 +  // Record input
 +  ptb_record_in #(
-+    .LANES(LANES)
++    .LANES     (LANES),
++    .RECORD_FIX(RECORD_FIX)
 +  ) u_record_in (
 +    .clk           (clk),
 +    .rst_n         (core_rst_n),
