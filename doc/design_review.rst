@@ -809,3 +809,153 @@ capture-to-head path's loss (at most three cells, about 0.33 ns of a 7.27 ns
 cycle) and the port reference's shift (about 12 ps) harmless, and power
 negligible. It could not check hold into the capture registers at the fast
 corner or in scan shift, which the repairs and sign-off cover (run record 29).
+
+Review of the record input fix
+------------------------------
+
+The record input could hang, and a restore could repeat a field, with beats
+outside a segment (specification, section Record input erratum). A reviewer
+given the requirements, the plan and release 2.0 reviewed the plan for the
+fix and for stepping C before the specification was changed. Its four
+findings all changed the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - C1
+     - The hang's cause is wider than the split rule. After a save the lanes
+       go on decoding beats outside the segment, and the next beat with
+       ``rec_first`` restores the older saved words. A UART character saved
+       open at sample 1,000 ends outside the segment and commits at stamp
+       1,000, rows up to about 2,700 follow, and a restore at sample 2,704
+       reopens it, so a second row stamped 1,000 commits after them. Were
+       the segment term only dropped from the split rule, a split outside a
+       segment would emit a piece whose tail such a restore loses.
+     - Serious
+     - A restore never writes a lane's decode state, and a split fires
+       whenever no save or restore is in progress. The erratum of steppings
+       A and B lists the repeated field beside the hang.
+     - Bench ``segments`` at all four levels; protocol model, old-rule
+       copies find the hang, the repeated field and a lost one, the new
+       rules pass (run record 31)
+   * - C2
+     - The bench already had the twelve runs that sign-off takes. A hang
+       run kept on steppings A and B would hide every other check of its
+       run and fail the mutant and netlist runs. CI's four-lane bench is
+       stepping A's, so the fix would be checked nowhere in CI.
+     - Serious
+     - The records join ``segments``. The bench checks each level against
+       its own specification through ``DUT_RECORD_FIX``: the erratum and
+       its recovery on steppings A and B, the exact outcome on stepping C
+       and the derivative. Stepping C's bench runs in CI.
+     - Run record 31: the exact check failed through its watchdog on the
+       unfixed RTL at both lane counts, and passes at every level
+   * - C3
+     - Under ``--release`` nothing may be open, ``make signoff`` ran every
+       level with one set of flags, stepping A first, and a failure there
+       stopped make before stepping C was judged. Stepping C had no figures
+       in the run record, and ``--record`` is refused beside
+       ``--release``.
+     - Serious
+     - Every level whose figures moved was recorded by a ``--record`` run
+       of its own on its layout, committed before the release run.
+       ``make signoff`` runs each level to its own verdict and prints all
+       four.
+     - The release run, run record 34
+   * - C4
+     - A flush does not end the hang, because it first processes the beats
+       already taken, which wait for room that only a split outside a
+       segment could make. A core reset alone leaves the memory controller
+       holding its beat, which is then taken without ``rec_first`` outside
+       a segment, the hang's precondition again.
+     - Serious
+     - The integration notes (section Record input erratum) state that a
+       flush does not recover and give the recovery that the bench shows to
+       work: a core reset with the held beat dropped, set-up written again,
+       and the record sent again from a beat with ``rec_first``.
+     - Bench ``segments`` on stepping A, run record 31
+
+Review of the fix
+~~~~~~~~~~~~~~~~~
+
+The fix was reviewed by one reviewer given the requirements, the plan, the
+release as it stood and the specification and RTL changes. The change script
+on stepping B's database had been written by then and was not part of the
+review. The reviewer built the six-lane top with the fix and ran the bench,
+a random run of 400 records with beats outside segments, ``rec_first`` after
+a beat without ``rec_last``, fast and slow lanes and ``tbl_ready`` from 3% to
+100% (about 4,900 splits), and a monitor on every lane's split. That random
+run gave no error of order, repetition or loss. With the fix off it hung the
+record input. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - F1
+     - ``SPLITS`` can count a split that emits no piece. When room returns
+       and a beat issues, the stall count still reads 16 for one cycle, and
+       the split reaches the lane with the beat, which takes priority. In 43
+       of the 400 random records ``SPLITS`` read one more than the pieces.
+       The same path exists inside a segment in steppings A and B.
+     - Medium
+     - With ``RECORD_FIX`` a beat issued in the cycle before holds the split
+       back (``ptb_record_in``), one spare multiplexer in stepping C. The
+       erratum lists the path for steppings A and B.
+     - Bench, ``SPLITS`` against the pieces on stepping C and the
+       derivative (run record 31)
+   * - F2
+     - The specification's window for a restore or save in progress did not
+       match the RTL, which lets a split be decided in the cycle in which a
+       restore starts and in the cycle in which its last word is presented.
+       Both are harmless, because the restore keeps the decode state.
+     - Minor
+     - The specification gives the window as the RTL has it.
+     - Specification, section Splits
+   * - F3
+     - The interface description said that beats outside a segment decode
+       exactly as one segment, but the restore takes the set-up again and
+       its stall moves the splits.
+     - Minor
+     - The interface description says so.
+     - Interface description, section Record input
+   * - F4
+     - The integration notes had no erratum section, and the units
+       description, the core reset's row and the specification's normal
+       operation still described the old restore.
+     - Minor
+     - All four now describe both.
+     - Integration notes, section Record input erratum; units description
+   * - F5
+     - A record that begins with a beat without ``rec_first`` decodes its
+       first segment's first sample against the last sample taken before in
+       stepping C, where steppings A and B start the lane idle.
+     - Minor
+     - The interface description requires the first beat of a record to
+       carry ``rec_first``.
+     - Interface description, section Record input
+   * - F6
+     - ``ID[7:4]`` reads 1 for five lanes, which the field's description did
+       not cover.
+     - Minor
+     - The field reads 1 for more than four lanes.
+     - Interface description, section Registers
+
+The reviewer found the rest to hold: no restore replaces state that a lane
+advanced after its save, the held bound never falls, a split is blocked
+during a save or restore and between a ``rec_last`` issue and its save, a
+flush while a beat outside a segment waits completes once a split drains the
+buffer, a stalled table output is never split, and no cheaper correct fix
+was found. Restore word 0 clocks both layout word 0 and the idle load, so the
+idle has to be removed in each lane.

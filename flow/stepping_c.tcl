@@ -179,6 +179,20 @@ touch [$iterm getNet]
 $iterm disconnect
 $iterm connect $id_read
 
+# split count held back in the cycle after an issue
+# The count register takes its old input, or 0 after a cycle that issued a beat, through a
+# multiplexer whose selected input is held low.
+set counter [inst $count_register]
+set count_gate [spare mux2 $counter]
+drive $count_gate S [tap $issue_nets $count_gate]
+drive $count_gate A0 [net $count_net]
+hold $count_gate A1 0
+set count_next [output $count_gate X stepping_c_split_count]
+set iterm [$counter findITerm D]
+touch [$iterm getNet]
+$iterm disconnect
+$iterm connect $count_next
+
 # fanout limit on every net that gained a load
 foreach net $touched {
   if {[loads $net] > 8} { error "stepping C: [$net getName] has [loads $net] loads, over the limit of 8" }

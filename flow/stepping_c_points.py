@@ -15,6 +15,8 @@ ADDRESS = r"u_reg_port\.access_addr\[(\d+)\]"
 STATE = r"u_reg_port\.core_state\[(\d+)\]"
 WRITE = r"u_reg_port\.access_we\$"
 READ_BIT = r"u_reg_port\.core_rdata_q\[1\]"
+STALL_16 = r"u_record_in\.stall_16\$"
+BEAT_VALID = r"u_record_in\.beat_valid\$"
 ID_ADDRESS = 0x000
 STATE_ACCESS = 1
 SUPPORT_LIMIT = 12
@@ -196,6 +198,19 @@ def main():
     inst, net = netlist.register_net(READ_BIT, "D")
     lines.append(f"set read_register {{{inst}}}")
     lines.append(f"set read_net {{{net}}}")
+
+    # split count register and the issue that holds it back
+    inst, net = netlist.register_net(STALL_16, "D")
+    lines.append(f"set count_register {{{inst}}}")
+    lines.append(f"set count_net {{{net}}}")
+    _, issue = netlist.register_net(BEAT_VALID, "D")
+    issue_nets = [issue]
+    current = issue
+    while drivers.get(current) and re.match(r"sg13g2_buf_", netlist.masters[drivers[current]]):
+        current = netlist.pin_net[(drivers[current], "A")]
+        issue_nets.append(current)
+    print(f"stepping C points: issue on {' '.join(issue_nets)}")
+    lines.append("set issue_nets {" + " ".join(f"{{{net}}}" for net in issue_nets) + "}")
 
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
