@@ -48,3 +48,27 @@ set eco_take_back 1
 
 # stepping B's change is in the RTL, so no setup is kept back for a metal change
 set reserve_margin 0.0
+
+# spares
+# Every row point needs each spare type within 100 um, which takes at least 163 clusters here. At
+# stepping A's 181.4 um2 a cluster that is 2.2% of the cells, so the derivative leaves out the xor2,
+# which three nand2 and an inverter of a cluster can stand in for, and the buffer, which two
+# inverters of neighbouring clusters can. Its 16 tied inputs then need two tie cells, the cluster
+# takes 152.4 um2, and the clusters that the 2% wants beyond the covering go to the units. Cell area
+# grew 7.8% from the spare stage to the final layout of run record 29, so the share counts 10%.
+set spare_cells {
+  flop sg13g2_sdfrbpq_1
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  and_or sg13g2_a21o_1
+  or_and sg13g2_o21ai_1
+  inv sg13g2_inv_1
+  mux2 sg13g2_mux2_1
+  tie_high sg13g2_tiehi
+  tie_low sg13g2_tielo
+}
+set spare_growth 1.10
+# The extra clusters go beside the units that a metal change is likeliest to touch, which for the
+# record input fix were the descriptor's sequencer and the register port, and the commit unit's
+# decision beside them. Four units give sixteen places, too few for the 22 extra clusters.
+set spare_units {u_filter u_table_writer u_record_in u_reg_port u_descriptor u_commit}
