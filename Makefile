@@ -34,7 +34,7 @@ EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # design sources
 RTL_LIST  := $(if $(filter asolo_ptb6,$(DESIGN)),rtl/files6.f,rtl/files.f)
 # top and lane count of the four-state check and the scan flush
-TEST_DEFINES := $(if $(filter asolo_ptb6,$(DESIGN)),+define+DUT_MODULE=asolo_ptb6 +define+DUT_LANES=6)
+TEST_DEFINES := $(if $(filter asolo_ptb6,$(DESIGN)),+define+DUT_MODULE=asolo_ptb6 +define+DUT_LANES=6 +define+DUT_RECORD_FIX=1)
 RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -219,7 +219,8 @@ signoff-6:
 	$(MAKE) --no-print-directory handoff_check-6
 signoff-c: stepping_c
 	$(MAKE) --no-print-directory base_layers-c
-	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(C_BUILD)/files.f XCHECK_DEFINES=+define+DUT_MODULE=$(C_DESIGN)
+	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(C_BUILD)/files.f \
+	  XCHECK_DEFINES="+define+DUT_MODULE=$(C_DESIGN) +define+DUT_RECORD_FIX=1"
 	$(MAKE) --no-print-directory clock_report CLOCK_LAYOUT=$(C_BUILD)/final.odb
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(C_BUILD)/final.def
 	signoff run signoff/$(C_DESIGN).toml $(SIGNOFF_FLAGS)

@@ -2,10 +2,14 @@
 
 `timescale 1ns/1ps
 
-// The top and its lane count come from defines, as in the testbench: DUT_MODULE (asolo_ptb,
-// asolo_ptb_b or asolo_ptb6) and DUT_LANES (4 to 6).
+// The top, its lane count and the record input fix come from defines, as in the testbench:
+// DUT_MODULE (asolo_ptb, asolo_ptb_b, asolo_ptb_c or asolo_ptb6), DUT_LANES (4 to 6) and
+// DUT_RECORD_FIX (1 in asolo_ptb_c and asolo_ptb6).
 `ifndef DUT_MODULE
 `define DUT_MODULE asolo_ptb
+`endif
+`ifndef DUT_RECORD_FIX
+`define DUT_RECORD_FIX 0
 `endif
 `ifndef DUT_LANES
 `define DUT_LANES 4
@@ -17,6 +21,7 @@ module xcheck_tb;
   localparam realtime REG_PERIOD = 20ns;
   localparam int MOST_REPORTS = 10;
   localparam int LANES = `DUT_LANES;
+  localparam logic [31:0] ID_VALUE = {24'h5054_42, 4'(LANES > 4), 2'b00, 1'(`DUT_RECORD_FIX), 1'b1};
   // seven prefetch FIFO slot gates, four layout word gates, and the lane, capture and head gates
   // a lane; four skid entry gates, the page gate and three register file gates
   localparam int GATES = LANES * 14 + 8;
@@ -253,7 +258,7 @@ module xcheck_tb;
 
     // read the identity, set lane 0 to UART on channel 0, write its layout and enable
     read_register(ID, value);
-    if (value !== 32'h5054_4201) finding($sformatf("ID reads %h", value));
+    if (value !== ID_VALUE) finding($sformatf("ID reads %h, expected %h", value, ID_VALUE));
     write_register(FILTER, 32'd1);
     write_register(LANE_CFG, 32'h000e_0001);
     write_register(LANE_BIT, 32'd8);
