@@ -7,6 +7,8 @@
 //   DUT_LANES       lane count, 4 (the default) to 6
 //   DUT_STEPPING_B  1 for stepping B's function, 0 (the default) for stepping A's: in stepping B
 //                   error-flagged fields pass the filter and STATUS[2] is STALL_SEEN
+//   DUT_RECORD_FIX  1 for the record input fix of stepping C and asolo_ptb6, 0 (the default) for
+//                   steppings A and B, whose restore loads the saved decode state
 `ifndef DUT_MODULE
 `define DUT_MODULE asolo_ptb
 `endif
@@ -16,11 +18,15 @@
 `ifndef DUT_STEPPING_B
 `define DUT_STEPPING_B 0
 `endif
+`ifndef DUT_RECORD_FIX
+`define DUT_RECORD_FIX 0
+`endif
 
 package ptb_model_pkg;
 
   localparam int LANES = `DUT_LANES;
   localparam bit STEPPING_B = `DUT_STEPPING_B;
+  localparam bit RECORD_FIX = `DUT_RECORD_FIX;
   localparam int PREDICATES = 8;
   localparam int PAGE_ROWS = 256;
   localparam int GROUP_ROWS = 64;
@@ -221,6 +227,40 @@ package ptb_model_pkg;
     function bit [63:0] row();
       return {stamp, 1'b0, 3'(lane), 4'(index), ferr, cerr, 1'b0, value()};
     endfunction
+
+    function ptb_field copy();
+      ptb_field other;
+      other = new(stamp, lane, index, 16'd0);
+      other.end_stamp = end_stamp;
+      other.length = length;
+      other.msb_first = msb_first;
+      other.crc_check = crc_check;
+      other.ferr = ferr;
+      other.cerr = cerr;
+      other.nbits = nbits;
+      other.received = received;
+      other.ghost = ghost;
+      return other;
+    endfunction
+  endclass
+
+  // Decode state of a lane as a save writes it. The UART sampling point is kept relative to the
+  // next sample, as the lane's countdown is.
+  class ptb_lane_state;
+    ptb_field  open;
+    bit        prev_data;
+    bit        prev_clock;
+    bit        candidate;
+    bit        in_frame;
+    longint    sample_in;
+    int        data_left;
+    bit        parity_due;
+    bit        parity_sum;
+    bit        parity_bit;
+    int        next_desc;
+    bit [7:0]  crc;
+    bit        pulse;
+    bit        pulse_bit;
   endclass
 
   // Lane decoder
@@ -246,6 +286,7 @@ package ptb_model_pkg;
     bit            pulse;
     bit            pulse_bit;
     int            emitted;
+    int            bits_found;
     int            beat;
     bit [31:0]     next_stamp;
 
@@ -269,6 +310,7 @@ package ptb_model_pkg;
       pulse = 0;
       pulse_bit = 0;
       emitted = 0;
+      bits_found = 0;
       beat = 0;
       next_stamp = 0;
     endfunction
@@ -297,7 +339,11 @@ package ptb_model_pkg;
       open = null;
     endfunction
 
+    // A lane finds at most one bit a beat; which of two it keeps is not specified
     function void take_bit(bit [31:0] stamp, bit value, bit hold);
+      bits_found++;
+      if (bits_found > 1 && error == "")
+        error = $sformatf("lane %0d finds two bits in the beat of stamp %08h", lane, stamp);
       if (open == null)
         open_field(stamp);
       if (open.nbits < 21) begin
@@ -435,6 +481,7 @@ package ptb_model_pkg;
       bit aged;
       aged = 0;
       emitted = 0;
+      bits_found = 0;
       if (cfg.mode == 0) begin
         count += 8;
         next_stamp = stamp + 8;
@@ -479,6 +526,55 @@ package ptb_model_pkg;
       beat++;
     endfunction
 
+    function ptb_lane_state save();
+      ptb_lane_state saved;
+      saved = new();
+      saved.open = open == null ? null : open.copy();
+      saved.prev_data = prev_data;
+      saved.prev_clock = prev_clock;
+      saved.candidate = candidate;
+      saved.in_frame = in_frame;
+      saved.sample_in = sample_at - count;
+      saved.data_left = data_left;
+      saved.parity_due = parity_due;
+      saved.parity_sum = parity_sum;
+      saved.parity_bit = parity_bit;
+      saved.next_desc = next_desc;
+      saved.crc = crc;
+      saved.pulse = pulse;
+      saved.pulse_bit = pulse_bit;
+      return saved;
+    endfunction
+
+    // Restore of steppings A and B: the saved state, or idle where the lane has no save
+    function void restore(ptb_lane_state saved);
+      if (saved == null) begin
+        saved = new();
+        saved.open = null;
+        saved.prev_data = 1;
+        saved.prev_clock = 1;
+      end
+      open = saved.open == null ? null : saved.open.copy();
+      prev_data = saved.prev_data;
+      prev_clock = saved.prev_clock;
+      candidate = saved.candidate;
+      in_frame = saved.in_frame;
+      sample_at = count + saved.sample_in;
+      data_left = saved.data_left;
+      parity_due = saved.parity_due;
+      parity_sum = saved.parity_sum;
+      parity_bit = saved.parity_bit;
+      next_desc = saved.next_desc;
+      crc = saved.crc;
+      pulse = saved.pulse;
+      pulse_bit = saved.pulse_bit;
+    endfunction
+
+    // Oldest stamp a later field of this lane can take
+    function bit [31:0] bound();
+      return open != null ? open.stamp : next_stamp;
+    endfunction
+
     // End of record by flush
     function void flush();
       if (open != null) begin
@@ -505,6 +601,11 @@ package ptb_model_pkg;
     bit [31:0]     beat_stamp [$];
     bit [127:0]    beat_data [$];
     bit            all_open [$];
+    bit            beat_first [$];
+    bit            beat_last [$];
+    bit [31:0]     bound_after [$];
+    bit            off_after [$];
+    int            written_after [$];
     ptb_lane_model lanes [LANES];
     ptb_field      merged [$];
     bit [63:0]     rows [$];
@@ -527,6 +628,22 @@ package ptb_model_pkg;
     function void add_beat(bit [31:0] stamp, bit [127:0] data);
       beat_stamp.push_back(stamp);
       beat_data.push_back(data);
+    endfunction
+
+    // Segment flags of every beat, for records whose beats do not all lie inside segments
+    function void set_segments(int firsts [$], int lasts [$]);
+      beat_first.delete();
+      beat_last.delete();
+      foreach (beat_stamp[b]) begin
+        beat_first.push_back(0);
+        beat_last.push_back(0);
+      end
+      foreach (firsts[i]) beat_first[firsts[i]] = 1;
+      foreach (lasts[i]) beat_last[lasts[i]] = 1;
+    endfunction
+
+    function bit restores();
+      return !RECORD_FIX && beat_first.size() == beat_stamp.size() && beat_first.size() > 0;
     endfunction
 
     function void change_setup(int beat, int lane, ptb_lane_cfg lane_cfg);
@@ -552,10 +669,15 @@ package ptb_model_pkg;
     function void compute();
       int head [LANES];
       int best;
+      ptb_lane_state saved [LANES];
 
       // decode every lane
       foreach (lanes[l]) lanes[l] = new(l, cfg[l]);
+      foreach (saved[l]) saved[l] = null;
       all_open.delete();
+      bound_after.delete();
+      off_after.delete();
+      written_after.delete();
       foreach (beat_stamp[b]) begin
         bit every;
         every = 1;
@@ -564,11 +686,26 @@ package ptb_model_pkg;
         foreach (change_beat[i])
           if (change_beat[i] == b) lanes[change_lane[i]].cfg = change_cfg[i];
 
+        // steppings A and B load the last save at a first beat, or idle a lane not saved since
+        // the flush
+        if (restores() && beat_first[b])
+          foreach (lanes[l]) lanes[l].restore(saved[l]);
+
         foreach (lanes[l]) begin
           lanes[l].process_beat(beat_stamp[b], beat_data[b]);
           if (lanes[l].cfg.mode != 0 && !lanes[l].field_open()) every = 0;
         end
         all_open.push_back(every);
+
+        if (restores()) begin
+          if (beat_last[b])
+            foreach (lanes[l]) saved[l] = lanes[l].save();
+          foreach (lanes[l]) begin
+            bound_after.push_back(lanes[l].bound());
+            off_after.push_back(lanes[l].cfg.mode == 0);
+            written_after.push_back(lanes[l].fields.size());
+          end
+        end
       end
       lanes_open_at_end = 0;
       foreach (lanes[l]) begin
@@ -594,7 +731,8 @@ package ptb_model_pkg;
       // merge in stamp order, lower lane first on a tie
       merged.delete();
       foreach (head[l]) head[l] = 0;
-      forever begin
+      if (restores()) merge_by_beat();
+      else forever begin
         best = -1;
         // queue reads are guarded by nested tests, because the simulator may not short-circuit
         foreach (lanes[l]) begin
@@ -619,6 +757,53 @@ package ptb_model_pkg;
       foreach (merged[i])
         if (merged[i].keep_whole) rows.push_back(merged[i].row());
       expected = table_words(rows, committed);
+    endfunction
+
+    // A restore can move a lane's bound back to an old field's stamp, so stamp order no longer
+    // holds. Commit as the commit unit does after every beat: the oldest key of the lanes, a
+    // head of the written fields or else the lane's bound, commits if it is a head.
+    function void merge_by_beat();
+      int head [LANES];
+      int beats;
+      beats = beat_stamp.size();
+      foreach (head[l]) head[l] = 0;
+      for (int b = 0; b <= beats; b++)
+        forever begin
+          int best;
+          bit best_field;
+          bit [63:0] best_key;
+          best = -1;
+          best_field = 0;
+          best_key = 0;
+          foreach (lanes[l]) begin
+            int available;
+            bit [63:0] key;
+            bit field_key;
+            available = b < beats ? written_after[b * LANES + l] : lanes[l].fields.size();
+            while (head[l] < available) begin
+              if (!lanes[l].fields[head[l]].ghost) break;
+              head[l]++;
+            end
+            if (head[l] < available) begin
+              key = lanes[l].fields[head[l]].row();
+              field_key = 1;
+            end else begin
+              // a lane that is off, or flushed with nothing left, holds nothing back
+              if (b == beats) continue;
+              if (off_after[b * LANES + l]) continue;
+              key = {bound_after[b * LANES + l], 1'b0, 3'(l), 28'd0};
+              field_key = 0;
+            end
+            if (best < 0 || row_before(key, best_key)) begin
+              best = l;
+              best_key = key;
+              best_field = field_key;
+            end
+          end
+          if (best < 0 || !best_field) break;
+          merged.push_back(lanes[best].fields[head[best]]);
+          head[best]++;
+        end
     endfunction
 
     // ROWS once the last beat has been processed and before the flush. A field left open holds
@@ -842,6 +1027,15 @@ package ptb_model_pkg;
       return "";
     endfunction
 
+    // With the record input fix every split emits one piece, which the table shows unless the
+    // filter drops it
+    function bit every_piece_kept(ptb_record_model model);
+      foreach (model.lanes[l])
+        foreach (model.lanes[l].fields[i])
+          if (!model.lanes[l].fields[i].keep_piece) return 0;
+      return 1;
+    endfunction
+
     // Rows that may hold split pieces
     function string check_split(ptb_record_model model, table_word_t words [$], int splits);
       string message;
@@ -859,6 +1053,8 @@ package ptb_model_pkg;
       end
       if (pieces > splits)
         return $sformatf("%0d pieces seen, SPLITS counts %0d", pieces, splits);
+      if (RECORD_FIX && pieces != splits && every_piece_kept(model))
+        return $sformatf("SPLITS counts %0d, %0d pieces committed", splits, pieces);
       lowest = model.committed + splits + ghost_pieces;
       if (committed < lowest || committed > lowest + model.ghosts)
         return $sformatf("record end counts %0d commits, expected %0d (%0d splits)", committed,
