@@ -51,7 +51,8 @@
     "defines": {
       "DUT_MODULE": "asolo_ptb6",
       "DUT_LANES": "6",
-      "DUT_STEPPING_B": "1"
+      "DUT_STEPPING_B": "1",
+      "DUT_RECORD_FIX": "1"
     },
     "data": [],
     "seconds": 40,

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 // The design under test comes from the bench's defines, as the model describes them:
-// DUT_MODULE, DUT_LANES and DUT_STEPPING_B.
+// DUT_MODULE, DUT_LANES, DUT_STEPPING_B and DUT_RECORD_FIX.
 `ifndef DUT_MODULE
 `define DUT_MODULE asolo_ptb
 `endif
@@ -1416,7 +1416,7 @@ module ptb_tb;
   localparam bit [9:0] REG_DESC_CMD = 10'h043;
   localparam bit [9:0] REG_DESC_RLO = 10'h044;
   localparam bit [9:0] REG_DESC_RHI = 10'h045;
-  localparam bit [31:0] ID_VALUE = 32'h5054_4201;
+  localparam bit [31:0] ID_VALUE = {24'h5054_42, 4'(LANES > 4), 2'b00, RECORD_FIX, 1'b1};
 
   // Clocks
   real   period_ns;
@@ -1546,6 +1546,14 @@ module ptb_tb;
     else held_cycles <= 0;
     if (held_cycles > held_most) held_most <= held_cycles;
   end
+
+  // Record input progress
+  // With the table output always ready, the longest waits of normal traffic are a save and a
+  // restore (84 cycles at six lanes), a split after 16 stalled cycles and its gap, or two pages
+  // of 261 words to drain. A beat held for 2,000 cycles outside a flush means a hang.
+  localparam int PROGRESS_LIMIT = 2000;
+  bit    progress_armed = 0;
+  string progress_label = "";
 
   // Table output monitor
   table_word_t observed [$];
@@ -1707,6 +1715,17 @@ module ptb_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // Progress watchdog
+  initial forever begin
+    bit [31:0] status;
+    wait (progress_armed && held_cycles >= PROGRESS_LIMIT);
+    reg_read(REG_STATUS, status);
+    if (progress_armed && !status[0])
+      fail($sformatf("%s: record input hangs, beat %0d offered and not taken for %0d cycles, STATUS %08h (no flush)",
+                     progress_label, accept_cycle.size() - record_accept_base, held_cycles, status));
+    wait (held_cycles < PROGRESS_LIMIT);
+  end
+
   ptb_stimulus stim = new();
 
   // Resets
@@ -1758,6 +1777,17 @@ module ptb_tb;
         if (ends[i] == b) beat.last = 1;
         if (ends[i] + 1 == b) beat.first = 1;
       end
+      send_queue.push_back(beat);
+    end
+  endtask
+
+  // Stream beats [from, to] with the model's own segment flags
+  task automatic send_flagged(ptb_record_model m, int from, int to);
+    for (int b = from; b <= to; b++) begin
+      beat_t beat;
+      beat.data = m.beat_data[b];
+      beat.first = m.beat_first[b];
+      beat.last = m.beat_last[b];
       send_queue.push_back(beat);
     end
   endtask
@@ -2438,33 +2468,30 @@ module ptb_tb;
   // Beats without rec_first after a segment's last beat continue the record without a restore. A
   // UART start edge in them opens a candidate on the slow lane (lane 4 at six lanes, the last lane
   // at four) whose check lies far beyond the record, and SPI on lane 0 ends a field every beat
-  // behind it. The buffer fills just as the next segment's first beat is taken, so its restore
-  // runs while the input stalls. The restore gives the slow lane the state of the first save, with
-  // no open field, while its bound still shows the candidate, and the stall then fires a split
-  // for it. Both the candidate and the split leave no row. The slow lane's bus is idle through the
-  // second segment, so its second save must write the words of the first.
+  // behind it. With 251 fast fields the buffer fills just as the next segment's first beat is
+  // taken, so its restore runs while the input stalls. In steppings A and B the restore gives the
+  // slow lane the state of the first save, with no open field, while its bound still shows the
+  // candidate, and the stall then fires a split for it that leaves no row. The slow lane's bus is
+  // idle through the second segment, so its second save must write the words of the first. With
+  // the record input fix the candidate stays open, so the split emits a piece and the flush a
+  // closing piece.
   localparam int OUTSIDE_FIRST_END = 39;
   localparam int OUTSIDE_EDGE_BEAT = 44;
   localparam int OUTSIDE_FAST_FIELDS = 251;
   localparam int OUTSIDE_SECOND_BEATS = 40;
 
-  task automatic test_outside_beats();
+  function automatic int outside_slow_lane();
+    return LANES > 4 ? 4 : LANES - 1;
+  endfunction
+
+  function automatic ptb_record_model outside_record(int fast_fields);
     ptb_record_model m;
     int slow;
     int outside_end;
     int beats;
-    int last;
-    bit [31:0] splits;
-    bit [31:0] status;
-    bit [63:0] first_save [2];
-    bit [63:0] second_save [2];
-    string label;
-    string message;
-    slow = LANES > 4 ? 4 : LANES - 1;
-    outside_end = OUTSIDE_EDGE_BEAT + OUTSIDE_FAST_FIELDS;
+    slow = outside_slow_lane();
+    outside_end = OUTSIDE_EDGE_BEAT + fast_fields;
     beats = outside_end + 1 + OUTSIDE_SECOND_BEATS;
-    label = $sformatf("beats outside a segment, lane %0d restored under its held bound", slow);
-
     m = stim.new_record();
     stim.set_uart(m, slow, 0, 65535, 7);
     stim.set_spi(m, 0, 1, 2, 3);
@@ -2478,53 +2505,99 @@ module ptb_tb;
       end
     stim.put(0, 8 * OUTSIDE_EDGE_BEAT + 3, 8 * OUTSIDE_EDGE_BEAT + 5, 0);
     stim.load_beats(m, stamp_written);
+    m.set_segments('{0, outside_end + 1}, '{OUTSIDE_FIRST_END, beats - 1});
+    return m;
+  endfunction
+
+  // Read the table words of the record once its end word has left
+  task automatic collect_record();
+    int last;
+    wait_record_end(record_base, 400000, last);
+    record_words.delete();
+    for (int i = record_base; i <= last; i++) record_words.push_back(observed[i]);
+    last_check = new();
+  endtask
+
+  // Pieces and the closing piece of the slow lane's candidate, with the fix
+  task automatic check_outside_split(ptb_record_model m, string label, bit [31:0] splits);
+    string message;
+    message = last_check.check_split(m, record_words, splits);
+    if (message == "" && splits != 1)
+      message = $sformatf("SPLITS reads %0d where one split relieves the stall", splits);
+    if (message == "" && (last_check.pieces != 1 || last_check.ghost_pieces != 1))
+      message = $sformatf("%0d pieces and %0d closing pieces, expected one of each",
+                          last_check.pieces, last_check.ghost_pieces);
+    if (message != "") begin
+      dump_rows(m);
+      fail({label, ": ", message});
+    end
+  endtask
+
+  task automatic test_outside_beats();
+    ptb_record_model m;
+    int slow;
+    int outside_end;
+    int beats;
+    bit [31:0] splits;
+    bit [31:0] status;
+    bit [63:0] first_save [2];
+    bit [63:0] second_save [2];
+    string label;
+    string message;
+    string how;
+    slow = outside_slow_lane();
+    outside_end = OUTSIDE_EDGE_BEAT + OUTSIDE_FAST_FIELDS;
+    beats = outside_end + 1 + OUTSIDE_SECOND_BEATS;
+    label = $sformatf("beats outside a segment, lane %0d restored under its held bound", slow);
+    m = outside_record(OUTSIDE_FAST_FIELDS);
     start_record(m, 1);
+    progress_label = label;
+    progress_armed = 1;
 
     // the first segment, then its save
-    for (int b = 0; b < beats; b++) begin
-      beat_t beat;
-      beat.data = m.beat_data[b];
-      beat.first = b == 0 || b == outside_end + 1;
-      beat.last = b == OUTSIDE_FIRST_END || b == beats - 1;
-      send_queue.push_back(beat);
-      if (b == OUTSIDE_FIRST_END) begin
-        wait_sent(10000);
-        wait_cycles(100);
-        reg_read(REG_STATUS, status);
-        if (status[1] || status[3])
-          fail($sformatf("%s: STATUS %08h after the first save", label, status));
-        for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, first_save[w]);
-      end
-    end
+    send_flagged(m, 0, OUTSIDE_FIRST_END);
+    wait_sent(10000);
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    if (status[1] || status[3])
+      fail($sformatf("%s: STATUS %08h after the first save", label, status));
+    for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, first_save[w]);
+    send_flagged(m, OUTSIDE_FIRST_END + 1, beats - 1);
     wait_sent(100000);
     wait_cycles(100);
     reg_read(REG_STATUS, status);
     if (status[1] || status[3])
       fail($sformatf("%s: STATUS %08h after the second save", label, status));
     for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, second_save[w]);
+    progress_armed = 0;
     flush_record(20000);
-    wait_record_end(record_base, 400000, last);
+    collect_record();
     reg_read(REG_SPLITS, splits);
-    record_words.delete();
-    for (int i = record_base; i <= last; i++) record_words.push_back(observed[i]);
-    last_check = new();
-    message = last_check.check_exact(m, record_words);
-    if (message != "") begin
-      dump_rows(m);
-      fail({label, ": ", message});
+
+    if (RECORD_FIX) begin
+      check_outside_split(m, label, splits);
+    end else begin
+      message = last_check.check_exact(m, record_words);
+      if (message != "") begin
+        dump_rows(m);
+        fail({label, ": ", message});
+      end
+      // the held bound is the only open bound while the input stalls, so one split shows the stall
+      if (splits != 1)
+        fail($sformatf("%s: SPLITS reads %0d, so the stall after the restore did not come", label,
+                       splits));
+      for (int w = 0; w < 2; w++)
+        if (second_save[w] !== first_save[w])
+          fail($sformatf("%s: state word %0d saved as %016h after an idle segment, %s %016h", label,
+                         8 * slow + 4 + w, second_save[w], "first saved as", first_save[w]));
     end
-    // the held bound is the only open bound while the input stalls, so one split shows the stall
-    if (splits != 1)
-      fail($sformatf("%s: SPLITS reads %0d, so the stall after the restore did not come", label,
-                     splits));
-    for (int w = 0; w < 2; w++)
-      if (second_save[w] !== first_save[w])
-        fail($sformatf("%s: state word %0d saved as %016h after an idle segment, %s %016h", label,
-                       8 * slow + 4 + w, second_save[w], "first saved as", first_save[w]));
     record_count++;
-    $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, %s%0d", label,
-             beats, m.committed, fields_by_lane(m), last_check.rows.size(), record_words.size(),
-             "word for word", "state words saved twice alike, SPLITS ", splits);
+    total_splits += splits;
+    how = "word for word, state words saved twice alike";
+    if (RECORD_FIX) how = "against the invariants, one piece and one closing piece";
+    $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, SPLITS %0d",
+             label, beats, m.committed, fields_by_lane(m), last_check.rows.size(),
+             record_words.size(), how, splits);
   endtask
 
   // Random tbl_ready and rec_valid gaps
@@ -3548,12 +3621,16 @@ module ptb_tb;
   // Main
   initial begin
     bit [31:0] value;
+    bit [31:0] id_value;
+    string stepping;
     record_count = 0;
     total_splits = 0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    $display("test %s, clk period %0.4f ns, %0d lanes, stepping %s", test_name, period_ns, LANES,
-             STEPPING_B ? "B" : "A");
+    stepping = STEPPING_B ? "B" : "A";
+    if (RECORD_FIX) stepping = "C";
+    $display("test %s, clk period %0.4f ns, %0d lanes, function of stepping %s", test_name,
+             period_ns, LANES, stepping);
 
     // reset
     repeat (20) @(negedge clk);
@@ -3561,7 +3638,9 @@ module ptb_tb;
     rst_n = 1;
     repeat (4) @(negedge clk);
     judging = 1;
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    id_value = ID_VALUE;
+    void'($value$plusargs("expect_id=%h", id_value));
+    reg_expect(REG_ID, id_value, "ID");
     reg_expect(REG_FILTER, 32'h1, "FILTER after reset");
     reg_expect(REG_CTRL, 32'h0, "CTRL after reset");
 
@@ -3601,6 +3680,7 @@ module ptb_tb;
         if (STEPPING_B) test_errorpass();
       end
       "fulllanes": test_full_lanes();
+      "outside": test_outside_beats();
       "errorpass", "stallflag": begin
         if (!STEPPING_B) fail($sformatf("%s checks stepping B's function (define DUT_STEPPING_B)", test_name));
         if (test_name == "errorpass") test_errorpass();
