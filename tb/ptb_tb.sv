@@ -2300,6 +2300,8 @@ module ptb_tb;
     setup_during_segment();
     setup_during_segment_every_lane();
     test_outside_beats();
+    test_stale_restore();
+    test_unsaved_segments();
   endtask
 
   // Lane set-ups rewritten between segments while the changed buses idle
@@ -2598,6 +2600,150 @@ module ptb_tb;
     $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, SPLITS %0d",
              label, beats, m.committed, fields_by_lane(m), last_check.rows.size(),
              record_words.size(), how, splits);
+  endtask
+
+  // Rows that repeat an earlier row's lane, index and stamp, and those of them after a younger row
+  task automatic find_repeats(string label, output int repeats, output int late,
+                              output int repeat_lane, output bit [31:0] repeat_stamp);
+    bit [63:0] rows [$];
+    repeats = 0;
+    late = 0;
+    repeat_lane = -1;
+    repeat_stamp = 0;
+    foreach (record_words[i])
+      if (record_words[i].kind == KIND_ROW) rows.push_back(record_words[i].data);
+    foreach (rows[i])
+      for (int j = 0; j < i; j++)
+        if (rows[j][63:32] == rows[i][63:32] && rows[j][30:24] == rows[i][30:24]) begin
+          bit younger;
+          bit [31:0] youngest;
+          younger = 0;
+          youngest = rows[i][63:32];
+          for (int k = j + 1; k < i; k++)
+            if (stamp_before(youngest, rows[k][63:32])) begin
+              younger = 1;
+              youngest = rows[k][63:32];
+            end
+          if (younger)
+            $display("%s: row %0d %s repeats row %0d, after rows up to stamp %08h", label, i,
+                     row_text(rows[i]), j, youngest);
+          else
+            $display("%s: row %0d %s repeats row %0d", label, i, row_text(rows[i]), j);
+          repeats++;
+          if (younger) late++;
+          repeat_lane = rows[i][30:28];
+          repeat_stamp = rows[i][63:32];
+          break;
+        end
+  endtask
+
+  // The same record decoded as one segment must differ, or the record missed the erratum
+  function automatic void expect_erratum(ptb_record_model m, string label);
+    ptb_record_model whole;
+    if (RECORD_FIX) return;
+    whole = stim.new_record();
+    whole.cfg = m.cfg;
+    whole.pred = m.pred;
+    whole.default_keep = m.default_keep;
+    whole.beat_stamp = m.beat_stamp;
+    whole.beat_data = m.beat_data;
+    whole.compute();
+    if (whole.rows == m.rows)
+      fail($sformatf("stimulus: %s gives the rows of one segment in steppings A and B", label));
+  endfunction
+
+  // Send a record with its own segment flags under the progress watchdog and check it.
+  // In steppings A and B a stale restore moves a lane's bound back and commits a row after
+  // younger ones, which the design's own assertions report as errors. They are switched off
+  // for such a record and on again after its end word.
+  task automatic run_flagged(ptb_record_model m, string label, bit stale = 0);
+    if (stale && !RECORD_FIX) $assertoff;
+    start_record(m, 1);
+    send_flagged(m, 0, m.beat_stamp.size() - 1);
+    progress_label = label;
+    progress_armed = 1;
+    wait_sent(100000);
+    progress_armed = 0;
+    finish_record(m, label, 0);
+    if (stale && !RECORD_FIX) $asserton;
+  endtask
+
+  // A UART character on lane 0 opens at sample 1,000 and is open at the save after beat 126. It
+  // ends among the beats outside the segment, while the other lanes give rows up to sample 2,700
+  // in the same beats. The next first beat (sample 2,704) restores lane 0's saved words. Steppings
+  // A and B then emit the character again under stamp 1,000 after the younger rows, with the idle
+  // line from sample 2,704 as its later bits. The other lanes are idle at the save and at the
+  // restore, so only lane 0 is stale.
+  localparam int STALE_SAVE_BEAT = 126;
+  localparam int STALE_RESTORE_BEAT = 338;
+  localparam int STALE_BEATS = 460;
+
+  task automatic test_stale_restore();
+    ptb_record_model m;
+    bit [31:0] first_stamp;
+    int repeats;
+    int late;
+    int repeat_lane;
+    bit [31:0] repeat_stamp;
+    string label;
+    label = "field saved open and ended outside the segment";
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    stim.wave_reset(8 * STALE_BEATS, stim.idle_levels(m));
+    void'(stim.uart_traffic(m.cfg[0], 16, 900, 12, 0, 0));
+    void'(stim.uart_char(m.cfg[0], 1000, 16'($urandom_range(255))));
+    void'(stim.uart_traffic(m.cfg[0], 2950, 8 * STALE_BEATS, 12, 0, 0));
+    for (int l = 1; l < LANES; l++) begin
+      stim.mixed_lane_traffic(m.cfg[l], 16, 960, 12);
+      stim.mixed_lane_traffic(m.cfg[l], 1100, 2696, 12);
+      stim.mixed_lane_traffic(m.cfg[l], 2760, 8 * STALE_BEATS, 12);
+    end
+    stim.load_beats(m, stamp_written);
+    m.set_segments('{0, STALE_RESTORE_BEAT}, '{STALE_SAVE_BEAT, STALE_BEATS - 1});
+    first_stamp = stamp_written;
+    run_flagged(m, label, 1);
+    expect_erratum(m, label);
+    find_repeats(label, repeats, late, repeat_lane, repeat_stamp);
+    if (RECORD_FIX) begin
+      if (repeats != 0) fail($sformatf("%s: %0d rows repeated", label, repeats));
+    end else if (repeats != 1 || late != 1 || repeat_lane != 0 || repeat_stamp != first_stamp + 1000) begin
+      fail($sformatf("%s: %0d rows repeated (%0d after younger rows), the last on lane %0d at %08h, %s",
+                     label, repeats, late, repeat_lane, repeat_stamp,
+                     "expected lane 0's character at 1000 once"));
+    end
+  endtask
+
+  // First beats that follow a beat without rec_last: at beat a no save has run since the flush,
+  // and at beat c the last save is that after beat b, which lies before beats that ended and
+  // opened fields. Steppings A and B idle every lane at a and load the save of b at c. With the
+  // fix the record decodes as one segment. Each of the three beats leaves every lane inside a field.
+  task automatic test_unsaved_segments();
+    ptb_record_model m;
+    int ends [$];
+    int repeats;
+    int late;
+    int repeat_lane;
+    bit [31:0] repeat_stamp;
+    string label;
+    int tries;
+    tries = 0;
+
+    // a restored state can end two fields in one beat, which the model does not follow
+    do begin
+      m = stim.new_record();
+      stim.mixed_lanes(m);
+      stim.mixed_traffic(m, 8 * 900, 12);
+      stim.load_beats(m, stamp_written);
+      m.compute();
+      stim.pick_segments(m, 3, ends);
+      if (ends.size() != 4) fail("stimulus: too few beats inside fields");
+      m.set_segments('{0, ends[0] + 1, ends[1] + 1, ends[2] + 1}, '{ends[1], ends[3]});
+    end while (draw_again(m, tries));
+    label = $sformatf("segments started after beats %0d and %0d without rec_last", ends[0], ends[2]);
+    run_flagged(m, label, 1);
+    expect_erratum(m, label);
+    find_repeats(label, repeats, late, repeat_lane, repeat_stamp);
+    if (RECORD_FIX && repeats != 0) fail($sformatf("%s: %0d rows repeated", label, repeats));
   endtask
 
   // Random tbl_ready and rec_valid gaps
@@ -3681,6 +3827,8 @@ module ptb_tb;
       end
       "fulllanes": test_full_lanes();
       "outside": test_outside_beats();
+      "stale": test_stale_restore();
+      "unsaved": test_unsaved_segments();
       "errorpass", "stallflag": begin
         if (!STEPPING_B) fail($sformatf("%s checks stepping B's function (define DUT_STEPPING_B)", test_name));
         if (test_name == "errorpass") test_errorpass();
