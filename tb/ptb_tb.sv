@@ -1731,11 +1731,16 @@ module ptb_tb;
   // Resets
   bit [31:0] stamp_written = 0;
 
-  task automatic core_reset(int cycles);
+  // With keep_beat set, the beat at the record input is offered again after the reset
+  task automatic core_reset(int cycles, bit keep_beat = 0);
     judging = 0;
     #(period_ns * 0.37);
     rst_n = 0;
-    send_queue.delete();
+    if (keep_beat) begin
+      while (send_queue.size() > 1) void'(send_queue.pop_back());
+    end else begin
+      send_queue.delete();
+    end
     repeat (cycles) @(negedge clk);
     rst_n = 1;
     stamp_written = 0;
@@ -1746,11 +1751,12 @@ module ptb_tb;
   endtask
 
   // Configuration
-  task automatic configure(ptb_record_model m);
+  task automatic configure(ptb_record_model m, bit layouts = 1);
     for (int l = 0; l < LANES; l++) begin
       reg_write(REG_LANE_CFG + 10'(l), m.cfg[l].cfg_word());
       reg_write(REG_LANE_BIT + 10'(l), {16'd0, m.cfg[l].bit_period});
-      for (int w = 0; w < 4; w++) desc_write(8 * l + w, m.cfg[l].layout_word(w));
+      if (layouts)
+        for (int w = 0; w < 4; w++) desc_write(8 * l + w, m.cfg[l].layout_word(w));
     end
     for (int p = 0; p < PREDICATES; p++) begin
       reg_write(REG_PRED + 10'(4 * p), m.pred[p].ctrl_word());
@@ -2302,6 +2308,7 @@ module ptb_tb;
     test_outside_beats();
     test_stale_restore();
     test_unsaved_segments();
+    test_outside_hang();
   endtask
 
   // Lane set-ups rewritten between segments while the changed buses idle
@@ -2744,6 +2751,176 @@ module ptb_tb;
     expect_erratum(m, label);
     find_repeats(label, repeats, late, repeat_lane, repeat_stamp);
     if (RECORD_FIX && repeats != 0) fail($sformatf("%s: %0d rows repeated", label, repeats));
+  endtask
+
+  // Wait for a beat to be held PROGRESS_LIMIT cycles, which steppings A and B must show
+  task automatic expect_hang(string label, output int waiting);
+    int waited;
+    waited = 0;
+    while (held_cycles < PROGRESS_LIMIT) begin
+      @(negedge clk);
+      waited++;
+      if (send_queue.size() == 0)
+        fail($sformatf("%s: every beat was taken, so the record input did not hang", label));
+      if (waited > 200000) fail($sformatf("%s: no beat waits at the record input", label));
+    end
+    waiting = accept_cycle.size() - record_accept_base;
+  endtask
+
+  // Beats from one of a record on, with stamps from first_stamp
+  function automatic ptb_record_model copy_beats(ptb_record_model m, int from, bit [31:0] first_stamp);
+    ptb_record_model copy;
+    copy = stim.new_record();
+    for (int b = from; b < m.beat_stamp.size(); b++)
+      copy.add_beat(first_stamp + 32'(8 * (b - from)), m.beat_data[b]);
+    return copy;
+  endfunction
+
+  // The last outside record with three more fast fields, so the buffer fills while a beat outside
+  // the segment waits. With the fix a split relieves the stall outside the segment. Steppings A and
+  // B hang there. A flush must leave them hung, and a core reset with the held beat offered again
+  // lets the lanes take it outside a segment with their reset set-up. The recovery is a core reset
+  // with the held beat dropped, the registers written again with the layouts left in the
+  // descriptor SRAM, and the record sent again. Sent with the same flags it hangs again, so it is
+  // last sent with every beat inside a segment.
+  task automatic test_outside_hang();
+    ptb_record_model m;
+    ptb_record_model rest;
+    ptb_record_model again;
+    string label;
+    int slow;
+    int outside_end;
+    int beats;
+    int waiting;
+    int waiting_again;
+    int firsts [$];
+    int accepted;
+    int ended;
+    bit [31:0] status;
+    bit [31:0] ctrl;
+    bit [31:0] splits;
+    slow = outside_slow_lane();
+    outside_end = OUTSIDE_EDGE_BEAT + OUTSIDE_FAST_FIELDS + 3;
+    beats = outside_end + 1 + OUTSIDE_SECOND_BEATS;
+    label = $sformatf("full buffer behind a beat outside a segment, lane %0d open", slow);
+    m = outside_record(OUTSIDE_FAST_FIELDS + 3);
+    start_record(m, 1);
+    send_flagged(m, 0, beats - 1);
+
+    if (RECORD_FIX) begin
+      progress_label = label;
+      progress_armed = 1;
+      wait_sent(100000);
+      progress_armed = 0;
+      flush_record(20000);
+      collect_record();
+      reg_read(REG_SPLITS, splits);
+      check_outside_split(m, label, splits);
+      record_count++;
+      total_splits += splits;
+      $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, SPLITS %0d",
+               label, beats, m.committed, fields_by_lane(m), last_check.rows.size(),
+               record_words.size(), "against the invariants, one piece and one closing piece", splits);
+      return;
+    end
+
+    // the hang, outside a segment with no split
+    expect_hang(label, waiting);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_SPLITS, splits);
+    $display("%s: beat %0d held %0d cycles, STATUS %08h, SPLITS %0d", label, waiting, held_cycles,
+             status, splits);
+    // the skid buffer may hold the next first beat, whose restore has not started
+    if (waiting <= OUTSIDE_FIRST_END || waiting > outside_end + 3)
+      fail($sformatf("%s: beat %0d hangs, not near the beats outside the segment", label, waiting));
+    if (status[0] || status[1] || status[3] || status[2] !== STEPPING_B || splits != 0)
+      fail($sformatf("%s: STATUS %08h and SPLITS %0d in the hang", label, status, splits));
+
+    // a flush leaves the hang
+    accepted = accept_cycle.size();
+    reg_write(REG_CTRL, 32'h3);
+    wait_cycles(2 * PROGRESS_LIMIT);
+    reg_read(REG_CTRL, ctrl);
+    reg_read(REG_STATUS, status);
+    ended = 0;
+    for (int i = record_base; i < observed.size(); i++)
+      if (observed[i].kind == KIND_END) ended++;
+    $display("%s: CTRL %08h, STATUS %08h %0d cycles after the flush was written", label, ctrl,
+             status, 2 * PROGRESS_LIMIT);
+    if (!ctrl[1] || !status[0] || ended != 0 || accept_cycle.size() != accepted)
+      fail($sformatf("%s: the flush ended the hang (CTRL %08h, STATUS %08h, %0d end words)", label,
+                     ctrl, status, ended));
+
+    // a core reset with the held beat offered again: it is taken outside a segment, with the
+    // lanes off until the next first beat copies their set-up
+    $display("%s: core reset with beat %0d offered again", label, waiting);
+    core_reset(8, 1);
+    rest = copy_beats(m, waiting, 0);
+    firsts.delete();
+    if (waiting <= outside_end) begin
+      firsts.push_back(outside_end + 1 - waiting);
+      foreach (m.cfg[l]) rest.change_setup(outside_end + 1 - waiting, l, m.cfg[l].copy());
+    end
+    rest.set_segments(firsts, '{beats - 1 - waiting});
+    configure(m);
+    accepted = accept_cycle.size();
+    start_record(rest, 0);
+    for (int waited = 0; accept_cycle.size() == accepted; waited++) begin
+      @(negedge clk);
+      if (waited > 10000) fail($sformatf("%s: beat %0d offered again is never taken", label, waiting));
+    end
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    $display("%s: beat %0d taken after the core reset, STATUS %08h", label, waiting, status);
+    if (status[1] || status[3])
+      fail($sformatf("%s: STATUS %08h after the beat offered again was taken", label, status));
+    send_flagged(rest, 1, rest.beat_stamp.size() - 1);
+    progress_label = label;
+    progress_armed = 1;
+    wait_sent(100000);
+    progress_armed = 0;
+    finish_record(rest, $sformatf("beats %0d on after a core reset, the first without rec_first",
+                                  waiting), 0);
+
+    // a new hang, the recovery, and the record sent again with the same flags
+    again = copy_beats(m, 0, 0);
+    again.cfg = m.cfg;
+    again.set_segments('{0, outside_end + 1}, '{OUTSIDE_FIRST_END, beats - 1});
+    start_record(again, 0);
+    send_flagged(again, 0, beats - 1);
+    expect_hang(label, waiting_again);
+    if (waiting_again != waiting)
+      fail($sformatf("%s: beat %0d hangs in the record sent again, beat %0d before", label,
+                     waiting_again, waiting));
+    $display("%s: core reset with the held beat dropped, registers written again", label);
+    core_reset(8);
+    configure(again, 0);
+    start_record(again, 0);
+    send_flagged(again, 0, beats - 1);
+    expect_hang(label, waiting_again);
+    if (waiting_again != waiting)
+      fail($sformatf("%s: beat %0d hangs after the recovery, beat %0d before", label, waiting_again,
+                     waiting));
+    $display("%s: sent again after the recovery with the same flags, beat %0d hangs again", label,
+             waiting_again);
+
+    // the recovery, and the record sent again with every beat inside a segment
+    core_reset(8);
+    again = copy_beats(m, 0, 0);
+    again.cfg = m.cfg;
+    again.set_segments('{0, OUTSIDE_FIRST_END + 1, outside_end + 1},
+                       '{OUTSIDE_FIRST_END, outside_end, beats - 1});
+    configure(again, 0);
+    start_record(again, 0);
+    send_flagged(again, 0, beats - 1);
+    progress_label = label;
+    progress_armed = 1;
+    wait_sent(100000);
+    progress_armed = 0;
+    finish_record(again, "record sent again after the recovery, every beat inside a segment", 1);
+    reg_read(REG_SPLITS, splits);
+    if (last_check.pieces != splits || splits == 0)
+      fail($sformatf("%s sent again: SPLITS %0d, %0d pieces", label, splits, last_check.pieces));
   endtask
 
   // Random tbl_ready and rec_valid gaps
@@ -3829,6 +4006,7 @@ module ptb_tb;
       "outside": test_outside_beats();
       "stale": test_stale_restore();
       "unsaved": test_unsaved_segments();
+      "hang": test_outside_hang();
       "errorpass", "stallflag": begin
         if (!STEPPING_B) fail($sformatf("%s checks stepping B's function (define DUT_STEPPING_B)", test_name));
         if (test_name == "errorpass") test_errorpass();
