@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 // The design under test comes from the bench's defines, as the model describes them:
-// DUT_MODULE, DUT_LANES and DUT_STEPPING_B.
+// DUT_MODULE, DUT_LANES, DUT_STEPPING_B and DUT_RECORD_FIX.
 `ifndef DUT_MODULE
 `define DUT_MODULE asolo_ptb
 `endif
@@ -1416,7 +1416,7 @@ module ptb_tb;
   localparam bit [9:0] REG_DESC_CMD = 10'h043;
   localparam bit [9:0] REG_DESC_RLO = 10'h044;
   localparam bit [9:0] REG_DESC_RHI = 10'h045;
-  localparam bit [31:0] ID_VALUE = 32'h5054_4201;
+  localparam bit [31:0] ID_VALUE = {24'h5054_42, 4'(LANES > 4), 2'b00, RECORD_FIX, 1'b1};
 
   // Clocks
   real   period_ns;
@@ -1546,6 +1546,14 @@ module ptb_tb;
     else held_cycles <= 0;
     if (held_cycles > held_most) held_most <= held_cycles;
   end
+
+  // Record input progress
+  // With the table output always ready, the longest waits of normal traffic are a save and a
+  // restore (84 cycles at six lanes), a split after 16 stalled cycles and its gap, or two pages
+  // of 261 words to drain. A beat held for 2,000 cycles outside a flush means a hang.
+  localparam int PROGRESS_LIMIT = 2000;
+  bit    progress_armed = 0;
+  string progress_label = "";
 
   // Table output monitor
   table_word_t observed [$];
@@ -1707,16 +1715,32 @@ module ptb_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // Progress watchdog
+  initial forever begin
+    bit [31:0] status;
+    wait (progress_armed && held_cycles >= PROGRESS_LIMIT);
+    reg_read(REG_STATUS, status);
+    if (progress_armed && !status[0])
+      fail($sformatf("%s: record input hangs, beat %0d offered and not taken for %0d cycles, STATUS %08h (no flush)",
+                     progress_label, accept_cycle.size() - record_accept_base, held_cycles, status));
+    wait (held_cycles < PROGRESS_LIMIT);
+  end
+
   ptb_stimulus stim = new();
 
   // Resets
   bit [31:0] stamp_written = 0;
 
-  task automatic core_reset(int cycles);
+  // With keep_beat set, the beat at the record input is offered again after the reset
+  task automatic core_reset(int cycles, bit keep_beat = 0);
     judging = 0;
     #(period_ns * 0.37);
     rst_n = 0;
-    send_queue.delete();
+    if (keep_beat) begin
+      while (send_queue.size() > 1) void'(send_queue.pop_back());
+    end else begin
+      send_queue.delete();
+    end
     repeat (cycles) @(negedge clk);
     rst_n = 1;
     stamp_written = 0;
@@ -1727,11 +1751,12 @@ module ptb_tb;
   endtask
 
   // Configuration
-  task automatic configure(ptb_record_model m);
+  task automatic configure(ptb_record_model m, bit layouts = 1);
     for (int l = 0; l < LANES; l++) begin
       reg_write(REG_LANE_CFG + 10'(l), m.cfg[l].cfg_word());
       reg_write(REG_LANE_BIT + 10'(l), {16'd0, m.cfg[l].bit_period});
-      for (int w = 0; w < 4; w++) desc_write(8 * l + w, m.cfg[l].layout_word(w));
+      if (layouts)
+        for (int w = 0; w < 4; w++) desc_write(8 * l + w, m.cfg[l].layout_word(w));
     end
     for (int p = 0; p < PREDICATES; p++) begin
       reg_write(REG_PRED + 10'(4 * p), m.pred[p].ctrl_word());
@@ -1758,6 +1783,17 @@ module ptb_tb;
         if (ends[i] == b) beat.last = 1;
         if (ends[i] + 1 == b) beat.first = 1;
       end
+      send_queue.push_back(beat);
+    end
+  endtask
+
+  // Stream beats [from, to] with the model's own segment flags
+  task automatic send_flagged(ptb_record_model m, int from, int to);
+    for (int b = from; b <= to; b++) begin
+      beat_t beat;
+      beat.data = m.beat_data[b];
+      beat.first = m.beat_first[b];
+      beat.last = m.beat_last[b];
       send_queue.push_back(beat);
     end
   endtask
@@ -2270,6 +2306,9 @@ module ptb_tb;
     setup_during_segment();
     setup_during_segment_every_lane();
     test_outside_beats();
+    test_stale_restore();
+    test_unsaved_segments();
+    test_outside_hang();
   endtask
 
   // Lane set-ups rewritten between segments while the changed buses idle
@@ -2438,33 +2477,30 @@ module ptb_tb;
   // Beats without rec_first after a segment's last beat continue the record without a restore. A
   // UART start edge in them opens a candidate on the slow lane (lane 4 at six lanes, the last lane
   // at four) whose check lies far beyond the record, and SPI on lane 0 ends a field every beat
-  // behind it. The buffer fills just as the next segment's first beat is taken, so its restore
-  // runs while the input stalls. The restore gives the slow lane the state of the first save, with
-  // no open field, while its bound still shows the candidate, and the stall then fires a split
-  // for it. Both the candidate and the split leave no row. The slow lane's bus is idle through the
-  // second segment, so its second save must write the words of the first.
+  // behind it. With 251 fast fields the buffer fills just as the next segment's first beat is
+  // taken, so its restore runs while the input stalls. In steppings A and B the restore gives the
+  // slow lane the state of the first save, with no open field, while its bound still shows the
+  // candidate, and the stall then fires a split for it that leaves no row. The slow lane's bus is
+  // idle through the second segment, so its second save must write the words of the first. With
+  // the record input fix the candidate stays open, so the split emits a piece and the flush a
+  // closing piece.
   localparam int OUTSIDE_FIRST_END = 39;
   localparam int OUTSIDE_EDGE_BEAT = 44;
   localparam int OUTSIDE_FAST_FIELDS = 251;
   localparam int OUTSIDE_SECOND_BEATS = 40;
 
-  task automatic test_outside_beats();
+  function automatic int outside_slow_lane();
+    return LANES > 4 ? 4 : LANES - 1;
+  endfunction
+
+  function automatic ptb_record_model outside_record(int fast_fields);
     ptb_record_model m;
     int slow;
     int outside_end;
     int beats;
-    int last;
-    bit [31:0] splits;
-    bit [31:0] status;
-    bit [63:0] first_save [2];
-    bit [63:0] second_save [2];
-    string label;
-    string message;
-    slow = LANES > 4 ? 4 : LANES - 1;
-    outside_end = OUTSIDE_EDGE_BEAT + OUTSIDE_FAST_FIELDS;
+    slow = outside_slow_lane();
+    outside_end = OUTSIDE_EDGE_BEAT + fast_fields;
     beats = outside_end + 1 + OUTSIDE_SECOND_BEATS;
-    label = $sformatf("beats outside a segment, lane %0d restored under its held bound", slow);
-
     m = stim.new_record();
     stim.set_uart(m, slow, 0, 65535, 7);
     stim.set_spi(m, 0, 1, 2, 3);
@@ -2478,53 +2514,413 @@ module ptb_tb;
       end
     stim.put(0, 8 * OUTSIDE_EDGE_BEAT + 3, 8 * OUTSIDE_EDGE_BEAT + 5, 0);
     stim.load_beats(m, stamp_written);
+    m.set_segments('{0, outside_end + 1}, '{OUTSIDE_FIRST_END, beats - 1});
+    return m;
+  endfunction
+
+  // Read the table words of the record once its end word has left
+  task automatic collect_record();
+    int last;
+    wait_record_end(record_base, 400000, last);
+    record_words.delete();
+    for (int i = record_base; i <= last; i++) record_words.push_back(observed[i]);
+    last_check = new();
+  endtask
+
+  // Pieces and the closing piece of the slow lane's candidate, with the fix
+  task automatic check_outside_split(ptb_record_model m, string label, bit [31:0] splits);
+    string message;
+    message = last_check.check_split(m, record_words, splits);
+    if (message == "" && splits != 1)
+      message = $sformatf("SPLITS reads %0d where one split relieves the stall", splits);
+    if (message == "" && (last_check.pieces != 1 || last_check.ghost_pieces != 1))
+      message = $sformatf("%0d pieces and %0d closing pieces, expected one of each",
+                          last_check.pieces, last_check.ghost_pieces);
+    if (message != "") begin
+      dump_rows(m);
+      fail({label, ": ", message});
+    end
+  endtask
+
+  task automatic test_outside_beats();
+    ptb_record_model m;
+    int slow;
+    int outside_end;
+    int beats;
+    bit [31:0] splits;
+    bit [31:0] status;
+    bit [63:0] first_save [2];
+    bit [63:0] second_save [2];
+    string label;
+    string message;
+    string how;
+    slow = outside_slow_lane();
+    outside_end = OUTSIDE_EDGE_BEAT + OUTSIDE_FAST_FIELDS;
+    beats = outside_end + 1 + OUTSIDE_SECOND_BEATS;
+    label = $sformatf("beats outside a segment, lane %0d restored under its held bound", slow);
+    m = outside_record(OUTSIDE_FAST_FIELDS);
     start_record(m, 1);
+    progress_label = label;
+    progress_armed = 1;
 
     // the first segment, then its save
-    for (int b = 0; b < beats; b++) begin
-      beat_t beat;
-      beat.data = m.beat_data[b];
-      beat.first = b == 0 || b == outside_end + 1;
-      beat.last = b == OUTSIDE_FIRST_END || b == beats - 1;
-      send_queue.push_back(beat);
-      if (b == OUTSIDE_FIRST_END) begin
-        wait_sent(10000);
-        wait_cycles(100);
-        reg_read(REG_STATUS, status);
-        if (status[1] || status[3])
-          fail($sformatf("%s: STATUS %08h after the first save", label, status));
-        for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, first_save[w]);
-      end
-    end
+    send_flagged(m, 0, OUTSIDE_FIRST_END);
+    wait_sent(10000);
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    if (status[1] || status[3])
+      fail($sformatf("%s: STATUS %08h after the first save", label, status));
+    for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, first_save[w]);
+    send_flagged(m, OUTSIDE_FIRST_END + 1, beats - 1);
     wait_sent(100000);
     wait_cycles(100);
     reg_read(REG_STATUS, status);
     if (status[1] || status[3])
       fail($sformatf("%s: STATUS %08h after the second save", label, status));
     for (int w = 0; w < 2; w++) desc_read(8 * slow + 4 + w, second_save[w]);
+    progress_armed = 0;
     flush_record(20000);
-    wait_record_end(record_base, 400000, last);
+    collect_record();
     reg_read(REG_SPLITS, splits);
-    record_words.delete();
-    for (int i = record_base; i <= last; i++) record_words.push_back(observed[i]);
-    last_check = new();
-    message = last_check.check_exact(m, record_words);
-    if (message != "") begin
-      dump_rows(m);
-      fail({label, ": ", message});
+
+    if (RECORD_FIX) begin
+      check_outside_split(m, label, splits);
+    end else begin
+      message = last_check.check_exact(m, record_words);
+      if (message != "") begin
+        dump_rows(m);
+        fail({label, ": ", message});
+      end
+      // the held bound is the only open bound while the input stalls, so one split shows the stall
+      if (splits != 1)
+        fail($sformatf("%s: SPLITS reads %0d, so the stall after the restore did not come", label,
+                       splits));
+      for (int w = 0; w < 2; w++)
+        if (second_save[w] !== first_save[w])
+          fail($sformatf("%s: state word %0d saved as %016h after an idle segment, %s %016h", label,
+                         8 * slow + 4 + w, second_save[w], "first saved as", first_save[w]));
     end
-    // the held bound is the only open bound while the input stalls, so one split shows the stall
-    if (splits != 1)
-      fail($sformatf("%s: SPLITS reads %0d, so the stall after the restore did not come", label,
-                     splits));
-    for (int w = 0; w < 2; w++)
-      if (second_save[w] !== first_save[w])
-        fail($sformatf("%s: state word %0d saved as %016h after an idle segment, %s %016h", label,
-                       8 * slow + 4 + w, second_save[w], "first saved as", first_save[w]));
     record_count++;
-    $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, %s%0d", label,
-             beats, m.committed, fields_by_lane(m), last_check.rows.size(), record_words.size(),
-             "word for word", "state words saved twice alike, SPLITS ", splits);
+    total_splits += splits;
+    how = "word for word, state words saved twice alike";
+    if (RECORD_FIX) how = "against the invariants, one piece and one closing piece";
+    $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, SPLITS %0d",
+             label, beats, m.committed, fields_by_lane(m), last_check.rows.size(),
+             record_words.size(), how, splits);
+  endtask
+
+  // Rows that repeat an earlier row's lane, index and stamp, and those of them after a younger row
+  task automatic find_repeats(string label, output int repeats, output int late,
+                              output int repeat_lane, output bit [31:0] repeat_stamp);
+    bit [63:0] rows [$];
+    repeats = 0;
+    late = 0;
+    repeat_lane = -1;
+    repeat_stamp = 0;
+    foreach (record_words[i])
+      if (record_words[i].kind == KIND_ROW) rows.push_back(record_words[i].data);
+    foreach (rows[i])
+      for (int j = 0; j < i; j++)
+        if (rows[j][63:32] == rows[i][63:32] && rows[j][30:24] == rows[i][30:24]) begin
+          bit younger;
+          bit [31:0] youngest;
+          younger = 0;
+          youngest = rows[i][63:32];
+          for (int k = j + 1; k < i; k++)
+            if (stamp_before(youngest, rows[k][63:32])) begin
+              younger = 1;
+              youngest = rows[k][63:32];
+            end
+          if (younger)
+            $display("%s: row %0d %s repeats row %0d, after rows up to stamp %08h", label, i,
+                     row_text(rows[i]), j, youngest);
+          else
+            $display("%s: row %0d %s repeats row %0d", label, i, row_text(rows[i]), j);
+          repeats++;
+          if (younger) late++;
+          repeat_lane = rows[i][30:28];
+          repeat_stamp = rows[i][63:32];
+          break;
+        end
+  endtask
+
+  // The same record decoded as one segment must differ, or the record missed the erratum
+  function automatic void expect_erratum(ptb_record_model m, string label);
+    ptb_record_model whole;
+    if (RECORD_FIX) return;
+    whole = stim.new_record();
+    whole.cfg = m.cfg;
+    whole.pred = m.pred;
+    whole.default_keep = m.default_keep;
+    whole.beat_stamp = m.beat_stamp;
+    whole.beat_data = m.beat_data;
+    whole.compute();
+    if (whole.rows == m.rows)
+      fail($sformatf("stimulus: %s gives the rows of one segment in steppings A and B", label));
+  endfunction
+
+  // Send a record with its own segment flags under the progress watchdog and check it.
+  // In steppings A and B a stale restore moves a lane's bound back and commits a row after
+  // younger ones, which the design's own assertions report as errors. They are switched off
+  // for such a record and on again after its end word.
+  task automatic run_flagged(ptb_record_model m, string label, bit stale = 0);
+    if (stale && !RECORD_FIX) $assertoff;
+    start_record(m, 1);
+    send_flagged(m, 0, m.beat_stamp.size() - 1);
+    progress_label = label;
+    progress_armed = 1;
+    wait_sent(100000);
+    progress_armed = 0;
+    finish_record(m, label, 0);
+    if (stale && !RECORD_FIX) $asserton;
+  endtask
+
+  // A UART character on lane 0 opens at sample 1,000 and is open at the save after beat 126. It
+  // ends among the beats outside the segment, while the other lanes give rows up to sample 2,700
+  // in the same beats. The next first beat (sample 2,704) restores lane 0's saved words. Steppings
+  // A and B then emit the character again under stamp 1,000 after the younger rows, with the idle
+  // line from sample 2,704 as its later bits. The other lanes are idle at the save and at the
+  // restore, so only lane 0 is stale.
+  localparam int STALE_SAVE_BEAT = 126;
+  localparam int STALE_RESTORE_BEAT = 338;
+  localparam int STALE_BEATS = 460;
+
+  task automatic test_stale_restore();
+    ptb_record_model m;
+    bit [31:0] first_stamp;
+    int repeats;
+    int late;
+    int repeat_lane;
+    bit [31:0] repeat_stamp;
+    string label;
+    label = "field saved open and ended outside the segment";
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    stim.wave_reset(8 * STALE_BEATS, stim.idle_levels(m));
+    void'(stim.uart_traffic(m.cfg[0], 16, 900, 12, 0, 0));
+    void'(stim.uart_char(m.cfg[0], 1000, 16'($urandom_range(255))));
+    void'(stim.uart_traffic(m.cfg[0], 2950, 8 * STALE_BEATS, 12, 0, 0));
+    for (int l = 1; l < LANES; l++) begin
+      stim.mixed_lane_traffic(m.cfg[l], 16, 960, 12);
+      stim.mixed_lane_traffic(m.cfg[l], 1100, 2696, 12);
+      stim.mixed_lane_traffic(m.cfg[l], 2760, 8 * STALE_BEATS, 12);
+    end
+    stim.load_beats(m, stamp_written);
+    m.set_segments('{0, STALE_RESTORE_BEAT}, '{STALE_SAVE_BEAT, STALE_BEATS - 1});
+    first_stamp = stamp_written;
+    run_flagged(m, label, 1);
+    expect_erratum(m, label);
+    find_repeats(label, repeats, late, repeat_lane, repeat_stamp);
+    if (RECORD_FIX) begin
+      if (repeats != 0) fail($sformatf("%s: %0d rows repeated", label, repeats));
+    end else if (repeats != 1 || late != 1 || repeat_lane != 0 || repeat_stamp != first_stamp + 1000) begin
+      fail($sformatf("%s: %0d rows repeated (%0d after younger rows), the last on lane %0d at %08h, %s",
+                     label, repeats, late, repeat_lane, repeat_stamp,
+                     "expected lane 0's character at 1000 once"));
+    end
+  endtask
+
+  // First beats that follow a beat without rec_last: at beat a no save has run since the flush,
+  // and at beat c the last save is that after beat b, which lies before beats that ended and
+  // opened fields. Steppings A and B idle every lane at a and load the save of b at c. With the
+  // fix the record decodes as one segment. Each of the three beats leaves every lane inside a field.
+  task automatic test_unsaved_segments();
+    ptb_record_model m;
+    int ends [$];
+    int repeats;
+    int late;
+    int repeat_lane;
+    bit [31:0] repeat_stamp;
+    string label;
+    int tries;
+    tries = 0;
+
+    // a restored state can end two fields in one beat, which the model does not follow
+    do begin
+      m = stim.new_record();
+      stim.mixed_lanes(m);
+      stim.mixed_traffic(m, 8 * 900, 12);
+      stim.load_beats(m, stamp_written);
+      m.compute();
+      stim.pick_segments(m, 3, ends);
+      if (ends.size() != 4) fail("stimulus: too few beats inside fields");
+      m.set_segments('{0, ends[0] + 1, ends[1] + 1, ends[2] + 1}, '{ends[1], ends[3]});
+    end while (draw_again(m, tries));
+    label = $sformatf("segments started after beats %0d and %0d without rec_last", ends[0], ends[2]);
+    run_flagged(m, label, 1);
+    expect_erratum(m, label);
+    find_repeats(label, repeats, late, repeat_lane, repeat_stamp);
+    if (RECORD_FIX && repeats != 0) fail($sformatf("%s: %0d rows repeated", label, repeats));
+  endtask
+
+  // Wait for a beat to be held PROGRESS_LIMIT cycles, which steppings A and B must show
+  task automatic expect_hang(string label, output int waiting);
+    int waited;
+    waited = 0;
+    while (held_cycles < PROGRESS_LIMIT) begin
+      @(negedge clk);
+      waited++;
+      if (send_queue.size() == 0)
+        fail($sformatf("%s: every beat was taken, so the record input did not hang", label));
+      if (waited > 200000) fail($sformatf("%s: no beat waits at the record input", label));
+    end
+    waiting = accept_cycle.size() - record_accept_base;
+  endtask
+
+  // Beats from one of a record on, with stamps from first_stamp
+  function automatic ptb_record_model copy_beats(ptb_record_model m, int from, bit [31:0] first_stamp);
+    ptb_record_model copy;
+    copy = stim.new_record();
+    for (int b = from; b < m.beat_stamp.size(); b++)
+      copy.add_beat(first_stamp + 32'(8 * (b - from)), m.beat_data[b]);
+    return copy;
+  endfunction
+
+  // The last outside record with three more fast fields, so the buffer fills while a beat outside
+  // the segment waits. With the fix a split relieves the stall outside the segment. Steppings A and
+  // B hang there. A flush must leave them hung, and a core reset with the held beat offered again
+  // lets the lanes take it outside a segment with their reset set-up. The recovery is a core reset
+  // with the held beat dropped, the registers written again with the layouts left in the
+  // descriptor SRAM, and the record sent again. Sent with the same flags it hangs again, so it is
+  // last sent with every beat inside a segment.
+  task automatic test_outside_hang();
+    ptb_record_model m;
+    ptb_record_model rest;
+    ptb_record_model again;
+    string label;
+    int slow;
+    int outside_end;
+    int beats;
+    int waiting;
+    int waiting_again;
+    int firsts [$];
+    int accepted;
+    int ended;
+    bit [31:0] status;
+    bit [31:0] ctrl;
+    bit [31:0] splits;
+    slow = outside_slow_lane();
+    outside_end = OUTSIDE_EDGE_BEAT + OUTSIDE_FAST_FIELDS + 3;
+    beats = outside_end + 1 + OUTSIDE_SECOND_BEATS;
+    label = $sformatf("full buffer behind a beat outside a segment, lane %0d open", slow);
+    m = outside_record(OUTSIDE_FAST_FIELDS + 3);
+    start_record(m, 1);
+    send_flagged(m, 0, beats - 1);
+
+    if (RECORD_FIX) begin
+      progress_label = label;
+      progress_armed = 1;
+      wait_sent(100000);
+      progress_armed = 0;
+      flush_record(20000);
+      collect_record();
+      reg_read(REG_SPLITS, splits);
+      check_outside_split(m, label, splits);
+      record_count++;
+      total_splits += splits;
+      $display("%s: %0d beats, %0d fields (%s by lane), %0d rows, %0d words checked %s, SPLITS %0d",
+               label, beats, m.committed, fields_by_lane(m), last_check.rows.size(),
+               record_words.size(), "against the invariants, one piece and one closing piece", splits);
+      return;
+    end
+
+    // the hang, outside a segment with no split
+    expect_hang(label, waiting);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_SPLITS, splits);
+    $display("%s: beat %0d held %0d cycles, STATUS %08h, SPLITS %0d", label, waiting, held_cycles,
+             status, splits);
+    // the skid buffer may hold the next first beat, whose restore has not started
+    if (waiting <= OUTSIDE_FIRST_END || waiting > outside_end + 3)
+      fail($sformatf("%s: beat %0d hangs, not near the beats outside the segment", label, waiting));
+    if (status[0] || status[1] || status[3] || status[2] !== STEPPING_B || splits != 0)
+      fail($sformatf("%s: STATUS %08h and SPLITS %0d in the hang", label, status, splits));
+
+    // a flush leaves the hang
+    accepted = accept_cycle.size();
+    reg_write(REG_CTRL, 32'h3);
+    wait_cycles(2 * PROGRESS_LIMIT);
+    reg_read(REG_CTRL, ctrl);
+    reg_read(REG_STATUS, status);
+    ended = 0;
+    for (int i = record_base; i < observed.size(); i++)
+      if (observed[i].kind == KIND_END) ended++;
+    $display("%s: CTRL %08h, STATUS %08h %0d cycles after the flush was written", label, ctrl,
+             status, 2 * PROGRESS_LIMIT);
+    if (!ctrl[1] || !status[0] || ended != 0 || accept_cycle.size() != accepted)
+      fail($sformatf("%s: the flush ended the hang (CTRL %08h, STATUS %08h, %0d end words)", label,
+                     ctrl, status, ended));
+
+    // a core reset with the held beat offered again: it is taken outside a segment, with the
+    // lanes off until the next first beat copies their set-up
+    $display("%s: core reset with beat %0d offered again", label, waiting);
+    core_reset(8, 1);
+    rest = copy_beats(m, waiting, 0);
+    firsts.delete();
+    if (waiting <= outside_end) begin
+      firsts.push_back(outside_end + 1 - waiting);
+      foreach (m.cfg[l]) rest.change_setup(outside_end + 1 - waiting, l, m.cfg[l].copy());
+    end
+    rest.set_segments(firsts, '{beats - 1 - waiting});
+    configure(m);
+    accepted = accept_cycle.size();
+    start_record(rest, 0);
+    for (int waited = 0; accept_cycle.size() == accepted; waited++) begin
+      @(negedge clk);
+      if (waited > 10000) fail($sformatf("%s: beat %0d offered again is never taken", label, waiting));
+    end
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    $display("%s: beat %0d taken after the core reset, STATUS %08h", label, waiting, status);
+    if (status[1] || status[3])
+      fail($sformatf("%s: STATUS %08h after the beat offered again was taken", label, status));
+    send_flagged(rest, 1, rest.beat_stamp.size() - 1);
+    progress_label = label;
+    progress_armed = 1;
+    wait_sent(100000);
+    progress_armed = 0;
+    finish_record(rest, $sformatf("beats %0d on after a core reset, the first without rec_first",
+                                  waiting), 0);
+
+    // a new hang, the recovery, and the record sent again with the same flags
+    again = copy_beats(m, 0, 0);
+    again.cfg = m.cfg;
+    again.set_segments('{0, outside_end + 1}, '{OUTSIDE_FIRST_END, beats - 1});
+    start_record(again, 0);
+    send_flagged(again, 0, beats - 1);
+    expect_hang(label, waiting_again);
+    if (waiting_again != waiting)
+      fail($sformatf("%s: beat %0d hangs in the record sent again, beat %0d before", label,
+                     waiting_again, waiting));
+    $display("%s: core reset with the held beat dropped, registers written again", label);
+    core_reset(8);
+    configure(again, 0);
+    start_record(again, 0);
+    send_flagged(again, 0, beats - 1);
+    expect_hang(label, waiting_again);
+    if (waiting_again != waiting)
+      fail($sformatf("%s: beat %0d hangs after the recovery, beat %0d before", label, waiting_again,
+                     waiting));
+    $display("%s: sent again after the recovery with the same flags, beat %0d hangs again", label,
+             waiting_again);
+
+    // the recovery, and the record sent again with every beat inside a segment
+    core_reset(8);
+    again = copy_beats(m, 0, 0);
+    again.cfg = m.cfg;
+    again.set_segments('{0, OUTSIDE_FIRST_END + 1, outside_end + 1},
+                       '{OUTSIDE_FIRST_END, outside_end, beats - 1});
+    configure(again, 0);
+    start_record(again, 0);
+    send_flagged(again, 0, beats - 1);
+    progress_label = label;
+    progress_armed = 1;
+    wait_sent(100000);
+    progress_armed = 0;
+    finish_record(again, "record sent again after the recovery, every beat inside a segment", 1);
+    reg_read(REG_SPLITS, splits);
+    if (last_check.pieces != splits || splits == 0)
+      fail($sformatf("%s sent again: SPLITS %0d, %0d pieces", label, splits, last_check.pieces));
   endtask
 
   // Random tbl_ready and rec_valid gaps
@@ -3548,12 +3944,16 @@ module ptb_tb;
   // Main
   initial begin
     bit [31:0] value;
+    bit [31:0] id_value;
+    string stepping;
     record_count = 0;
     total_splits = 0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    $display("test %s, clk period %0.4f ns, %0d lanes, stepping %s", test_name, period_ns, LANES,
-             STEPPING_B ? "B" : "A");
+    stepping = STEPPING_B ? "B" : "A";
+    if (RECORD_FIX) stepping = "C";
+    $display("test %s, clk period %0.4f ns, %0d lanes, function of stepping %s", test_name,
+             period_ns, LANES, stepping);
 
     // reset
     repeat (20) @(negedge clk);
@@ -3561,7 +3961,9 @@ module ptb_tb;
     rst_n = 1;
     repeat (4) @(negedge clk);
     judging = 1;
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    id_value = ID_VALUE;
+    void'($value$plusargs("expect_id=%h", id_value));
+    reg_expect(REG_ID, id_value, "ID");
     reg_expect(REG_FILTER, 32'h1, "FILTER after reset");
     reg_expect(REG_CTRL, 32'h0, "CTRL after reset");
 
@@ -3601,6 +4003,10 @@ module ptb_tb;
         if (STEPPING_B) test_errorpass();
       end
       "fulllanes": test_full_lanes();
+      "outside": test_outside_beats();
+      "stale": test_stale_restore();
+      "unsaved": test_unsaved_segments();
+      "hang": test_outside_hang();
       "errorpass", "stallflag": begin
         if (!STEPPING_B) fail($sformatf("%s checks stepping B's function (define DUT_STEPPING_B)", test_name));
         if (test_name == "errorpass") test_errorpass();
