@@ -113,7 +113,7 @@ $(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares,flow/tree
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,$(LATE_COMMON)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb,detail_route,$(LATE_COMMON)))
-$(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb,eco,$(LATE_COMMON)))
+$(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb,eco,$(LATE_COMMON) flow/capture_clock.tcl))
 $(eval $(call layout_stage,11_shift_eco,$(BUILD)/11_eco.odb,shift_eco,$(LATE_COMMON)))
 $(eval $(call layout_stage,12_fill,$(BUILD)/11_shift_eco.odb,fill,$(LATE_COMMON)))
 $(eval $(call layout_stage,final,$(BUILD)/12_fill.odb,final,$(LATE_COMMON)))

@@ -1,6 +1,7 @@
 # Asolo-PTB repair on the routed database
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] capture_clock.tcl]
 
 load_corner_stage 10_detail_route
 set ::clock_tree_built 1
@@ -107,6 +108,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$eco_take_back} { layout_hook eco_round_begin }
   global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
   if {$round == 1} { join_sram_clocks }
+  if {$round == 1 && [info exists clock_capture_routed]} { retune_capture_clocks }
   limit_data_transition
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   if {[worst_slack -max] < $eco_setup_margin} {

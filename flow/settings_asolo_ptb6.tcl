@@ -45,6 +45,9 @@ set clock_capture_lead 0.05
 # One repair round routed new nets round the crowded page buffers' west end and left setup at
 # -0.26 ns from +0.35 ns.
 set eco_take_back 1
+# Routing and the routed tree's repair moved one macro's capture registers to 0.2 ns before it, so
+# the repair brings back any that clock more than 0.1 ns before their macro.
+set clock_capture_routed -0.10
 
 # stepping B's change is in the RTL, so no setup is kept back for a metal change
 set reserve_margin 0.0
