@@ -179,6 +179,81 @@ script reads the factors from the constraints and stops if any derate applies
 to only some delays. Output transitions and the clock tree path groups, which
 give the tree's insertion for your clock tree builder, stay as written.
 
+Record input erratum
+--------------------
+
+Steppings A and B can hang, repeat a field or lose one when the record holds
+beats outside a segment: a beat without ``rec_first`` after a beat with
+``rec_last``, or a beat with ``rec_first`` after a beat without ``rec_last``.
+The interface allows both. Stepping C and ``asolo_ptb6`` decode them as one
+segment. Software tells the steppings apart by ``ID``: steppings A and B both
+read 0x5054_4201, stepping B's metal change having left it as it was,
+stepping C reads 0x5054_4203 and ``asolo_ptb6`` 0x5054_4213.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Fault
+     - Failing case in steppings A and B
+   * - Hang
+     - A segment ends with ``rec_last``, and the memory controller goes on
+       with beats without ``rec_first``. One lane's reorder buffer fills
+       (one-bit SPI fields fill it in about 256 beats) while another lane
+       holds a field open (a slow UART character). The record input holds
+       the beat back and never takes it, and ``rec_ready`` stays 0.
+   * - Stale restore
+     - A UART character is open when a segment ends, ends among the beats
+       that follow outside the segment and is written to the table. The next
+       beat with ``rec_first`` restores the state saved at the segment's end,
+       so the character is written a second time, stamped as before, after
+       younger rows, and with bits of the new segment in its value. A field
+       opened after the save is lost.
+   * - Empty split
+     - ``SPLITS`` counts a split that emits no piece, after a restore that
+       left a lane with no open field
+
+Avoid the faults by sending every beat inside a segment: the first beat of
+a record, and every beat that follows a beat with ``rec_last``, carries
+``rec_first``, and no beat with ``rec_first`` follows a beat without
+``rec_last``. A record sent that way decodes as specified on every stepping.
+
+A flush does not end the hang, because it first processes the beats already
+taken, and these wait for room that no split makes. A core reset alone does
+not end it either, if the memory controller offers its held beat again: that
+beat is then taken without ``rec_first`` and outside a segment, which is the
+hang's precondition again. Recover as follows:
+
+#. Stop offering beats, drop the beat that the memory controller holds, and
+   assert ``rst_n``.
+#. After the reset, write the lane set-up, the predicates and ``FILTER``
+   again, because the core reset clears them. The descriptor SRAM keeps the
+   frame layouts.
+#. Set ``CTRL.ENABLE`` and send the record again from its first beat, with
+   ``rec_first``, and this time with every beat inside a segment, as the
+   paragraph above says. Discard the table words that came before the
+   reset.
+
+The bench shows this recovery on stepping A, B and the derivative with the
+fix off (run record 31). Sent again with the same flags, the record hangs
+again at the same beat, because it is the same traffic. A core reset with
+the held beat offered again takes that beat outside a segment, and the
+lanes, which have not yet taken their set-up, give no rows for the rest of
+the record.
+
+Stepping C
+----------
+
+Stepping C, ``asolo_ptb_c``, is stepping B with the record input erratum
+fixed, by a metal-only change on stepping B's routed database. It has the
+outline, pins, supply straps and every layer below Metal1 of steppings A and
+B, so it fits the same place in the chip. Software sees stepping B's
+function, ``ID`` = 0x5054_4203, beats outside a segment decoded as part of
+the segment before, and ``SPLITS`` equal to the pieces committed
+(interface description, section Stepping C). ``make handoff-c`` writes its
+views into ``build/asolo_ptb_c/handoff/``, named ``asolo_ptb_c``, after its
+sign-off run, and ``make handoff_check-c`` runs the four checks on them.
+
 Six-lane derivative
 -------------------
 
