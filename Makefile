@@ -298,7 +298,7 @@ gds: $(BUILD)/final.gds
 # spare share and reach on the layout given by SPARE_DEF
 SPARE_DEF ?= $(BUILD)/final.def
 spare_check: $(if $(filter $(BUILD)/%,$(SPARE_DEF)),$(patsubst %.def,%.odb,$(SPARE_DEF)))
-	$(PYTHON_EXE) scripts/spare_check.py $(SPARE_DEF) $(SC_LEF)
+	$(PYTHON_EXE) scripts/spare_check.py --settings "flow/settings.tcl $(wildcard flow/settings_$(DESIGN).tcl)" $(SPARE_DEF) $(SC_LEF)
 
 # clock insertion and skew at every corner, on the layout given by CLOCK_LAYOUT
 CLOCK_LAYOUT ?= $(BUILD)/final.odb

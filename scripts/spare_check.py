@@ -25,10 +25,30 @@ KINDS = {
 }
 NOT_CELLS = re.compile(r"sg13g2_(fill|decap)")
 
-if len(sys.argv) < 2:
-    sys.exit("usage: spare_check.py LAYOUT.def [LEF ...]")
-def_file = sys.argv[1]
-lef_files = sys.argv[2:] or [
+
+# keep the kinds that the flow's settings place, the last spare_cells list given winning
+def placed_kinds(paths):
+    found = None
+    for path in paths:
+        with open(path) as handle:
+            for match in re.finditer(r"^set spare_cells \{([^}]*)\}", handle.read(), re.M):
+                found = match.group(1).split()[0::2]
+    if found is None:
+        sys.exit(f"spare check: FAIL no spare_cells list in {' '.join(paths)}")
+    unknown = [kind for kind in found if kind not in KINDS]
+    if unknown:
+        sys.exit(f"spare check: FAIL settings name spare kinds the check does not know: {' '.join(unknown)}")
+    return found
+
+arguments = sys.argv[1:]
+settings_files = []
+if arguments[:1] == ["--settings"]:
+    settings_files = arguments[1].split()
+    arguments = arguments[2:]
+if not arguments:
+    sys.exit("usage: spare_check.py [--settings \"FLOW_SETTINGS ...\"] LAYOUT.def [LEF ...]")
+def_file = arguments[0]
+lef_files = arguments[1:] or [
     os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
 ]
 
@@ -119,6 +139,10 @@ def centre(name):
     width, height = sizes[master]
     return x + width / 2, y + height / 2
 
+
+if settings_files:
+    KINDS = {kind: KINDS[kind] for kind in placed_kinds(settings_files)}
+    print(f"spare check: kinds from {' '.join(settings_files)}: {' '.join(KINDS)}")
 
 # share of the cell area
 cell_area = 0.0
