@@ -2262,9 +2262,63 @@ module ptb_tb;
   endfunction
 
   // Save and restore mid-field, back-to-back records, reset between records
+  // Restore length
+  // A restore reads one word a cycle, four layout words a lane and two state words for a lane
+  // marked saved, so a segment after a save holds the input 2 x LANES cycles longer than one
+  // after a flush or a core reset. The fixed latency around the reads is not specified, so only
+  // the difference is checked. The first beat of each measured segment must meet an idle input,
+  // so the save before it has ended, and no register access may fall in the restore.
+  int restore_clear_stall = -1;
+
+  function automatic int restore_stall(int first);
+    if (first + 4 >= accept_cycle.size() || !accept_first[first])
+      fail($sformatf("restore length: no four beats after beat %0d", first - record_accept_base));
+    return int'(accept_cycle[first + 4] - accept_cycle[first]) - 4;
+  endfunction
+
+  task automatic test_restore_length();
+    ptb_record_model m;
+    int ends [$];
+    int firsts [$];
+    int stalls [$];
+    int from;
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    stim.mixed_traffic(m, 8 * 360, 12);
+    stim.load_beats(m, stamp_written);
+    ends = '{119, 239, 359};
+    start_record(m, 1);
+
+    // send each segment to an idle input
+    from = 0;
+    foreach (ends[s]) begin
+      firsts.push_back(accept_cycle.size());
+      send_beats(m, from, ends[s], ends);
+      wait_sent(20000);
+      wait_cycles(100);
+      from = ends[s] + 1;
+    end
+    finish_record(m, "restore length record", 0);
+
+    // compare the holds of the first segment and the saved ones
+    foreach (firsts[s]) stalls.push_back(restore_stall(firsts[s]));
+    $display("restore length: input held %0d cycles after the flush, %0d and %0d after saves",
+             stalls[0], stalls[1], stalls[2]);
+    for (int s = 1; s < stalls.size(); s++) begin
+      if (stalls[s] - stalls[0] != 2 * LANES)
+        fail($sformatf("restore length: segment %0d holds the input %0d cycles after a save, %s %0d",
+                       s, stalls[s], "expected 2 x LANES more than after the flush,", stalls[0]));
+      if (stalls[s] > 12 * LANES)
+        fail($sformatf("restore length: segment %0d holds the input %0d cycles, over %0d",
+                       s, stalls[s], 12 * LANES));
+    end
+    restore_clear_stall = stalls[0];
+  endtask
+
   task automatic test_segments();
     ptb_record_model m;
     int ends [$];
+    int stall;
     for (int r = 0; r < 2; r++) begin
       m = stim.new_record();
       stim.mixed_lanes(m);
@@ -2278,6 +2332,8 @@ module ptb_tb;
       run_record(m, ends, $sformatf("segments record %0d, %0d segments, ends inside a field",
                                     r, ends.size()));
     end
+
+    test_restore_length();
 
     // a saved record abandoned by a core reset
     m = stim.new_record();
@@ -2301,6 +2357,13 @@ module ptb_tb;
     stim.load_beats(m, stamp_written);
     stim.pick_segments(m, 3, ends);
     run_record(m, ends, "record after reset");
+
+    // the core reset clears the saved-state marks
+    stall = restore_stall(record_accept_base);
+    $display("restore length: input held %0d cycles after the core reset", stall);
+    if (stall != restore_clear_stall)
+      fail($sformatf("restore length: %0d cycles after the core reset, %0d after a flush", stall,
+                     restore_clear_stall));
 
     setup_between_segments();
     setup_during_segment();
