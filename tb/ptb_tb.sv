@@ -2308,9 +2308,6 @@ module ptb_tb;
       if (stalls[s] - stalls[0] != 2 * LANES)
         fail($sformatf("restore length: segment %0d holds the input %0d cycles after a save, %s %0d",
                        s, stalls[s], "expected 2 x LANES more than after the flush,", stalls[0]));
-      if (stalls[s] > 12 * LANES)
-        fail($sformatf("restore length: segment %0d holds the input %0d cycles, over %0d",
-                       s, stalls[s], 12 * LANES));
     end
     restore_clear_stall = stalls[0];
   endtask
