@@ -76,3 +76,56 @@ A's final DEF. ``make handoff-b`` writes stepping B's hand-off views.
 
 The spare check is not run on stepping B, because its rule that every spare
 stays free no longer holds once the change uses nine of them.
+
+Stepping C
+----------
+
+Stepping C is a metal-only respin of stepping B that fixes the record input
+erratum (specification, sections Record input erratum and Stepping C). The
+RTL carries the fix behind ``RECORD_FIX`` of ``ptb_lane``,
+``ptb_descriptor``, ``ptb_record_in`` and ``ptb_reg_port``, off in steppings
+A and B, and the testbench and model carry its checks behind the define
+``DUT_RECORD_FIX``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``stepping_c/rtl.patch``
+     - Stepping C's RTL against stepping B's copy: the top renamed
+       ``asolo_ptb_c`` with ``RECORD_FIX`` set
+   * - ``design_c.json``
+     - The design description that ``signoff/asolo_ptb_c.toml`` reads, with
+       the bench defines ``DUT_MODULE`` = ``asolo_ptb_c``,
+       ``DUT_STEPPING_B`` = 1 and ``DUT_RECORD_FIX`` = 1
+
+``make c-src`` copies ``rtl/``, ``tb/`` and ``model/`` into
+``build/asolo_ptb_c/src/`` and applies stepping B's patch and then stepping
+C's. ``make stepping_c`` then runs these steps on stepping B's final layout:
+
+#. ``flow/stepping_c_points.py`` follows ``restore_valid`` and
+   ``segment_active`` forward to the registers that the fix takes them away
+   from (every lane's decode state and emission, and the split registers),
+   finds the pins where logic that only those registers read takes them from
+   logic that others read too, and works out the constant each such pin must
+   hold from its net's truth table. It also finds the ``ID`` address decode,
+   the access cycle, the issue and the registers that take ``ID[1]`` and the
+   split count. It fails if a pin's value is not a constant.
+#. ``flow/stepping_c.tcl`` holds the pins from spare tie cells, eight pins a
+   tie cell at most, and reconnects a spare ``and_or`` for ``ID[1]`` and a
+   spare ``mux2`` on the split count register. It adds and moves no cell,
+   takes only spares that stepping B left free, routes the changed nets
+   again, prints the slack of every changed net and the spares left free of
+   each kind, and writes ``final.odb`` and ``final.def`` named
+   ``asolo_ptb_c``.
+#. The GDS merge writes ``final.gds``, and synthesis of the patched RTL
+   writes ``synth.v`` for the equivalence check.
+
+``make base_layers-c`` compares every layer below Metal1 of stepping C's GDS
+with stepping A's. ``make signoff-c`` runs it, the four-state reset check on
+the patched RTL, the clock report and the floorplan check on the changed
+layout, the sign-off command with ``signoff/asolo_ptb_c.toml``, whose
+``[frozen]`` table holds stepping C to stepping B's final DEF, and then the
+hand-off views and their checks.
