@@ -6,6 +6,9 @@ BUILD   := build/$(DESIGN)
 B_DESIGN := $(DESIGN)_b
 B_BUILD  := build/$(B_DESIGN)
 B_SRC    := $(B_BUILD)/src
+C_DESIGN := $(DESIGN)_c
+C_BUILD  := build/$(C_DESIGN)
+C_SRC    := $(C_BUILD)/src
 STAMPS  := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 THREADS ?= 8
@@ -495,9 +498,6 @@ base_layers: $(B_BUILD)/final.gds $(BUILD)/final.gds
 	  status=$$?; cat $(B_BUILD)/base_layers.log; exit $$status
 
 # stepping C sources: stepping B's copies with the patches in eco/stepping_c/ on top
-C_DESIGN  := $(DESIGN)_c
-C_BUILD   := build/$(C_DESIGN)
-C_SRC     := $(C_BUILD)/src
 C_PATCHES := $(wildcard eco/stepping_c/*.patch)
 $(C_BUILD)/stamps/src.md5: FORCE
 	$(call content_stamp,$(B_PATCHES) $(C_PATCHES) $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv),)
