@@ -498,11 +498,20 @@ of ``u_filter``, ``u_table_writer``, ``u_record_in`` and ``u_reg_port``, which
 a metal change will touch, all have every kind within 91 um, and 6 to 9
 clusters within 200 um of the unit's middle.
 
+The derivative's rows need at least 160 clusters, and at 181.4 um2 these took
+2.34% of its cells. Its cluster leaves out the ``xor2`` and the ``buf``
+(``flow/settings_asolo_ptb6.tcl``). With 16 tied inputs it needs two tie cells
+and takes 152.4 um2, and the 2% then asks for 182 clusters, the 22 beyond the
+covering going beside the units, the descriptor and the commit unit among
+them. On the final layout of run record 33 that is 27,739 um2, 2.07% of the
+cells, with every kind within 97.4 um. An ``xor2`` can be made from four
+``nand2`` of the clusters around a change, and a buffer from two inverters.
+
 ``make spare_check SPARE_DEF=...`` runs ``scripts/spare_check.py`` on a DEF,
 by default the final one. It measures the spares' share of the cell area
 (fill excluded) and the distance from every row point, 2 um apart along the
 middle of each row, to the nearest spare of each kind. It fails if the share
-is under 2%, a kind is missing, a spare gate drives a load, an input is open,
+is under 2%, a kind that the level's flow settings place is missing, a spare gate drives a load, an input is open,
 a spare net has the name of an instance, or any row point or register of the
 four units lies more than 100 um from a kind. It was seen to fail on a copy of the spare stage's DEF without clusters
 10 to 19::

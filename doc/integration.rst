@@ -259,7 +259,8 @@ Six-lane derivative
 
 ``asolo_ptb6`` is a hard block of its own with the four-lane block's ports,
 pin order, edges and layers, its clocks, resets, modes, port budgets and
-scan ports, and stepping B's function in its RTL, so it has one stepping.
+scan ports, and stepping C's function in its RTL (stepping B's two changes
+and the record input fix), so it has one stepping.
 ``make handoff-6`` writes its views into ``build/asolo_ptb6/handoff/`` as the
 steppings' are written, named ``asolo_ptb6``, after its sign-off run, and
 ``make handoff_check-6`` runs the same four checks on them.
@@ -269,7 +270,7 @@ steppings' are written, named ``asolo_ptb6``, after its sign-off run, and
    :widths: 34 33 33
 
    * - Item
-     - ``asolo_ptb``, ``asolo_ptb_b``
+     - ``asolo_ptb``, ``asolo_ptb_b``, ``asolo_ptb_c``
      - ``asolo_ptb6``
    * - Die
      - 2109.60 x 1425.06 um
@@ -283,30 +284,36 @@ steppings' are written, named ``asolo_ptb6``, after its sign-off run, and
      - TopMetal1, 2.2 um, 75.6 um pitch for each net
      - the same, over the wider die
    * - ``clk`` latency, mean arrival at the registers, slow corner
-     - 2.267 ns (run record 27)
-     - 2.207 ns
+     - 2.267 ns (run record 27), 2.268 ns in stepping C
+     - 2.218 ns
    * - Power on the workload, typical corner
-     - 42.47 mW (run record 27)
-     - 51.26 mW, 18.63 mW of it in the clock network
+     - 42.47 mW (run record 27), the same in stepping C
+     - 50.12 mW, 17.50 mW of it in the clock network
    * - Static IR drop per rail, with the feeds of section Power
      - 0.10%
-     - 0.09%
+     - 0.12%
    * - Lanes, registers
      - ``LANES`` = 4
      - ``LANES`` = 6, with the lane configuration, predicate lane masks and
        descriptor words of the interface description, section Six-lane
        derivative
    * - Function
-     - stepping A, or stepping B with its two changes
-     - stepping B's: error-flagged fields pass the filter, and ``STATUS``
-       bit 2 is ``STALL_SEEN`` (interface description, section Stepping B)
+     - stepping A, stepping B with its two changes, or stepping C with the
+       record input fix as well
+     - stepping C's: error-flagged fields pass the filter, ``STATUS`` bit 2 is
+       ``STALL_SEEN`` (interface description, section Stepping B), and beats
+       outside a segment decode as one segment (section Stepping C)
+   * - ``ID``
+     - 0x5054_4201 in steppings A and B, 0x5054_4203 in stepping C
+     - 0x5054_4213
 
 Balance the memory controller's clock against the latency of the corner you
-time: the derivative's is 1.406 ns at the typical corner and 0.949 ns at the
-fast one. The derivative's figures are from its sign-off run of run record 30.
-Its views passed all four checks on that layout: the LEF with 301 pins, the
-netlist proved equal to the RTL, every SDC figure within 5 ps of sign-off and
-every Liberty arc within 10 ps of flat timing.
+time: the derivative's is 1.407 ns at the typical corner and 0.949 ns at the
+fast one. The derivative's and stepping C's figures are from their sign-off
+runs of run record 33 and 32, on the layouts of release 2.1 (run record 34).
+The views of both passed all four checks on those layouts: the LEF, the
+netlist proved equal to the RTL, the SDC against sign-off and every Liberty
+arc against flat timing.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~

@@ -733,4 +733,4 @@ and throughput goals, and no power goal. The layout flow reads
        its sign-off run, and their four checks (integration notes, section
        Six-lane derivative)
    * - ``make signoff``
-     - Both steppings and the derivative
+     - Steppings A, B and C and the derivative, each to its own verdict
