@@ -500,3 +500,39 @@ row after it gives the same layout as sign-off reads it.
      - 1,040 first, 104 final
      - 0
      - 1,372,331
+   * - 31 record input fix: model, bench, review
+     - c6cf90f to e2dbf77
+     - RTL, protocol model, bench at every level
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 32 stepping C, metal change on stepping B
+     - db8e7dc
+     - metal change, whole sign-off (``--record``), hand-off views
+     - +0.508 (sign-off)
+     - 0
+     - +0.068 (sign-off, shift, fast)
+     - as stepping A
+     - 0
+     - 1,007,582
+   * - 33 six lanes with the fix, no routed capture repair
+     - 26a0de6
+     - final, partial sign-off, clock report fails (0.206 ns)
+     - +0.318 (sign-off)
+     - 0
+     - +0.100 (sign-off, fast)
+     - 1,123 first, 90 final
+     - 0
+     - 1,338,614
+   * - 33 six lanes with the fix
+     - db8e7dc
+     - final, GDS, whole sign-off (``--record``), hand-off views
+     - +0.344 (sign-off)
+     - 0
+     - +0.102 (sign-off, fast)
+     - 1,123 first, 90 final
+     - 0
+     - 1,338,906
