@@ -536,3 +536,30 @@ row after it gives the same layout as sign-off reads it.
      - 1,123 first, 90 final
      - 0
      - 1,338,906
+   * - 34 release 2.1, steppings A and B
+     - db8e7dc
+     - final, GDS, whole sign-off, hand-off views
+     - +0.506 (sign-off)
+     - 0
+     - +0.068 (sign-off, shift, fast)
+     - 293 first, 183 final
+     - 0
+     - 1,007,582
+   * - 34 release 2.1, stepping C
+     - db8e7dc
+     - metal change, whole sign-off, hand-off views
+     - +0.508 (sign-off)
+     - 0
+     - +0.068 (sign-off, shift, fast)
+     - as stepping A
+     - 0
+     - 1,007,582
+   * - 34 release 2.1, six lanes
+     - db8e7dc
+     - final, GDS, whole sign-off, hand-off views
+     - +0.344 (sign-off)
+     - 0
+     - +0.102 (sign-off, fast)
+     - 1,123 first, 90 final
+     - 0
+     - 1,338,906
