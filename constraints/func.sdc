@@ -1,7 +1,9 @@
 # Asolo-PTB functional mode
 
 # clocks
-create_clock -name clk -period 7.2727 [get_ports clk]
+# A speed grade sets core_period before it reads this file.
+if {![info exists core_period]} { set core_period 7.2727 }
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 
@@ -50,13 +52,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 # other domain's synchronizer. The synchronizers take the hold side, so no hold check is kept.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0.0 [get_ports rst_reg_n]
-set_max_delay -ignore_clock_latency 7.2727 -from [get_ports {rst_n rst_reg_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # The register handshake crosses between asynchronous clocks through synchronizers, and its data is
 # held by the protocol until the far side samples it. Bound each direction to one period of the
 # launching clock, and drop the hold check, which has no meaning between unrelated edges.
-set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -2,6 +2,7 @@ include = [
   "signoff/asolo_ptb.limits.toml",
   "signoff/asolo_ptb.sources.toml",
   "signoff/asolo_ptb_common.toml",
+  "signoff/asolo_ptb_modes.toml",
 ]
 design = "design.json"
 

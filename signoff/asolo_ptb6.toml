@@ -2,6 +2,7 @@ include = [
   "signoff/asolo_ptb6.limits.toml",
   "signoff/asolo_ptb6.sources.toml",
   "signoff/asolo_ptb_common.toml",
+  "signoff/asolo_ptb_modes.toml",
 ]
 design = "designs/asolo_ptb6.json"
 

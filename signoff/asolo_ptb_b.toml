@@ -2,6 +2,7 @@ include = [
   "signoff/asolo_ptb_b.limits.toml",
   "signoff/asolo_ptb.sources.toml",
   "signoff/asolo_ptb_common.toml",
+  "signoff/asolo_ptb_modes.toml",
 ]
 design = "eco/design_b.json"
 
