@@ -35,13 +35,15 @@ GDS_FILES    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # design sources
-RTL_LIST  := $(if $(filter asolo_ptb6,$(DESIGN)),rtl/files6.f,rtl/files.f)
+# DESIGN=asolo_ptb_150 builds the 150 MHz speed grade of the four-lane block in its own folder
+RTL_LIST  := $(or $(if $(filter asolo_ptb6,$(DESIGN)),rtl/files6.f),$(if $(filter asolo_ptb_150,$(DESIGN)),rtl/files_150.f),rtl/files.f)
 # top and lane count of the four-state check and the scan flush
-TEST_DEFINES := $(if $(filter asolo_ptb6,$(DESIGN)),+define+DUT_MODULE=asolo_ptb6 +define+DUT_LANES=6 +define+DUT_RECORD_FIX=1)
+TEST_DEFINES := $(if $(filter asolo_ptb6,$(DESIGN)),+define+DUT_MODULE=asolo_ptb6 +define+DUT_LANES=6 +define+DUT_RECORD_FIX=1) \
+  $(if $(filter asolo_ptb_150,$(DESIGN)),+define+DUT_MODULE=asolo_ptb_150 +define+DUT_LANES=4 +define+DUT_RECORD_FIX=1)
 RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
-FUNC_SDC  := constraints/func.sdc
+FUNC_SDC  := $(if $(filter asolo_ptb_150,$(DESIGN)),constraints/func_150.sdc,constraints/func.sdc)
 SHIFT_SDC := constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc $(if $(filter asolo_ptb_150,$(DESIGN)),constraints/func.sdc)
 FLOW_COMMON := flow/settings.tcl flow/rc.tcl $(wildcard flow/settings_$(DESIGN).tcl)
 
 # settings for the layout scripts
@@ -108,12 +110,12 @@ $(eval $(call layout_stage,2_scan_swap,$(BUILD)/1_floorplan.odb,scan_swap))
 $(eval $(call layout_stage,3_pdn,$(BUILD)/2_scan_swap.odb,pdn))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_pdn.odb,global_place))
 $(eval $(call layout_stage,5_scan_stitch,$(BUILD)/4_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/tree_groups.tcl flow/reset_tree.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/scan_enable_settings.tcl))
+$(eval $(call layout_stage,6_detail_place,$(BUILD)/5_scan_stitch.odb,detail_place,flow/tree_groups.tcl flow/reset_tree.tcl flow/clock_gates.tcl flow/scan_enable_tree.tcl flow/scan_enable_settings.tcl flow/read_clocks.tcl))
 
 # after placement: spares, clock tree, routing and fill, at every corner
 LATE_COMMON := flow/corners.tcl flow/spef_scale.py $(LAYOUT_HOOKS)
 $(eval $(call layout_stage,7_spares,$(BUILD)/6_detail_place.odb,spares,flow/tree_groups.tcl flow/reset_tree.tcl))
-$(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON)))
+$(eval $(call layout_stage,8_cts,$(BUILD)/7_spares.odb,cts,$(LATE_COMMON) flow/read_clocks.tcl))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,$(LATE_COMMON)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb,detail_route,$(LATE_COMMON)))
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb,eco,$(LATE_COMMON) flow/capture_clock.tcl))
@@ -169,12 +171,13 @@ ci-flow: $(BUILD)/5_scan_stitch.odb $(REPORTS)/constraints.rpt
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory spare_check SPARE_DEF=$(BUILD)/7_spares.def
 
-# the README's test command: bench and design checks of both lane counts and of stepping C, the four-lane flow
-# through global placement with its checks, early sign-off of the stitched layout, and early
-# sign-off of the six-lane derivative's synthesized netlist
+# the README's test command: bench and design checks of both lane counts, of stepping C and of the
+# 150 MHz grade, the four-lane flow through global placement with its checks, early sign-off of the
+# stitched layout, and early sign-off of the derivative's and the grade's synthesized netlists
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_CHECKS_6 ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_CHECKS_C ?= lock,design,bench,mutants,coverage
+SIGNOFF_CI_CHECKS_150 ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
 	signoff run signoff/asolo_ptb6.toml --only $(SIGNOFF_CI_CHECKS_6) --out build/signoff/asolo_ptb6.bench
@@ -184,12 +187,15 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def
 	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 synth
 	signoff run signoff/asolo_ptb6.toml --early build/asolo_ptb6/synth.v
+	signoff run signoff/asolo_ptb_150.toml --only $(SIGNOFF_CI_CHECKS_150) --out build/signoff/asolo_ptb_150.bench
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb_150 synth
+	signoff run signoff/asolo_ptb_150.toml --early build/asolo_ptb_150/synth.v
 
 # both steppings and the six-lane derivative built to GDS, the project's own checks on each final
 # layout, the whole sign-off run of each (SIGNOFF_FLAGS=--release for the release bars), and the
 # steppings' hand-off views with their checks
 # Each level runs to its own verdict, so a failure at one level leaves the others judged.
-SIGNOFF_LEVELS := a b c 6
+SIGNOFF_LEVELS := a b c 6 150
 signoff:
 	@rm -f build/signoff_levels.txt
 	@mkdir -p build
@@ -199,7 +205,7 @@ signoff:
 	  echo "make signoff: level $$level $$verdict in $$(( $$(date +%s) - start )) s" >> build/signoff_levels.txt; \
 	done; \
 	cat build/signoff_levels.txt; exit $$status
-.PHONY: signoff-a signoff-b signoff-c signoff-6 layout_checks
+.PHONY: signoff-a signoff-b signoff-c signoff-6 signoff-150 layout_checks
 layout_checks: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) --no-print-directory xcheck
@@ -220,6 +226,12 @@ signoff-6:
 	signoff run signoff/asolo_ptb6.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory handoff-6
 	$(MAKE) --no-print-directory handoff_check-6
+signoff-150:
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb_150 layout_checks
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb_150 path_classes PATHS_LAYOUT=build/asolo_ptb_150/final.odb PATHS_WIRES=extracted
+	signoff run signoff/asolo_ptb_150.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory handoff-150
+	$(MAKE) --no-print-directory handoff_check-150
 signoff-c: stepping_c
 	$(MAKE) --no-print-directory base_layers-c
 	$(MAKE) --no-print-directory xcheck XCHECK_LIST=$(C_BUILD)/files.f \
@@ -306,9 +318,11 @@ spare_check: $(if $(filter $(BUILD)/%,$(SPARE_DEF)),$(patsubst %.def,%.odb,$(SPA
 # clock insertion and skew at every corner, on the layout given by CLOCK_LAYOUT
 CLOCK_LAYOUT ?= $(BUILD)/final.odb
 CLOCK_EXTRACT ?= $(if $(filter %final.odb %final.def %route.odb %fill.odb,$(CLOCK_LAYOUT)),$(EXTRACTION_RULES))
+# The grade's reorder macros are read 0.1 ns before the mean of their capture registers, within 0.1 ns.
+CLOCK_MACRO_GAPS ?= $(if $(filter asolo_ptb_150,$(DESIGN)),RM_IHPSG13_2P_256x32_c2_bm_bist/B_CLK -0.10 0.10 * 0.0 0.2)
 clock_report: $(if $(filter $(BUILD)/%,$(CLOCK_LAYOUT)),$(CLOCK_LAYOUT))
 	@status=0; for corner in slow typ fast; do \
-	  CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_EXTRACT=$(CLOCK_EXTRACT) \
+	  CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_EXTRACT=$(CLOCK_EXTRACT) CLOCK_MACRO_GAPS="$(CLOCK_MACRO_GAPS)" \
 	  CLOCK_REPORT=$(REPORTS)/clock_$$corner.rpt $(RUN_LAYOUT) scripts/clock_report.tcl \
 	    > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
 	  grep "^clock report:" $(BUILD)/clock_$$corner.log | tail -4; \
@@ -384,6 +398,19 @@ decision_report: $(filter $(BUILD)/%,$(DECISION_PLACED) $(DECISION_FINAL))
 	  grep "^decision report:" $(BUILD)/decision_$$name.log || { tail -5 $(BUILD)/decision_$$name.log; status=1; }; \
 	done; exit $$status
 
+# setup slack by path class (reads of each macro kind, macro inputs, the commit decision, the lanes'
+# state, the beat to the lanes, the ports and the register port crossing) on the layout given by
+# PATHS_LAYOUT, with estimated wires and ideal clocks, estimated wires and the built tree, or extracted wires
+PATHS_LAYOUT ?= $(BUILD)/6_detail_place.odb
+PATHS_WIRES ?= estimated
+PATHS_NAME ?= $(notdir $(basename $(PATHS_LAYOUT)))
+.PHONY: path_classes
+path_classes: $(filter $(BUILD)/%,$(PATHS_LAYOUT))
+	@mkdir -p $(REPORTS)
+	PATHS_LAYOUT=$(PATHS_LAYOUT) PATHS_WIRES=$(PATHS_WIRES) PATHS_REPORT=$(REPORTS)/paths_$(PATHS_NAME).rpt \
+	  $(RUN_LAYOUT) scripts/path_classes.tcl > $(BUILD)/paths_$(PATHS_NAME).log 2>&1; status=$$?; \
+	  grep "^path classes:" $(BUILD)/paths_$(PATHS_NAME).log || tail -20 $(BUILD)/paths_$(PATHS_NAME).log; exit $$status
+
 # global-route congestion by region and net class, with a picture, on the stage given by CONGESTION_STAGE
 CONGESTION_STAGE ?= 9_global_route
 congestion: $(BUILD)/$(CONGESTION_STAGE).odb
@@ -437,7 +464,7 @@ define handoff_views
 	  grep "^handoff:" $$log; \
 	done
 endef
-.PHONY: handoff handoff-a handoff-b handoff-c handoff-6 handoff_check-6
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-6 handoff_check-6 handoff-150 handoff_check-150
 handoff: handoff-a handoff-b handoff-c
 handoff-a: $(BUILD)/final.gds
 	$(call handoff_views,$(BUILD),$(DESIGN))
@@ -450,6 +477,11 @@ handoff-6:
 	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 handoff-a
 handoff_check-6:
 	$(MAKE) --no-print-directory DESIGN=asolo_ptb6 handoff_check-a
+# the 150 MHz grade's views and their checks, as stepping A's at its own clock
+handoff-150:
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb_150 handoff-a
+handoff_check-150:
+	$(MAKE) --no-print-directory DESIGN=asolo_ptb_150 handoff_check-a
 
 # stepping B sources: copies of the RTL, testbench and model with the patches in eco/
 B_PATCHES := $(wildcard eco/*.patch)

@@ -91,6 +91,7 @@ proc split_clock_gates {limit buffers span buffer} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set block [ord::get_db_block]
   set gates [lmap inst [$block getInsts] { expr {[regexp {lgcp} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+  set capture_macros [expr {$::clock_gate_macro_groups ? [read_capture_macros] : [dict create]}]
   set copies 0
   set drives 0
   set enable_buffers 0
@@ -107,7 +108,16 @@ proc split_clock_gates {limit buffers span buffer} {
       lappend points [list $iterm {*}[pin_location $iterm]]
     }
 
-    set groups [split_by_location $points [expr {$limit * $buffers}] [expr {2 * $span * $dbu}]]
+    # Where capture registers of several macros share a gate, each macro's get copies of their own.
+    set by_macro [dict create]
+    foreach point $points {
+      set name [[[lindex $point 0] getInst] getName]
+      dict lappend by_macro [expr {[dict exists $capture_macros $name] ? [dict get $capture_macros $name] : ""}] $point
+    }
+    set groups {}
+    dict for {macro members} $by_macro {
+      lappend groups {*}[split_by_location $members [expr {$limit * $buffers}] [expr {2 * $span * $dbu}]]
+    }
     set index 0
     set made {}
     foreach group $groups {

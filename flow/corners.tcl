@@ -36,7 +36,7 @@ proc layout_hook {name} {
 # corner is timed on its own copy here too.
 set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set spef_scaler [file join [file dirname [info script]] spef_scale.py]
-proc time_extracted {name} {
+proc time_extracted {name {sdc SDC_FILE}} {
   set spef [file join $::results $name.spef]
   extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
   write_spef $spef
@@ -49,6 +49,13 @@ proc time_extracted {name} {
     set scaled [file join $::results ${name}_$corner.spef]
     puts [exec [setting PYTHON_EXE] $::spef_scaler $spef $scaled $factor]
     read_spef -corner $corner $scaled
+  }
+
+  # Read the constraints again on the extracted wires where the level asks, because the port budgets
+  # then refer to the register whose clock arrives nearest the mean on these wires, as in sign-off.
+  if {$::constraints_after_extraction} {
+    read_sdc [setting $sdc]
+    set_propagated_clock [all_clocks]
   }
 }
 

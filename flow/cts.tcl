@@ -188,6 +188,14 @@ foreach sink $sinks {
   $sink connect $root_net
 }
 
+# Where the read clocks are designed, each reorder macro and its capture gate copies hang on a
+# branch buffer of their own.
+source [file join [file dirname [info script]] read_clocks.tcl]
+set read_macros {}
+if {$clock_read_gap ne ""} {
+  set read_macros [build_read_branches $root_net $clock_read_branch_cell]
+}
+
 # trees below the root and on the register clock
 set tree_nets [list [$root_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
 puts "clock tree: trees on [join $tree_nets {, }]"
@@ -211,6 +219,12 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_tree_clus
 set_propagated_clock [all_clocks]
 repair_clock_tree -max_skew $clock_max_skew
 estimate_parasitics -placement
+if {[llength $read_macros]} {
+  lift_read_branches $read_macros $clock_read_lift $clock_tree_cluster
+  align_read_clocks $read_macros $clock_read_gap $clock_read_tolerance $clock_capture_step $clock_read_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Delay each SRAM clock pin behind a clock gate that comes early against the registers that capture
 # its read data. The tree builder counted too much time through the page buffers' gate, so their

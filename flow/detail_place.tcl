@@ -5,6 +5,10 @@ load_stage 5_scan_stitch
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# place capture registers back beside their macro pins
+source [file join [file dirname [info script]] read_clocks.tcl]
+if {$capture_reach ne ""} { place_capture_registers $capture_reach }
+
 # Legalize first, so that the copies and trees below group the cells where they will stay. Global
 # placement leaves some registers over the SRAMs and in the gap between the tile rows, and
 # legalizing them after the trees had put them on either side of a macro, with their tree nets.

@@ -144,6 +144,18 @@ set clock_capture_lead_max 0.10
 set clock_capture_cells 3
 set clock_capture_step 0.09
 
+# Where set, each reorder macro's read clock pin hangs on the branch of the tree that clocks its
+# capture registers, at clock_read_gap from their mean with clock_read_tolerance, and capture
+# registers lie within capture_reach um of the macro pin that drives them, behind a gate copy of
+# their own (clock_gate_macro_groups).
+set clock_read_gap ""
+set clock_read_tolerance 0.15
+set clock_read_cells 4
+set clock_read_branch_cell sg13g2_buf_8
+set clock_read_lift 0.10
+set capture_reach ""
+set clock_gate_macro_groups 0
+
 # repair after the tree
 set setup_margin 0.05
 set hold_margin 0.1
@@ -163,6 +175,9 @@ set route_time_limit 2400
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # repair on the routed database
+# Where set, the late stages read the constraints again once the extraction is in, as sign-off
+# does, so that the port budgets refer to the register that sign-off picks.
+set constraints_after_extraction 0
 # Routed timing reads the slow and fast corners on capacitance scaled as sign-off scales it, so the
 # margins cover only the two extractions' own difference.
 set eco_rounds 3

@@ -17,7 +17,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 layout_hook eco
 
-time_extracted 11_shift_eco
+time_extracted 11_shift_eco SHIFT_SDC_FILE
 report_corners shift "before the repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > [file join $reports shift_before.setup_paths.rpt]
@@ -37,7 +37,7 @@ if {[worst_slack -max] < $shift_setup_margin || [worst_slack -min] < 0} {
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
   route_changes [file join $reports shift_eco_drc.rpt]
   global_connect
-  time_extracted 11_shift_eco
+  time_extracted 11_shift_eco SHIFT_SDC_FILE
 }
 report_corners shift "after the repair"
 check_antennas -report_file [file join $reports shift_eco_antenna.rpt]

@@ -6,7 +6,19 @@ proc setting {name} {
 
 set insertion_limit 3.0
 set skew_limit 0.6
-set macro_limit 0.2
+
+# designed gap between an SRAM clock pin and the mean of its capture registers, with its tolerance,
+# for each macro master and clock pin; CLOCK_MACRO_GAPS gives a level's own, as a pattern on
+# MASTER/PIN, gap and tolerance in ns
+set macro_gaps {* 0.0 0.2}
+if {[info exists ::env(CLOCK_MACRO_GAPS)] && $::env(CLOCK_MACRO_GAPS) ne ""} { set macro_gaps $::env(CLOCK_MACRO_GAPS) }
+if {[llength $macro_gaps] % 3 != 0} { error "clock report: CLOCK_MACRO_GAPS is not a list of pattern, gap and tolerance" }
+proc macro_rule {master} {
+  foreach {pattern gap tolerance} $::macro_gaps {
+    if {[string match $pattern $master]} { return [list $gap $tolerance] }
+  }
+  error "clock report: no designed gap for $master"
+}
 set layout [setting CLOCK_LAYOUT]
 set corner [setting CLOCK_CORNER]
 set report [setting CLOCK_REPORT]
@@ -85,6 +97,8 @@ foreach item [lrange $arrivals end-4 end] { puts $handle [format "  %.3f %s" [li
 # each macro against the registers that capture its outputs
 set problems {}
 set macro_gap 0.0
+set leads {}
+set capture_pins [dict create]
 foreach item $arrivals {
   lassign $item name arrival kind
   if {$kind ne "macro"} continue
@@ -96,19 +110,34 @@ foreach item $arrivals {
     set clock_pin [get_pins -quiet -of_objects $capture -filter "is_register_clock == 1"]
     if {[llength $clock_pin] != 1} continue
     lappend capture_arrivals [get_property $clock_pin arrival_max_rise]
+    dict set capture_pins [get_full_name $clock_pin] 1
   }
   if {![llength $capture_arrivals]} continue
   set mean [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
   set gap [expr {$arrival - $mean}]
-  set macro_gap [expr {max($macro_gap, abs($gap))}]
-  puts $handle [format "macro %s %.3f, %d capture registers %.3f to %.3f, mean %.3f, gap %+.3f" $name $arrival \
-    [llength $capture_arrivals] [tcl::mathfunc::min {*}$capture_arrivals] [tcl::mathfunc::max {*}$capture_arrivals] $mean $gap]
-  if {abs($gap) > $macro_limit} { lappend problems "macro pin $name is [format %+.3f $gap] ns from its capture registers" }
+  lassign [macro_rule [get_property $inst ref_name]/[get_property [get_pins $name] lib_pin_name]] designed tolerance
+  if {$designed < 0} { lappend leads [expr {-$gap}] }
+  set macro_gap [expr {max($macro_gap, abs($gap - $designed))}]
+  puts $handle [format "macro %s %.3f, %d capture registers %.3f to %.3f, mean %.3f, gap %+.3f, designed %+.3f +- %.3f" $name $arrival \
+    [llength $capture_arrivals] [tcl::mathfunc::min {*}$capture_arrivals] [tcl::mathfunc::max {*}$capture_arrivals] $mean $gap $designed $tolerance]
+  if {abs($gap - $designed) > $tolerance} {
+    lappend problems [format "macro pin %s is %+.3f ns from its capture registers, outside %+.3f +- %.3f ns" $name $gap $designed $tolerance]
+  }
 }
 puts $handle [format "macro_gap_ns %.3f" $macro_gap]
+
+# A designed gap under zero is a capture lead, which the other sinks' spread must leave room for.
+if {[llength $leads]} {
+  set others [lmap item $arrivals { expr {[dict exists $capture_pins [lindex $item 0]] || [lindex $item 2] eq "macro" ? [continue] : [lindex $item 1]} }]
+  set spread [expr {[tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others]}]
+  set lead [tcl::mathfunc::max {*}$leads]
+  puts $handle [format "capture_lead_ns %.3f other_sinks_spread_ns %.3f sum %.3f" $lead $spread [expr {$lead + $spread}]]
+  puts [format "clock report: capture lead up to %.3f ns, other sinks spread %.3f ns, together %.3f ns" $lead $spread [expr {$lead + $spread}]]
+  if {$lead + $spread > $skew_limit} { lappend problems [format "capture lead and the other sinks' spread %.3f ns over %.1f" [expr {$lead + $spread}] $skew_limit] }
+}
 close $handle
 
-puts [format "clock report: %s, %d sinks, insertion %.3f to %.3f ns, skew %.3f ns, macros within %.3f ns" \
+puts [format "clock report: %s, %d sinks, insertion %.3f to %.3f ns, skew %.3f ns, macros within %.3f ns of their designed gaps" \
   $corner [llength $arrivals] $first $last $skew $macro_gap]
 if {$last > $insertion_limit} { lappend problems [format "insertion %.3f ns over %.1f" $last $insertion_limit] }
 if {$skew > $skew_limit} { lappend problems [format "skew %.3f ns over %.1f" $skew $skew_limit] }
