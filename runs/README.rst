@@ -563,3 +563,57 @@ row after it gives the same layout as sign-off reads it.
      - 1,123 first, 90 final
      - 0
      - 1,338,906
+   * - 35 speed grade trial at 6.6667 ns, released flow
+     - 18c8d6f
+     - final, sign-off slack, clocks, electrical
+     - +0.139 (sign-off)
+     - 0
+     - +0.062 (sign-off, shift, fast)
+     - 85 first, 33 final
+     - 0
+     - 1,004,532
+   * - 37 grade, read clocks on the tree's shared net
+     - 0be81d9, flow edits
+     - clock tree (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 37 grade, read branches not lifted
+     - 0be81d9, flow edits
+     - final, clock report fails (3.001 ns)
+     - +0.312
+     - 0
+     - +0.130 (fast)
+     - not recorded
+     - 0
+     - 1,014,166
+   * - 37 grade, read branches lifted
+     - 0be81d9
+     - final, GDS
+     - +0.398
+     - 0
+     - +0.129 (fast)
+     - 92 first, 16 final
+     - 0
+     - 1,016,519
+   * - 37 grade, trunk buffers 450 um apart (kept out)
+     - 0be81d9, settings edit
+     - final
+     - -0.130
+     - -0.130
+     - +0.129 (fast)
+     - 164 first, 30 final
+     - 0
+     - 1,012,319
+   * - 38 grade sign-off
+     - 0be81d9
+     - final, GDS, whole sign-off (``--record``), hand-off views
+     - +0.393 (sign-off)
+     - 0
+     - +0.058 (sign-off, shift, fast)
+     - 92 first, 16 final
+     - 0
+     - 1,016,519

@@ -31,6 +31,22 @@ asolo_ptb6,setup_slack_ns,0.343672
 asolo_ptb6,synth_cells,48527
 asolo_ptb6,timed_endpoints,66021
 asolo_ptb6,wire_length_um,6.0838e+06
+asolo_ptb_150,bench_beat_rate_pct,100
+asolo_ptb_150,bench_commit_burst_pct,100
+asolo_ptb_150,bench_commit_sustained_pct,98.08
+asolo_ptb_150,cell_area_um2,1.01652e+06
+asolo_ptb_150,core_area_um2,2.93019e+06
+asolo_ptb_150,die_area_um2,3.00631e+06
+asolo_ptb_150,excepted_endpoints,18038
+asolo_ptb_150,exceptions,13
+asolo_ptb_150,hold_slack_ns,0.058195
+asolo_ptb_150,max_delays_ns,26.6667
+asolo_ptb_150,period_ns,6.6667
+asolo_ptb_150,power_mw,44.4562
+asolo_ptb_150,setup_slack_ns,0.393309
+asolo_ptb_150,synth_cells,36072
+asolo_ptb_150,timed_endpoints,49491
+asolo_ptb_150,wire_length_um,4.29925e+06
 asolo_ptb_b,bench_beat_rate_pct,100
 asolo_ptb_b,bench_commit_burst_pct,100
 asolo_ptb_b,bench_commit_sustained_pct,98.08
