@@ -959,3 +959,107 @@ flush while a beat outside a segment waits completes once a split drains the
 buffer, a stalled table output is never split, and no cheaper correct fix
 was found. Restore word 0 clocks both layout word 0 and the idle load, so the
 idle has to be removed in each lane.
+
+Review of the speed grade
+-------------------------
+
+The plan for the speed grade was first written at 160 MHz and was reviewed by
+one reviewer who had no part in it, given the requirements, the plan, the
+project at release 2.1 and the timing models of the macros and cells. At
+6.25 ns a macro read had 0.11 ns, where release 2.1's reads used 0.62 ns and
+no lead within the clock limits could make up the rest, and the commit
+decision and the lane loop fell short too, so the grade was set at 150 MHz.
+Its five findings, S1 to S5 (not the second reading's S1 to S6 above), all
+changed the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - S1
+     - The read budget took 0.1 ns of capture setup, where the scan flop
+       needs 0.33 ns (R11), and the macro's unloaded clock-to-output, where
+       the two-port macro gives 5.32 ns at a 0.107 ns edge and 10 fF, and
+       5.59 ns derated. At 6.25 ns a read then has 6.25 - 0.22 - 0.33 -
+       5.59 = 0.11 ns, against the 0.62 ns that release 2.1's reads used
+       (+0.506 ns at 7.2727 ns). A lead alone would need 0.52 to 0.57 ns.
+       The skew limit leaves 0.27 ns over release 2.1's spread of
+       0.326 ns, and delaying the capture registers would take the latest
+       to 3.04 ns, over the 3.0 ns limit.
+     - Serious
+     - 150 MHz, where a two-port read has 0.53 ns and a one-port read about
+       0.64 ns. Capture registers lie within 40 um of their macro pins, each
+       macro's capture registers have gate copies of their own, and a
+       branch buffer at each reorder macro drives its read clock pin and
+       those copies (floorplan and clocking document, section 150 MHz speed
+       grade). Delay cells ahead of the pin leave a lead of 0.10 ns, within
+       0.6 ns with the other sinks' spread and 3.0 ns of insertion. The
+       0.2 ns rule becomes each macro kind's designed relation with a
+       tolerance.
+     - ``make path_classes`` and ``make clock_report``. Run record 35, on
+       the released tree: two-port reads +0.132 ns final. Run records 37
+       and 38: two-port reads +0.505 ns, one-port +0.398 ns, sign-off setup
+       +0.393 ns; every read clock pin within 0.109 ns of its designed gap,
+       lead and spread 0.556 ns, insertion 2.948 ns at most: closed
+   * - S2
+     - The specification holds the commit decision to 5% of the period,
+       placed and final. At 6.25 ns that is 0.3125 ns, and release 2.1's
+       +1.106 ns placed and +1.245 ns final become +0.083 and +0.222 ns,
+       failing both. The plan said only that the decision stays one cycle.
+     - Serious
+     - The bar is stated: 0.333 ns at 150 MHz, where the scaled figures are
+       about +0.50 and +0.64 ns. If the decision falls under it, the
+       comparisons for the next cycle's candidates are registered a cycle
+       ahead and the commit pipeline model is run again. Not needed so far.
+     - ``make decision_report``: +0.787 ns placed and +1.013 ns final in
+       run record 35, +0.813 and +1.037 ns on the grade's layout (run
+       record 38): closed
+   * - S3
+     - Copies of the 128-bit beat register for each lane draw about 0.96 mW
+       each at 137.5 MHz. Three at 160 MHz take 3.35 mW, more than the
+       3.08 mW left under 52.5 mW after clock scaling, and they fix no
+       measured path, because the record input already selects each lane's
+       bits beside its input register.
+     - Serious
+     - A copy (about 1.1 mW at 150 MHz) is made only where a placed path
+       needs it, and none is. Each change of the grade states its power at
+       150 MHz, and together they stay within the 6.17 mW left.
+     - Beat to the lanes +1.772 ns final in run record 35 and +1.830 ns
+       on the grade's layout (``make path_classes``). Sign-off's power
+       check: 44.46 mW, of which the read clock structure's 39 cells draw
+       0.34 mW (``make power_breakdown``, run record 38): closed
+   * - S4
+     - The plan had ``tbl_ready`` reach the page buffers' read side and
+       allowed it to be registered. It drives only the load enable of the 70
+       output registers, and registered it breaks the handshake: with
+       ``tbl_ready`` high at two edges a word is taken twice, and if it
+       drops a word that was never taken is lost (R3).
+     - Serious
+     - ``tbl_ready`` stays on the load enable. Its path from the port buffer
+       through the enable tree is budgeted inside the 3.15 ns that the
+       3.3 ns budget leaves at 150 MHz.
+     - ``tbl_ready`` +0.617 ns final in run record 35 and +0.592 ns on the
+       grade's layout. Sign-off's port timing and the bench's back-pressure
+       run (``+test=backpressure``) pass, run record 38: closed
+   * - S5
+     - The lane's decode-state loop was missing from the plan. The state is
+       updated from itself every beat, so no register fits in the loop
+       without losing a beat a cycle. The trial synthesis put the latest
+       path there (+0.04 ns estimated), and on stepping A's layout a state
+       endpoint was among sign-off's 200 worst near +0.583 ns, which is
+       -0.44 ns at 6.25 ns and about -0.02 ns at 6.6667 ns.
+     - Serious
+     - The loop stands with the other limits in the specification. If a
+       layout fails it, work that depends only on the beat moves ahead of
+       the transport register, keeping one beat a cycle. Not needed so far.
+     - ``make path_classes``, lane decode state: +0.670 ns placed and
+       +0.694 ns final in run record 35, +0.623 ns on the grade's layout
+       (run record 38): closed
+
+The reviewer did not read release 2.1's slack on the lane loop itself or on
+the ``tbl_ready`` path. The trial of run record 35 gives both.

@@ -1168,3 +1168,111 @@ runs it on the final layout.
    * - Die, core plus 10.08 um east and west and 11.34 um north and south
      - 2410.56 x 1719.90 um, 4.146 mm2
      - 2421.12 x 1719.90 um, 4.164 mm2
+
+150 MHz speed grade
+-------------------
+
+``asolo_ptb_150`` is laid out by the same flow on stepping A's frozen outline,
+with ``flow/settings_asolo_ptb_150.tcl`` read over the common settings. Pins,
+macros, halos, corridors, power grid, trunk, reset and scan-enable trees,
+spares and scan are stepping A's. Stepping B's changes are in the grade's RTL,
+so no setup is kept back for a metal change. Three things differ: the reads'
+clock structure, the capture registers' placement, and the late stages' timing.
+Each is off in the released levels, whose final DEFs stay as they were.
+
+The grade's final layout holds 1,016,519 um2 of cells, 54.1% of the core
+less the macros by the floorplan check's definition, against stepping A's
+1,007,582 um2 (53.6%) at release 2.1 (run record 38). The 8,937 um2 more are
+the repair that the shorter period asks for, the extra gate copies and the
+read clock structure's 39 cells.
+
+Read budget
+~~~~~~~~~~~
+
+At 6.6667 ns a read of a two-port reorder macro has 6.6667 - 0.22 - 0.33 -
+5.59 = 0.53 ns for its wire, the macro's output load, the clock difference
+between the macro and its capture register, and the derates on the clock
+paths that the two do not share (the one-port reads have about 0.64 ns).
+With the released tree a macro's clock pin and its capture registers part at
+the root's first level, because the tree builder gives the macros leaves of
+their own. The 5% derates then act on about 2.4 ns of clock on each side,
+and a read loses 0.2 to 0.25 ns of the 0.53 ns before its wire. On the trial
+layout one capture register also stood 314 um from its macro (run record 35).
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+Before the first legalization every register that takes a macro's read
+data, through buffers or inverters, and lies more than ``capture_reach``
+(40 um) from the pin that drives it is put just outside that pin on the
+corridor's side of the macro. The macro's output delay rises by about
+2.2 ns/pF at the slow corner, so 40 um of wire costs about 0.03 ns. The
+clock gates are then split with each macro's capture registers apart from
+the other macro's (``clock_gate_macro_groups``). A macro's 32 read pins span
+its whole width, so each macro gets two gate copies, or more where the split
+by span asks for them.
+
+Read branches
+~~~~~~~~~~~~~
+
+Before the tree, each reorder macro gets a branch buffer
+(``sg13g2_buf_8``, ``<macro>_read_branch``) at its read clock pin,
+which drives that pin and the macro's capture gate copies, and which the
+tree reaches as one sink. After the tree:
+
+1. Each branch buffer whose capture registers come more than 0.1 ns after
+   the mean of every ``clk`` register is hung a level higher, while that
+   level has room under the fanout limit of 8 and its buffer brings them
+   nearer the mean. The tree builder balances a branch buffer as if its
+   sinks stood at its input, and without this the latest capture register
+   reached 3.001 ns.
+2. ``sg13g2_buf_2`` cells, at most four, go ahead of the macro's read clock
+   pin until it comes within half a cell of ``clock_read_gap`` (-0.10 ns)
+   from the mean of its capture registers, which sit a gate copy and a
+   buffer below the branch. The branch buffers, the delay cells and their
+   nets are ``dont_touch``.
+
+A macro's read and its capture registers then part below the branch buffer,
+and only the gate copy, its buffer and the delay cells are derated apart. The
+macro's write clock pin stays on the tree, and the routed database's repair
+never moves a read clock pin off its branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Clock report rule, every corner
+     - Released levels
+     - Grade
+   * - Reorder macro read clock pin (``B_CLK``) less the mean of its capture
+       registers
+     - within 0.2 ns
+     - -0.10 ns, within 0.10 ns
+   * - Every other SRAM clock pin
+     - within 0.2 ns
+     - within 0.2 ns
+   * - Capture lead plus the spread of the other ``clk`` sinks
+     - none
+     - at most 0.6 ns
+   * - Insertion, skew over all ``clk`` sinks
+     - 3.0 ns, 0.6 ns
+     - 3.0 ns, 0.6 ns
+
+The 0.1 ns lead is what four delay cells leave. Landing the pin level with
+its capture registers would take six, and would give the reads 0.1 ns less
+for nothing that the following paths need, since a capture register's output
+has a whole cycle to the head register. ``make clock_report`` applies the
+grade's rules (``CLOCK_MACRO_GAPS`` in the Makefile). On the layout of run
+record 37 the pins landed 0.144 to 0.166 ns before their capture registers at
+the tree, the lead reached 0.125 ns at the slow corner after routing, and
+insertion was 2.518 to 2.948 ns with a skew of 0.431 ns.
+
+Timing in the late stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets refer to the register whose clock arrives nearest the mean,
+which the constraints pick when they are read. The released flow reads them
+before its extraction, so its late stages time the ports against another
+register than sign-off does. The grade's routed stages read the constraints
+again once each extraction is in (``constraints_after_extraction``), as
+sign-off does.

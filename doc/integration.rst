@@ -254,6 +254,37 @@ the segment before, and ``SPLITS`` equal to the pieces committed
 views into ``build/asolo_ptb_c/handoff/``, named ``asolo_ptb_c``, after its
 sign-off run, and ``make handoff_check-c`` runs the four checks on them.
 
+150 MHz speed grade
+-------------------
+
+``asolo_ptb_150`` is the four-lane block with ``clk`` at 6.6667 ns
+(150 MHz), for a record rate of 1.2 G samples a second. It replaces
+``asolo_ptb``, ``asolo_ptb_b`` or ``asolo_ptb_c`` in the same place without
+any change to the chip: the die of 2109.60 x 1425.06 um, the pins with their
+order, edges, layers and positions, the supply straps on TopMetal1, signals
+on Metal1 to Metal5 with TopMetal2 left to the chip, and the port budgets of
+section Port timing. ``reg_clk`` and scan shift stay at 20 ns, and the tree
+keeps within 3.0 ns of insertion and 0.6 ns of skew. Note that the 3.3 ns
+budgets on ``rec_*`` and ``tbl_*`` are the same figures as at 137.5 MHz, so
+the memory controller's side of those ports keeps its timing.
+
+Software sees stepping C's function, including the record input fix, so the
+record input erratum of steppings A and B does not apply. ``ID`` reads
+0x5054_4203, as in stepping C, and cannot tell the two grades apart. The
+chip's own identification register must do that.
+
+The grade's hand-off targets (README, section Using the repository) write its
+GDS, LEF, Liberty model for each corner, netlist, SPEF and the SDC of each
+mode and corner into ``build/asolo_ptb_150/handoff/``, named
+``asolo_ptb_150``, after its sign-off run. Power on the workload at the
+typical corner is budgeted at 52.5 mW, the four-lane block's budget, and
+sign-off measured 44.46 mW, against 42.47 mW for stepping A at 137.5 MHz.
+Sign-off read a mean clock latency of 2.613 ns at the slow corner, against
+2.267 ns for stepping A, and the project's clock report 2.518 to 2.948 ns
+over all ``clk`` sinks, so balance the memory controller against the
+grade's own figures in the table below. Static IR drop is 0.16% (run record
+38).
+
 Six-lane derivative
 -------------------
 
@@ -267,45 +298,55 @@ steppings' are written, named ``asolo_ptb6``, after its sign-off run, and
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Item
      - ``asolo_ptb``, ``asolo_ptb_b``, ``asolo_ptb_c``
      - ``asolo_ptb6``
+     - ``asolo_ptb_150``
    * - Die
      - 2109.60 x 1425.06 um
      - 2421.12 x 1719.90 um
+     - 2109.60 x 1425.06 um
    * - Pins
      - 200 on the east edge on Metal3, 97 on the south edge on Metal2,
        ``clk`` and ``rst_n`` on the west edge on Metal3
      - the same pins in the same order, on the same edges and layers, at
        the places that ``asolo_ptb6.lef`` gives
+     - the same as the four-lane steppings
    * - Supply straps
      - TopMetal1, 2.2 um, 75.6 um pitch for each net
      - the same, over the wider die
+     - the same as the four-lane steppings
    * - ``clk`` latency, mean arrival at the registers, slow corner
      - 2.267 ns (run record 27), 2.268 ns in stepping C
      - 2.218 ns
+     - 2.613 ns, 1.644 ns at the typical corner and 1.100 ns at the fast one (run record 38)
    * - Power on the workload, typical corner
      - 42.47 mW (run record 27), the same in stepping C
      - 50.12 mW, 17.50 mW of it in the clock network
+     - 44.46 mW (run record 38), 15.79 mW of it in the clock network
    * - Static IR drop per rail, with the feeds of section Power
      - 0.10%
      - 0.12%
+     - 0.16%
    * - Lanes, registers
      - ``LANES`` = 4
      - ``LANES`` = 6, with the lane configuration, predicate lane masks and
        descriptor words of the interface description, section Six-lane
        derivative
+     - ``LANES`` = 4
    * - Function
      - stepping A, stepping B with its two changes, or stepping C with the
        record input fix as well
      - stepping C's: error-flagged fields pass the filter, ``STATUS`` bit 2 is
        ``STALL_SEEN`` (interface description, section Stepping B), and beats
        outside a segment decode as one segment (section Stepping C)
+     - stepping C's, in the RTL
    * - ``ID``
      - 0x5054_4201 in steppings A and B, 0x5054_4203 in stepping C
      - 0x5054_4213
+     - 0x5054_4203
 
 Balance the memory controller's clock against the latency of the corner you
 time: the derivative's is 1.407 ns at the typical corner and 0.949 ns at the

@@ -14,9 +14,11 @@ port on its own clock.
 The block is one flat level in IHP SG13G2 and runs at 137.5 MHz. The two
 released steppings, ``asolo_ptb`` (stepping A) and ``asolo_ptb_b`` (stepping
 B), have four lanes and 11 SRAM macros. The derivative ``asolo_ptb6`` has six
-lanes and 15 macros (section Six-lane derivative). The ports and registers are
-in the interface description; this page gives the behaviour behind them, the
-pipeline, the floorplan and the clocking.
+lanes and 15 macros (section Six-lane derivative). The speed grade
+``asolo_ptb_150`` runs the four-lane block at 150 MHz (section 150 MHz speed
+grade). The ports and registers are in the interface description; this page
+gives the behaviour behind them, the pipeline, the floorplan and the
+clocking.
 
 Normal operation
 ----------------
@@ -734,3 +736,111 @@ and throughput goals, and no power goal. The layout flow reads
        Six-lane derivative)
    * - ``make signoff``
      - Steppings A, B and C and the derivative, each to its own verdict
+
+150 MHz speed grade
+-------------------
+
+``asolo_ptb_150`` is the four-lane block with its core clock at 150 MHz
+(6.6667 ns) instead of 137.5 MHz, so a record streams at 1.2 G samples a
+second. It is a level of its own, not a metal change. Its top sets
+``LANES`` = 4 and ``ERROR_PASS``, ``STALL_FLAG`` and ``RECORD_FIX`` to 1, so
+its function is stepping C's, written in the RTL, and ``ID`` reads
+0x5054_4203 as in stepping C. Synthesis gave 36,072 cells (run record 35).
+
+Only the core clock changes. The other clocks, uncertainties, modes, ports,
+pin order and positions, port budgets, clock limits, spares, IR limit and
+layers are the four-lane block's, on stepping A's frozen outline of
+2109.60 x 1425.06 um. Utilization may rise above 52% only by the cells that
+the grade needs, and the figure is reported. Power on the workload at the
+typical corner must stay within 52.5 mW. Release 2.1's 42.47 mW scaled to
+150 MHz is 46.33 mW, so the grade's changes may add 6.17 mW together, and
+each states its own. ``constraints/func_150.sdc`` sets ``core_period`` to
+6.6667 ns before it reads ``constraints/func.sdc``, and the maximum delays of
+the reset ports and of the ``clk`` to ``reg_clk`` crossing follow it. Build
+the grade with ``DESIGN=asolo_ptb_150`` on any layout target. Its flow's
+late stages read the constraints again once the extraction is in, as
+sign-off does, while the released levels keep their flow and their final
+DEFs.
+
+Every path with less than 0.606 ns of setup slack at 7.2727 ns fails at
+6.6667 ns unless it changes, and the SRAM reads limit the period. The
+two-port macro's clock-to-output at the slow corner, a 0.107 ns edge and
+10 fF is 5.32 ns, 5.59 ns with the 5% late derate. On the trial layout the
+worst read had its capture register 314 um from the macro's pins, and the
+two clock paths parted at the root's first level, so the derates acted on
+about 2.4 ns of each. The reads therefore get a clock structure of their own
+(floorplan and clocking document, section 150 MHz speed grade). Capture
+registers lie within 40 um of the macro pin that drives them, and a branch
+buffer at each reorder macro drives its read clock pin and its capture gate
+copies, so that the two clock paths part below it. The clock report's
+0.2 ns rule becomes each macro kind's designed relation with its tolerance.
+A reorder macro's read clock pin comes 0.10 ns before the mean of its
+capture registers, within 0.10 ns, which is what the delay cells ahead of the
+pin leave, and every other SRAM clock pin stays within 0.2 ns of its capture
+registers. That capture lead is bounded twice: the lead plus the other
+``clk`` sinks' spread stays within 0.6 ns, and the latest capture register
+within 3.0 ns of insertion.
+
+The trial laid release 2.1's RTL out at 6.6667 ns with the released flow
+(run record 35), and no class failed at any stage. The grade's own layout,
+with the read clock structure, is in the third column (run records 37 and
+38). Both are the flow's setup slack at the slow corner on its extraction
+(``make path_classes``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 15 15
+
+   * - Path class
+     - Budget at 6.6667 ns
+     - Trial (ns)
+     - Grade (ns)
+   * - Two-port reorder macro read
+     - 6.6667 - 0.22 uncertainty - 0.33 scan-flop setup - 5.59 derated
+       clock-to-output = 0.53 ns for wire, output load, clock difference
+       and OCV on the clock paths that macro and register do not share
+     - +0.132
+     - +0.505
+   * - One-port macro read
+     - About 0.64 ns for the same
+     - +0.314
+     - +0.398
+   * - Two-port, one-port macro inputs
+     - The cycle less 0.22 ns and the macro's setup of 0.31 to 0.97 ns
+     - +1.888, +0.915
+     - +2.290, +1.332
+   * - Commit decision, placed and final
+     - At least 5% of the period, 0.333 ns
+     - +0.787, +1.013
+     - +0.813, +1.037
+   * - Lane decode state
+     - One cycle with no register in the loop (release 1.1's layout
+       scales to about -0.02 ns, synthesis estimated +0.02 ns)
+     - +0.694
+     - +0.623
+   * - Beat to the lanes
+     - One cycle, register to register
+     - +1.772
+     - +1.830
+   * - Record inputs, table and record outputs
+     - 3.3 ns outside leaves 3.15 ns inside
+     - +1.661, +1.965
+     - +1.505, +1.992
+   * - ``tbl_ready``
+     - 3.15 ns through the load enable of the 70 output registers
+     - +0.617
+     - +0.592
+   * - ``clk`` to ``reg_clk``, back
+     - 6.6667 ns, 20 ns
+     - +4.641, +10.733
+     - +4.635, +10.766
+
+Sign-off gave the grade +0.393 ns of setup and +0.058 ns of hold, 44.46 mW on
+the workload at the typical corner, and SIGNOFF PASS (run record 38).
+
+``tbl_ready`` stays on the output registers' load enable, because a
+registered ready would take a word twice or lose one. Every RTL change for
+the grade must sit behind a parameter that is off in the released levels,
+and must keep one beat a cycle, commits at up to one a cycle and the
+one-cycle commit decision. None has been needed, as no class fails on the
+trial's placed report.
