@@ -9,7 +9,9 @@ can build a model or a testbench from it alone. The behaviour of the units
 behind the ports is in the specification. It covers the four-lane steppings
 ``asolo_ptb`` and ``asolo_ptb_b`` and the six-lane derivative ``asolo_ptb6``,
 which has the same ports. ``LANES`` below is 4 in the steppings and 6 in the
-derivative.
+derivative. The 150 MHz grade ``asolo_ptb_150`` has stepping C's ports,
+registers and behaviour on a 6.6667 ns ``clk``, and wherever this page names
+stepping C it names the grade as well.
 
 Ports
 -----
@@ -25,7 +27,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 137.5 MHz (7.2727 ns)
+     - Core clock, 137.5 MHz (7.2727 ns); 150 MHz (6.6667 ns) in ``asolo_ptb_150``
    * - ``rst_n``
      - in
      - async
@@ -275,8 +277,8 @@ holds none. Fields not listed read as 0.
      - ``[31:8]`` 0x5054_42, the block. ``[7:4]`` lanes: 0 for four, 1 for
        more than four. ``[3:0]`` revision: 1 in steppings A and B, 3 where the record
        input fix is present (stepping C and ``asolo_ptb6``). Steppings A and B
-       both read 0x5054_4201, stepping C 0x5054_4203 and ``asolo_ptb6``
-       0x5054_4213
+       both read 0x5054_4201, stepping C and ``asolo_ptb_150`` 0x5054_4203
+       and ``asolo_ptb6`` 0x5054_4213
    * - 0x001
      - ``CTRL``
      - RW
