@@ -617,3 +617,30 @@ row after it gives the same layout as sign-off reads it.
      - 92 first, 16 final
      - 0
      - 1,016,519
+   * - 36 the kit's extra DRC rules, every level
+     - efcf137
+     - drc with the extra rules on each final GDS
+     -
+     -
+     -
+     -
+     - 0 markers on every level
+     -
+   * - 39 release 2.2, steppings A, B and C, six lanes
+     - e21048a
+     - final, GDS, whole sign-off, hand-off views
+     - as run record 34
+     - 0
+     - as run record 34
+     - as run record 34
+     - 0
+     - as run record 34
+   * - 39 release 2.2, 150 MHz grade
+     - e21048a
+     - final, GDS, whole sign-off, hand-off views
+     - +0.393 (sign-off)
+     - 0
+     - +0.058 (sign-off, shift, fast)
+     - 92 first, 16 final
+     - 0
+     - 1,016,519
