@@ -224,6 +224,7 @@ if {[llength $read_macros]} {
   align_read_clocks $read_macros $clock_read_gap $clock_read_tolerance $clock_capture_step $clock_read_cells
   detailed_placement
   estimate_parasitics -placement
+  check_read_clock_limits $read_macros 3.0 0.6
 }
 
 # Delay each SRAM clock pin behind a clock gate that comes early against the registers that capture

@@ -47,8 +47,10 @@ proc join_sram_clocks {} {
     set arrival_b [get_property [get_pins [string map {\\ {}} "[$inst getName]/B_CLK"]] arrival_max_rise]
     lassign [expr {$arrival_a < $arrival_b ? [list $port_a $port_b] : [list $port_b $port_a]}] early late
     if {abs($arrival_a - $arrival_b) < $::sram_clock_gap} continue
-    # A read clock pin on its capture branch stays there.
-    if {[string match *_read_branch_* [[$late getNet] getName]]} continue
+    # A read clock pin on its capture branch stays there, so only the write clock pin may join it.
+    set late_driver ""
+    foreach iterm [[$late getNet] getITerms] { if {[$iterm isOutputSignal]} { set late_driver [[$iterm getInst] getName] } }
+    if {[string match *_read_delay_* $late_driver] || [string match *_read_branch $late_driver]} continue
     set net [$early getNet]
     set old [$late getNet]
     if {[llength [$net getITerms]] > 8} continue

@@ -205,3 +205,26 @@ proc align_read_clocks {macros gap tolerance step cells} {
   puts [format "read clocks: %d read clock pins with %d delay cells, %+.3f to %+.3f ns from their capture registers" \
     [llength $macros] $added [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 }
+
+# Stop at the tree if the clock limits are already broken, rather than after routing: the latest
+# clk sink, registers and macros alike, against the insertion limit, and the largest capture lead plus the spread of the other
+# sinks against the skew limit. Routing moved these by up to 0.03 ns on the grade's layout.
+proc check_read_clock_limits {macros insertion skew} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] { dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise] }
+  set leads {}
+  set captures [dict create]
+  foreach macro $macros {
+    set pins [lmap item [read_capture_registers $macro] { [lindex $item 0] findITerm CLK }]
+    foreach pin $pins { dict set captures [string map {\\ {}} "[[$pin getInst] getName]/CLK"] 1 }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { read_pin_arrival $pin }]] / double([llength $pins])}]
+    lappend leads [expr {$mean - [read_pin_arrival [$macro findITerm B_CLK]]}]
+  }
+  set others [lmap {name arrival} $arrivals { expr {[dict exists $captures $name] || [regexp {/[AB]_CLK$} $name] ? [continue] : $arrival} }]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set spread [expr {[tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others]}]
+  set lead [tcl::mathfunc::max {*}$leads]
+  puts [format "read clocks: latest clk sink %.3f ns, capture lead up to %.3f ns, other registers' spread %.3f ns" $latest $lead $spread]
+  if {$latest > $insertion} { error [format "read clocks: the latest clk sink at %.3f ns is over %.1f ns" $latest $insertion] }
+  if {$lead + $spread > $skew} { error [format "read clocks: capture lead and spread %.3f ns over %.1f ns" [expr {$lead + $spread}] $skew] }
+}
