@@ -1063,3 +1063,83 @@ changed the plan:
 
 The reviewer did not read release 2.1's slack on the lane loop itself or on
 the ``tbl_ready`` path. The trial of run record 35 gives both.
+
+Review of the grade's read clock structure
+------------------------------------------
+
+The grade's read clock structure departs from a balanced tree, so it went to
+one reviewer who had no part in it, with the floorplan and clocking
+document, the specification, the flow scripts, run records 37 and 38, the
+reorder buffer's RTL, the macro's timing views and the signed-off layout.
+The reviewer hunted faults in the structure, at mode changes and in the
+released levels, and found four. None breaks timing on the signed-off
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - G1
+     - The document said that the write clock pin stays on the tree. The
+       routed repair moves the later of a macro's two clock pins onto the
+       earlier pin's net when they arrive 0.1 ns or more apart, and the
+       designed lead is also 0.1 ns, so five of the eight write clock pins
+       joined the last delay cell's net (lane 0 high, 2.859 against
+       2.741 ns). The clock report's 0.2 ns rule on ``A_CLK`` passes either
+       way.
+     - Medium
+     - The floorplan and clocking document describes the join. The write
+       inputs of those macros keep at least 4.080 ns of setup at the slow
+       corner and 0.195 ns of hold at the fast one on sign-off's
+       extraction, so the layout stays as signed off.
+     - Run record 38 and the reviewer's timing on sign-off's extraction:
+       closed in the document
+   * - G2
+     - The repair's guard that keeps a read clock pin on its branch matched
+       net names of the form ``*_read_branch_*``, but every read clock pin
+       sits on a ``*_read_delay_N_net``, so the guard never matched. A
+       detour of 0.136 ns on lane 1 high's read clock would have moved it
+       onto the write pin's leaf, parting the read's clock paths at the
+       tree's third level (read +0.615 to about +0.520 ns), with the clock
+       report still passing.
+     - Medium, latent
+     - The guard now looks at the cell that drives the later pin's net
+       (a read delay cell or branch buffer) and leaves that pin alone. On
+       the signed-off layout only write pins had moved, and the grade
+       rebuilds to the same final DEF (md5 ``514472b8``).
+     - Rebuild of the grade from its tree stage with the new guard, run
+       record 39: closed
+   * - G3
+     - No stage checked the 3.0 ns insertion limit or the lead plus spread
+       before the final layout, and a lift is refused whenever the level
+       above already holds 8 loads, as tree levels often do. Run record 37's
+       second layout reached 3.001 ns and was caught only after routing.
+     - Low
+     - The tree stage stops with an error if the latest ``clk`` sink comes
+       after 3.0 ns or the largest capture lead plus the other registers'
+       spread exceeds 0.6 ns. On the signed-off layout it reads 2.923 ns and
+       0.148 plus 0.328 ns at the tree.
+     - The grade's tree stage: closed
+   * - G4
+     - The document said that the branch buffers are ``dont_touch``; only
+       the delay cells and their nets are.
+     - Low
+     - The document now says so. On the signed-off layout every branch
+       buffer is still the ``sg13g2_buf_8`` that the tree stage placed.
+     - ``final.def`` of run record 38: closed in the document
+
+The reviewer found no fault in four further cases. The macro's views hold
+no timing between its two clock pins and its datasheet does no collision
+handling, but the reorder buffer never reads an address in the cycle it is
+written: the pointers' low bits are equal only with 256 entries stored, and
+the 16 entries of room keep the buffer from that. Hold at the fast corner at
+the structure's endpoints is +0.146 ns or more. Scan shift uses the same tree
+with the gates open, with at least 13.8 ns of setup. Every new step is off in
+the released levels, whose final DEFs hold none of its cells. The typical
+corner, the lanes' pipeline depth against the 16 entries of room, and the
+macros in scan capture were not checked.

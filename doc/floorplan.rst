@@ -1229,13 +1229,24 @@ tree reaches as one sink. After the tree:
 2. ``sg13g2_buf_2`` cells, at most four, go ahead of the macro's read clock
    pin until it comes within half a cell of ``clock_read_gap`` (-0.10 ns)
    from the mean of its capture registers, which sit a gate copy and a
-   buffer below the branch. The branch buffers, the delay cells and their
-   nets are ``dont_touch``.
+   buffer below the branch. The delay cells and their nets are
+   ``dont_touch``. The branch buffers are not, and on the layout of run
+   record 38 every one is still the ``sg13g2_buf_8`` that the stage placed.
+3. The tree stage stops with an error if the latest ``clk`` sink comes
+   after 3.0 ns, or the largest capture lead plus the other registers'
+   spread exceeds 0.6 ns, because routing moved these by up to 0.03 ns and
+   the clock report otherwise meets them only on the final layout.
 
 A macro's read and its capture registers then part below the branch buffer,
 and only the gate copy, its buffer and the delay cells are derated apart. The
-macro's write clock pin stays on the tree, and the routed database's repair
-never moves a read clock pin off its branch.
+macro's write clock pin is hung on the tree. On the routed database, a
+macro whose two clock pins arrive 0.1 ns or more apart has its later pin
+moved onto the earlier pin's net, as in the released levels, but a read
+clock pin is never moved off its branch. The designed lead is 0.1 ns, so a
+write clock pin that lands at or after its capture registers joins the read
+branch: on the layout of run record 38 five of the eight macros have both
+clock pins on the last delay cell's net. Their write inputs keep at least
+4.080 ns of setup at the slow corner and 0.195 ns of hold at the fast one.
 
 .. list-table::
    :header-rows: 1

@@ -59,8 +59,18 @@ commit decision and, on stepping A, the stepping B reserve. The grade's
 figures are those of run record 38. The README's status table gives every
 level's.
 
-Commits after ``e21048a`` are documents and the extra DRC configurations,
-which ``make signoff`` does not read.
+Commits after ``e21048a`` are documents, the extra DRC configurations, which
+``make signoff`` does not read, and two flow changes that the review of the
+grade's read clock structure asked for (design review, section Review of the
+grade's read clock structure): the routed repair's guard that keeps a read
+clock pin on its branch now looks at the pin's driving cell (G2), and the
+tree stage stops if the latest ``clk`` sink or the capture lead plus spread
+already breaks its limit (G3). Neither moves a layout. In a separate checkout
+the grade rebuilt from its tree stage to the same final DEF (``514472b8``),
+with the tree stage reading 2.923 ns for the latest sink and 0.148 plus
+0.328 ns for the lead and spread, and stepping A rebuilt from synthesis to
+``da34965e``. Stepping A's and the derivative's routed repairs join no clock
+pins, and the new tree-stage step is off in the released levels.
 
 Not run in the release: the kit's extra DRC rules, which the release bars
 leave out and which ran once in run record 36; ``make correlation``, which
