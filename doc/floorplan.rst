@@ -1235,7 +1235,9 @@ tree reaches as one sink. After the tree:
 3. The tree stage stops with an error if the latest ``clk`` sink comes
    after 3.0 ns, or the largest capture lead plus the other registers'
    spread exceeds 0.6 ns, because routing moved these by up to 0.03 ns and
-   the clock report otherwise meets them only on the final layout.
+   the clock report otherwise meets them only on the final layout. With
+   its insertion limit set to 2.9 ns in a scratch copy it stopped the
+   grade's tree stage (``the latest clk sink at 2.923 ns is over 2.9 ns``).
 
 A macro's read and its capture registers then part below the branch buffer,
 and only the gate copy, its buffer and the delay cells are derated apart. The
