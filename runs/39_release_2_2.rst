@@ -68,8 +68,8 @@ tree stage stops if the latest ``clk`` sink or the capture lead plus spread
 already breaks its limit (G3). Neither moves a layout. In a separate checkout
 the grade rebuilt from its tree stage to the same final DEF (``514472b8``),
 with the tree stage reading 2.923 ns for the latest sink and 0.148 plus
-0.328 ns for the lead and spread, and stepping A rebuilt from synthesis to
-``da34965e``. Stepping A's and the derivative's routed repairs join no clock
+0.328 ns for the lead and spread, stepping A rebuilt from synthesis to
+``da34965e`` and the derivative from synthesis to ``a791f6ff``. Stepping A's and the derivative's routed repairs join no clock
 pins, and the new tree-stage step is off in the released levels.
 
 Not run in the release: the kit's extra DRC rules, which the release bars
