@@ -208,13 +208,14 @@ with one coordinate moved by 0.02 um.
 Clocking
 --------
 
-``clk`` enters at the west end of the north corridor, about 2 mm from the
-east port registers. Until the clock tree is built the constraints give port
-delays against the ideal clock. After the tree they are sourced again with
-``clock_tree_built`` set, and the sign-off helper then refers every port delay
-to the register nearest the mean clock arrival. The trunk from the clock pin
-runs east along the north corridor, which has rows, to the register mass in
-the spine; no buffer can sit over a macro.
+``clk`` enters at the west end of the north corridor, about 2 mm from the east
+port registers. Until the clock tree is built the constraints give port delays
+against the ideal clock. After the tree they are sourced again with
+``clock_tree_built`` set, and ``at_mean_arrival``, from the sign-off command's
+constraint procedures, then refers every port delay to the register nearest
+the mean clock arrival. The trunk from the clock pin runs east along the north
+corridor, which has rows, to the register mass in the spine; no buffer can sit
+over a macro.
 
 Clock gates
 -----------
