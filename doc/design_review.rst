@@ -730,8 +730,11 @@ points below. Run record 29 gives the runs and the figures before and after.
        port reference register's clock with the early derate and credits the
        common path, and sign-off's takes it with the late derate. On the
        kept layout one slow-corner endpoint of lane 4 also differs by
-       105.2 ps against 100 ps, cause not isolated.
-     - Run record 29, ``signoff/pending``
+       105.2 ps against 100 ps, cause not isolated. On release 2.2's layout
+       that endpoint is within, and ``tbl_valid`` at the typical corner
+       (108.0 ps) and the shift-mode worst slack at the slow corner (27.2 ps
+       against 25 ps) are out.
+     - Run records 29 and 40, ``signoff/pending``
    * - H5
      - The lane-4 split mutant survived, with a monitor's note that a split
        never reaches a lane without an open field.

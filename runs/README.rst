@@ -451,7 +451,7 @@ row after it gives the same layout as sign-off reads it.
      - final
      - +0.201 (flow)
      - 0
-     - +0.102 (flow, fast)
+     - +0.106 (flow, shift, fast)
      - 1,026 first, 115 final
      - 0
      - not read
@@ -644,3 +644,12 @@ row after it gives the same layout as sign-off reads it.
      - 92 first, 16 final
      - 0
      - 1,016,519
+   * - 40 derivative correlation, release 2.2 layout
+     - 41ff979
+     - flow timing against sign-off on the final layout
+     - +0.330 (flow), +0.344 (sign-off)
+     -
+     - +0.106 (flow, shift, fast)
+     -
+     -
+     -
