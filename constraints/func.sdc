@@ -56,9 +56,19 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_reg
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # The register handshake crosses between asynchronous clocks through synchronizers, and its data is
-# held by the protocol until the far side samples it. Bound each direction to one period of the
-# launching clock, and drop the hold check, which has no meaning between unrelated edges.
+# held by the protocol until the far side samples it. The read data and the acknowledge are bounded
+# to one core period, well inside the two reg_clk periods that the acknowledge's synchronizer takes.
+# The request and the reset reach only synchronizers, which get one reg_clk period. Hold checks are
+# dropped, because they have no meaning between unrelated edges.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The request's fields are captured at the third clk edge after reg_req reaches its first
+# synchronizer flop, which can come two core periods after reg_req arrives. The fields are stable
+# from the reg_clk edge that raises reg_req, but may reach the pins up to the 8 ns input delay after
+# it, while reg_req may come at once. The bound therefore counts from that edge, takes the request's
+# shortest path as zero, and leaves the clk skew limit and the setup uncertainty for the two flops.
+set request_fields [get_ports {reg_we reg_addr[*] reg_wdata[*]}]
+set_max_delay -ignore_clock_latency [expr {2.0 * $core_period - 0.6 - 0.22}] -from $request_fields -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
