@@ -104,6 +104,7 @@ module ptb_lane #(
 
   logic        lane_clk;
   logic        restore_hit;
+  (* keep *) logic state_restore;
   logic        work;
   logic        work_delayed;
 
@@ -134,6 +135,11 @@ module ptb_lane #(
 
   // Gate the lane clock
   assign restore_hit = restore_valid && (restore_lane == 3'(LANE));
+
+  // With the record input fix a restore leaves the decode state alone, so no state that a lane
+  // advanced after its save is ever replaced. The term is a kept wire because stepping C removes
+  // it from stepping A's layout by holding the pins where it enters the decode state's logic.
+  assign state_restore = restore_hit && !RECORD_FIX;
 
   assign work = beat_valid
              || transport_valid
@@ -723,9 +729,7 @@ module ptb_lane #(
                             state.desc_index, state.bit_count, state.crc, state.value,
                             current_length, desc_current[6]);
 
-    // With the record input fix a restore leaves the decode state alone, so
-    // no state that a lane advanced after its save is ever replaced.
-    if (restore_hit && !RECORD_FIX) begin
+    if (state_restore) begin
       if (restore_word == 3'd0) begin
         state_next = STATE_IDLE;
       end else if (restore_word == 3'd4) begin
