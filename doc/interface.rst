@@ -374,9 +374,9 @@ Lane configuration takes effect at the start of the next segment: the lanes and
 the channel selection copy ``LANE_CFG`` and ``LANE_BIT`` when the restore for a
 beat with ``rec_first`` set begins. That is within four cycles of the beat's
 acceptance, or later by up to four cycles a lane (16 at four lanes, 24 at six)
-when the save of the segment before is still running. A write that is
-acknowledged later than that does not change the segment's decoding. Write lane
-configuration between segments.
+when the save of the segment before is still running. A write whose
+acknowledge is seen more than four ``reg_clk`` cycles after that point does not
+change the segment's decoding. Write lane configuration between segments.
 
 Predicates and ``FILTER`` are used as they stand at the cycle in which a field
 is judged. Write them while no field is flowing; a write during traffic applies

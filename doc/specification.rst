@@ -393,7 +393,7 @@ After the lanes have processed a beat with ``rec_last`` set, every lane writes
 its two state words, and its mark is set. A lane keeps its decode state and
 its bound after the save, so its bound never falls between segments. The
 save takes two writes a lane (8 at four lanes, 12 at six), and the record
-input accepts no beat until it is complete.
+input issues no beat to the lanes until it is complete.
 
 Beats between segments are decoded as any other beat, with the set-up that
 the last restore took. Until the first restore after ``rst_n`` every lane is
