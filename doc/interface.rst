@@ -210,7 +210,8 @@ Field format
    * - ``[21]``
      - Continuation: more pieces of this field follow
    * - ``[20:0]``
-     - Value, right-aligned; bits above the field length are 0
+     - Value, right-aligned; bits above the field length are 0. A field cut
+       short holds the bits received so far, right-aligned
 
 Rows appear in the order of their start stamps, compared as serial numbers (the
 sign of the 32-bit difference). Equal stamps are ordered by lane number, lowest
@@ -284,21 +285,23 @@ holds none. Fields not listed read as 0.
      - RW
      - ``[0] ENABLE``: the record input accepts beats. ``[1] FLUSH``: write 1
        to start a flush; reads 1 until the flush is complete. Writing 0 to
-       ``FLUSH`` has no effect
+       ``FLUSH``, or 1 during a flush, has no effect
    * - 0x002
      - ``STATUS``
      - RO (bit 2 W1C in stepping B and ``asolo_ptb6``)
-     - ``[0]`` flush in progress, ``[1]`` segment active (restored and not yet
-       saved), ``[2]`` ``STALL_SEEN``: reads 0 in stepping A. In stepping B
-       and ``asolo_ptb6`` it is set by a full reorder buffer and cleared by
-       writing 1 (see Stepping B),
+     - ``[0]`` flush in progress, ``[1]`` segment active (restored, and not yet
+       saved or ended by a flush), ``[2]`` ``STALL_SEEN``: reads 0 in stepping
+       A. In stepping B and ``asolo_ptb6`` it is set by a full reorder buffer
+       and cleared by writing 1 (see Stepping B),
        ``[3]`` restore or save in progress, ``[4]`` table output holds words
        not yet taken
    * - 0x003
      - ``STAMP``
      - RW
      - Stamp of sample 0 of the next beat to be accepted. A write sets it; use
-       it in test only, because moving it backwards breaks the ordering
+       it in test only, because moving it backwards breaks the ordering. Move
+       it forward only, by less than 2^31, unless a flush follows the write
+       before the next beat
    * - 0x004
      - ``SPLITS``
      - RW
@@ -309,7 +312,7 @@ holds none. Fields not listed read as 0.
    * - 0x005
      - ``ROWS``
      - RO
-     - Rows kept in the current record
+     - Rows kept in the current record, 0 from its record end word on
    * - 0x006
      - ``FILTER``
      - RW
@@ -357,7 +360,7 @@ holds none. Fields not listed read as 0.
      - Write data ``[63:32]``
    * - 0x043
      - ``DESC_CMD``
-     - WO
+     - WO, reads 0
      - Write ``[0]`` = 1 to write ``DESC_WHI:DESC_WLO`` to the word at
        ``DESC_ADDR``, 0 to read it into ``DESC_RLO`` and ``DESC_RHI``. The
        acknowledge comes after the SRAM access

@@ -150,22 +150,25 @@ Lanes
 
 Each lane sees three channels of the beat, chosen by ``LANE_CFG``: data, clock
 and select. ``DATA_INV``, ``CLOCK_INV`` and ``SELECT_INV`` invert them before
-decoding. A lane finds at most one bit a beat, so every bus must give at least
-eight samples between two bits. The lane decodes one of three bus modes.
+decoding. Before the first sample after ``rst_n`` or a flush, each line of a
+lane counts as high after inversion. Across a restore, the lane goes on from
+the last sample it saw. A lane finds at most one bit a beat, so every bus must
+give at least eight samples between two bits. The lane decodes one of three
+bus modes.
 
 UART (``MODE`` = 1)
    The data channel idles high. A falling edge (a high sample followed by a low
    one) opens a candidate character at the low sample. The lane checks the line
    half a bit later (``LANE_BIT`` / 2 samples, rounded down, after the edge). A
    high line rejects the candidate, and the lane looks for the next falling
-   edge from the sample after that check. Otherwise the character's bits are
-   sampled
+   edge from the sample after that check (the edge's low sample may be the
+   first sample looked at). Otherwise the character's bits are sampled
    every ``LANE_BIT`` samples after that check: ``CHAR_BITS`` + 1 data bits,
    least significant first on the wire, then a parity bit when ``PARITY`` is 1
    or 2, then the stop bit. A low stop bit sets the framing error flag, and a
    parity mismatch sets the CRC error flag, of the character's last field.
-   The lane looks for the next falling edge from the sample after the stop
-   bit's sampling point.
+   The lane looks for the next falling edge the same way from the sample
+   after the stop bit's sampling point.
 
 SPI (``MODE`` = 2)
    A frame lasts while the select channel is low. Each rising edge of the clock
@@ -177,7 +180,8 @@ SPI (``MODE`` = 2)
 I2C (``MODE`` = 3)
    The clock channel is SCL, the data channel SDA. A START (SDA falls while
    SCL is high) opens a frame; a STOP (SDA rises while SCL is high) ends it; a
-   repeated START ends the frame and opens a new one at the same sample. Each
+   repeated START ends the frame and opens a new one at the same sample. A
+   START or STOP needs SCL high at both samples of the SDA edge. Each
    SCL pulse inside a frame that ends with SCL falling gives one bit, the value
    of SDA at the pulse's first high sample. The bit is taken at the falling
    edge (the first low sample), so the SCL pulse that precedes a STOP or a
@@ -243,8 +247,9 @@ A rejected UART candidate emits nothing, unless it was split (see Splits), in
 which case it emits a closing piece with no value and the framing error flag.
 
 A lane ends a field that has been open for 2^30 samples or more when it
-processes a beat, with the framing error flag set, and returns to searching
-for a frame start. The rest of that beat is ignored by the lane. This keeps
+processes a beat (the beat's first stamp less the field's start stamp), with
+the framing error flag set, and returns to searching for a frame start. The
+rest of that beat is ignored by the lane. This keeps
 every live stamp within 2^31 samples of the others.
 
 A beat may hold more than one frame event, such as a STOP and the next START
@@ -302,8 +307,9 @@ by a full buffer for 16 consecutive cycles, no restore or save is in progress,
 and the oldest key belongs to a lane whose FIFO is empty and whose bound is an
 open field's start, that lane splits the field. It emits
 a piece carrying the value received so far, under the field's start stamp,
-with the continuation flag set. The open field keeps its bits, its value and
-its framing state, and its start stamp becomes the stamp of the next sample
+with the continuation flag set. The piece carries no error flags. The open
+field keeps its bits, its value and its framing state, and its start stamp
+becomes the stamp of the next sample
 the lane will process. When the field later ends, it is emitted with the split
 tail flag set and with its whole value. Every stored field is older than the
 next sample, so the order holds. Each split counts in ``SPLITS``.
@@ -385,9 +391,10 @@ replaces state that a lane advanced after its save, and the state words only
 show software what the last save wrote. This holds in stepping C and
 ``asolo_ptb6``. The restore reads one word a
 cycle, at most six a lane, which is 24 words at four lanes and 36 at six. It
-holds the record input for at most 48 cycles at four lanes and 72 at six, a
-bound that the testbench holds in normal traffic. The restore is never held
-back by a full reorder buffer.
+holds the record input for at most 48 cycles at four lanes and 72 at six,
+counted from the beat's acceptance or from the end of the restore or save that
+it waits for, a bound that the testbench holds in normal traffic. The restore
+is never held back by a full reorder buffer.
 
 After the lanes have processed a beat with ``rec_last`` set, every lane writes
 its two state words, and its mark is set. A lane keeps its decode state and
