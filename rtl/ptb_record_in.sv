@@ -65,6 +65,13 @@ module ptb_record_in #(
   logic                  issue;
 
   logic [31:0]           restart_value;
+  logic [31:0]           issue_stamp;
+  logic [1:0]            held_count;
+  logic [1:0]            stamp_ahead;
+  logic [1:0]            stamp_ahead_next;
+  logic [1:0]            accepted_count;
+  logic [31:0]           accepted_base;
+  logic                  room_refused;
   logic [4:0]            stall_count;
   logic [LANES*12-1:0]   channel_select;
   logic [LANES*24-1:0]   lane_bits_next;
@@ -88,9 +95,9 @@ module ptb_record_in #(
   assign head_first = head_beat[128];
   assign head_last = head_beat[129];
 
-  // Issue the head beat
+  // Issue the head beat.
+  // ENABLE gates only the port, so beats already taken still reach the lanes.
   assign issue = head_valid
-              && enable
               && !hold
               && room
               && (!head_first || head_restored);
@@ -184,22 +191,41 @@ module ptb_record_in #(
     end
   end
 
-  // Count samples
+  // Count samples.
+  // A STAMP write applies from the next beat taken. The beats already held
+  // keep their stamps, so the issue count jumps to the written value only
+  // after the last of them, which stamp_ahead counts down.
+  assign held_count = {1'b0, port_valid} + {1'b0, slot0_valid} + {1'b0, slot1_valid};
+  assign stamp_ahead_next = held_count - {1'b0, issue};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stamp_next <= '0;
+      issue_stamp <= '0;
       restart_value <= '0;
+      stamp_ahead <= '0;
     end else begin
       if (stamp_load) begin
-        stamp_next <= stamp_value;
+        stamp_ahead <= stamp_ahead_next;
+      end else if (issue && (stamp_ahead != 2'd0)) begin
+        stamp_ahead <= stamp_ahead - 2'd1;
+      end
+      if (stamp_load) begin
         restart_value <= stamp_value;
-      end else if (record_restart) begin
-        stamp_next <= restart_value;
+      end
+      if (stamp_load && (stamp_ahead_next == 2'd0)) begin
+        issue_stamp <= stamp_value;
+      end else if (record_restart || (issue && (stamp_ahead == 2'd1) && !stamp_load)) begin
+        issue_stamp <= restart_value;
       end else if (issue) begin
-        stamp_next <= stamp_next + 32'd8;
+        issue_stamp <= issue_stamp + 32'd8;
       end
     end
   end
+
+  // Give the stamp of the next beat to be taken
+  assign accepted_count = (stamp_ahead != 2'd0) ? (held_count - stamp_ahead) : held_count;
+  assign accepted_base = (stamp_ahead != 2'd0) ? restart_value : issue_stamp;
+  assign stamp_next = accepted_base + {27'd0, accepted_count, 3'd0};
 
   // Select each lane's channels
   always_comb begin
@@ -227,11 +253,21 @@ module ptb_record_in #(
   always_ff @(posedge clk) begin
     beat_first <= head_first;
     beat_last <= head_last;
-    beat_stamp <= stamp_next;
+    beat_stamp <= issue_stamp;
     lane_bits <= lane_bits_next;
   end
 
+  // Note a port held shut for want of room alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_refused <= 1'b0;
+    end else begin
+      room_refused <= enable && !stop && !hold && !room;
+    end
+  end
+
   // Count stall cycles.
+  // A beat held in the unit or waiting at a port shut by room_refused stalls.
   // A split restarts the count, so every split waits for 16 further stalled cycles.
   // The count lags the issue by two registers, so with the record input fix a
   // beat issued now holds the split back; a split that met the beat at the lane
@@ -242,7 +278,7 @@ module ptb_record_in #(
       stall_count <= '0;
       stall_16 <= 1'b0;
     end else begin
-      stall_full <= head_valid && !room;
+      stall_full <= (head_valid && !room) || (rec_valid && !rec_ready && room_refused);
       if (!stall_full || split_seen) begin
         stall_count <= '0;
       end else if (stall_count != 5'd16) begin
@@ -254,6 +290,8 @@ module ptb_record_in #(
 
   // Report an empty unit.
   // A ready port may take a beat at this edge, so it counts as holding one.
+  // rec_ready may still rise at this edge unless the unit is stopped, so only
+  // a stopped unit counts as empty.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle <= 1'b1;
@@ -261,7 +299,8 @@ module ptb_record_in #(
       idle <= !slot0_next_valid
            && !slot1_next_valid
            && !rec_ready
-           && !issue;
+           && !issue
+           && stop;
     end
   end
 
