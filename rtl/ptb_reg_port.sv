@@ -45,10 +45,7 @@ module ptb_reg_port #(
   input  logic                segment_active,
   input  logic                busy,
   input  logic                tbl_pending,
-  // Without STALL_FLAG the stall input has no load
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                stall_full,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Descriptor access
   output logic                sw_req,
@@ -87,12 +84,19 @@ module ptb_reg_port #(
   // Handshake, register port side
   logic        core_up;
   logic        ack_seen;
+  logic        answered_q;
   logic [31:0] rdata_q;
 
   // Handshake, core side
   core_state_t core_state;
   logic        req_seen;
   logic        reg_up;
+  logic        answered_seen;
+  logic        take_request;
+  logic        setup_write;
+  logic        setup_hold;
+  logic [1:0]  stall_recent_q;
+  logic        busy_q;
   logic        core_ack_q;
   logic        access_we;
   logic [9:0]  access_addr;
@@ -148,6 +152,17 @@ module ptb_reg_port #(
     end
   end
 
+  // Mark a request once its acknowledge is shown.
+  // The mark lasts while reg_req stays high, so a core reset that drops the
+  // acknowledge does not make the same request look new to the core.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      answered_q <= 1'b0;
+    end else begin
+      answered_q <= reg_req && (answered_q || (ack_seen && core_up));
+    end
+  end
+
   // Take read data as the acknowledge rises, when the core copy is stable
   always_ff @(posedge reg_clk) begin
     if (ack_seen && core_up && !reg_ack) begin
@@ -172,6 +187,43 @@ module ptb_reg_port #(
     .q    (reg_up)
   );
 
+  ptb_sync u_answered_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (answered_q),
+    .q    (answered_seen)
+  );
+
+  // Take a new request.
+  // A descriptor command left by a register port reset still owns sw_req, so
+  // the next access waits for its end.
+  assign take_request = (core_state == CORE_IDLE)
+                     && req_seen
+                     && reg_up
+                     && !answered_seen
+                     && !sw_req;
+
+  // Hold set-up writes while a segment start may wait.
+  // A beat with rec_first can wait behind a beat that has no room, and its
+  // restore copies the set-up only once that beat is issued. Lane set-up and
+  // descriptor commands therefore wait while the record input stalls for room
+  // or a restore or save runs, and for the cycles up to the copy after either,
+  // so the segment takes the set-up it had when its first beat was taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_recent_q <= '0;
+      busy_q <= 1'b0;
+    end else begin
+      stall_recent_q <= {stall_recent_q[0], stall_full};
+      busy_q <= busy;
+    end
+  end
+
+  assign setup_write = access_we
+                    && (((access_addr[9:5] == 5'd0) && (access_addr[4:3] != 2'd0))
+                     || (access_addr == ADDR_DESC_CMD));
+  assign setup_hold = setup_write && (stall_full || (stall_recent_q != 2'd0) || busy || busy_q);
+
   // Run the core side of the handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,12 +234,16 @@ module ptb_reg_port #(
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (req_seen && reg_up) begin
+          if (take_request) begin
             core_state <= CORE_ACCESS;
           end
         end
         CORE_ACCESS: begin
-          if (access_we && (access_addr == ADDR_DESC_CMD)) begin
+          if (setup_hold) begin
+            if (!reg_up) begin
+              core_state <= CORE_IDLE;
+            end
+          end else if (access_we && (access_addr == ADDR_DESC_CMD)) begin
             core_state <= CORE_DESC;
             sw_req <= 1'b1;
             sw_we <= access_wdata[0];
@@ -198,15 +254,13 @@ module ptb_reg_port #(
             core_state <= CORE_IDLE;
           end
         end
+        // Leave a waiting command to finish alone when the port is reset
         CORE_DESC: begin
-          if (sw_ack) begin
-            sw_req <= 1'b0;
-            if (reg_up) begin
-              core_state <= CORE_ACK;
-              core_ack_q <= 1'b1;
-            end else begin
-              core_state <= CORE_IDLE;
-            end
+          if (!reg_up) begin
+            core_state <= CORE_IDLE;
+          end else if (sw_ack) begin
+            core_state <= CORE_ACK;
+            core_ack_q <= 1'b1;
           end
         end
         CORE_ACK: begin
@@ -219,19 +273,22 @@ module ptb_reg_port #(
           core_state <= CORE_IDLE;
         end
       endcase
+      if (sw_ack) begin
+        sw_req <= 1'b0;
+      end
     end
   end
 
   // Capture the held request fields once the request is seen
   always_ff @(posedge clk) begin
-    if ((core_state == CORE_IDLE) && req_seen && reg_up) begin
+    if (take_request) begin
       access_we <= reg_we;
       access_addr <= reg_addr;
       access_wdata <= reg_wdata;
     end
   end
 
-  assign write_strobe = (core_state == CORE_ACCESS) && access_we;
+  assign write_strobe = (core_state == CORE_ACCESS) && access_we && !setup_hold;
 
   // Select read data
   always_comb begin
@@ -285,7 +342,7 @@ module ptb_reg_port #(
   // The load enables inside stay as they are. The gates stay open while the
   // core is in reset, so the reset value is also taken on a clock edge and a
   // simulation that starts in reset, with no reset edge, still sees it.
-  assign desc_read_done = (core_state == CORE_DESC) && sw_ack && !sw_we;
+  assign desc_read_done = sw_ack && !sw_we;
   assign lane_config_write = write_strobe && (access_addr[9:5] == 5'd0) && (access_addr[4:3] != 2'd0);
   assign predicate_write = write_strobe && (access_addr[9:5] == 5'd1);
 
