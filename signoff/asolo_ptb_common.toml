@@ -38,6 +38,12 @@ from = ["u_reg_port.core_ack_q"]
 reason = "core acknowledge, synchronized back into reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.answered_q"]
+to = ["u_reg_port.u_answered_sync.stage1_q"]
+reason = "mark of a request whose acknowledge was shown, synchronized into clk so that a core reset does not take that request again"
+
+[[crossing]]
 scheme = "qualified"
 from = ["reg_we", "reg_addr", "reg_wdata"]
 to = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
