@@ -228,7 +228,8 @@ You may raise ``reg_req`` again at the first ``reg_clk`` edge after ``reg_ack``
 is seen low. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable from the
 edge where ``reg_req`` rises until ``reg_ack`` is high. An access takes about
 three ``reg_clk`` cycles and three ``clk`` cycles each way, longer for a
-descriptor access that waits for a save or restore.
+lane set-up write or descriptor command that is held for a segment start (see
+Registers) or a descriptor access that waits for a save or restore.
 
 Reset behaviour of the handshake:
 
@@ -244,7 +245,8 @@ Reset behaviour of the handshake:
        cycles later, synchronously, and held there until ``rst_reg_n`` has been
        released and seen in the ``clk`` domain. An access that the core side
        had already started completes in full inside the core; no access is
-       ever performed in part. Its acknowledge is not shown.
+       ever performed in part. Its acknowledge is not shown. A write still
+       held for a segment start (see Registers) is dropped unperformed.
    * - ``rst_n`` asserted
      - The core side is reset. The register port side clears its copy of the
        acknowledge two or three ``reg_clk`` cycles later, synchronously, so
@@ -252,6 +254,10 @@ Reset behaviour of the handshake:
        reset waits, and is performed after the reset ends, followed by
        ``reg_ack``. An access in progress when the reset asserted may be
        performed again after it; its earlier effect was cleared by the reset.
+       A request whose acknowledge was already seen is never performed again,
+       even if ``reg_req`` is still high when the reset ends. During register
+       traffic, hold ``rst_n`` asserted for at least two ``reg_clk`` cycles, so
+       that the register port side sees it.
    * - First access after either reset
      - Performed normally. ``reg_req`` may rise at the first ``reg_clk`` edge
        after ``rst_reg_n`` is released; the core performs it once ``rst_n``
@@ -283,7 +289,8 @@ holds none. Fields not listed read as 0.
    * - 0x001
      - ``CTRL``
      - RW
-     - ``[0] ENABLE``: the record input accepts beats. ``[1] FLUSH``: write 1
+     - ``[0] ENABLE``: the record input accepts beats. Beats already taken
+       are processed whatever its value. ``[1] FLUSH``: write 1
        to start a flush; reads 1 until the flush is complete. Writing 0 to
        ``FLUSH``, or 1 during a flush, has no effect
    * - 0x002
@@ -377,9 +384,16 @@ Lane configuration takes effect at the start of the next segment: the lanes and
 the channel selection copy ``LANE_CFG`` and ``LANE_BIT`` when the restore for a
 beat with ``rec_first`` set begins. That is within four cycles of the beat's
 acceptance, or later by up to four cycles a lane (16 at four lanes, 24 at six)
-when the save of the segment before is still running. A write whose
-acknowledge is seen more than four ``reg_clk`` cycles after that point does not
-change the segment's decoding. Write lane configuration between segments.
+when the save of the segment before is still running. It is later still when a
+beat taken before it waits for reorder-buffer room, because that beat is
+decoded with the set-up before. Writes to ``LANE_CFG``, ``LANE_BIT`` and
+``DESC_CMD`` are therefore held, unperformed and unacknowledged, while the
+record input is stalled by a full reorder buffer or a restore or save is in
+progress (``STATUS[3]``), and for two ``clk`` cycles after either, so a segment
+always decodes with the set-up that stood when its first beat was taken. Such a
+write can wait as long as the stall lasts. A write whose acknowledge is seen
+more than four ``reg_clk`` cycles after the copy does not change the segment's
+decoding. Write lane configuration between segments.
 
 Predicates and ``FILTER`` are used as they stand at the cycle in which a field
 is judged. Write them while no field is flowing; a write during traffic applies
@@ -465,7 +479,8 @@ stepping A. The six-lane derivative has both changes as well.
    * - ``STATUS[2]``, ``STALL_SEEN``
      - Set to 1 at the second clock edge after any cycle in which the record
        input holds a beat back because a lane's reorder buffer has no room for
-       it (the stall is registered first).
+       it, whether the beat is inside the block or offered at the port while
+       ``rec_ready`` is 0 for that reason (the stall is registered first).
        It stays 1 until software writes ``STATUS`` with bit 2 set, which
        clears it. Writing 0 to bit 2 leaves it as it is, and the other bits of
        ``STATUS`` ignore writes. When a clearing write and a new stall meet in

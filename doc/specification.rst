@@ -302,7 +302,10 @@ extraction. ``make decision_report`` reads both.
 Splits
 ~~~~~~
 
-A full reorder buffer stalls the record input. When the input has been stalled
+A full reorder buffer stalls the record input. The input counts as stalled by
+a full buffer while a beat inside it waits for room, and while a beat is offered
+at the port and ``rec_ready`` is 0 for want of room alone, so a stall that
+begins while no beat is held counts too. When the input has been stalled
 by a full buffer for 16 consecutive cycles, no restore or save is in progress,
 and the oldest key belongs to a lane whose FIFO is empty and whose bound is an
 open field's start, that lane splits the field. It emits
@@ -462,8 +465,9 @@ Flush and record start
 ----------------------
 
 Writing ``CTRL.FLUSH`` = 1 stops the record input at once. Beats already
-accepted are processed first, with any restore or save they need, and a split
-can still fire while they wait. A segment left open by the memory controller
+accepted, including one that ``rec_ready`` still lets in as the flush begins,
+are processed first, whatever ``CTRL.ENABLE`` is, with any restore or save they
+need, and a split can still fire while they wait. A segment left open by the memory controller
 then ends without a save. Every lane then ends its open field (with the
 framing error flag, or a closing piece for a split UART candidate, or nothing
 for an unsplit one), clears its saved-state mark and reports a final bound.

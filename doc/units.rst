@@ -104,19 +104,24 @@ Record input to lanes
      - For each lane ``{select[7:0], clock[7:0], data[7:0]}``, sample ``k``
        in bit ``k``, before inversion
 
-``ptb_record_in`` accepts no beat while ``stop`` (from the sequencer) is 1.
-It issues a beat when its head beat is valid, ``enable`` is 1,
-``hold`` is 0 and ``room`` is 1. A head beat with ``rec_first`` set is not
+``ptb_record_in`` accepts no beat while ``stop`` (from the sequencer) is 1 or
+``enable`` is 0. It issues a beat when its head beat is valid,
+``hold`` is 0 and ``room`` is 1, whatever ``enable`` is. A head beat with ``rec_first`` set is not
 issued until the sequencer has restored the lanes: ``ptb_record_in`` raises
 ``seg_start_req`` (held) and waits for the one-cycle ``seg_start_ack``; it
 copies the channel selects of ``lane_cfg`` when ``config_capture`` pulses.
-``stall_full`` is 1 while a beat is waiting and ``room`` is 0, and
-``stall_16`` is 1 once ``stall_full`` has lasted 16 cycles, and with
-``RECORD_FIX`` on not in the cycle after a beat is issued. ``stamp_next``
-is the stamp that the next issued beat will carry; ``stamp_load`` (with
-``stamp_value``) sets it, and ``record_restart`` loads the value last set by
-``stamp_load`` (0 after reset). ``issued_last`` pulses when a beat with
-``rec_last`` is issued. ``idle`` is 1 when no beat is held anywhere in the unit.
+``stall_full`` is 1 while a beat is waiting and ``room`` is 0, or a beat is
+offered at the port that ``rec_ready`` shut for want of room alone
+(``room_refused``), and ``stall_16`` is 1 once ``stall_full`` has lasted 16
+cycles, and with ``RECORD_FIX`` on not in the cycle after a beat is issued.
+``issue_stamp`` is the stamp that the next issued beat will carry, and
+``stamp_next`` the stamp of the next beat to be taken at the port.
+``stamp_load`` (with ``stamp_value``) sets the stamp of the next beat taken;
+the beats already held keep theirs, which ``stamp_ahead`` counts down as they
+are issued. ``record_restart`` loads the value last set by ``stamp_load`` (0
+after reset). ``issued_last`` pulses when a beat with ``rec_last`` is issued.
+``idle`` is 1 when no beat is held anywhere in the unit and ``stop`` has shut
+the port, so no beat can arrive.
 
 Lane
 ----
@@ -343,4 +348,13 @@ and ``stamp_value``. It counts ``split`` pulses into ``SPLITS`` and reads
 ``tbl_pending`` for its read-only registers. With ``STALL_FLAG`` set it also
 reads ``stall_full`` from ``ptb_record_in``, which sets ``STALL_SEEN``. A write
 of 1 to ``STATUS[2]`` clears the flag, and a stall in the same cycle wins.
-Without ``STALL_FLAG`` the flag reads 0 and ``stall_full`` has no load.
+Without ``STALL_FLAG`` the flag reads 0.
+
+The core side of the handshake takes a request only while ``answered_seen``,
+the register port side's mark of a request whose acknowledge it has shown,
+synchronized into ``clk``, is 0, so a core reset never takes an acknowledged
+request again. Writes to ``LANE_CFG``, ``LANE_BIT`` and ``DESC_CMD`` wait in the
+access state, unperformed, while ``stall_full`` or ``busy`` is 1 and for two
+cycles after (``setup_hold``), and are dropped there if the register port is
+reset. A descriptor command left running by a register port reset finishes
+alone, and the next access waits for ``sw_req`` to fall.
