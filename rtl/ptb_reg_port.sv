@@ -288,7 +288,7 @@ module ptb_reg_port #(
     end
   end
 
-  assign write_strobe = (core_state == CORE_ACCESS) && access_we && !setup_hold;
+  assign write_strobe = (core_state == CORE_ACCESS) && access_we;
 
   // Select read data
   always_comb begin
@@ -343,7 +343,9 @@ module ptb_reg_port #(
   // core is in reset, so the reset value is also taken on a clock edge and a
   // simulation that starts in reset, with no reset edge, still sees it.
   assign desc_read_done = sw_ack && !sw_we;
-  assign lane_config_write = write_strobe && (access_addr[9:5] == 5'd0) && (access_addr[4:3] != 2'd0);
+  // A held set-up write stays in the access state, so its group is clocked
+  // only once the hold ends. Other writes are never held.
+  assign lane_config_write = write_strobe && !setup_hold && (access_addr[9:5] == 5'd0) && (access_addr[4:3] != 2'd0);
   assign predicate_write = write_strobe && (access_addr[9:5] == 5'd1);
 
   ptb_clock_gate u_control_gate (
