@@ -112,7 +112,11 @@ module ptb_filter #(
   if (ERROR_PASS) begin : g_error_pass
     assign pass = rule_pass || row_data[23] || row_data[22];
   end else begin : g_rule_pass
-    assign pass = rule_pass;
+    // Keep the decision as one inverted wire, where stepping B's change adds
+    // the error term to stepping A's layout.
+    (* keep *) logic drop_term;
+    assign drop_term = !rule_pass;
+    assign pass = !drop_term;
   end
 
 endmodule

@@ -104,7 +104,7 @@ module ptb_lane #(
 
   logic        lane_clk;
   logic        restore_hit;
-  (* keep *) logic state_restore;
+  logic        state_restore;
   logic        work;
   logic        work_delayed;
 
@@ -136,10 +136,18 @@ module ptb_lane #(
   // Gate the lane clock
   assign restore_hit = restore_valid && (restore_lane == 3'(LANE));
 
+  // Restore the decode state.
   // With the record input fix a restore leaves the decode state alone, so no state that a lane
-  // advanced after its save is ever replaced. The term is a kept wire because stepping C removes
-  // it from stepping A's layout by holding the pins where it enters the decode state's logic.
-  assign state_restore = restore_hit && !RECORD_FIX;
+  // advanced after its save is ever replaced. Without it the term is a kept wire, because stepping
+  // C removes it from stepping A's layout by holding the pins where it enters the decode state's
+  // logic.
+  if (RECORD_FIX) begin : g_state_kept
+    assign state_restore = 1'b0;
+  end else begin : g_state_restored
+    (* keep *) logic restore_term;
+    assign restore_term = restore_hit;
+    assign state_restore = restore_term;
+  end
 
   assign work = beat_valid
              || transport_valid
