@@ -86,6 +86,17 @@ proc guard_reserve {margin} {
   if {[llength $pins] == 0} { error "guard: no register of u_reg_port found" }
   set_clock_uncertainty -setup [expr {0.22 + $margin}] $pins
   puts [format "guard: %d register port clock pins ask %.3f ns more setup" [llength $pins] $margin]
+
+  # Ask the same of every register, clock gate and SRAM that the filter's pass decision reaches,
+  # because stepping B's change puts three spare gates on the decision. The decision is a kept wire
+  # only where stepping B's change is still to come.
+  set decision [get_nets -quiet u_filter.g_rule_pass.drop_term]
+  if {[llength $decision] == 0} return
+  set ends [get_fanout -from $decision -endpoints_only]
+  set pins [get_pins -quiet -of_objects [get_cells -of_objects $ends] -filter "is_clock == 1"]
+  if {[llength $pins] == 0} { error "guard: the pass decision reaches no clock pin" }
+  set_clock_uncertainty -setup [expr {0.22 + $margin}] $pins
+  puts [format "guard: %d clock pins behind the pass decision ask %.3f ns more setup" [llength $pins] $margin]
 }
 
 # slack and limits at every corner, one line each
