@@ -4001,6 +4001,549 @@ module ptb_tb;
     expect_status(32'h0, "after the last record");
   endtask
 
+  // Checks at the ports for the record input, flush, reset and STAMP faults
+
+  // The first beats of a record, with its set-up
+  function automatic ptb_record_model record_prefix(ptb_record_model m, int beats);
+    ptb_record_model prefix;
+    prefix = stim.new_record();
+    foreach (prefix.cfg[l]) prefix.cfg[l] = m.cfg[l];
+    foreach (prefix.pred[p]) prefix.pred[p] = m.pred[p];
+    prefix.default_keep = m.default_keep;
+    for (int b = 0; b < beats; b++) prefix.add_beat(m.beat_stamp[b], m.beat_data[b]);
+    prefix.compute();
+    return prefix;
+  endfunction
+
+  // Compare the record that ends at the next record end word with the model
+  task automatic check_collected(ptb_record_model m, string label);
+    bit [31:0] splits;
+    string message;
+    collect_record();
+    reg_read(REG_SPLITS, splits);
+    if (splits == 0) message = last_check.check_exact(m, record_words);
+    else message = last_check.check_split(m, record_words, splits);
+    if (message != "") begin
+      dump_rows(m);
+      fail({label, ": ", message});
+    end
+    total_splits += splits;
+    record_count++;
+    $display("%s: %0d beats, %0d fields, %0d splits, %0d words checked %s", label,
+             m.beat_stamp.size(), m.committed, splits, record_words.size(), how_checked(splits));
+  endtask
+
+  // A record with no field gives only its record end word
+  task automatic expect_empty_record(string label);
+    table_word_t empty;
+    empty.kind = KIND_END;
+    empty.data = 0;
+    collect_record();
+    if (record_words.size() != 1)
+      fail($sformatf("%s: %0d words, expected only the record end word", label, record_words.size()));
+    if (record_words[0] != empty)
+      fail($sformatf("%s: %s, expected %s", label, word_text(record_words[0]), word_text(empty)));
+  endtask
+
+  // Poll CTRL until FLUSH reads 0, at most limit cycles after the call
+  task automatic wait_flush_done(int limit, string label);
+    bit [31:0] value;
+    bit [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_CTRL, value);
+      if (!value[1]) break;
+      if (cycle - start > limit) begin
+        reg_read(REG_STATUS, status);
+        fail($sformatf("%s: CTRL.FLUSH still 1 after %0d cycles, CTRL %08h, STATUS %08h, %0d beats taken",
+                       label, cycle - start, value, status, accept_cycle.size() - record_accept_base));
+      end
+    end
+  endtask
+
+  task automatic wait_taken(int beats, int limit, string label);
+    int waited;
+    waited = 0;
+    while (accept_cycle.size() - record_accept_base < beats) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: beat %0d not taken within %0d cycles", label, beats - 1, limit));
+    end
+  endtask
+
+  // Lane 0 ends a one-bit SPI field every beat beside a 16-bit UART character of 73,728 samples on
+  // lane 1, and the memory controller offers a beat on about half the cycles. Lane 0's buffer
+  // fills about every 270 beats, also in cycles in which the record input holds no beat, and each
+  // fill must be relieved by a split of the character after 16 stalled cycles. The progress
+  // watchdog fails a hang.
+  localparam int IDLE_FILL_WAIT = 60;
+
+  task automatic test_idle_fill();
+    ptb_record_model m;
+    int ends [$];
+    int samples;
+    string label;
+    label = "buffer full with beats on half the cycles";
+    m = stim.new_record();
+    stim.set_spi(m, 0, 2, 1, 0);
+    m.cfg[0].desc[0] = descriptor(1, 0, 0, 1, 0);
+    stim.set_uart(m, 1, 3, 4096, 15);
+    samples = 64 + stim.uart_length(m.cfg[1]) + 64;
+    stim.wave_reset(samples, stim.idle_levels(m));
+    stim.put(2, 8, samples - 8, 0);
+    for (int t = 8; t + 8 <= samples - 8; t += 8) begin
+      stim.put(1, t + 4, t + 8, 1);
+      stim.put(0, t, t + 8, $urandom_range(1));
+    end
+    void'(stim.uart_char(m.cfg[1], 64, 16'($urandom)));
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+    reg_write(REG_STATUS, 32'h4);
+    expect_stall_seen(0, {label, ": before the record"});
+    held_most = 0;
+    valid_pct = 50;
+    progress_label = label;
+    progress_armed = 1;
+    run_record(m, ends, label, 1);
+    progress_armed = 0;
+    valid_pct = 100;
+    check_split_count(m, label, 1, 0);
+    $display("%s: longest wait at the record input %0d cycles", label, held_most);
+    if (held_most > IDLE_FILL_WAIT)
+      fail($sformatf("%s: a beat waited %0d cycles, more than a split after 16 stalled cycles takes",
+                     label, held_most));
+    expect_stall_seen(1, {label, ": after the record"});
+    reg_write(REG_STATUS, 32'h4);
+  endtask
+
+  // SPI on every lane with a field a beat each, for a table output that takes nothing
+  function automatic ptb_record_model held_output_model(int beats);
+    ptb_record_model m;
+    bit values [$];
+    m = stim.new_record();
+    for (int n = 0; n < LANES * beats; n++) values.push_back($urandom_range(1));
+    stim.common_clock_spi(m, beats, values);
+    stim.load_beats(m, stamp_written);
+    return m;
+  endfunction
+
+  // Both pages closed behind a held table output, and a segment's last beat taken as the buffers
+  // reach their room limit. The next segment's first beat is offered during the save and then
+  // waits for room, which must set STALL_SEEN. The beats taken before the stall are counted in a
+  // record without the segment end first. The end is then swept over the fourth to second last of
+  // them, with the next beat offered 6 or 10 cycles after it. The prefetch can free room for a
+  // while as the buffers fill, so earlier stalls may already have set the flag. It is therefore
+  // cleared once the beat has waited 200 cycles, and the stall that goes on must set it again.
+  task automatic test_save_fill();
+    ptb_record_model m;
+    int ends [$];
+    int filled;
+    int held_before;
+    longint write_start;
+    bit [31:0] status;
+    m = held_output_model(600);
+    stim.one_segment(m, ends);
+    ready_pct = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_buffers_full("held table output");
+    filled = accept_cycle.size() - record_accept_base;
+    ready_pct = 100;
+    finish_record(m, "held table output, beats taken before the stall counted", 1);
+    reg_write(REG_STATUS, 32'h4);
+    for (int last = filled - 4; last < filled - 1; last++)
+      for (int offer = 6; offer <= 10; offer += 4) begin
+        string label;
+        label = $sformatf("segment end at beat %0d of %0d taken before the stall, next beat %0d %s",
+                          last, filled, offer, "cycles later");
+        m = held_output_model(filled + 60);
+        ends = '{last, m.beat_stamp.size() - 1};
+        ready_pct = 0;
+        start_record(m, 0);
+        send_beats(m, 0, last, ends);
+        wait_taken(last + 1, 100000, label);
+        wait_cycles(offer);
+        send_beats(m, last + 1, m.beat_stamp.size() - 1, ends);
+        wait_buffers_full(label);
+        held_before = held_cycles;
+        write_start = cycle;
+        reg_write(REG_STATUS, 32'h4);
+        reg_read(REG_STATUS, status);
+        $display("%s: STATUS %08h with a beat waiting %0d cycles", label, status, held_cycles);
+        if (held_cycles < held_before + int'(cycle - write_start))
+          fail({"stimulus: ", label, ": the stall ended during the clearing write"});
+        if (!status[4]) fail({label, ": no table word waits"});
+        if (status[2] !== STEPPING_B)
+          fail($sformatf("%s: STALL_SEEN reads %0d while a beat waits for room, expected %0d", label,
+                         status[2], STEPPING_B));
+        ready_pct = 100;
+        finish_record(m, label, 1);
+        reg_write(REG_STATUS, 32'h4);
+      end
+  endtask
+
+  // A FLUSH performed about as the save after a segment's last beat ends, while the next record's
+  // first beat waits at the record input. The request is swept over the reg_clk edges after the
+  // last beat is taken, from four clk phases. The flush must end with its record end word. The
+  // waiting beat goes into the old record or the next, and its samples are idle, so the old record
+  // is the same either way and the next one gives only a record end word.
+  task automatic test_flush_take();
+    ptb_record_model m;
+    int ends [$];
+    beat_t waiting;
+    int combinations;
+    m = stim.new_record();
+    stim.set_uart(m, 0, 0, 8);
+    stim.set_spi(m, 1, 1, 2, 3);
+    stim.set_i2c(m, 2, 4, 5);
+    stim.wave_reset(8 * 24, stim.idle_levels(m));
+    void'(stim.uart_char(m.cfg[0], 16, 16'($urandom_range(255))));
+    void'(stim.spi_traffic(m.cfg[1], 16, 8 * 24 - 40, 4, 0, 8));
+    void'(stim.i2c_traffic(m.cfg[2], 16, 8 * 24 - 40, 4, 8));
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+    m.compute();
+    if (m.error != "") fail({"stimulus: ", m.error});
+    configure(m);
+    reg_write(REG_CTRL, 1);
+    waiting.data = {8{stim.idle_levels(m)}};
+    waiting.first = 1;
+    combinations = 0;
+    for (int both = 0; both < 2; both++)
+      for (int offer = 3; offer <= 9; offer += 6)
+        for (int phase = 0; phase < 4; phase++)
+          for (int request = 0; request < 6; request++) begin
+            string label;
+            string kind;
+            kind = "a first beat";
+            if (both) kind = "a one-beat segment";
+            label = $sformatf("flush at reg_clk edge %0d after the last beat, phase %0d, %s %0d %s",
+                              request + 1, phase, kind, offer, "cycles after it");
+            waiting.last = both;
+            record_base = observed.size();
+            record_accept_base = accept_cycle.size();
+            @(negedge reg_clk);
+            wait_cycles(phase);
+            send_beats(m, 0, 23, ends);
+            wait_taken(24, 2000, label);
+            fork
+              begin
+                wait_cycles(offer);
+                send_queue.push_back(waiting);
+              end
+              begin
+                repeat (request) @(negedge reg_clk);
+                reg_write(REG_CTRL, 3);
+              end
+            join
+            wait_flush_done(2000, label);
+            check_collected(m, label);
+
+            // the waiting beat starts the next record if the old one did not take it
+            record_base = observed.size();
+            wait_sent(2000);
+            reg_write(REG_CTRL, 3);
+            wait_flush_done(2000, {label, ", next record"});
+            expect_empty_record({label, ", next record"});
+            combinations++;
+          end
+    $display("flush as the save ends: %0d timings, every flush ended", combinations);
+  endtask
+
+  // CTRL.ENABLE = 0 written while beats already taken wait in the record input, then a FLUSH. The
+  // taken beats must be processed and the flush must end with ENABLE still 0. First a segment's
+  // first beat in its restore, then beats that wait for room behind a held table output.
+  task automatic flush_disabled_record(ptb_record_model m, string label);
+    ptb_record_model prefix;
+    int taken;
+    reg_write(REG_CTRL, 0);
+    $display("%s: ENABLE 0 acknowledged with %0d beats taken", label,
+             accept_cycle.size() - record_accept_base);
+    reg_write(REG_CTRL, 2);
+    ready_pct = 100;
+    wait_flush_done(5000, label);
+    taken = accept_cycle.size() - record_accept_base;
+    send_queue.delete();
+    prefix = record_prefix(m, taken);
+    check_collected(prefix, label);
+    reg_expect(REG_CTRL, 32'h0, {label, ": CTRL after the flush"});
+  endtask
+
+  task automatic test_flush_disabled();
+    ptb_record_model m;
+    int ends [$];
+    m = held_output_model(60);
+    stim.one_segment(m, ends);
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_taken(1, 2000, "ENABLE 0 in the first restore");
+    flush_disabled_record(m, "ENABLE 0 in the first restore, then FLUSH");
+
+    m = held_output_model(700);
+    stim.one_segment(m, ends);
+    ready_pct = 0;
+    start_record(m, 0);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_buffers_full("ENABLE 0 with beats waiting for room");
+    flush_disabled_record(m, "ENABLE 0 with beats waiting for room, then FLUSH");
+  endtask
+
+  // A segment's last beat and the next segment's first beat taken on consecutive cycles as the
+  // buffers fill behind a held table output, so the last beat waits for room. The lanes copy
+  // their set-up when the first beat's restore begins, within the documented cycles of its
+  // acceptance, so set-up and layout written 371 cycles later belong to the segment after. Lane 3
+  // is off with its UART bit period and layout in place, and LANE_CFG[3] turns it on. Lane 2's
+  // layout word 0 goes from one-bit to two-bit fields. Lane 3's line carries a character every 128
+  // samples and idles at the third segment's start.
+  task automatic test_setup_late();
+    ptb_record_model m;
+    ptb_lane_cfg lane3;
+    ptb_lane_cfg lane2;
+    int ends [$];
+    int filled;
+    int boundary;
+    int samples;
+    string label;
+    bit values [$];
+    bit [15:0] idle;
+
+    // SPI on lanes 0 to 2 with a field a beat each, the other lanes off
+    m = stim.new_record();
+    samples = 8 * 900;
+    for (int n = 0; n < 3 * 900; n++) values.push_back($urandom_range(1));
+    for (int l = 0; l < 3; l++) begin
+      stim.set_spi(m, l, 0, 1, 2 + l);
+      m.cfg[l].desc[0] = descriptor(1, 0, 0, 1, 0);
+    end
+    stim.set_uart(m, 3, 5, 10, 7);
+    lane3 = m.cfg[3].copy();
+    m.cfg[3].mode = 0;
+    lane2 = m.cfg[2].copy();
+    lane2.desc[0] = descriptor(2, 0, 0, 1, 0);
+    idle = stim.idle_levels(m);
+    idle[5] = 1;
+    stim.wave_reset(samples, idle);
+    stim.put(0, 8, samples - 8, 0);
+    for (int j = 0; 16 + 8 * j <= samples - 8; j++) begin
+      stim.put(1, 12 + 8 * j, 16 + 8 * j, 1);
+      for (int l = 0; l < 3; l++) stim.put(2 + l, 8 + 8 * j, 16 + 8 * j, values[3 * j + l]);
+    end
+    stim.load_beats(m, stamp_written);
+    stim.one_segment(m, ends);
+
+    // beats taken before the stall
+    ready_pct = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_buffers_full("late set-up, held table output");
+    filled = accept_cycle.size() - record_accept_base;
+    ready_pct = 100;
+    finish_record(m, "late set-up, beats taken before the stall counted", 1);
+
+    // the same traffic with segment ends and lane 3's characters
+    boundary = filled + 60;
+    ends = '{filled - 2, boundary - 1, samples / 8 - 1};
+    for (int t = 16; t + 128 <= samples; t += 128)
+      if (t + 110 < 8 * boundary || t > 8 * boundary + 8)
+        void'(stim.uart_char(lane3, t, 16'($urandom_range(255))));
+    m.beat_stamp.delete();
+    m.beat_data.delete();
+    stim.load_beats(m, stamp_written);
+    m.change_setup(boundary, 3, lane3);
+    m.change_setup(boundary, 2, lane2);
+    label = $sformatf("set-up written 371 cycles after the first beat %0d was taken", filled - 1);
+    ready_pct = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_taken(filled, 100000, label);
+    if (accept_cycle[record_accept_base + filled - 1] - accept_cycle[record_accept_base + filled - 2] != 1)
+      fail({"stimulus: ", label, ": the segment's last and first beats not taken on consecutive cycles"});
+    while (cycle - accept_cycle[record_accept_base + filled - 1] < 371) @(negedge clk);
+    if (accept_cycle.size() - record_accept_base != filled || held_cycles < 300)
+      fail({"stimulus: ", label, ": the input no longer stalls"});
+    reg_write(REG_LANE_CFG + 10'd3, lane3.cfg_word());
+    desc_write(8 * 2, lane2.layout_word(0));
+    if (accept_cycle.size() - record_accept_base != filled)
+      fail({"stimulus: ", label, ": the stall ended during the writes"});
+    $display("%s, acknowledged %0d cycles after it", label,
+             cycle - accept_cycle[record_accept_base + filled - 1]);
+    ready_pct = 100;
+    finish_record(m, label, 0);
+  endtask
+
+  // A read acknowledged, the request held 5 or 6 reg_clk cycles, and rst_n asserted meanwhile
+  // for 8 clk cycles and released while the request is still high. After the request falls and
+  // reg_ack is seen low, an ID read at the next edge must read the ID, and reg_ack must not pulse
+  // with no request pending.
+  task automatic watch_quiet_ack(int cycles, string label);
+    repeat (cycles) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail({label, ": reg_ack pulses with no request pending"});
+    end
+  endtask
+
+  task automatic read_id_at_once(string label);
+    bit [31:0] value;
+    int waited;
+    raise_request(0, REG_ID, 0);
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 200) fail({label, ": no acknowledge for the ID read"});
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    reg_req = 0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 200) fail({label, ": acknowledge of the ID read stays high"});
+    end
+    if (value !== ID_VALUE)
+      fail($sformatf("%s: ID reads %08h, expected %08h", label, value, ID_VALUE));
+  endtask
+
+  task automatic test_reset_after_ack();
+    int timings;
+    reg_write(REG_PRED + 10'd1, 32'h0005_a5a5);
+    timings = 0;
+    for (int hold = 5; hold <= 6; hold++)
+      for (int k = 0; k < 10; k++) begin
+        real delay;
+        real latest;
+        string label;
+        int waited;
+        latest = 20.0 * hold - 8 * period_ns - 3.0;
+        if (latest > 45.0) latest = 45.0;
+        delay = 7.0 + (latest - 7.0) * k / 9.0;
+        label = $sformatf("rst_n %0.1f ns after the acknowledge, request held %0d cycles", delay, hold);
+        raise_request(0, REG_PRED + 10'd1, 0);
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+          if (waited > 200) fail({label, ": no acknowledge"});
+        end while (reg_ack !== 1'b1);
+        fork
+          begin
+            #(delay);
+            judging = 0;
+            rst_n = 0;
+            #(8 * period_ns);
+            rst_n = 1;
+          end
+          begin
+            repeat (hold) @(negedge reg_clk);
+          end
+        join
+        if (rst_n !== 1'b1) fail({"stimulus: ", label, ": rst_n released after the request fell"});
+        reg_req = 0;
+        waited = 0;
+        while (reg_ack !== 1'b0) begin
+          @(negedge reg_clk);
+          waited++;
+          if (waited > 200) fail({label, ": reg_ack stays high after the request fell"});
+        end
+        read_id_at_once(label);
+        watch_quiet_ack(20, label);
+        wait_cycles(2);
+        observed.delete();
+        observed_cycle.delete();
+        stamp_written = 0;
+        judging = 1;
+        reg_write(REG_PRED + 10'd1, 32'h0005_a5a5);
+        timings++;
+      end
+    $display("rst_n after a seen acknowledge: %0d timings, every ID read right", timings);
+  endtask
+
+  // One-beat segments back to back, so that a restore and a save run for nearly every beat. A
+  // DESC_CMD write waits for one of them, and rst_reg_n is asserted 0 to 57 ns after the request
+  // for 15 or 41 ns. The command's acknowledge must not show: an ID read raised at the first edge
+  // after the release reads the ID, and reg_ack stays 0 with no request pending.
+  task automatic test_reg_reset_descriptor();
+    ptb_record_model m;
+    beat_t beat;
+    int timings;
+    m = stim.new_record();
+    stim.mixed_lanes(m);
+    m.compute();
+    configure(m);
+    reg_write(REG_SPLITS, 0);
+    reg_write(REG_CTRL, 1);
+    record_base = observed.size();
+    record_accept_base = accept_cycle.size();
+    beat.data = {8{stim.idle_levels(m)}};
+    beat.first = 1;
+    beat.last = 1;
+    timings = 0;
+    for (int length = 15; length <= 41; length += 26)
+      for (int k = 0; k < 20; k++) begin
+        real delay;
+        string label;
+        delay = 3.0 * k;
+        label = $sformatf("rst_reg_n %0.1f ns after a DESC_CMD write for %0d ns", delay, length);
+        while (send_queue.size() < 40) send_queue.push_back(beat);
+        reg_write(REG_DESC_ADDR, 200 + k);
+        reg_write(REG_DESC_WLO, 32'h1234_0000 + 32'(k));
+        reg_write(REG_DESC_WHI, 32'h5678_0000 + 32'(length));
+        raise_request(1, REG_DESC_CMD, 1);
+        #(delay);
+        rst_reg_n = 0;
+        #0.5;
+        if (reg_ack !== 1'b0) fail({label, ": reg_ack high in the register reset"});
+        reg_req = 0;
+        #(length - 0.5);
+        rst_reg_n = 1;
+        read_id_at_once(label);
+        watch_quiet_ack(40, label);
+        timings++;
+      end
+    $display("rst_reg_n on a waiting descriptor command: %0d timings, every ID read right", timings);
+    wait_sent(20000);
+    reg_write(REG_CTRL, 3);
+    wait_flush_done(5000, "one-beat segments");
+    expect_empty_record("one-beat segments of idle samples");
+  endtask
+
+  // Beats 40 (rec_first) and 41 taken, and STAMP written with 0x53C while both wait out the
+  // restore. They keep the stamps of their acceptance, and the first beat taken after the write
+  // starts at the written value. Every lane ends a one-bit SPI field at sample 4 of every beat.
+  task automatic test_stamp_write();
+    ptb_record_model m;
+    int ends [$];
+    int at_ack;
+    bit values [$];
+    string label;
+    label = "STAMP written while beats 40 and 41 wait out the restore";
+    m = stim.new_record();
+    for (int n = 0; n < LANES * 120; n++) values.push_back($urandom_range(1));
+    stim.common_clock_spi(m, 120, values);
+    stim.load_beats(m, stamp_written, 42, stamp_written + 32'h53c);
+    ends = '{39, 119};
+    start_record(m, 1);
+    send_beats(m, 0, 119, ends);
+    wait_taken(42, 2000, label);
+    if (accept_cycle.size() - record_accept_base != 42 ||
+        accept_cycle[record_accept_base + 41] - accept_cycle[record_accept_base + 40] != 1)
+      fail({"stimulus: ", label, ": beats 40 and 41 not taken on consecutive cycles"});
+    at_ack = -1;
+    fork
+      reg_write(REG_STAMP, stamp_written + 32'h53c);
+      begin
+        wait (reg_ack === 1'b1);
+        at_ack = accept_cycle.size() - record_accept_base;
+      end
+    join
+    if (at_ack != 42)
+      fail($sformatf("stimulus: %s: %0d beats taken when the write was acknowledged", label, at_ack));
+    stamp_written = stamp_written + 32'h53c;
+    finish_record(m, label, 0);
+  endtask
+
   // Main
   initial begin
     bit [31:0] value;
@@ -4042,11 +4585,22 @@ module ptb_tb;
       "burst": test_burst();
       "sustained": test_sustained();
       "modes": test_modes();
-      "segments": test_segments();
-      "backpressure": test_backpressure();
-      "resets": test_resets();
+      "segments": begin
+        test_segments();
+        test_setup_late();
+      end
+      "backpressure": begin
+        test_backpressure();
+        test_stamp_write();
+      end
+      "resets": begin
+        test_resets();
+        test_reg_reset_descriptor();
+        test_reset_after_ack();
+      end
       // Sign-off takes twelve runs at most, so the full buffers on every lane and stepping B's two
-      // runs ride on the nearest ones.
+      // runs ride on the nearest ones, as do the later checks of the record input, the flush, the
+      // resets and STAMP.
       "split": begin
         test_split();
         test_full_lanes();
@@ -4054,10 +4608,24 @@ module ptb_tb;
           core_reset(5);
           test_stallflag();
         end
+        test_idle_fill();
+        test_save_fill();
       end
       "bound": test_bound();
       "ageout": test_ageout();
-      "flushend": test_flushend();
+      "flushend": begin
+        test_flushend();
+        test_flush_take();
+        test_flush_disabled();
+      end
+      "idlefill": test_idle_fill();
+      "savefill": test_save_fill();
+      "flushtake": test_flush_take();
+      "flushdisabled": test_flush_disabled();
+      "setuplate": test_setup_late();
+      "resetack": test_reset_after_ack();
+      "regresetdesc": test_reg_reset_descriptor();
+      "stampwrite": test_stamp_write();
       "filtersplit": begin
         test_filtersplit();
         if (STEPPING_B) test_errorpass();
