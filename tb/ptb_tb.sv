@@ -4296,7 +4296,8 @@ module ptb_tb;
   // acceptance, so set-up and layout written 371 cycles later belong to the segment after. Lane 3
   // is off with its UART bit period and layout in place, and LANE_CFG[3] turns it on. Lane 2's
   // layout word 0 goes from one-bit to two-bit fields. Lane 3's line carries a character every 128
-  // samples and idles at the third segment's start.
+  // samples and idles at the third segment's start. The table output is released 200 cycles after
+  // the writes start, because a design may hold set-up writes until the stall ends.
   task automatic test_setup_late();
     ptb_record_model m;
     ptb_lane_cfg lane3;
@@ -4363,13 +4364,22 @@ module ptb_tb;
     while (cycle - accept_cycle[record_accept_base + filled - 1] < 371) @(negedge clk);
     if (accept_cycle.size() - record_accept_base != filled || held_cycles < 300)
       fail({"stimulus: ", label, ": the input no longer stalls"});
-    reg_write(REG_LANE_CFG + 10'd3, lane3.cfg_word());
-    desc_write(8 * 2, lane2.layout_word(0));
-    if (accept_cycle.size() - record_accept_base != filled)
-      fail({"stimulus: ", label, ": the stall ended during the writes"});
-    $display("%s, acknowledged %0d cycles after it", label,
-             cycle - accept_cycle[record_accept_base + filled - 1]);
-    ready_pct = 100;
+
+    // release the table output 200 cycles after the writes start, acknowledged or not
+    fork
+      begin
+        reg_write(REG_LANE_CFG + 10'd3, lane3.cfg_word());
+        desc_write(8 * 2, lane2.layout_word(0));
+        $display("%s, acknowledged %0d cycles after it", label,
+                 cycle - accept_cycle[record_accept_base + filled - 1]);
+      end
+      begin
+        wait_cycles(200);
+        if (accept_cycle.size() - record_accept_base != filled)
+          fail({"stimulus: ", label, ": the stall ended before the table output was released"});
+        ready_pct = 100;
+      end
+    join
     finish_record(m, label, 0);
   endtask
 
