@@ -118,18 +118,6 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
 global_route -end_incremental
-
-# Repair the design rules again where the setup repair left weak buffers on long routes. On the
-# six-lane layout it left 14 slew violations, which detailed routing made worse and the routed
-# repair could not take back without losing setup.
-if {$route_second_design_repair} {
-  estimate_parasitics -global_routing
-  report_corners route "at global route after the timing repair"
-  repair_design
-  detailed_placement
-  global_route -start_incremental {*}[expr {$route_allow_overflow ? "-allow_congestion" : ""}]
-  global_route -end_incremental
-}
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect

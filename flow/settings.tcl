@@ -170,7 +170,6 @@ set reserve_margin 0.5
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set route_allow_overflow 1
-set route_second_design_repair 0
 set antenna_margin 10
 set route_time_limit 2400
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

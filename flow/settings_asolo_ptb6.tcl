@@ -41,9 +41,6 @@ set clock_trunk_gap 1
 # root's first level, and a read lost up to 0.39 ns to the clock with the derates.
 set clock_capture_lead 0.05
 
-# The setup repair at global route left weak buffers on long routes, 14 slew violations.
-set route_second_design_repair 1
-
 # repair on the routed database
 # One repair round routed new nets round the crowded page buffers' west end and left setup at
 # -0.26 ns from +0.35 ns.
