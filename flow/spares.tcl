@@ -397,6 +397,7 @@ while {$extra > 0} {
 }
 
 # scan chains of the core clock, in order
+# A link runs through buffers, inverters and the delay cells of hold repair.
 proc chain_members {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -410,7 +411,7 @@ proc chain_members {chain} {
         foreach iterm [$hop getITerms] {
           if {![$iterm isInputSignal]} continue
           if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst]; break }
-          if {[regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+          if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
             foreach out [[$iterm getInst] getITerms] { if {[$out isOutputSignal]} { lappend after [$out getNet] } }
           }
         }
