@@ -70,5 +70,9 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_clocks reg_clk] -to [get_clo
 # shortest path as zero, and leaves the clk skew limit and the setup uncertainty for the two flops.
 set request_fields [get_ports {reg_we reg_addr[*] reg_wdata[*]}]
 set_max_delay -ignore_clock_latency [expr {2.0 * $core_period - 0.6 - 0.22}] -from $request_fields -to [get_clocks clk]
+
+# Bound reg_req by its port as well, with the crossing's 20 ns, so that the request and its fields
+# are the same asynchronous source, as the capture's qualifier needs.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports reg_req] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
