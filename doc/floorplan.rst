@@ -1179,7 +1179,7 @@ macros, halos, corridors, power grid, trunk, reset and scan-enable trees,
 spares and scan are stepping A's. Stepping B's changes are in the grade's RTL,
 so no setup is kept back for a metal change. Three things differ: the reads'
 clock structure, the capture registers' placement, and the late stages' timing.
-Each is off in the released levels, whose final DEFs stay as they were.
+Each is off in the other levels.
 
 The grade's final layout holds 1,016,519 um2 of cells, 54.1% of the core
 less the macros by the floorplan check's definition, against stepping A's

@@ -52,7 +52,11 @@ Building stepping B
    decode the ``STATUS`` address, the access cycle and a write, and the
    registers that the changes read. It fails if any of them is missing or the
    decision leaves its cone in a form that the script does not handle. It
-   writes ``build/asolo_ptb_b/points.tcl``.
+   writes ``build/asolo_ptb_b/points.tcl``. Stepping A's RTL keeps the
+   inverted pass decision as one wire (``u_filter.g_rule_pass.drop_term``),
+   and the restore term of each lane's decode state as another
+   (``g_state_restored.restore_term``), because a new synthesis of stepping A
+   can otherwise merge them into shared gates where no change point is found.
 #. ``flow/stepping_b.tcl`` reads stepping A's final database and reconnects
    nine spare cells of the nearest clusters: a ``nor2``, a ``nand2`` and an
    ``inv`` hold the inverted pass decision low while either error flag is set,
