@@ -45,6 +45,10 @@ set clock_capture_lead 0.05
 # One repair round routed new nets round the crowded page buffers' west end and left setup at
 # -0.26 ns from +0.35 ns.
 set eco_take_back 1
+# The repair asks for setup only under +0.05 ns. With the register port repairs, setup was +0.089 ns
+# as routed, and a setup repair on the routed database rerouted nets round the crowded mouths and
+# left -0.135 ns, so the round that mended a weak buffer's slew and load was taken back.
+set eco_setup_margin 0.05
 # Routing and the routed tree's repair moved one macro's capture registers to 0.2 ns before it, so
 # the repair brings back any that clock more than 0.1 ns before their macro.
 set clock_capture_routed -0.10
