@@ -234,6 +234,11 @@ def bare_constraints(sdc_path, bare_sdc):
             if words and words[0] in ("set_input_delay", "set_driving_cell", "set_input_transition"):
                 statement = ""
                 continue
+            # The timing model holds no exceptions, so the bounds that start at ports go too. The
+            # chip's constraints carry them, as they carry the crossing's clock-to-clock bounds.
+            if words and words[0] == "set_max_delay" and re.search(r"-from \[(list \[)?get_ports", statement):
+                statement = ""
+                continue
             if words and words[0] == "set_load":
                 match = re.match(r"set_load (?:-pin_load )?([0-9.eE+-]+) \[get_ports (?:\{([^}]+)\}|(\S+))\]$",
                                  statement.strip())
@@ -244,7 +249,7 @@ def bare_constraints(sdc_path, bare_sdc):
             statement = ""
     if not loads:
         fail(f"{sdc_path} sets no output load")
-    print(f"liberty check: {sdc_path} without drivers and input delays, {len(loads)} output loads "
+    print(f"liberty check: {sdc_path} without drivers, input delays and port bounds, {len(loads)} output loads "
           f"from {min(loads.values()) * 1000:.1f} to {max(loads.values()) * 1000:.1f} fF")
     return loads
 
