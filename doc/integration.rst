@@ -39,7 +39,8 @@ Resets
 ``rst_n`` and ``rst_reg_n`` are active low and may be asserted at any time,
 asynchronously. Each is released inside the block through a two-stage
 synchronizer on its own clock, so the clock must run for at least three
-cycles after release before the first transfer. What each reset alone does is
+cycles after release before the first transfer. During register traffic,
+hold ``rst_n`` asserted for at least two ``reg_clk`` cycles. What each reset alone does is
 given in the interface description, section Clocks and resets.
 
 Port timing
@@ -65,6 +66,14 @@ Port timing
 Every record and table port is registered inside the block, at the east edge.
 Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a
 10 fF load.
+
+``reg_req`` and its fields cross into ``clk`` inside the block. The delivered
+SDC bounds ``reg_req`` to 20 ns and ``reg_we``, ``reg_addr`` and
+``reg_wdata`` to two core periods less 0.82 ns (13.725 ns, or 12.513 ns on
+the 150 MHz grade), each counted from the ``reg_clk`` edge with the 8 ns
+input delay, because the core captures the fields two core periods after the
+request arrives. The Liberty views hold no such exception, so keep these
+bounds in the chip's constraints.
 
 Pins
 ----
