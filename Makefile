@@ -507,7 +507,7 @@ $(B_BUILD)/synth.v: $(B_BUILD)/files.f $(SYNTH_INPUTS) $(SDC_FILES) | $(CELL_ARE
 $(B_BUILD)/points.tcl: $(BUILD)/final.odb flow/stepping_b_points.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/stepping_b_points.py $(BUILD)/final.def $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@
-$(B_BUILD)/final.odb: RESULTS_DIR = $(B_BUILD)
+$(B_BUILD)/final.odb: private RESULTS_DIR = $(B_BUILD)
 $(B_BUILD)/final.odb: $(B_BUILD)/points.tcl flow/stepping_b.tcl $(FLOW_COMMON) $(LATE_COMMON) $(SDC_FILES)
 	BASE_LAYOUT=$(BUILD)/final.odb CHANGE_POINTS=$(B_BUILD)/points.tcl \
 	  $(RUN_LAYOUT) flow/stepping_b.tcl > $(B_BUILD)/stepping_b.log 2>&1 || { tail -30 $(B_BUILD)/stepping_b.log; exit 1; }
@@ -555,7 +555,7 @@ $(C_BUILD)/points.tcl: $(B_BUILD)/final.odb flow/stepping_c_points.py flow/stepp
 	$(PYTHON_EXE) flow/stepping_c_points.py $(B_BUILD)/final.def $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@
 $(C_BUILD)/stamps/final.md5: FORCE | $(C_BUILD)/points.tcl
 	$(call content_stamp,$(C_BUILD)/points.tcl $(B_BUILD)/final.def flow/stepping_c.tcl $(FLOW_COMMON) $(LATE_COMMON) $(SDC_FILES),$(THREADS))
-$(C_BUILD)/final.odb: RESULTS_DIR = $(C_BUILD)
+$(C_BUILD)/final.odb: private RESULTS_DIR = $(C_BUILD)
 $(C_BUILD)/final.odb: $(C_BUILD)/stamps/final.md5
 	BASE_LAYOUT=$(B_BUILD)/final.odb CHANGE_POINTS=$(C_BUILD)/points.tcl \
 	  $(RUN_LAYOUT) flow/stepping_c.tcl > $(C_BUILD)/stepping_c.log 2>&1 || { tail -30 $(C_BUILD)/stepping_c.log; exit 1; }
