@@ -66,16 +66,16 @@ asolo_ptb_b,wire_length_um,4.35865e+06
 asolo_ptb_c,bench_beat_rate_pct,100
 asolo_ptb_c,bench_commit_burst_pct,100
 asolo_ptb_c,bench_commit_sustained_pct,98.08
-asolo_ptb_c,cell_area_um2,1.00758e+06
+asolo_ptb_c,cell_area_um2,1.00867e+06
 asolo_ptb_c,core_area_um2,2.93019e+06
 asolo_ptb_c,die_area_um2,3.00631e+06
-asolo_ptb_c,excepted_endpoints,17968
-asolo_ptb_c,exceptions,13
-asolo_ptb_c,hold_slack_ns,0.067624
-asolo_ptb_c,max_delays_ns,27.2727
+asolo_ptb_c,excepted_endpoints,18084
+asolo_ptb_c,exceptions,15
+asolo_ptb_c,hold_slack_ns,0.072888
+asolo_ptb_c,max_delays_ns,40.9981
 asolo_ptb_c,period_ns,7.2727
-asolo_ptb_c,power_mw,42.4655
-asolo_ptb_c,setup_slack_ns,0.508014
-asolo_ptb_c,synth_cells,35857
-asolo_ptb_c,timed_endpoints,49386
-asolo_ptb_c,wire_length_um,4.30886e+06
+asolo_ptb_c,power_mw,41.7876
+asolo_ptb_c,setup_slack_ns,0.596064
+asolo_ptb_c,synth_cells,35980
+asolo_ptb_c,timed_endpoints,49524
+asolo_ptb_c,wire_length_um,4.36064e+06
