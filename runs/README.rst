@@ -653,3 +653,39 @@ row after it gives the same layout as sign-off reads it.
      -
      -
      -
+   * - 41 port repairs, stepping A
+     - 466d7cc
+     - final, GDS, whole sign-off with --record
+     - +0.596 (sign-off)
+     - 0
+     - +0.073 (sign-off, shift, fast)
+     - 259 first, 334 final
+     - 0
+     - 1,008,670
+   * - 41 port repairs, steppings B and C
+     - 466d7cc
+     - metal change, whole sign-off with --record
+     - +0.596 (sign-off, both)
+     - 0
+     - +0.073 (sign-off, shift, fast)
+     - as stepping A
+     - 0
+     - 1,008,670
+   * - 41 port repairs, six lanes
+     - 846df8f
+     - final, GDS, whole sign-off with --record
+     - +0.142 (sign-off)
+     - 0
+     - +0.086 (sign-off, shift, fast)
+     - 1,104 first, 159 final
+     - 0
+     - 1,354,410
+   * - 41 port repairs, 150 MHz grade
+     - 466d7cc
+     - final, GDS, whole sign-off with --record
+     - +0.197 (sign-off)
+     - 0
+     - +0.061 (sign-off, shift, fast)
+     - 11 first, 9 final
+     - 0
+     - 998,276
