@@ -1,7 +1,7 @@
 diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 --- a/rtl/asolo_ptb.sv
 +++ b/rtl/asolo_ptb.sv
-@@ -1,376 +0,0 @@
+@@ -1,379 +0,0 @@
 -// Asolo-PTB top
 -
 -module asolo_ptb #(
@@ -76,6 +76,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -  logic                  config_capture;
 -  logic                issued_last;
 -  logic                stall_full;
+-  logic                segment_pending;
 -  logic                stall_16;
 -  logic                record_idle;
 -
@@ -169,6 +170,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .config_capture (config_capture),
 -    .stall_full    (stall_full),
 -    .stall_16      (stall_16),
+-    .segment_pending(segment_pending),
 -    .issued_last   (issued_last),
 -    .idle          (record_idle),
 -    .beat_valid    (beat_valid),
@@ -366,6 +368,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .busy          (busy),
 -    .tbl_pending   (tbl_pending),
 -    .stall_full    (stall_full),
+-    .segment_pending(segment_pending),
 -    .sw_req        (sw_req),
 -    .sw_we         (sw_we),
 -    .sw_addr       (sw_addr),
@@ -381,7 +384,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 --- a/rtl/asolo_ptb_b.sv
 +++ b/rtl/asolo_ptb_b.sv
-@@ -0,0 +1,376 @@
+@@ -0,0 +1,379 @@
 +// Asolo-PTB top, stepping B
 +
 +module asolo_ptb_b #(
@@ -456,6 +459,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +  logic                  config_capture;
 +  logic                issued_last;
 +  logic                stall_full;
++  logic                segment_pending;
 +  logic                stall_16;
 +  logic                record_idle;
 +
@@ -549,6 +553,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +    .config_capture (config_capture),
 +    .stall_full    (stall_full),
 +    .stall_16      (stall_16),
++    .segment_pending(segment_pending),
 +    .issued_last   (issued_last),
 +    .idle          (record_idle),
 +    .beat_valid    (beat_valid),
@@ -746,6 +751,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +    .busy          (busy),
 +    .tbl_pending   (tbl_pending),
 +    .stall_full    (stall_full),
++    .segment_pending(segment_pending),
 +    .sw_req        (sw_req),
 +    .sw_we         (sw_we),
 +    .sw_addr       (sw_addr),

@@ -32,6 +32,7 @@ module ptb_record_in #(
   input  logic                  config_capture,
   output logic                  stall_full,
   output logic                  stall_16,
+  output logic                  segment_pending,
   output logic                  issued_last,
   output logic                  idle,
 
@@ -43,9 +44,10 @@ module ptb_record_in #(
   output logic [LANES*24-1:0]   lane_bits
 );
 
-  localparam int BEAT_BITS = 130;
+  localparam int BEAT_BITS = 162;
 
   logic                  port_valid;
+  logic [129:0]          port_flags_data;
   logic [BEAT_BITS-1:0]  port_beat;
   logic                  slot0_valid;
   logic                  slot1_valid;
@@ -62,15 +64,12 @@ module ptb_record_in #(
   logic                  head_first;
   logic                  head_last;
   logic                  head_restored;
+  logic                  head_captured;
   logic                  issue;
 
   logic [31:0]           restart_value;
-  logic [31:0]           issue_stamp;
-  logic [1:0]            held_count;
-  logic [1:0]            stamp_ahead;
-  logic [1:0]            stamp_ahead_next;
-  logic [1:0]            accepted_count;
-  logic [31:0]           accepted_base;
+  logic [31:0]           port_stamp;
+  logic [31:0]           port_stamp_after;
   logic                  room_refused;
   logic [4:0]            stall_count;
   logic [LANES*12-1:0]   channel_select;
@@ -86,8 +85,35 @@ module ptb_record_in #(
   end
 
   always_ff @(posedge clk) begin
-    port_beat <= {rec_last, rec_first, rec_data};
+    port_flags_data <= {rec_last, rec_first, rec_data};
   end
+
+  // Stamp the beat in the port register.
+  // Each beat carries its own stamp from here on, so a STAMP write moves only
+  // the beats taken after it, however many writes meet the held beats.
+  assign port_beat = {port_stamp, port_flags_data};
+  assign port_stamp_after = port_stamp + {28'd0, port_valid, 3'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_stamp <= '0;
+      restart_value <= '0;
+    end else begin
+      if (stamp_load) begin
+        port_stamp <= stamp_value;
+      end else if (record_restart) begin
+        port_stamp <= restart_value;
+      end else begin
+        port_stamp <= port_stamp_after;
+      end
+      if (stamp_load) begin
+        restart_value <= stamp_value;
+      end
+    end
+  end
+
+  // Give the stamp of the next beat to be taken
+  assign stamp_next = port_stamp_after;
 
   // Pick the oldest beat held
   assign head_valid = slot0_valid || port_valid;
@@ -165,12 +191,18 @@ module ptb_record_in #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_restored <= 1'b0;
+      head_captured <= 1'b0;
       seg_start_req <= 1'b0;
     end else begin
       if (issue) begin
         head_restored <= 1'b0;
       end else if (seg_start_ack) begin
         head_restored <= 1'b1;
+      end
+      if (issue) begin
+        head_captured <= 1'b0;
+      end else if (config_capture) begin
+        head_captured <= 1'b1;
       end
       seg_start_req <= head_valid
                     && head_first
@@ -191,41 +223,18 @@ module ptb_record_in #(
     end
   end
 
-  // Count samples.
-  // A STAMP write applies from the next beat taken. The beats already held
-  // keep their stamps, so the issue count jumps to the written value only
-  // after the last of them, which stamp_ahead counts down.
-  assign held_count = {1'b0, port_valid} + {1'b0, slot0_valid} + {1'b0, slot1_valid};
-  assign stamp_ahead_next = held_count - {1'b0, issue};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_stamp <= '0;
-      restart_value <= '0;
-      stamp_ahead <= '0;
+  // Flag a segment start that set-up writes must not overtake.
+  // A held beat with rec_first whose restore has not begun yet still takes
+  // LANE_CFG, LANE_BIT and its layout at that restore.
+  always_comb begin
+    if (slot0_valid) begin
+      segment_pending = (slot0_beat[128] && !head_captured)
+                     || (slot1_valid && slot1_beat[128])
+                     || (port_valid && port_beat[128]);
     end else begin
-      if (stamp_load) begin
-        stamp_ahead <= stamp_ahead_next;
-      end else if (issue && (stamp_ahead != 2'd0)) begin
-        stamp_ahead <= stamp_ahead - 2'd1;
-      end
-      if (stamp_load) begin
-        restart_value <= stamp_value;
-      end
-      if (stamp_load && (stamp_ahead_next == 2'd0)) begin
-        issue_stamp <= stamp_value;
-      end else if (record_restart || (issue && (stamp_ahead == 2'd1) && !stamp_load)) begin
-        issue_stamp <= restart_value;
-      end else if (issue) begin
-        issue_stamp <= issue_stamp + 32'd8;
-      end
+      segment_pending = port_valid && port_beat[128] && !head_captured;
     end
   end
-
-  // Give the stamp of the next beat to be taken
-  assign accepted_count = (stamp_ahead != 2'd0) ? (held_count - stamp_ahead) : held_count;
-  assign accepted_base = (stamp_ahead != 2'd0) ? restart_value : issue_stamp;
-  assign stamp_next = accepted_base + {27'd0, accepted_count, 3'd0};
 
   // Select each lane's channels
   always_comb begin
@@ -253,7 +262,7 @@ module ptb_record_in #(
   always_ff @(posedge clk) begin
     beat_first <= head_first;
     beat_last <= head_last;
-    beat_stamp <= issue_stamp;
+    beat_stamp <= head_beat[161:130];
     lane_bits <= lane_bits_next;
   end
 

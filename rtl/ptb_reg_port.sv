@@ -46,6 +46,7 @@ module ptb_reg_port #(
   input  logic                busy,
   input  logic                tbl_pending,
   input  logic                stall_full,
+  input  logic                segment_pending,
 
   // Descriptor access
   output logic                sw_req,
@@ -91,12 +92,12 @@ module ptb_reg_port #(
   core_state_t core_state;
   logic        req_seen;
   logic        reg_up;
+  logic        core_up_seen;
   logic        answered_seen;
+  logic        answered_hold;
   logic        take_request;
   logic        setup_write;
   logic        setup_hold;
-  logic [1:0]  stall_recent_q;
-  logic        busy_q;
   logic        core_ack_q;
   logic        access_we;
   logic [9:0]  access_addr;
@@ -128,11 +129,17 @@ module ptb_reg_port #(
   logic        lane_config_clk;
   logic        predicate_clk;
 
-  // See the core reset and the acknowledge on reg_clk
-  ptb_sync u_core_reset_sync (
+  // See the core reset and the acknowledge on reg_clk.
+  // The core reset clears core_up at once, however short it is, and core_up
+  // rises three reg_clk edges after the release. By then the acknowledge
+  // synchronizer holds only values sampled after the reset asserted, and a
+  // request whose acknowledge was shown has been marked answered for two edges.
+  ptb_sync #(
+    .STAGES(3)
+  ) u_core_reset_sync (
     .clk  (reg_clk),
-    .rst_n(reg_rst_n),
-    .d    (rst_n),
+    .rst_n(rst_n),
+    .d    (1'b1),
     .q    (core_up)
   );
 
@@ -159,13 +166,15 @@ module ptb_reg_port #(
     if (!reg_rst_n) begin
       answered_q <= 1'b0;
     end else begin
-      answered_q <= reg_req && (answered_q || (ack_seen && core_up));
+      answered_q <= reg_req && (answered_q || reg_ack);
     end
   end
 
-  // Take read data as the acknowledge rises, when the core copy is stable
+  // Take read data as the acknowledge rises, when the core copy is stable.
+  // core_up stays out of the enable: a core reset that clears it near this
+  // edge must not leave reg_ack rising with old data.
   always_ff @(posedge reg_clk) begin
-    if (ack_seen && core_up && !reg_ack) begin
+    if (ack_seen && !reg_ack) begin
       rdata_q <= core_rdata_q;
     end
   end
@@ -194,35 +203,47 @@ module ptb_reg_port #(
     .q    (answered_seen)
   );
 
+  ptb_sync u_core_up_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (core_up),
+    .q    (core_up_seen)
+  );
+
+  // Keep an answered request marked until the request falls.
+  // The mark and the request fall through separate synchronizers, so the
+  // mark alone could fall first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered_hold <= 1'b0;
+    end else begin
+      answered_hold <= req_seen && (answered_hold || answered_seen);
+    end
+  end
+
   // Take a new request.
+  // After a core reset the core waits until the port side has seen it end,
+  // so that a request whose acknowledge was shown is marked answered first.
   // A descriptor command left by a register port reset still owns sw_req, so
   // the next access waits for its end.
   assign take_request = (core_state == CORE_IDLE)
                      && req_seen
                      && reg_up
+                     && core_up_seen
                      && !answered_seen
+                     && !answered_hold
                      && !sw_req;
 
-  // Hold set-up writes while a segment start may wait.
-  // A beat with rec_first can wait behind a beat that has no room, and its
-  // restore copies the set-up only once that beat is issued. Lane set-up and
-  // descriptor commands therefore wait while the record input stalls for room
-  // or a restore or save runs, and for the cycles up to the copy after either,
-  // so the segment takes the set-up it had when its first beat was taken.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stall_recent_q <= '0;
-      busy_q <= 1'b0;
-    end else begin
-      stall_recent_q <= {stall_recent_q[0], stall_full};
-      busy_q <= busy;
-    end
-  end
-
+  // Hold set-up writes that would reach a taken segment start.
+  // A beat with rec_first copies LANE_CFG, LANE_BIT and its layout when its
+  // restore begins, which can be long after it was taken if a beat ahead of
+  // it waits for room. Lane set-up writes and descriptor writes wait for that
+  // restore to begin, so the segment decodes with the set-up it had when its
+  // first beat was taken. Descriptor reads never wait here.
   assign setup_write = access_we
                     && (((access_addr[9:5] == 5'd0) && (access_addr[4:3] != 2'd0))
-                     || (access_addr == ADDR_DESC_CMD));
-  assign setup_hold = setup_write && (stall_full || (stall_recent_q != 2'd0) || busy || busy_q);
+                     || ((access_addr == ADDR_DESC_CMD) && access_wdata[0]));
+  assign setup_hold = setup_write && segment_pending;
 
   // Run the core side of the handshake
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,8 @@
-// Two-stage synchronizer
+// Synchronizer of two or three stages
 
-module ptb_sync (
+module ptb_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -20,6 +22,20 @@ module ptb_sync (
     end
   end
 
-  assign q = stage2_q;
+  if (STAGES > 2) begin : g_third
+    logic stage3_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3_q <= 1'b0;
+      end else begin
+        stage3_q <= stage2_q;
+      end
+    end
+
+    assign q = stage3_q;
+  end else begin : g_two
+    assign q = stage2_q;
+  end
 
 endmodule

@@ -1,6 +1,6 @@
 --- a/rtl/asolo_ptb_b.sv
 +++ /dev/null
-@@ -1,376 +0,0 @@
+@@ -1,379 +0,0 @@
 -// Asolo-PTB top, stepping B
 -
 -module asolo_ptb_b #(
@@ -75,6 +75,7 @@
 -  logic                  config_capture;
 -  logic                issued_last;
 -  logic                stall_full;
+-  logic                segment_pending;
 -  logic                stall_16;
 -  logic                record_idle;
 -
@@ -168,6 +169,7 @@
 -    .config_capture (config_capture),
 -    .stall_full    (stall_full),
 -    .stall_16      (stall_16),
+-    .segment_pending(segment_pending),
 -    .issued_last   (issued_last),
 -    .idle          (record_idle),
 -    .beat_valid    (beat_valid),
@@ -365,6 +367,7 @@
 -    .busy          (busy),
 -    .tbl_pending   (tbl_pending),
 -    .stall_full    (stall_full),
+-    .segment_pending(segment_pending),
 -    .sw_req        (sw_req),
 -    .sw_we         (sw_we),
 -    .sw_addr       (sw_addr),
@@ -379,7 +382,7 @@
 -endmodule
 --- /dev/null
 +++ b/rtl/asolo_ptb_c.sv
-@@ -0,0 +1,381 @@
+@@ -0,0 +1,384 @@
 +// Asolo-PTB top, stepping C
 +
 +module asolo_ptb_c #(
@@ -455,6 +458,7 @@
 +  logic                  config_capture;
 +  logic                issued_last;
 +  logic                stall_full;
++  logic                segment_pending;
 +  logic                stall_16;
 +  logic                record_idle;
 +
@@ -549,6 +553,7 @@
 +    .config_capture (config_capture),
 +    .stall_full    (stall_full),
 +    .stall_16      (stall_16),
++    .segment_pending(segment_pending),
 +    .issued_last   (issued_last),
 +    .idle          (record_idle),
 +    .beat_valid    (beat_valid),
@@ -749,6 +754,7 @@
 +    .busy          (busy),
 +    .tbl_pending   (tbl_pending),
 +    .stall_full    (stall_full),
++    .segment_pending(segment_pending),
 +    .sw_req        (sw_req),
 +    .sw_we         (sw_we),
 +    .sw_addr       (sw_addr),
