@@ -537,7 +537,9 @@ an asynchronous port, as the first stage of a synchronizer does, gets the
 chain's last plain register moved to its end. A reset port reaches its reset
 synchronizer through the port's buffer, so the search follows buffers and
 inverters back from each reset pin, but not the test bypass multiplexer, which
-every register's reset passes. The spare stage then puts 16 or 17 spare flops
+every register's reset passes. A register whose reset comes from a register of
+the other domain, as in the register port's three-stage view of the core reset,
+counts as a first stage too. The spare stage then puts 16 or 17 spare flops
 into each ``clk`` chain, which makes chains 0 to 6 1175 or 1176 registers
 long. ``make scan-shift`` takes the lengths from the stitching log for
 databases up to detailed placement, and from the spare stage's log for later

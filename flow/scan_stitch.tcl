@@ -97,6 +97,12 @@ dict for {inst root} $domain {
     if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
     set reset [[$driver findITerm A] getNet]
   }
+  # A chain cleared by the other domain's synchronized reset, as the register port's view of the
+  # core reset is, begins with a first stage too.
+  lassign [fanin_registers [$inst findITerm RESET_B]] reset_sources
+  foreach source $reset_sources {
+    if {[dict exists $domain $source] && [dict get $domain $source] ne $root} { set foreign 1 }
+  }
   if {$foreign} { lappend first_stages $inst }
 }
 puts "scan stitch: [llength $first_stages] registers take data or reset from another domain"

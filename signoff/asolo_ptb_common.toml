@@ -44,6 +44,12 @@ to = ["u_reg_port.u_answered_sync.stage1_q"]
 reason = "mark of a request whose acknowledge was shown, synchronized into clk so that a core reset does not take that request again"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_core_reset_sync.g_third.stage3_q"]
+to = ["u_reg_port.u_core_up_sync.stage1_q"]
+reason = "the register port side's view of the core out of reset, synchronized into clk so that the core takes no request before that side has seen the reset end"
+
+[[crossing]]
 scheme = "qualified"
 from = ["reg_we", "reg_addr", "reg_wdata"]
 to = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
@@ -73,15 +79,21 @@ reason = "register port reset into its reset synchronizer"
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_core_reset.stage2_q", "u_reg_reset.stage2_q"]
-reason = "each synchronized reset is captured by a synchronizer in the other domain and clears its handshake synchronously"
+from = ["u_core_reset.stage2_q"]
+reason = "the synchronized core reset clears the register port side's three-stage chain at once, which releases on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reg_reset.stage2_q"]
+reason = "the synchronized register port reset is captured by a synchronizer on clk and clears the core side of the handshake synchronously"
 
 [[crossing]]
 scheme = "reset"
 modes = ["shift"]
 from = ["rst_n"]
-to = ["u_reg_port.u_core_reset_sync.stage1_q"]
-reason = "test mode bypasses the reset synchronizer, so the port reaches the other domain's capture synchronizer"
+to = ["u_reg_port.u_core_reset_sync.stage1_q", "u_reg_port.u_core_reset_sync.stage2_q", "u_reg_port.u_core_reset_sync.g_third.stage3_q"]
+reason = "test mode bypasses the reset synchronizer, so the port clears the register port side's chain directly"
 
 [[crossing]]
 scheme = "reset"
