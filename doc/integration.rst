@@ -39,8 +39,7 @@ Resets
 ``rst_n`` and ``rst_reg_n`` are active low and may be asserted at any time,
 asynchronously. Each is released inside the block through a two-stage
 synchronizer on its own clock, so the clock must run for at least three
-cycles after release before the first transfer. During register traffic,
-hold ``rst_n`` asserted for at least two ``reg_clk`` cycles. What each reset alone does is
+cycles after release before the first transfer. What each reset alone does is
 given in the interface description, section Clocks and resets.
 
 Port timing

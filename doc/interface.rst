@@ -227,9 +227,10 @@ and ``reg_wdata``, then raise ``reg_req``. The block performs the access in the
 You may raise ``reg_req`` again at the first ``reg_clk`` edge after ``reg_ack``
 is seen low. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable from the
 edge where ``reg_req`` rises until ``reg_ack`` is high. An access takes about
-three ``reg_clk`` cycles and three ``clk`` cycles each way, longer for a
-lane set-up write or descriptor command that is held for a segment start (see
-Registers) or a descriptor access that waits for a save or restore.
+three ``reg_clk`` cycles and three ``clk`` cycles each way. A descriptor
+command also waits for a restore or save in progress, and a lane set-up write
+or descriptor write that meets a segment start waits for its restore to begin
+(see Registers).
 
 Reset behaviour of the handshake:
 
@@ -248,20 +249,21 @@ Reset behaviour of the handshake:
        ever performed in part. Its acknowledge is not shown. A write still
        held for a segment start (see Registers) is dropped unperformed.
    * - ``rst_n`` asserted
-     - The core side is reset. The register port side clears its copy of the
-       acknowledge two or three ``reg_clk`` cycles later, synchronously, so
-       ``reg_ack`` falls or stays 0. A request that is high during the core
-       reset waits, and is performed after the reset ends, followed by
-       ``reg_ack``. An access in progress when the reset asserted may be
-       performed again after it; its earlier effect was cleared by the reset.
-       A request whose acknowledge was already seen is never performed again,
-       even if ``reg_req`` is still high when the reset ends. During register
-       traffic, hold ``rst_n`` asserted for at least two ``reg_clk`` cycles, so
-       that the register port side sees it.
+     - The core side is reset, however short the pulse. The register port
+       side sees the reset at once: ``reg_ack`` falls at the next ``reg_clk``
+       edge or stays 0, and no acknowledge is shown until that side has seen
+       the reset end, three or four ``reg_clk`` cycles after the release. A
+       request that is high during the core reset waits, and is performed
+       after the reset ends, followed by ``reg_ack``. An access in progress
+       when the reset asserted may be performed again after it; its earlier
+       effect was cleared by the reset. A request whose acknowledge was
+       already seen is never performed again, even if ``reg_req`` is still
+       high when the reset ends. Every request is acknowledged once.
    * - First access after either reset
      - Performed normally. ``reg_req`` may rise at the first ``reg_clk`` edge
-       after ``rst_reg_n`` is released; the core performs it once ``rst_n``
-       has been released for three ``clk`` cycles.
+       after ``rst_reg_n`` is released. After ``rst_n`` the core performs it
+       once the register port side has seen the reset end, three or four
+       ``reg_clk`` cycles and two or three ``clk`` cycles after the release.
 
 Registers
 ---------
@@ -305,10 +307,12 @@ holds none. Fields not listed read as 0.
    * - 0x003
      - ``STAMP``
      - RW
-     - Stamp of sample 0 of the next beat to be accepted. A write sets it; use
-       it in test only, because moving it backwards breaks the ordering. Move
-       it forward only, by less than 2^31, unless a flush follows the write
-       before the next beat
+     - Stamp of sample 0 of the next beat to be accepted. A write sets it.
+       Each beat keeps the stamp it was given when it was taken, so the beats
+       taken after a write count on from the written value, whatever beats
+       are still held. Use it in test only, because moving it backwards
+       breaks the ordering. Move it forward only, by less than 2^31, unless a
+       flush follows the write before the next beat
    * - 0x004
      - ``SPLITS``
      - RW
@@ -381,19 +385,21 @@ holds none. Fields not listed read as 0.
      - Read data ``[63:32]``
 
 Lane configuration takes effect at the start of the next segment: the lanes and
-the channel selection copy ``LANE_CFG`` and ``LANE_BIT`` when the restore for a
-beat with ``rec_first`` set begins. That is within four cycles of the beat's
-acceptance, or later by up to four cycles a lane (16 at four lanes, 24 at six)
-when the save of the segment before is still running. It is later still when a
-beat taken before it waits for reorder-buffer room, because that beat is
-decoded with the set-up before. Writes to ``LANE_CFG``, ``LANE_BIT`` and
-``DESC_CMD`` are therefore held, unperformed and unacknowledged, while the
-record input is stalled by a full reorder buffer or a restore or save is in
-progress (``STATUS[3]``), and for two ``clk`` cycles after either, so a segment
-always decodes with the set-up that stood when its first beat was taken. Such a
-write can wait as long as the stall lasts. A write whose acknowledge is seen
-more than four ``reg_clk`` cycles after the copy does not change the segment's
-decoding. Write lane configuration between segments.
+the channel selection copy ``LANE_CFG`` and ``LANE_BIT``, and the restore reads
+the layouts, when the restore for a beat with ``rec_first`` set begins. That is
+within four cycles of the beat's acceptance, or later by up to four cycles a
+lane (16 at four lanes, 24 at six) when the save of the segment before is still
+running. When a beat taken before it waits for reorder-buffer room, it is later
+still, because that beat is decoded with the set-up before and must be issued
+first. A write to ``LANE_CFG`` or ``LANE_BIT``, or a descriptor write
+(``DESC_CMD`` = 1), that reaches the core after such a beat is taken and before
+its restore begins is held, unperformed and unacknowledged, until the restore
+begins. So a segment decodes with the set-up and layouts that stood when its
+first beat was taken: a write whose acknowledge was seen before the beat was
+taken applies to it, and one requested after the beat was taken does not. Held
+writes can wait as long as the beat ahead waits for room. No other access, and
+no descriptor read, waits for a segment start. Write lane configuration between
+segments.
 
 Predicates and ``FILTER`` are used as they stand at the cycle in which a field
 is judged. Write them while no field is flowing; a write during traffic applies

@@ -400,10 +400,10 @@ it waits for, a bound that the testbench holds in normal traffic. A full
 reorder buffer never holds back the restore of a beat at the head of the
 record input. A beat with ``rec_first`` taken behind a beat that waits for
 room is restored once that beat is issued, because the lanes hold one copy of
-the set-up, which the beat ahead still needs. Writes to ``LANE_CFG``,
-``LANE_BIT`` and ``DESC_CMD`` wait meanwhile (interface, section Registers),
-so the segment still takes the set-up that stood at its first beat's
-acceptance.
+the set-up, which the beat ahead still needs. Writes to ``LANE_CFG`` and
+``LANE_BIT`` and descriptor writes that arrive meanwhile wait for the restore
+to begin (interface, section Registers), so the segment still takes the
+set-up that stood at its first beat's acceptance.
 
 After the lanes have processed a beat with ``rec_last`` set, every lane writes
 its two state words, and its mark is set. A lane keeps its decode state and

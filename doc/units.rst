@@ -53,7 +53,8 @@ Hierarchy
      - ``sg13g2_slgcp_1``; ports ``clk``, ``enable``, ``test_enable``,
        ``gated_clk``
    * - ``ptb_sync``
-     - Two-stage synchronizer; ports ``clk``, ``rst_n``, ``d``, ``q``
+     - Synchronizer of ``STAGES`` (2 or 3) stages; ports ``clk``, ``rst_n``,
+       ``d``, ``q``
    * - ``ptb_reset_sync``
      - Reset synchronizer with test bypass; ports ``clk``, ``rst_async_n``,
        ``test_mode``, ``rst_n``
@@ -114,12 +115,13 @@ copies the channel selects of ``lane_cfg`` when ``config_capture`` pulses.
 offered at the port that ``rec_ready`` shut for want of room alone
 (``room_refused``), and ``stall_16`` is 1 once ``stall_full`` has lasted 16
 cycles, and with ``RECORD_FIX`` on not in the cycle after a beat is issued.
-``issue_stamp`` is the stamp that the next issued beat will carry, and
-``stamp_next`` the stamp of the next beat to be taken at the port.
-``stamp_load`` (with ``stamp_value``) sets the stamp of the next beat taken;
-the beats already held keep theirs, which ``stamp_ahead`` counts down as they
-are issued. ``record_restart`` loads the value last set by ``stamp_load`` (0
-after reset). ``issued_last`` pulses when a beat with ``rec_last`` is issued.
+Each held beat carries its own stamp. ``port_stamp`` is the stamp of the
+beat in the port register, or of the next beat to be taken when that register
+is empty, and ``stamp_next`` is the stamp of the next beat to be taken at the
+port. ``stamp_load`` (with ``stamp_value``) sets the stamp of the next beat
+taken, and the beats already held keep theirs. ``record_restart`` loads the
+value last set by ``stamp_load`` (0 after reset). ``segment_pending`` is 1
+while a held beat with ``rec_first`` has not yet seen ``config_capture``. ``issued_last`` pulses when a beat with ``rec_last`` is issued.
 ``idle`` is 1 when no beat is held anywhere in the unit and ``stop`` has shut
 the port, so no beat can arrive.
 
@@ -350,11 +352,15 @@ reads ``stall_full`` from ``ptb_record_in``, which sets ``STALL_SEEN``. A write
 of 1 to ``STATUS[2]`` clears the flag, and a stall in the same cycle wins.
 Without ``STALL_FLAG`` the flag reads 0.
 
-The core side of the handshake takes a request only while ``answered_seen``,
-the register port side's mark of a request whose acknowledge it has shown,
-synchronized into ``clk``, is 0, so a core reset never takes an acknowledged
-request again. Writes to ``LANE_CFG``, ``LANE_BIT`` and ``DESC_CMD`` wait in the
-access state, unperformed, while ``stall_full`` or ``busy`` is 1 and for two
-cycles after (``setup_hold``), and are dropped there if the register port is
-reset. A descriptor command left running by a register port reset finishes
+The register port side sees the core reset through ``u_core_reset_sync``, a
+three-stage chain on ``reg_clk`` that the core reset clears at once, so
+``core_up`` is 0 from the reset's assertion until three ``reg_clk`` edges after
+its release and ``reg_ack`` shows no acknowledge meanwhile. ``answered_q``
+marks a request whose acknowledge was shown, while ``reg_req`` stays high. The
+core side takes a request only once it sees ``core_up`` (``core_up_seen``) and
+while the mark, synchronized into ``clk`` and held until the request falls
+(``answered_hold``), is 0, so a core reset never takes an acknowledged request
+again. Writes to ``LANE_CFG`` and ``LANE_BIT`` and descriptor writes wait in
+the access state, unperformed, while ``segment_pending`` is 1
+(``setup_hold``), and are dropped there if the register port is reset. A descriptor command left running by a register port reset finishes
 alone, and the next access waits for ``sw_req`` to fall.
