@@ -17,3 +17,9 @@ set clock_gate_macro_groups 1
 
 # routed timing
 set constraints_after_extraction 1
+
+# repair on the routed database
+# With the repairs of the register handshake and the stamps, the third repair round buffered the
+# table writer's word-kind select for slew and left setup at -0.074 ns from +0.279 ns, so a round
+# that leaves setup worse is taken back.
+set eco_take_back 1
