@@ -1563,6 +1563,8 @@ module ptb_tb;
   int          ready_low_run = 0;
   int          ready_left = 0;
   bit          ready_state = 0;
+  // with ready_pct at 0, tbl_ready lets one word out for each grant
+  int          tbl_grants = 0;
   bit          tbl_pending = 0;
   bit          tbl_stalled = 0;
   table_word_t held_word = '0;
@@ -1588,8 +1590,11 @@ module ptb_tb;
         end
         ready_left--;
         tbl_ready = ready_state;
+      end else if (ready_pct <= 0) begin
+        tbl_ready = tbl_grants > 0 && tbl_valid === 1'b1;
+        if (tbl_ready) tbl_grants--;
       end else begin
-        tbl_ready = ready_pct >= 100 ? 1'b1 : ready_pct <= 0 ? 1'b0 : $urandom_range(99) < ready_pct;
+        tbl_ready = ready_pct >= 100 ? 1'b1 : $urandom_range(99) < ready_pct;
       end
       tbl_stalled = 0;
       if (tbl_valid) begin
@@ -4554,6 +4559,436 @@ module ptb_tb;
     finish_record(m, label, 0);
   endtask
 
+  // Lane 0 ends a one-bit SPI field at sample 4 of every beat, and the other lanes are off
+  function automatic ptb_record_model lane_zero_model(int beats);
+    ptb_record_model m;
+    bit values [$];
+    m = stim.new_record();
+    for (int n = 0; n < LANES * beats; n++) values.push_back($urandom_range(1));
+    stim.common_clock_spi(m, beats, values);
+    for (int l = 1; l < LANES; l++) m.cfg[l].mode = 0;
+    stim.load_beats(m, stamp_written);
+    return m;
+  endfunction
+
+  // Beat A (rec_last) waits for room with beat B (rec_first) behind it, and STAMP is written with
+  // V1. Table words are then let out one at a time until the next beat, X, is taken as A is
+  // issued, and STAMP is written again with V2 at once. B cannot be issued before A's save and its
+  // own restore have run, so both writes meet held beats. A and B keep the stamps of their
+  // acceptance, X takes V1 and the beats after it count on from V2.
+  task automatic test_stamp_twice();
+    ptb_record_model m;
+    int ends [$];
+    int filled;
+    int beats;
+    int words;
+    int at_ack;
+    longint raised;
+    longint taken_at;
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    string label;
+
+    // beats taken before the stall
+    m = lane_zero_model(900);
+    stim.one_segment(m, ends);
+    ready_pct = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    wait_buffers_full("two STAMP writes, held table output");
+    filled = accept_cycle.size() - record_accept_base;
+    ready_pct = 100;
+    finish_record(m, "two STAMP writes, beats taken before the stall counted", 0);
+
+    // the same traffic with a segment end at the stall
+    m = lane_zero_model(filled + 60);
+    beats = m.beat_stamp.size();
+    ends = '{filled - 2, beats - 1};
+    first_value = stamp_written + 32'h5ba9;
+    second_value = stamp_written + 32'h5f9a;
+    if (first_value - m.beat_stamp[filled - 1] <= 8 || first_value - m.beat_stamp[filled - 1] >= 32'h8000_0000)
+      fail("stimulus: the first STAMP value does not move the count forward");
+    m.beat_stamp[filled] = first_value;
+    for (int b = filled + 1; b < beats; b++) m.beat_stamp[b] = second_value + 32'(8 * (b - filled - 1));
+    label = $sformatf("STAMP written while beats %0d and %0d wait for room, again once beat %0d is taken",
+                      filled - 2, filled - 1, filled);
+    ready_pct = 0;
+    start_record(m, 1);
+    send_beats(m, 0, beats - 1, ends);
+    wait_buffers_full(label);
+    if (accept_cycle.size() - record_accept_base != filled)
+      fail($sformatf("stimulus: %s: %0d beats taken before the stall", label,
+                     accept_cycle.size() - record_accept_base));
+    reg_write(REG_STAMP, first_value);
+    if (accept_cycle.size() - record_accept_base != filled)
+      fail({"stimulus: ", label, ": a beat was taken during the first write"});
+
+    // let words out one at a time until X is taken
+    words = 0;
+    while (accept_cycle.size() - record_accept_base == filled) begin
+      tbl_grants = 1;
+      words++;
+      if (words > 2000) fail({"stimulus: ", label, ": no beat taken after 2000 table words"});
+      for (int i = 0; i < 4 && accept_cycle.size() - record_accept_base == filled; i++)
+        @(negedge clk);
+    end
+    tbl_grants = 0;
+    taken_at = accept_cycle[record_accept_base + filled];
+
+    // second write at once, while B and X wait
+    at_ack = -1;
+    fork
+      reg_write(REG_STAMP, second_value);
+      begin
+        wait (reg_req === 1'b1);
+        raised = cycle;
+        wait (reg_ack === 1'b1);
+        at_ack = accept_cycle.size() - record_accept_base;
+      end
+    join
+    $display("%s: %0d table words let out, second write raised %0d cycles after beat %0d was taken",
+             label, words, raised - taken_at, filled);
+    if (raised - taken_at > 2 * LANES)
+      fail($sformatf("stimulus: %s: second write raised %0d cycles after the beat, later than A's save ends",
+                     label, raised - taken_at));
+    if (at_ack != filled + 1)
+      fail($sformatf("stimulus: %s: %0d beats taken when the second write was acknowledged", label,
+                     at_ack));
+    stamp_written = second_value;
+    ready_pct = 100;
+    finish_record(m, label, 0);
+  endtask
+
+  // Make one access from the requester's own edge and count the reg_clk cycles to the edge where
+  // reg_ack is seen high
+  task automatic timed_access(input bit write, input bit [9:0] address, input bit [31:0] value,
+                              output bit [31:0] read_value, output int cycles);
+    raise_request(write, address, value);
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+      if (cycles > 5000) fail($sformatf("no acknowledge for register %03h", address));
+    end while (reg_ack !== 1'b1);
+    read_value = reg_rdata;
+    reg_req = 0;
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+  endtask
+
+  // An access takes three reg_clk and three clk cycles each way, plus the clk cycles for which it
+  // may be held, in whole reg_clk cycles from the request to the acknowledge seen
+  function automatic int access_bound(int held_cycles);
+    return int'($ceil((2 * (3 * 20.0 + 3 * period_ns) + held_cycles * period_ns) / 20.0));
+  endfunction
+
+  // Register accesses while the record input stalls for room and no beat with rec_first waits. None
+  // of them may wait for the stall, so each is acknowledged in the normal time. Lane set-up writes
+  // during short segments follow.
+  task automatic test_setup_wait();
+    ptb_record_model m;
+    int ends [$];
+    int off;
+    int bound;
+    int cycles;
+    int longest;
+    int taken;
+    longint start;
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [63:0] word;
+    bit [63:0] read_back;
+    bit [31:0] off_cfg;
+    string label;
+
+    off = LANES - 1;
+    word = {32'h5e70_0000 + 32'(LANES), 32'h0000_00ff};
+    off_cfg = (7 << 10) | (6 << 6) | (5 << 2);
+
+    // one segment stalled for room behind a held table output
+    label = "access in a stall for room, no first beat waiting";
+    m = lane_zero_model(1400);
+    stim.one_segment(m, ends);
+    ready_pct = 0;
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    start = cycle;
+    while (held_cycles < 300) begin
+      @(negedge clk);
+      if (cycle - start > 20000) fail({label, ": the record input never stalls"});
+    end
+    taken = accept_cycle.size() - record_accept_base;
+    $display("%s: %0d beats taken, the input stalled for %0d cycles", label, taken, held_cycles);
+    longest = 0;
+    start = cycle;
+    fork
+      begin
+        wait_cycles(2000);
+        ready_pct = 100;
+      end
+      begin
+        reg_request_t accesses [$];
+        string what [$];
+        accesses.push_back('{1, REG_LANE_BIT + 10'(off), 32'h0000_0123});
+        what.push_back($sformatf("LANE_BIT[%0d] write", off));
+        accesses.push_back('{1, REG_LANE_CFG + 10'(off), off_cfg});
+        what.push_back($sformatf("LANE_CFG[%0d] write", off));
+        accesses.push_back('{1, REG_DESC_ADDR, 32'd255});
+        what.push_back("DESC_ADDR write");
+        accesses.push_back('{1, REG_DESC_CMD, 32'd0});
+        what.push_back("descriptor read");
+        accesses.push_back('{1, REG_DESC_WLO, word[31:0]});
+        what.push_back("DESC_WLO write");
+        accesses.push_back('{1, REG_DESC_WHI, word[63:32]});
+        what.push_back("DESC_WHI write");
+        accesses.push_back('{1, REG_DESC_CMD, 32'd1});
+        what.push_back("descriptor write");
+        accesses.push_back('{0, REG_STATUS, 32'd0});
+        what.push_back("STATUS read");
+
+        // a descriptor command waits one cycle more for the SRAM
+        foreach (accesses[i]) begin
+          bound = access_bound(accesses[i].address == REG_DESC_CMD);
+          timed_access(accesses[i].write, accesses[i].address, accesses[i].value, value, cycles);
+          if (cycles > longest) longest = cycles;
+          if (cycles > bound)
+            fail($sformatf("%s: %s acknowledged after %0d reg_clk cycles, bound %0d", label, what[i],
+                           cycles, bound));
+        end
+        status = value;
+        if (accept_cycle.size() - record_accept_base != taken || cycle - start > 1900)
+          fail({"stimulus: ", label, ": the stall ended during the accesses"});
+        if (status[4:3] != 2'b10 || !status[1])
+          fail($sformatf("stimulus: %s: STATUS %08h, expected a segment, no restore or save, %s",
+                         label, status, "table words waiting"));
+      end
+    join
+    $display("%s: longest acknowledge %0d reg_clk cycles, bound %0d", label, longest, access_bound(0));
+    finish_record(m, label, 0);
+    desc_read(255, read_back);
+    if (read_back !== word)
+      fail($sformatf("%s: descriptor word 255 reads %016h, expected %016h", label, read_back, word));
+    reg_expect(REG_LANE_CFG + 10'(off), off_cfg, {label, ": LANE_CFG of the lane that is off"});
+    reg_expect(REG_LANE_BIT + 10'(off), 32'h0000_0123, {label, ": LANE_BIT of the lane that is off"});
+    setup_writes_streaming();
+  endtask
+
+  // LANE_BIT of the last lane, which is off, written back to back while 24-beat segments stream. A
+  // write may wait only for a segment start: four cycles after the first beat is taken, and four
+  // cycles a lane more while the save before runs.
+  task automatic setup_writes_streaming();
+    ptb_record_model m;
+    int ends [$];
+    int off;
+    int bound;
+    int cycles;
+    int longest;
+    int writes;
+    bit [31:0] value;
+    string label;
+    off = LANES - 1;
+    label = "lane set-up writes while 24-beat segments stream";
+    m = lane_zero_model(24 * 32);
+    ends.delete();
+    for (int s = 0; s < 32; s++) ends.push_back(24 * s + 23);
+    bound = access_bound(4 + 4 * LANES);
+    start_record(m, 1);
+    send_beats(m, 0, m.beat_stamp.size() - 1, ends);
+    longest = 0;
+    writes = 0;
+    while (send_queue.size() > 0) begin
+      timed_access(1, REG_LANE_BIT + 10'(off), 32'(200 + writes), value, cycles);
+      writes++;
+      if (cycles > longest) longest = cycles;
+      if (cycles > bound)
+        fail($sformatf("%s: LANE_BIT[%0d] write %0d acknowledged after %0d reg_clk cycles, bound %0d",
+                       label, off, writes, cycles, bound));
+    end
+    $display("%s: %0d writes, longest acknowledge %0d reg_clk cycles, bound %0d", label, writes,
+             longest, bound);
+    finish_record(m, label, 0);
+    reg_expect(REG_LANE_BIT + 10'(off), 32'(200 + writes - 1), {label, ": LANE_BIT of the lane that is off"});
+  endtask
+
+  // reg_ack at the ports while armed: it rises only for a pending request, once, and reg_rdata
+  // stays put while it is high
+  bit        ack_watch = 0;
+  bit        ack_owed = 0;
+  bit        ack_was_high = 0;
+  bit [31:0] ack_data = 0;
+  string     ack_label = "";
+
+  always @(posedge reg_req)
+    if (ack_watch) ack_owed = 1;
+
+  always @(posedge reg_ack)
+    if (ack_watch) begin
+      if (!ack_owed && reg_req === 1'b1) fail({ack_label, ": reg_ack rises again for one request"});
+      if (!ack_owed) fail({ack_label, ": reg_ack rises with no request pending"});
+      ack_owed = 0;
+    end
+
+  always @(negedge reg_clk) begin
+    if (ack_watch && ack_was_high && reg_ack === 1'b1 && reg_rdata !== ack_data)
+      fail($sformatf("%s: reg_rdata changes from %08h to %08h while reg_ack is high", ack_label,
+                     ack_data, reg_rdata));
+    ack_was_high = reg_ack === 1'b1;
+    ack_data = reg_rdata;
+  end
+
+  // A read raised phase ns after the requester's edge, with rst_n pulsed for length ns, delay ns
+  // after the request or, with after_ack, after the edge where reg_ack is seen. The request is held
+  // hold reg_clk cycles after that edge, and an ID read is raised at the next edge after reg_ack
+  // is seen low. reg_ack must be low from the first reg_clk edge in the pulse to the second edge
+  // after its release.
+  task automatic short_reset_read(input bit [9:0] address, input real phase, input real delay,
+                                  input real length, input int hold, input bit after_ack,
+                                  output bit [31:0] value);
+    bit seen;
+    seen = 0;
+    @(negedge reg_clk);
+    #(phase);
+    reg_we = 0;
+    reg_addr = address;
+    reg_wdata = 0;
+    reg_req = 1;
+    fork
+      begin
+        if (after_ack) wait (seen);
+        #(delay);
+        rst_n = 0;
+        #(length);
+        rst_n = 1;
+      end
+      begin
+        int after;
+        @(negedge rst_n);
+        after = 0;
+        while (after < 2) begin
+          @(posedge reg_clk);
+          if (rst_n === 1'b1) after++;
+          #1;
+          if (reg_ack !== 1'b0)
+            fail($sformatf("%s: reg_ack high at reg_clk edge %0d after the release", ack_label, after));
+        end
+      end
+      begin
+        int waited;
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+          if (waited > 200) fail($sformatf("%s: no acknowledge for register %03h", ack_label, address));
+        end while (reg_ack !== 1'b1);
+        value = reg_rdata;
+        seen = 1;
+        repeat (hold) @(negedge reg_clk);
+        reg_req = 0;
+        waited = 0;
+        while (reg_ack !== 1'b0) begin
+          @(negedge reg_clk);
+          waited++;
+          if (waited > 200) fail({ack_label, ": reg_ack stays high after the request fell"});
+        end
+        read_id_at_once(ack_label);
+      end
+    join
+    watch_quiet_ack(6, ack_label);
+  endtask
+
+  int reset_timings;
+  int reset_old_values;
+  int reset_again;
+
+  // One timing: the read must return the value before the reset, or the reset value if it was
+  // performed again, and the register must hold the reset value afterwards
+  task automatic short_reset_timing(bit [9:0] address, string name, bit [31:0] old_value,
+                                    bit [31:0] reset_value, real delay, bit after_ack, int hold,
+                                    real length, int phase);
+    bit [31:0] value;
+    string timed_from;
+    string held_text;
+    timed_from = "request";
+    if (after_ack) timed_from = "acknowledge";
+    held_text = "";
+    if (hold > 0) held_text = $sformatf(", request held %0d cycles", hold);
+    ack_label = $sformatf("%s read, rst_n %0.1f ns after the %s for %0.2f clk cycles, phase %0d/4%s",
+                          name, delay, timed_from, length, phase, held_text);
+    short_reset_read(address, phase * period_ns / 4.0, delay, length * period_ns, hold, after_ack,
+                     value);
+    if (value === old_value) reset_old_values++;
+    else if (value === reset_value) reset_again++;
+    else fail($sformatf("%s: reads %08h, expected %08h or %08h after the reset", ack_label, value,
+                        old_value, reset_value));
+    reg_expect(address, reset_value, {ack_label, ": value after the reset"});
+    reg_write(address, old_value);
+    reg_expect(address, old_value, {ack_label, ": value written again"});
+    reset_timings++;
+  endtask
+
+  // Reads that meet a core reset of one to three clk cycles, or less than one, after the core has
+  // answered them and before reg_ack shows it, at four clk phases against reg_clk
+  task automatic test_short_resets();
+    real lengths [$];
+    real held_lengths [2] = '{0.45, 2.0};
+    real filter_lengths [2] = '{0.3, 0.7};
+
+    reset_timings = 0;
+    reset_old_values = 0;
+    reset_again = 0;
+    lengths = '{0.45, 1.0, 1.5, 2.0};
+    if (3 * period_ns <= 20.5) lengths.push_back(3.0);
+    judging = 0;
+    reg_write(REG_PRED + 10'd1, 32'h0000_1234);
+    ack_owed = 0;
+    ack_watch = 1;
+
+    // PRED_A[0] with the pulse 42 to 54 ns after the request
+    foreach (lengths[p])
+      for (int k = 0; k < 13; k++)
+        for (int q = 0; q < 4; q++)
+          short_reset_timing(REG_PRED + 10'd1, "PRED_A[0]", 32'h0000_1234, 0, 42.3 + k, 0, 0,
+                             lengths[p], q);
+
+    // the request held 5 cycles, two pulses just before the acknowledge and four inside the hold
+    foreach (held_lengths[p])
+      for (int k = 0; k < 6; k++)
+        for (int q = 0; q < 4; q++) begin
+          if (k < 2)
+            short_reset_timing(REG_PRED + 10'd1, "PRED_A[0]", 32'h0000_1234, 0, 44.3 + 6.0 * k, 0, 5,
+                               held_lengths[p], q);
+          else
+            short_reset_timing(REG_PRED + 10'd1, "PRED_A[0]", 32'h0000_1234, 0, 5.3 + 20.0 * (k - 2), 1,
+                               5, held_lengths[p], q);
+        end
+
+    // FILTER written 0, with pulses shorter than one clk cycle
+    reg_write(REG_FILTER, 32'h0);
+    foreach (filter_lengths[p])
+      for (int k = 0; k < 7; k++)
+        for (int q = 0; q < 2; q++)
+          short_reset_timing(REG_FILTER, "FILTER", 0, 32'h1, 42.3 + 2.0 * k, 0, 0, filter_lengths[p], q);
+    ack_watch = 0;
+    $display("short core resets in register reads: %0d timings, %0d old values, %0d %s", reset_timings,
+             reset_old_values, reset_again, "performed again after the reset, every ID read right");
+
+    // configure the block again with a record
+    wait_cycles(2);
+    observed.delete();
+    observed_cycle.delete();
+    stamp_written = 0;
+    judging = 1;
+    begin
+      ptb_record_model m;
+      int ends [$];
+      m = stim.new_record();
+      stim.mixed_lanes(m);
+      stim.mixed_traffic(m, 8 * 300, 16);
+      stim.load_beats(m, stamp_written);
+      stim.one_segment(m, ends);
+      run_record(m, ends, "record after short core resets");
+    end
+  endtask
+
   // Main
   initial begin
     bit [31:0] value;
@@ -4598,15 +5033,18 @@ module ptb_tb;
       "segments": begin
         test_segments();
         test_setup_late();
+        test_setup_wait();
       end
       "backpressure": begin
         test_backpressure();
         test_stamp_write();
+        test_stamp_twice();
       end
       "resets": begin
         test_resets();
         test_reg_reset_descriptor();
         test_reset_after_ack();
+        test_short_resets();
       end
       // Sign-off takes twelve runs at most, so the full buffers on every lane and stepping B's two
       // runs ride on the nearest ones, as do the later checks of the record input, the flush, the
@@ -4636,6 +5074,9 @@ module ptb_tb;
       "resetack": test_reset_after_ack();
       "regresetdesc": test_reg_reset_descriptor();
       "stampwrite": test_stamp_write();
+      "resetshort": test_short_resets();
+      "stamptwice": test_stamp_twice();
+      "setupwait": test_setup_wait();
       "filtersplit": begin
         test_filtersplit();
         if (STEPPING_B) test_errorpass();
