@@ -2,51 +2,51 @@ name,figure,value
 asolo_ptb,bench_beat_rate_pct,100
 asolo_ptb,bench_commit_burst_pct,100
 asolo_ptb,bench_commit_sustained_pct,98.08
-asolo_ptb,cell_area_um2,1.00867e+06
+asolo_ptb,cell_area_um2,1.00778e+06
 asolo_ptb,core_area_um2,2.93019e+06
 asolo_ptb,die_area_um2,3.00631e+06
-asolo_ptb,excepted_endpoints,18084
+asolo_ptb,excepted_endpoints,18176
 asolo_ptb,exceptions,15
-asolo_ptb,hold_slack_ns,0.072888
+asolo_ptb,hold_slack_ns,0.058674
 asolo_ptb,max_delays_ns,40.9981
 asolo_ptb,period_ns,7.2727
-asolo_ptb,power_mw,41.7866
-asolo_ptb,setup_slack_ns,0.596047
-asolo_ptb,synth_cells,36812
-asolo_ptb,timed_endpoints,49520
-asolo_ptb,wire_length_um,4.35587e+06
+asolo_ptb,power_mw,41.6518
+asolo_ptb,setup_slack_ns,0.752987
+asolo_ptb,synth_cells,36463
+asolo_ptb,timed_endpoints,49766
+asolo_ptb,wire_length_um,4.38509e+06
 asolo_ptb6,bench_beat_rate_pct,100
 asolo_ptb6,bench_commit_burst_pct,100
 asolo_ptb6,bench_commit_sustained_pct,98.08
-asolo_ptb6,cell_area_um2,1.35441e+06
+asolo_ptb6,cell_area_um2,1.35258e+06
 asolo_ptb6,core_area_um2,4.07496e+06
 asolo_ptb6,die_area_um2,4.16408e+06
-asolo_ptb6,excepted_endpoints,24210
+asolo_ptb6,excepted_endpoints,24200
 asolo_ptb6,exceptions,15
-asolo_ptb6,hold_slack_ns,0.085831
+asolo_ptb6,hold_slack_ns,0.069385
 asolo_ptb6,max_delays_ns,40.9981
 asolo_ptb6,period_ns,7.2727
-asolo_ptb6,power_mw,51.1968
-asolo_ptb6,setup_slack_ns,0.141982
-asolo_ptb6,synth_cells,48837
-asolo_ptb6,timed_endpoints,66285
-asolo_ptb6,wire_length_um,6.10061e+06
+asolo_ptb6,power_mw,52.9013
+asolo_ptb6,setup_slack_ns,0.647285
+asolo_ptb6,synth_cells,49043
+asolo_ptb6,timed_endpoints,66378
+asolo_ptb6,wire_length_um,6.13646e+06
 asolo_ptb_150,bench_beat_rate_pct,100
 asolo_ptb_150,bench_commit_burst_pct,100
 asolo_ptb_150,bench_commit_sustained_pct,98.08
-asolo_ptb_150,cell_area_um2,998276
+asolo_ptb_150,cell_area_um2,1.01343e+06
 asolo_ptb_150,core_area_um2,2.93019e+06
 asolo_ptb_150,die_area_um2,3.00631e+06
-asolo_ptb_150,excepted_endpoints,17978
+asolo_ptb_150,excepted_endpoints,18240
 asolo_ptb_150,exceptions,15
-asolo_ptb_150,hold_slack_ns,0.061417
+asolo_ptb_150,hold_slack_ns,0.05961
 asolo_ptb_150,max_delays_ns,39.1801
 asolo_ptb_150,period_ns,6.6667
-asolo_ptb_150,power_mw,43.8811
-asolo_ptb_150,setup_slack_ns,0.197324
-asolo_ptb_150,synth_cells,36023
-asolo_ptb_150,timed_endpoints,49365
-asolo_ptb_150,wire_length_um,4.20172e+06
+asolo_ptb_150,power_mw,44.6203
+asolo_ptb_150,setup_slack_ns,0.132013
+asolo_ptb_150,synth_cells,36272
+asolo_ptb_150,timed_endpoints,49866
+asolo_ptb_150,wire_length_um,4.39113e+06
 asolo_ptb_b,bench_beat_rate_pct,100
 asolo_ptb_b,bench_commit_burst_pct,100
 asolo_ptb_b,bench_commit_sustained_pct,98.08
