@@ -702,6 +702,15 @@ package ptb_stimulus_pkg;
       foreach (moved[l]) m.cfg[l] = moved[l];
     endfunction
 
+    // Move every lane's channels down by shift, wrapping at 16
+    function void shift_channels(ptb_record_model m, int shift);
+      foreach (m.cfg[l]) begin
+        m.cfg[l].data_ch = 4'(m.cfg[l].data_ch - shift);
+        m.cfg[l].clock_ch = 4'(m.cfg[l].clock_ch - shift);
+        m.cfg[l].select_ch = 4'(m.cfg[l].select_ch - shift);
+      end
+    endfunction
+
     // I2C frames chained by repeated STARTs, with the START pulse at every offset in the beat
     function void i2c_restart_chain(ptb_lane_cfg c, int from, int to);
       int t;
@@ -2184,11 +2193,14 @@ module ptb_tb;
           m = stim.new_record();
           stim.modes_lanes(m, variant);
           stim.rotate_lanes(m, turn);
+          // Move the channels as well on the first turn, so lane 2's UART set reads channel 15.
+          if (turn == 1) stim.shift_channels(m, 3);
           stim.modes_traffic(m, samples);
           stim.load_beats(m, stamp_written);
         end while (draw_again(m, tries));
         stim.pick_segments(m, 1, ends);
-        run_record(m, ends, $sformatf("modes, lane set %0d moved by %0d lanes", variant, turn));
+        run_record(m, ends, $sformatf("modes, lane set %0d moved by %0d lanes%s", variant, turn,
+                                      turn == 1 ? " and 3 channels" : ""));
       end
 
     // repeated STARTs, cut SPI frames and short UART bits at every offset in the beat
