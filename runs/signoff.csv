@@ -50,32 +50,32 @@ asolo_ptb_150,wire_length_um,4.39113e+06
 asolo_ptb_b,bench_beat_rate_pct,100
 asolo_ptb_b,bench_commit_burst_pct,100
 asolo_ptb_b,bench_commit_sustained_pct,98.08
-asolo_ptb_b,cell_area_um2,1.00867e+06
+asolo_ptb_b,cell_area_um2,1.00778e+06
 asolo_ptb_b,core_area_um2,2.93019e+06
 asolo_ptb_b,die_area_um2,3.00631e+06
-asolo_ptb_b,excepted_endpoints,18084
+asolo_ptb_b,excepted_endpoints,18176
 asolo_ptb_b,exceptions,15
-asolo_ptb_b,hold_slack_ns,0.072888
+asolo_ptb_b,hold_slack_ns,0.058674
 asolo_ptb_b,max_delays_ns,40.9981
 asolo_ptb_b,period_ns,7.2727
-asolo_ptb_b,power_mw,41.7895
-asolo_ptb_b,setup_slack_ns,0.596048
-asolo_ptb_b,synth_cells,36678
-asolo_ptb_b,timed_endpoints,49524
-asolo_ptb_b,wire_length_um,4.35865e+06
+asolo_ptb_b,power_mw,41.6538
+asolo_ptb_b,setup_slack_ns,0.743116
+asolo_ptb_b,synth_cells,36812
+asolo_ptb_b,timed_endpoints,49770
+asolo_ptb_b,wire_length_um,4.38861e+06
 asolo_ptb_c,bench_beat_rate_pct,100
 asolo_ptb_c,bench_commit_burst_pct,100
 asolo_ptb_c,bench_commit_sustained_pct,98.08
-asolo_ptb_c,cell_area_um2,1.00867e+06
+asolo_ptb_c,cell_area_um2,1.00778e+06
 asolo_ptb_c,core_area_um2,2.93019e+06
 asolo_ptb_c,die_area_um2,3.00631e+06
-asolo_ptb_c,excepted_endpoints,18084
+asolo_ptb_c,excepted_endpoints,18176
 asolo_ptb_c,exceptions,15
-asolo_ptb_c,hold_slack_ns,0.072888
+asolo_ptb_c,hold_slack_ns,0.058674
 asolo_ptb_c,max_delays_ns,40.9981
 asolo_ptb_c,period_ns,7.2727
-asolo_ptb_c,power_mw,41.7876
-asolo_ptb_c,setup_slack_ns,0.596064
-asolo_ptb_c,synth_cells,35980
-asolo_ptb_c,timed_endpoints,49524
-asolo_ptb_c,wire_length_um,4.36064e+06
+asolo_ptb_c,power_mw,41.6517
+asolo_ptb_c,setup_slack_ns,0.742693
+asolo_ptb_c,synth_cells,36015
+asolo_ptb_c,timed_endpoints,49770
+asolo_ptb_c,wire_length_um,4.39236e+06
