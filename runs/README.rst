@@ -689,3 +689,39 @@ row after it gives the same layout as sign-off reads it.
      - 11 first, 9 final
      - 0
      - 998,276
+   * - 42 short resets, STAMP, set-up writes, stepping A
+     - 0a29407
+     - final, GDS, whole sign-off with --record
+     - +0.753 (sign-off)
+     - 0
+     - +0.059 (sign-off, shift, fast)
+     - 354 first, 373 final
+     - 0
+     - 1,007,779
+   * - 42 short resets, STAMP, set-up writes, steppings B and C
+     - 0a29407
+     - metal change, whole sign-off with --record
+     - +0.743 (sign-off, both)
+     - 0
+     - +0.059 (sign-off, shift, fast)
+     - as stepping A
+     - 0
+     - 1,007,779
+   * - 42 short resets, STAMP, set-up writes, six lanes
+     - 0a29407
+     - final, GDS, whole sign-off with --record
+     - +0.647 (sign-off)
+     - 0
+     - +0.069 (sign-off, shift, fast)
+     - 1,336 first, 338 final
+     - 0
+     - 1,352,584
+   * - 42 short resets, STAMP, set-up writes, 150 MHz grade
+     - 0a29407
+     - final, GDS, whole sign-off with --record
+     - +0.132 (sign-off)
+     - 0
+     - +0.060 (sign-off, shift, fast)
+     - 280 first, 280 final
+     - 0
+     - 1,013,426
