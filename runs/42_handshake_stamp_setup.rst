@@ -181,6 +181,32 @@ every level's clock report, spare check, floorplan check, reset, scan-enable,
 reserve and decision reports passed, and the hand-off views of every level
 were written and their four checks passed.
 
+Release bars
+------------
+
+From clean clones of commit ``9b12bde`` with empty build folders and an empty
+``HOME``, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on the level
+shares ``a 150``, ``6``, ``b`` and ``c`` side by side, beside ``.ci/run``
+(which passed in 1,992 s). Every level gave SIGNOFF PASS with every project
+check and all four hand-off view checks, and every final DEF equals the
+recorded one (stepping A ``c443f435``, B ``faf563bc``, C ``0c19c6c5``, the
+derivative ``673a7b04``, the grade ``b813fa26``). Mutants were caught at 93%
+on every level (95% of the control mutants at six lanes, 100% elsewhere).
+
+.. code-block:: text
+
+   make signoff: level a passed in 3249 s
+   make signoff: level 150 passed in 1754 s
+   make signoff: level 6 passed in 4692 s
+   make signoff: level c passed in 3082 s
+   make signoff: level b FAILED in 1697 s
+   make signoff: level b passed in 2007 s
+
+Stepping B's first run was killed by the out-of-memory killer in its sign-off
+(a 9 GB sign-off process, with five runs on the machine), after every check
+up to the mutants had passed. It was repeated in the same checkout, on the
+stages it had already built, and passed.
+
 What got worse, and what was not done
 -------------------------------------
 
@@ -209,6 +235,7 @@ What got worse, and what was not done
   0000002710000004, expected row 000000280000000f``). Sign-off's bench,
   coverage and mutation checks then caught 28 of 30 mutants on stepping A and
   the grade (93%), and stepping C's recorded run, which already had the
-  check, the same. Stepping B's recorded run had 27 of 30 (90%).
+  check, the same. Stepping B's recorded run had 27 of 30 (90%), and its
+  release-bar run 28 of 30.
 * Correlation was not measured on these layouts, and ``make model`` was not
   run, because no protocol rule changed.

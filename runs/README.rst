@@ -725,3 +725,12 @@ row after it gives the same layout as sign-off reads it.
      - 280 first, 280 final
      - 0
      - 1,013,426
+   * - 42 release bars, every level, clean checkouts
+     - 9b12bde
+     - final, GDS, whole sign-off with --release, hand-off views
+     - as the rows above
+     - 0
+     - as the rows above
+     - as the rows above
+     - 0
+     - as the rows above
