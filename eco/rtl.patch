@@ -1,7 +1,7 @@
 diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 --- a/rtl/asolo_ptb.sv
 +++ b/rtl/asolo_ptb.sv
-@@ -1,379 +0,0 @@
+@@ -1,380 +0,0 @@
 -// Asolo-PTB top
 -
 -module asolo_ptb #(
@@ -76,7 +76,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -  logic                  config_capture;
 -  logic                issued_last;
 -  logic                stall_full;
--  logic                segment_pending;
+-  logic [1:0]          segment_starts;
 -  logic                stall_16;
 -  logic                record_idle;
 -
@@ -170,7 +170,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .config_capture (config_capture),
 -    .stall_full    (stall_full),
 -    .stall_16      (stall_16),
--    .segment_pending(segment_pending),
+-    .segment_starts(segment_starts),
 -    .issued_last   (issued_last),
 -    .idle          (record_idle),
 -    .beat_valid    (beat_valid),
@@ -368,7 +368,8 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 -    .busy          (busy),
 -    .tbl_pending   (tbl_pending),
 -    .stall_full    (stall_full),
--    .segment_pending(segment_pending),
+-    .segment_starts(segment_starts),
+-    .config_capture(config_capture),
 -    .sw_req        (sw_req),
 -    .sw_we         (sw_we),
 -    .sw_addr       (sw_addr),
@@ -384,7 +385,7 @@ diff -ruN a/rtl/asolo_ptb.sv b/rtl/asolo_ptb.sv
 diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 --- a/rtl/asolo_ptb_b.sv
 +++ b/rtl/asolo_ptb_b.sv
-@@ -0,0 +1,379 @@
+@@ -0,0 +1,380 @@
 +// Asolo-PTB top, stepping B
 +
 +module asolo_ptb_b #(
@@ -459,7 +460,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +  logic                  config_capture;
 +  logic                issued_last;
 +  logic                stall_full;
-+  logic                segment_pending;
++  logic [1:0]          segment_starts;
 +  logic                stall_16;
 +  logic                record_idle;
 +
@@ -553,7 +554,7 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +    .config_capture (config_capture),
 +    .stall_full    (stall_full),
 +    .stall_16      (stall_16),
-+    .segment_pending(segment_pending),
++    .segment_starts(segment_starts),
 +    .issued_last   (issued_last),
 +    .idle          (record_idle),
 +    .beat_valid    (beat_valid),
@@ -751,7 +752,8 @@ diff -ruN a/rtl/asolo_ptb_b.sv b/rtl/asolo_ptb_b.sv
 +    .busy          (busy),
 +    .tbl_pending   (tbl_pending),
 +    .stall_full    (stall_full),
-+    .segment_pending(segment_pending),
++    .segment_starts(segment_starts),
++    .config_capture(config_capture),
 +    .sw_req        (sw_req),
 +    .sw_we         (sw_we),
 +    .sw_addr       (sw_addr),

@@ -73,7 +73,7 @@ module asolo_ptb6 #(
   logic                  config_capture;
   logic                issued_last;
   logic                stall_full;
-  logic                segment_pending;
+  logic [1:0]          segment_starts;
   logic                stall_16;
   logic                record_idle;
 
@@ -168,7 +168,7 @@ module asolo_ptb6 #(
     .config_capture (config_capture),
     .stall_full    (stall_full),
     .stall_16      (stall_16),
-    .segment_pending(segment_pending),
+    .segment_starts(segment_starts),
     .issued_last   (issued_last),
     .idle          (record_idle),
     .beat_valid    (beat_valid),
@@ -369,7 +369,8 @@ module asolo_ptb6 #(
     .busy          (busy),
     .tbl_pending   (tbl_pending),
     .stall_full    (stall_full),
-    .segment_pending(segment_pending),
+    .segment_starts(segment_starts),
+    .config_capture(config_capture),
     .sw_req        (sw_req),
     .sw_we         (sw_we),
     .sw_addr       (sw_addr),

@@ -32,7 +32,7 @@ module ptb_record_in #(
   input  logic                  config_capture,
   output logic                  stall_full,
   output logic                  stall_16,
-  output logic                  segment_pending,
+  output logic [1:0]            segment_starts,
   output logic                  issued_last,
   output logic                  idle,
 
@@ -223,16 +223,16 @@ module ptb_record_in #(
     end
   end
 
-  // Flag a segment start that set-up writes must not overtake.
+  // Count the segment starts that set-up writes must not overtake.
   // A held beat with rec_first whose restore has not begun yet still takes
   // LANE_CFG, LANE_BIT and its layout at that restore.
   always_comb begin
     if (slot0_valid) begin
-      segment_pending = (slot0_beat[128] && !head_captured)
-                     || (slot1_valid && slot1_beat[128])
-                     || (port_valid && port_beat[128]);
+      segment_starts = {1'b0, slot0_beat[128] && !head_captured}
+                     + {1'b0, slot1_valid && slot1_beat[128]}
+                     + {1'b0, port_valid && port_beat[128]};
     end else begin
-      segment_pending = port_valid && port_beat[128] && !head_captured;
+      segment_starts = {1'b0, port_valid && port_beat[128] && !head_captured};
     end
   end
 

@@ -46,7 +46,8 @@ module ptb_reg_port #(
   input  logic                busy,
   input  logic                tbl_pending,
   input  logic                stall_full,
-  input  logic                segment_pending,
+  input  logic [1:0]          segment_starts,
+  input  logic                config_capture,
 
   // Descriptor access
   output logic                sw_req,
@@ -98,6 +99,7 @@ module ptb_reg_port #(
   logic        take_request;
   logic        setup_write;
   logic        setup_hold;
+  logic [1:0]  starts_ahead;
   logic        core_ack_q;
   logic        access_we;
   logic [9:0]  access_addr;
@@ -237,13 +239,31 @@ module ptb_reg_port #(
   // Hold set-up writes that would reach a taken segment start.
   // A beat with rec_first copies LANE_CFG, LANE_BIT and its layout when its
   // restore begins, which can be long after it was taken if a beat ahead of
-  // it waits for room. Lane set-up writes and descriptor writes wait for that
-  // restore to begin, so the segment decodes with the set-up it had when its
-  // first beat was taken. Descriptor reads never wait here.
+  // it waits. Lane set-up writes and descriptor writes wait until the restores
+  // of the segment starts held when the request was taken have begun, so each
+  // of those segments decodes with the set-up it had when its first beat was
+  // taken. Starts taken later do not count, so one-beat segments streaming
+  // behind the write can't hold it. Descriptor reads never wait here.
   assign setup_write = access_we
                     && (((access_addr[9:5] == 5'd0) && (access_addr[4:3] != 2'd0))
                      || ((access_addr == ADDR_DESC_CMD) && access_wdata[0]));
-  assign setup_hold = setup_write && segment_pending;
+  assign setup_hold = setup_write && (starts_ahead != 2'd0);
+
+  // Count down the restores the request waits for.
+  // A restore that begins in the cycle the request is taken is not waited for.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      starts_ahead <= '0;
+    end else if (take_request) begin
+      if (config_capture && (segment_starts != 2'd0)) begin
+        starts_ahead <= segment_starts - 2'd1;
+      end else begin
+        starts_ahead <= segment_starts;
+      end
+    end else if (config_capture && (starts_ahead != 2'd0)) begin
+      starts_ahead <= starts_ahead - 2'd1;
+    end
+  end
 
   // Run the core side of the handshake
   always_ff @(posedge clk or negedge rst_n) begin

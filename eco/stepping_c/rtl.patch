@@ -1,6 +1,6 @@
 --- a/rtl/asolo_ptb_b.sv
 +++ /dev/null
-@@ -1,379 +0,0 @@
+@@ -1,380 +0,0 @@
 -// Asolo-PTB top, stepping B
 -
 -module asolo_ptb_b #(
@@ -75,7 +75,7 @@
 -  logic                  config_capture;
 -  logic                issued_last;
 -  logic                stall_full;
--  logic                segment_pending;
+-  logic [1:0]          segment_starts;
 -  logic                stall_16;
 -  logic                record_idle;
 -
@@ -169,7 +169,7 @@
 -    .config_capture (config_capture),
 -    .stall_full    (stall_full),
 -    .stall_16      (stall_16),
--    .segment_pending(segment_pending),
+-    .segment_starts(segment_starts),
 -    .issued_last   (issued_last),
 -    .idle          (record_idle),
 -    .beat_valid    (beat_valid),
@@ -367,7 +367,8 @@
 -    .busy          (busy),
 -    .tbl_pending   (tbl_pending),
 -    .stall_full    (stall_full),
--    .segment_pending(segment_pending),
+-    .segment_starts(segment_starts),
+-    .config_capture(config_capture),
 -    .sw_req        (sw_req),
 -    .sw_we         (sw_we),
 -    .sw_addr       (sw_addr),
@@ -382,7 +383,7 @@
 -endmodule
 --- /dev/null
 +++ b/rtl/asolo_ptb_c.sv
-@@ -0,0 +1,384 @@
+@@ -0,0 +1,385 @@
 +// Asolo-PTB top, stepping C
 +
 +module asolo_ptb_c #(
@@ -458,7 +459,7 @@
 +  logic                  config_capture;
 +  logic                issued_last;
 +  logic                stall_full;
-+  logic                segment_pending;
++  logic [1:0]          segment_starts;
 +  logic                stall_16;
 +  logic                record_idle;
 +
@@ -553,7 +554,7 @@
 +    .config_capture (config_capture),
 +    .stall_full    (stall_full),
 +    .stall_16      (stall_16),
-+    .segment_pending(segment_pending),
++    .segment_starts(segment_starts),
 +    .issued_last   (issued_last),
 +    .idle          (record_idle),
 +    .beat_valid    (beat_valid),
@@ -754,7 +755,8 @@
 +    .busy          (busy),
 +    .tbl_pending   (tbl_pending),
 +    .stall_full    (stall_full),
-+    .segment_pending(segment_pending),
++    .segment_starts(segment_starts),
++    .config_capture(config_capture),
 +    .sw_req        (sw_req),
 +    .sw_we         (sw_we),
 +    .sw_addr       (sw_addr),
