@@ -228,9 +228,8 @@ You may raise ``reg_req`` again at the first ``reg_clk`` edge after ``reg_ack``
 is seen low. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable from the
 edge where ``reg_req`` rises until ``reg_ack`` is high. An access takes about
 three ``reg_clk`` cycles and three ``clk`` cycles each way. A descriptor
-command also waits for a restore or save in progress, and a lane set-up write
-or descriptor write that meets a segment start waits for its restore to begin
-(see Registers).
+command also waits for a restore or save in progress, and set-up writes can be
+held for a segment start (see Registers).
 
 Reset behaviour of the handshake:
 
@@ -389,17 +388,19 @@ the channel selection copy ``LANE_CFG`` and ``LANE_BIT``, and the restore reads
 the layouts, when the restore for a beat with ``rec_first`` set begins. That is
 within four cycles of the beat's acceptance, or later by up to four cycles a
 lane (16 at four lanes, 24 at six) when the save of the segment before is still
-running. When a beat taken before it waits for reorder-buffer room, it is later
-still, because that beat is decoded with the set-up before and must be issued
-first. A write to ``LANE_CFG`` or ``LANE_BIT``, or a descriptor write
-(``DESC_CMD`` = 1), that reaches the core after such a beat is taken and before
-its restore begins is held, unperformed and unacknowledged, until the restore
-begins. So a segment decodes with the set-up and layouts that stood when its
-first beat was taken: a write whose acknowledge was seen before the beat was
-taken applies to it, and one requested after the beat was taken does not. Held
-writes can wait as long as the beat ahead waits for room. No other access, and
-no descriptor read, waits for a segment start. Write lane configuration between
-segments.
+running. It is later still while a beat taken before it has not been issued,
+because that beat waits for reorder-buffer room or for its own restore: that
+beat is decoded with the set-up before and must be issued, and saved if it ends
+its segment, first. A write to ``LANE_CFG`` or ``LANE_BIT``, or a descriptor
+write (``DESC_CMD`` = 1), is held, unperformed and unacknowledged, until the
+restores of every beat with ``rec_first`` that was taken before the write
+reached the core have begun. Beats with ``rec_first`` taken later do not hold
+it. So a segment decodes with the set-up and layouts that stood when its first
+beat was taken: a write whose acknowledge was seen before the beat was taken
+applies to it, and one requested after the beat was taken does not. Held writes
+wait as long as those restores are delayed by the beats ahead of them. No other
+access, and no descriptor read, waits for a segment start. Write lane
+configuration between segments.
 
 Predicates and ``FILTER`` are used as they stand at the cycle in which a field
 is judged. Write them while no field is flowing; a write during traffic applies

@@ -120,8 +120,9 @@ beat in the port register, or of the next beat to be taken when that register
 is empty, and ``stamp_next`` is the stamp of the next beat to be taken at the
 port. ``stamp_load`` (with ``stamp_value``) sets the stamp of the next beat
 taken, and the beats already held keep theirs. ``record_restart`` loads the
-value last set by ``stamp_load`` (0 after reset). ``segment_pending`` is 1
-while a held beat with ``rec_first`` has not yet seen ``config_capture``. ``issued_last`` pulses when a beat with ``rec_last`` is issued.
+value last set by ``stamp_load`` (0 after reset). ``segment_starts`` counts
+the held beats with ``rec_first`` that have not yet seen ``config_capture``.
+``issued_last`` pulses when a beat with ``rec_last`` is issued.
 ``idle`` is 1 when no beat is held anywhere in the unit and ``stop`` has shut
 the port, so no beat can arrive.
 
@@ -360,7 +361,10 @@ marks a request whose acknowledge was shown, while ``reg_req`` stays high. The
 core side takes a request only once it sees ``core_up`` (``core_up_seen``) and
 while the mark, synchronized into ``clk`` and held until the request falls
 (``answered_hold``), is 0, so a core reset never takes an acknowledged request
-again. Writes to ``LANE_CFG`` and ``LANE_BIT`` and descriptor writes wait in
-the access state, unperformed, while ``segment_pending`` is 1
-(``setup_hold``), and are dropped there if the register port is reset. A descriptor command left running by a register port reset finishes
+again. When it takes a request, the core copies ``segment_starts``, less one if
+``config_capture`` is 1 in that cycle, into ``starts_ahead``, which counts down
+at each later ``config_capture``. Writes to ``LANE_CFG`` and ``LANE_BIT`` and
+descriptor writes wait in the access state, unperformed, while
+``starts_ahead`` is not 0 (``setup_hold``), and are dropped there if the
+register port is reset. A descriptor command left running by a register port reset finishes
 alone, and the next access waits for ``sw_req`` to fall.
