@@ -97,6 +97,25 @@ proc pad_sram_hold {margin} {
   puts "eco: $padded delay cells ahead of SRAM inputs"
 }
 
+# Keep slew repair off the nets of paths with less setup slack than the guard. Its buffers on the
+# grade's word_kind select drove long wires from weak cells and took that path from +0.333 to
+# -0.313 ns in one round, while the edges over the limit lie on paths with 2 ns and more to spare.
+proc guard_setup_nets {guard} {
+  if {$guard eq ""} { return {} }
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || ![string is double $slack] || $slack >= $guard} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { lappend nets $net }
+  }
+  set nets [lsort -unique $nets]
+  if {[llength $nets] > 0} { set_dont_touch $nets }
+  puts [format "eco: %d nets on paths under %.2f ns of setup slack kept from slew repair" [llength $nets] $guard]
+  return $nets
+}
+
 time_extracted 11_eco_0
 report_corners eco "as routed"
 
@@ -124,7 +143,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round == 1} { join_sram_clocks }
   if {$round == 1 && [info exists clock_capture_routed]} { retune_capture_clocks }
   limit_data_transition
+  set guarded [guard_setup_nets $eco_slew_guard]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  if {[llength $guarded] > 0} { unset_dont_touch $guarded }
   if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }

@@ -189,6 +189,8 @@ set shift_setup_margin 0.2
 # that leaves less than this is followed by another.
 set eco_hold_least 0.03
 set eco_slew_margin 30
+# slew repair leaves nets on paths under this setup slack alone, where set (ns)
+set eco_slew_guard ""
 # delay cells for SRAM inputs, each with its least delay (fast) and its largest (slow), in ns
 set hold_pad_cells {
   sg13g2_dlygate4sd1_1 0.10 0.40

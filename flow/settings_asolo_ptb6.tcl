@@ -79,3 +79,7 @@ set spare_growth 1.10
 # record input fix were the descriptor's sequencer and the register port, and the commit unit's
 # decision beside them. Four units give sixteen places, too few for the 22 extra clusters.
 set spare_units {u_filter u_table_writer u_record_in u_reg_port u_descriptor u_commit}
+# On the layout for the held set-up writes, the first routed repair round buffered slow wires on
+# near-critical paths and lost 0.085 ns of setup, as the grade's did, and was taken back together
+# with its capture clock retune. Slew repair leaves paths under 1.5 ns of slack alone.
+set eco_slew_guard 1.5

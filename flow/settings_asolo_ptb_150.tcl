@@ -23,3 +23,8 @@ set constraints_after_extraction 1
 # table writer's word-kind select for slew and left setup at -0.074 ns from +0.279 ns, so a round
 # that leaves setup worse is taken back.
 set eco_take_back 1
+# On the layout for the held set-up writes, the first round's slew repair buffered the word_kind
+# select into weak cells on long wires and left setup at -0.313 ns from +0.333 ns, so the round was
+# taken back and 25 data edges stayed over the flow's limit. With slew repair kept off paths under
+# 1.5 ns of slack, three rounds kept +0.331 ns and left two edges.
+set eco_slew_guard 1.5
