@@ -4821,6 +4821,184 @@ module ptb_tb;
     reg_expect(REG_LANE_BIT + 10'(off), 32'(200 + writes - 1), {label, ": LANE_BIT of the lane that is off"});
   endtask
 
+  // Accesses timed while one-beat segments stream, by kind
+  localparam int STREAM_LANE_BIT = 0;
+  localparam int STREAM_LANE_CFG = 1;
+  localparam int STREAM_DESC_WRITE = 2;
+  localparam int STREAM_DESC_READ = 3;
+  localparam int STREAM_OTHER = 4;
+  localparam int STREAM_BEAT_BOUND = 4;
+  string stream_kind [5] = '{"LANE_BIT write", "LANE_CFG write", "descriptor write",
+                             "descriptor read", "other access"};
+  int    stream_count [5];
+  int    stream_cycles [5];
+  int    stream_beats [5];
+  string stream_label = "";
+
+  // The record input holds three beats, so the last segment start taken before a write reaches the
+  // core has begun its restore before the third beat after it is taken. One more beat may be taken
+  // on the way in and one on the way back, each shorter than a restore, so at most four beats are
+  // taken from the request to the acknowledge. The time bound covers an input that stops: three
+  // starts and, for a descriptor write, one restore more, each behind a restore and a save of at
+  // most 16 cycles a lane. A descriptor read waits only for the restore or save in progress.
+  function automatic int stream_bound(int kind);
+    case (kind)
+      STREAM_DESC_READ: return access_bound(1 + 12 * LANES);
+      STREAM_OTHER: return access_bound(0);
+      default: return access_bound(64 * LANES);
+    endcase
+  endfunction
+
+  // Count the beats taken after clk cycle from, up to cycle to
+  function automatic int beats_between(longint from, longint to);
+    int count;
+    count = 0;
+    for (int i = accept_cycle.size() - 1; i >= 0 && accept_cycle[i] > from; i--)
+      if (accept_cycle[i] <= to) count++;
+    return count;
+  endfunction
+
+  // Make one access while the record streams. It fails as soon as more beats are taken after the
+  // request than the bound allows, or the time bound passes, without an acknowledge.
+  task automatic streamed_access(input int kind, input bit write, input bit [9:0] address,
+                                 input bit [31:0] value, output bit [31:0] read_value);
+    int bound;
+    int cycles;
+    int beats;
+    longint raised;
+    longint seen;
+    string what;
+
+    bound = stream_bound(kind);
+    raise_request(write, address, value);
+    raised = cycle;
+    what = $sformatf("%s: %s (register %03h) raised %0d cycles after beat %0d was taken",
+                     stream_label, stream_kind[kind], address, raised - accept_cycle[$],
+                     accept_cycle.size() - record_accept_base - 1);
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+      beats = beats_between(raised, cycle);
+      if (reg_ack !== 1'b1 && (beats > STREAM_BEAT_BOUND || cycles >= bound))
+        fail($sformatf("%s: no acknowledge after %0d reg_clk cycles, %0d beats taken since the request, bound %0d beats and %0d cycles",
+                       what, cycles, beats, STREAM_BEAT_BOUND, bound));
+    end while (reg_ack !== 1'b1);
+    seen = cycle;
+    read_value = reg_rdata;
+    if (send_queue.size() == 0) fail({"stimulus: ", what, ": the record ended before the acknowledge"});
+    reg_req = 0;
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+
+    // count again now that every beat up to the acknowledge has been logged
+    beats = beats_between(raised, seen);
+    if (beats > STREAM_BEAT_BOUND)
+      fail($sformatf("%s: acknowledged after %0d reg_clk cycles, %0d beats taken since the request, bound %0d beats",
+                     what, cycles, beats, STREAM_BEAT_BOUND));
+    if (kind != STREAM_OTHER)
+      $display("%s: acknowledged after %0d reg_clk cycles, beats taken meanwhile %0d", what, cycles, beats);
+    stream_count[kind]++;
+    if (cycles > stream_cycles[kind]) stream_cycles[kind] = cycles;
+    if (beats > stream_beats[kind]) stream_beats[kind] = beats;
+  endtask
+
+  // Wait for the next beat to be taken, then offset clk cycles
+  task automatic after_next_beat(int offset);
+    wait_taken(accept_cycle.size() - record_accept_base + 1, 20000, stream_label);
+    wait_cycles(offset);
+  endtask
+
+  // One record of 500 one-beat segments with beats always offered, lane 0 ending a one-bit SPI
+  // field every beat. Every set-up or descriptor write made while it streams has later segment
+  // starts behind it, which must not hold it.
+  task automatic test_setup_stream();
+    ptb_record_model m;
+    int ends [$];
+    int last_lane;
+    int period;
+    bit [15:0] lane_bit;
+    bit [31:0] lane_cfg;
+    bit [31:0] value;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] word;
+    bit [63:0] read_back;
+
+    last_lane = LANES - 1;
+    stream_label = "one-beat segments streaming";
+    foreach (stream_count[k]) begin
+      stream_count[k] = 0;
+      stream_cycles[k] = 0;
+      stream_beats[k] = 0;
+    end
+
+    // every beat a segment, the last lane off with a bit period of its own
+    m = lane_zero_model(500);
+    m.cfg[last_lane].bit_period = 16'd40;
+    for (int b = 0; b < 500; b++) ends.push_back(b);
+    start_record(m, 1);
+    send_beats(m, 0, 499, ends);
+
+    // LANE_BIT of the last lane in mid-record
+    wait_taken(150, 100000, stream_label);
+    period = int'(accept_cycle[$] - accept_cycle[$ - 1]);
+    $display("%s: a beat taken every %0d cycles at beat 149", stream_label, period);
+    lane_bit = 16'h0100;
+    streamed_access(STREAM_LANE_BIT, 1, REG_LANE_BIT + 10'(last_lane), {16'd0, lane_bit}, value);
+
+    // set-up writes at eight phases against the beats
+    for (int p = 0; p < 8; p++) begin
+      after_next_beat(p * period / 8);
+      lane_bit++;
+      streamed_access(STREAM_LANE_BIT, 1, REG_LANE_BIT + 10'(last_lane), {16'd0, lane_bit}, value);
+      if (p % 2 == 1) begin
+        // still off, with other channels
+        lane_cfg = 32'((p + 8) << 10 | p << 6 | (p + 1) << 2);
+        after_next_beat((8 - p) * period / 8);
+        streamed_access(STREAM_LANE_CFG, 1, REG_LANE_CFG + 10'(last_lane), lane_cfg, value);
+      end
+    end
+
+    // a free descriptor word later in the record
+    wait_taken(300, 100000, stream_label);
+    word = {32'h5e75_0000 + 32'(LANES), 32'h0000_0a00};
+    streamed_access(STREAM_OTHER, 1, REG_DESC_ADDR, 32'd255, value);
+    streamed_access(STREAM_OTHER, 1, REG_DESC_WLO, word[31:0], value);
+    streamed_access(STREAM_OTHER, 1, REG_DESC_WHI, word[63:32], value);
+    streamed_access(STREAM_DESC_WRITE, 1, REG_DESC_CMD, 32'd1, value);
+
+    // descriptor reads and writes at four phases each
+    for (int p = 0; p < 4; p++) begin
+      after_next_beat(p * period / 4);
+      streamed_access(STREAM_DESC_READ, 1, REG_DESC_CMD, 32'd0, value);
+      streamed_access(STREAM_OTHER, 0, REG_DESC_RLO, 32'd0, low);
+      streamed_access(STREAM_OTHER, 0, REG_DESC_RHI, 32'd0, high);
+      if ({high, low} !== word)
+        fail($sformatf("%s: descriptor word 255 reads %016h while the record streams, expected %016h",
+                       stream_label, {high, low}, word));
+      word[7:0] = 8'(p + 1);
+      word[39:32] = 8'(p + 1);
+      streamed_access(STREAM_OTHER, 1, REG_DESC_WLO, word[31:0], value);
+      streamed_access(STREAM_OTHER, 1, REG_DESC_WHI, word[63:32], value);
+      after_next_beat((2 * p + 1) * period / 8);
+      streamed_access(STREAM_DESC_WRITE, 1, REG_DESC_CMD, 32'd1, value);
+    end
+
+    foreach (stream_count[k])
+      if (stream_count[k] > 0)
+        $display("%s: %s, %0d times, longest acknowledge %0d reg_clk cycles (bound %0d), most beats taken meanwhile %0d (bound %0d)",
+                 stream_label, stream_kind[k], stream_count[k], stream_cycles[k], stream_bound(k),
+                 stream_beats[k], STREAM_BEAT_BOUND);
+    finish_record(m, stream_label, 0);
+
+    // read back after the record
+    desc_read(255, read_back);
+    if (read_back !== word)
+      fail($sformatf("%s: descriptor word 255 reads %016h, expected %016h", stream_label, read_back, word));
+    reg_expect(REG_LANE_BIT + 10'(last_lane), {16'd0, lane_bit}, {stream_label, ": LANE_BIT of the last lane"});
+    reg_expect(REG_LANE_CFG + 10'(last_lane), lane_cfg, {stream_label, ": LANE_CFG of the last lane"});
+  endtask
+
   // reg_ack at the ports while armed: it rises only for a pending request, once, and reg_rdata
   // stays put while it is high
   bit        ack_watch = 0;
@@ -5046,6 +5224,7 @@ module ptb_tb;
         test_segments();
         test_setup_late();
         test_setup_wait();
+        test_setup_stream();
       end
       "backpressure": begin
         test_backpressure();
@@ -5089,6 +5268,7 @@ module ptb_tb;
       "resetshort": test_short_resets();
       "stamptwice": test_stamp_twice();
       "setupwait": test_setup_wait();
+      "setupstream": test_setup_stream();
       "filtersplit": begin
         test_filtersplit();
         if (STEPPING_B) test_errorpass();
