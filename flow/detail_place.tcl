@@ -46,6 +46,26 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "placement: $kept port buffers kept from repair"
 
+# Keep a lone buffer that an earlier repair put on a port, where the level asks. On the six-lane
+# layout for the held set-up writes, global placement's repair had buffered rst_reg_n already, so
+# buffer_ports added none, and the tree's repair removed that buffer.
+if {$keep_lone_port_buffers} {
+  set lone 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[string match scan_enable_tree* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    puts "placement: [$inst getName] on [$bterm getName] kept from repair"
+    incr lone
+  }
+  puts "placement: $lone lone port buffers kept from repair"
+}
+
 # repair slew, load and fanout on the stitched netlist, then setup, then legalize
 estimate_parasitics -placement
 limit_data_transition

@@ -56,6 +56,8 @@ set tie_group_size 0
 set hold_scan_enable 0
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
+# keep a lone buffer on an input port that an earlier repair placed, where set
+set keep_lone_port_buffers 0
 
 # data edges
 # Repair holds every data net to about a tenth of the clock period at the slow corner, where the

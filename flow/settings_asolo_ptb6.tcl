@@ -22,6 +22,9 @@ set east_strip 40.32
 
 # placement
 set placement_routability 1
+# Global placement's repair buffered rst_reg_n on the layout for the held set-up writes, and the
+# clock tree's repair then removed that buffer, which left the port on its synchronizer's pins.
+set keep_lone_port_buffers 1
 # Left free, every lane's registers were drawn south towards the descriptor and the register port,
 # and the channel and the south band overflowed while the north tile rows had room to spare.
 set layout_fence_width 240.0
