@@ -86,3 +86,7 @@ set spare_units {u_filter u_table_writer u_record_in u_reg_port u_descriptor u_c
 # near-critical paths and lost 0.085 ns of setup, as the grade's did, and was taken back together
 # with its capture clock retune. Slew repair leaves paths under 1.5 ns of slack alone.
 set eco_slew_guard 1.5
+# On the layout with the lone port buffer kept, the second routed repair round's detailed route left
+# four violations at the page buffers' west end after three calls. The first round routed clean
+# and met setup and hold, so the derivative stops after one round.
+set eco_rounds 1
