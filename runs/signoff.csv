@@ -18,19 +18,19 @@ asolo_ptb,wire_length_um,4.38713e+06
 asolo_ptb6,bench_beat_rate_pct,100
 asolo_ptb6,bench_commit_burst_pct,100
 asolo_ptb6,bench_commit_sustained_pct,98.08
-asolo_ptb6,cell_area_um2,1.35258e+06
+asolo_ptb6,cell_area_um2,1.36222e+06
 asolo_ptb6,core_area_um2,4.07496e+06
 asolo_ptb6,die_area_um2,4.16408e+06
-asolo_ptb6,excepted_endpoints,24200
+asolo_ptb6,excepted_endpoints,24224
 asolo_ptb6,exceptions,15
-asolo_ptb6,hold_slack_ns,0.069385
+asolo_ptb6,hold_slack_ns,0.107488
 asolo_ptb6,max_delays_ns,40.9981
 asolo_ptb6,period_ns,7.2727
-asolo_ptb6,power_mw,52.9013
-asolo_ptb6,setup_slack_ns,0.647285
-asolo_ptb6,synth_cells,49043
-asolo_ptb6,timed_endpoints,66378
-asolo_ptb6,wire_length_um,6.13646e+06
+asolo_ptb6,power_mw,53.4116
+asolo_ptb6,setup_slack_ns,0.346344
+asolo_ptb6,synth_cells,49326
+asolo_ptb6,timed_endpoints,66422
+asolo_ptb6,wire_length_um,6.18439e+06
 asolo_ptb_150,bench_beat_rate_pct,100
 asolo_ptb_150,bench_commit_burst_pct,100
 asolo_ptb_150,bench_commit_sustained_pct,98.08
