@@ -734,3 +734,93 @@ row after it gives the same layout as sign-off reads it.
      - as the rows above
      - 0
      - as the rows above
+   * - 43 grade, first layout for the held set-up writes
+     - 4c14222
+     - final, GDS (routed repair round taken back)
+     - +0.333 (flow)
+     - 0
+     - +0.057 (flow, fast)
+     - 25 first, 111 final
+     - 0
+     - 1,001,957
+   * - 43 six lanes, first layout for the held set-up writes
+     - 4c14222
+     - final, GDS (routed repair round taken back)
+     - -0.087 (flow)
+     - -0.087 (flow)
+     - +0.072 (flow, fast)
+     - 1,128 first, 153 final
+     - 0
+     - 1,346,151
+   * - 43 six lanes, capture registers beside their macros (dropped)
+     - 1b37ad0 with a trial setting
+     - routed repair round 1, detailed route failed
+     - +0.399 (flow, as routed)
+     - 0
+     - +0.049 (flow, fast, as routed)
+     - 1,737 first
+     - 495
+     -
+   * - 43 six lanes, slew guard
+     - 1b37ad0
+     - final, GDS; sign-off failed port_buffers on rst_reg_n
+     - +0.157 (flow)
+     - 0
+     - +0.103 (flow, fast)
+     - 1,128 first, 153 final
+     - 0
+     - 1,369,598
+   * - 43 held set-up writes, stepping A
+     - 13885a6
+     - final, GDS, whole sign-off with --record
+     - +0.391 (sign-off)
+     - 0
+     - +0.061 (sign-off, shift, fast)
+     - 835 first, 710 final
+     - 0
+     - 1,014,587
+   * - 43 held set-up writes, steppings B and C
+     - 13885a6
+     - metal change, whole sign-off with --record
+     - +0.391, +0.390 (sign-off)
+     - 0
+     - +0.061 (sign-off, shift, fast)
+     - as stepping A
+     - 0
+     - 1,014,587
+   * - 43 held set-up writes, 150 MHz grade
+     - 13885a6
+     - final, GDS, whole sign-off with --record
+     - +0.349 (sign-off)
+     - 0
+     - +0.061 (sign-off, shift, fast)
+     - 25 first, 111 final
+     - 0
+     - 1,021,215
+   * - 43 six lanes, lone port buffer kept
+     - a6f7815
+     - routed repair round 2, detailed route failed
+     - +0.351 (flow, after round 1)
+     - 0
+     - +0.105 (flow, fast, after round 1)
+     - 1,169 first, 218 final
+     - 4
+     -
+   * - 43 held set-up writes, six lanes
+     - a275dcb
+     - final, GDS, whole sign-off with --record
+     - +0.346 (sign-off)
+     - 0
+     - +0.107 (sign-off, shift, fast)
+     - 1,169 first, 218 final
+     - 0
+     - 1,362,219
+   * - 43 release bars, every level, clean checkouts
+     - a6f7815; six lanes cb5ed59
+     - final, GDS, whole sign-off with --release, hand-off views
+     - as the rows above
+     - 0
+     - as the rows above
+     - as the rows above
+     - 0
+     - as the rows above
